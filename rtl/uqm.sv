@@ -202,10 +202,10 @@ module uqm
 
   // EAST UNIT WIRES
   logic                    cm_valid;
-  logic [4:0]              cm_tcont;
+  logic [NUM_TCONT-1:0]    cm_select;
   logic [15:0]             cm_bytes;
   logic                    dq_valid;
-  logic [4:0]              dq_tcont;
+  logic [NUM_TCONT-1:0]    dq_select;
   logic [15:0]             dq_queued_dec;
   logic [15:0]             dq_committed_dec;
   logic                    dq_packet_dec;
@@ -217,6 +217,7 @@ module uqm
   logic [15:0]             hd_port_id;
   logic [9:0]              hd_packets;
   logic [8:0]              hd_tail;
+  logic                    hd_appending;
   logic                    hw_valid;
   logic [4:0]              hw_tcont;
   logic [8:0]              hw_seg;
@@ -264,10 +265,10 @@ module uqm
     .cfg_threshold   (cfg_threshold),
     .over_threshold  (over_threshold),
     .cm_valid        (cm_valid),
-    .cm_tcont        (cm_tcont),
+    .cm_select       (cm_select),
     .cm_bytes        (cm_bytes),
     .dq_valid        (dq_valid),
-    .dq_tcont        (dq_tcont),
+    .dq_select       (dq_select),
     .dq_queued_dec   (dq_queued_dec),
     .dq_committed_dec(dq_committed_dec),
     .dq_packet_dec   (dq_packet_dec),
@@ -279,6 +280,7 @@ module uqm
     .hd_port_id      (hd_port_id),
     .hd_packets      (hd_packets),
     .hd_tail         (hd_tail),
+    .hd_appending    (hd_appending),
     .hw_valid        (hw_valid),
     .hw_tcont        (hw_tcont),
     .hw_seg          (hw_seg),
@@ -315,10 +317,10 @@ module uqm
     .sn_unknown      (sn_unknown),
     .sn_avail        (sn_avail),
     .cm_valid        (cm_valid),
-    .cm_tcont        (cm_tcont),
+    .cm_select       (cm_select),
     .cm_bytes        (cm_bytes),
     .dq_valid        (dq_valid),
-    .dq_tcont        (dq_tcont),
+    .dq_select       (dq_select),
     .dq_queued_dec   (dq_queued_dec),
     .dq_committed_dec(dq_committed_dec),
     .dq_packet_dec   (dq_packet_dec),
@@ -330,6 +332,7 @@ module uqm
     .hd_port_id      (hd_port_id),
     .hd_packets      (hd_packets),
     .hd_tail         (hd_tail),
+    .hd_appending    (hd_appending),
     .hw_valid        (hw_valid),
     .hw_tcont        (hw_tcont),
     .hw_seg          (hw_seg),
@@ -407,7 +410,7 @@ module uqm
     .st_queued   (st_queued),
     .st_committed(st_committed),
     .cm_valid    (cm_valid),
-    .cm_tcont    (cm_tcont),
+    .cm_select   (cm_select),
     .cm_bytes    (cm_bytes),
     .sn_select   (sn_select),
     .sn_dbru     (sn_dbru),

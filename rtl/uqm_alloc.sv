@@ -1,0 +1,344 @@
+// Allocation port, Alloc-ID match, commit, request FIFO and unspent-commit transfer.
+module uqm_alloc #(
+  parameter int NUM_TCONT = uqm_pkg::NUM_TCONT,
+  parameter int DEPTH = 8
+) (
+  input  logic                     clk,
+  input  logic                     rst_n,
+
+  // ALLOCATION PORT
+  input  logic                     al_valid,
+  input  logic [13:0]              al_alloc_id,
+  input  logic [13:0]              al_size,
+  input  logic                     al_dbru,
+  input  logic [NUM_TCONT-1:0]     cfg_enable,
+  input  logic [NUM_TCONT*14-1:0]  cfg_alloc_id,
+  input  logic                     free_init_busy,
+  input  logic                     bist_busy,
+
+  // SNAPSHOT AND COMMIT
+  output logic [NUM_TCONT-1:0]     sn_select,
+  output logic                     sn_dbru,
+  output logic                     sn_unknown,
+  input  logic [15:0]              sn_avail,
+  output logic                     cm_valid,
+  output logic [NUM_TCONT-1:0]     cm_select,
+  output logic [15:0]              cm_bytes,
+
+  // JOBS FOR THE WALK
+  output logic                     job_valid,
+  output logic [4:0]               job_tcont,
+  output logic                     job_known,
+  output logic [13:0]              job_size,
+  input  logic                     job_take,
+  output logic [15:0]              job_commit,       // commit of the job taken in the previous cycle
+  input  logic                     job_done,
+  input  logic [15:0]              job_unspent,
+  input  logic                     eg_start,
+
+  // UNSPENT COMMIT RETURN
+  output logic                     transfer_busy,
+  output logic [4:0]               transfer_tcont,
+  output logic                     rt_valid,
+  output logic [NUM_TCONT-1:0]     rt_select,
+  output logic [15:0]              rt_bytes,
+  input  logic                     rt_accept,
+
+  // STATUS
+  output logic [NUM_TCONT-1:0]     alloc_pending,
+  output logic                     alloc_idle,
+  output logic                     alloc_overflow,
+  output logic                     size1_error,
+  output logic                     unknown_alloc
+);
+
+  localparam int PTR_BITS = $clog2(DEPTH);
+  localparam int INDEX_BITS = $clog2(NUM_TCONT);
+
+  // PORT REGISTERS
+  logic        request_valid;
+  logic [13:0] request_id;
+  logic [13:0] request_size;
+  logic        request_dbru;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_valid <= 1'b0;
+    end else begin
+      request_valid <= al_valid && !free_init_busy && !bist_busy;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    request_id <= al_alloc_id;
+    request_size <= al_size;
+    request_dbru <= al_dbru;
+  end
+
+  // ALLOC-ID MATCH
+  logic [NUM_TCONT-1:0] hit;
+  logic [NUM_TCONT-1:0] hit_lowest;
+  logic [4:0]           hit_index;
+
+  always_comb begin
+    logic found;
+    found = 1'b0;
+    hit_index = 5'd0;
+    for (int t = 0; t < NUM_TCONT; t++) begin
+      hit[t] = cfg_enable[t] && (cfg_alloc_id[t*14 +: 14] == request_id);
+      hit_lowest[t] = hit[t] && !found;
+      if (hit[t] && !found) begin
+        hit_index = 5'(t);
+      end
+      found = found || hit[t];
+    end
+  end
+
+  logic                 match_valid;
+  logic [NUM_TCONT-1:0] match_select;
+  logic [4:0]           match_tcont;
+  logic                 match_known;
+  logic [13:0]          match_size;
+  logic                 match_dbru;
+  logic [15:0]          match_limit;             // 4 S - 8, floored at 0
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      match_valid <= 1'b0;
+      unknown_alloc <= 1'b0;
+      size1_error <= 1'b0;
+    end else begin
+      match_valid <= request_valid;
+      unknown_alloc <= request_valid && (hit == '0);
+      size1_error <= request_valid && (request_size == 14'd1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    match_select <= hit_lowest;
+    match_tcont <= hit_index;
+    match_known <= (hit != '0);
+    match_size <= request_size;
+    match_dbru <= request_dbru;
+    match_limit <= (request_size < 14'd2) ? 16'd0 : {request_size, 2'b00} - 16'd8;
+  end
+
+  // SNAPSHOT AND COMMIT
+  logic [15:0] commit;
+  logic        enter;
+  logic        fifo_full;
+
+  assign sn_select = match_valid ? match_select : '0;
+  assign sn_dbru = match_valid && match_dbru;
+  assign sn_unknown = match_valid && !match_known;
+
+  assign commit = !match_known ? 16'd0 : (sn_avail < match_limit) ? sn_avail : match_limit;
+  assign enter = match_valid && (match_size != 14'd0) && !fifo_full;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cm_valid <= 1'b0;
+      alloc_overflow <= 1'b0;
+    end else begin
+      cm_valid <= enter && (commit != 16'd0);
+      alloc_overflow <= match_valid && (match_size != 14'd0) && fifo_full;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cm_select <= match_select;
+    cm_bytes <= commit;
+  end
+
+  // REQUEST FIFO
+  // An entry stays until its burst's first beat is on the port, so the fill level counts every request whose
+  // burst has not started yet. The walk plans ahead through plan_ptr.
+  logic [4:0]        entry_tcont [DEPTH];
+  logic [DEPTH-1:0]  entry_known;
+  logic [13:0]       entry_size [DEPTH];
+  logic [15:0]       entry_commit [DEPTH];
+  logic [15:0]       entry_limit [DEPTH];      // 4 S - 8: the commit may grow up to it
+  logic [PTR_BITS:0] write_ptr;
+  logic [PTR_BITS:0] read_ptr;
+  logic [PTR_BITS:0] plan_ptr;
+  logic [PTR_BITS-1:0] job_slot;
+  logic              bypass;
+
+  assign fifo_full = ((write_ptr - read_ptr) == (PTR_BITS+1)'(DEPTH));
+  assign bypass = (plan_ptr == write_ptr);
+
+  assign job_valid = !bypass || enter;
+  assign job_tcont = bypass ? match_tcont : entry_tcont[PTR_BITS'(plan_ptr)];
+  assign job_known = bypass ? match_known : entry_known[PTR_BITS'(plan_ptr)];
+  assign job_size = bypass ? match_size : entry_size[PTR_BITS'(plan_ptr)];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_ptr <= '0;
+      read_ptr <= '0;
+      plan_ptr <= '0;
+    end else begin
+      if (enter) begin
+        write_ptr <= write_ptr + 1'b1;
+      end
+      if (eg_start) begin
+        read_ptr <= read_ptr + 1'b1;
+      end
+      if (job_take) begin
+        plan_ptr <= plan_ptr + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (job_take) begin
+      job_slot <= PTR_BITS'(plan_ptr);
+      job_commit <= bypass ? commit : entry_commit[PTR_BITS'(plan_ptr)];
+    end
+  end
+
+  // TRANSFER ENGINE
+  // The unspent commit of a finished burst goes to the waiting requests of its T-CONT in order, one request per
+  // three cycles (pick, size, add), and what no request can take is returned to the committed count.
+  typedef enum logic [1:0] {
+    PICK,
+    SIZE,
+    ADD
+  } phase_t;
+
+  phase_t              transfer_phase;
+  logic [PTR_BITS-1:0] transfer_slot;
+  logic [15:0]         transfer_grant;
+  logic [15:0]         transfer_amount;
+  logic [DEPTH-1:0]    candidate;
+  logic                candidate_found;
+  logic [PTR_BITS-1:0] candidate_slot;
+  logic [15:0]         headroom;
+  logic [15:0]         grant;
+  logic                transfer_add;
+
+  always_comb begin
+    logic [PTR_BITS-1:0] index;
+    candidate_found = 1'b0;
+    candidate_slot = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      index = PTR_BITS'(plan_ptr) + PTR_BITS'(i);
+      candidate[i] = ((PTR_BITS+1)'(i) < (write_ptr - plan_ptr))
+                     && entry_known[index]
+                     && (entry_tcont[index] == transfer_tcont)
+                     && (entry_commit[index] < entry_limit[index]);
+      if (candidate[i] && !candidate_found) begin
+        candidate_slot = index;
+      end
+      candidate_found = candidate_found || candidate[i];
+    end
+  end
+
+  assign headroom = entry_limit[transfer_slot] - entry_commit[transfer_slot];
+  assign grant = (headroom < transfer_amount) ? headroom : transfer_amount;
+  assign transfer_add = transfer_busy && (transfer_phase == ADD) && !rt_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      transfer_busy <= 1'b0;
+      transfer_phase <= PICK;
+      rt_valid <= 1'b0;
+    end else if (job_done) begin
+      transfer_busy <= (job_unspent != 16'd0);
+      transfer_phase <= PICK;
+    end else if (transfer_busy) begin
+      if (rt_valid) begin
+        if (rt_accept) begin
+          rt_valid <= 1'b0;
+          transfer_busy <= 1'b0;
+        end
+      end else begin
+        case (transfer_phase)
+          PICK: begin
+            if (candidate_found) begin
+              transfer_phase <= SIZE;
+            end else begin
+              rt_valid <= 1'b1;
+            end
+          end
+          SIZE: begin
+            transfer_phase <= ADD;
+          end
+          default: begin
+            transfer_phase <= PICK;
+            if (transfer_grant == transfer_amount) begin
+              transfer_busy <= 1'b0;
+            end
+          end
+        endcase
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (job_done) begin
+      transfer_amount <= job_unspent;
+    end else if (transfer_add) begin
+      transfer_amount <= transfer_amount - transfer_grant;
+    end
+    if (job_done) begin
+      transfer_tcont <= entry_tcont[job_slot];
+    end
+    if (transfer_phase == PICK) begin
+      transfer_slot <= candidate_slot;
+    end
+    transfer_grant <= grant;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < NUM_TCONT; t++) begin
+      rt_select[t] <= (transfer_tcont == 5'(t));
+    end
+  end
+  assign rt_bytes = transfer_amount;
+
+  // ENTRY FIELDS
+  always_ff @(posedge clk) begin
+    if (enter) begin
+      entry_tcont[PTR_BITS'(write_ptr)] <= match_tcont;
+      entry_size[PTR_BITS'(write_ptr)] <= match_size;
+    end
+    for (int i = 0; i < DEPTH; i++) begin
+      if (enter && (PTR_BITS'(write_ptr) == PTR_BITS'(i))) begin
+        entry_commit[i] <= commit;
+        entry_limit[i] <= match_limit;
+      end else if (transfer_add && !job_done && (transfer_slot == PTR_BITS'(i))) begin
+        entry_commit[i] <= entry_commit[i] + transfer_grant;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_known <= '0;
+    end else if (enter) begin
+      entry_known[PTR_BITS'(write_ptr)] <= match_known;
+    end
+  end
+
+  // PENDING REQUESTS PER T-CONT
+  always_comb begin
+    logic [PTR_BITS-1:0] index;
+    alloc_pending = (match_valid && match_known) ? match_select : '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      index = PTR_BITS'(read_ptr) + PTR_BITS'(i);
+      if (((PTR_BITS+1)'(i) < (write_ptr - read_ptr)) && entry_known[index]) begin
+        alloc_pending[entry_tcont[index][INDEX_BITS-1:0]] = 1'b1;
+      end
+    end
+  end
+
+  assign alloc_idle = !request_valid && !match_valid && (write_ptr == read_ptr) && !transfer_busy;
+
+  // CHECKS
+  fifo_bounded: assert property (@(posedge clk) disable iff (!rst_n) (write_ptr - read_ptr) <= (PTR_BITS+1)'(DEPTH));
+  plan_inside: assert property (@(posedge clk) disable iff (!rst_n)
+                                (plan_ptr - read_ptr) <= (write_ptr - read_ptr));
+  take_known: assert property (@(posedge clk) disable iff (!rst_n) job_take |-> job_valid);
+
+endmodule
