@@ -18,7 +18,7 @@ signal is "in cycle c" when it is high from the edge that starts c to the edge t
 port register and every output comes straight from a register, so an input in cycle c first acts in cycle c + 1.
 
 Byte 0 of a 128-bit beat is always bits [127:120], on both streams. Multi-byte fields are big-endian. An allocation size
-counts 4-byte words, as in the bandwidth map. ``NUM_TCONT`` is 24 in this build and can be read from the CONFIG
+counts 4-byte words, as in the bandwidth map. ``NUM_TCONT`` is 16 in this build and can be read from the CONFIG
 register.
 
 Ports

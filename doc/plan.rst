@@ -2,7 +2,7 @@
 Yarmouth-UQM plan
 =================
 
-Yarmouth-UQM is the upstream queue manager of an XGS-PON ONU. It buffers upstream traffic for 24 T-CONTs and feeds the
+Yarmouth-UQM is the upstream queue manager of an XGS-PON ONU. It buffers upstream traffic for 16 T-CONTs and feeds the
 upstream framer. Packets arrive from the UNI classifier on a 128-bit stream in the west, are cut into 64-byte segments
 in a 32 KB buffer of four banks, and leave in the east as XGEM frames inside the bursts that the framer asks for. On
 request it also reports each T-CONT's occupancy as a DBRu word. The block is built flat, as one level, on IHP SG13G2 at
@@ -28,7 +28,7 @@ Names
    * - Resets
      - ``rst_n`` (core, active low, asynchronous assert), ``test_rst_n`` (test-clock domain)
    * - Sizing parameter
-     - ``NUM_TCONT`` in ``uqm_pkg``, 24 planned, 16 to 32 accepted after trial synthesis
+     - ``NUM_TCONT`` in ``uqm_pkg``, 16 (24 planned, 16 to 32 accepted; set at trial synthesis, see Size)
    * - Corners
      - slow_1p08V_125C (setup and hold), typ_1p20V_25C (power and drop), fast_1p32V_m40C (hold)
 
@@ -250,10 +250,10 @@ contention, that is with the FIFO empty and no burst in progress.
      - Request on the port
      - Port registers
    * - 1
-     - Alloc-ID compare against 24 IDs, lowest index
+     - Alloc-ID compare against ``NUM_TCONT`` IDs, lowest index
      - One-hot T-CONT
    * - 2
-     - Head select (24 to 1), bank addresses for words w and w + 1
+     - Head select (``NUM_TCONT`` to 1), bank addresses for words w and w + 1
      - ``bank_rd_addr`` of the two banks
    * - 3
      - Address through the 2:1 select into the macro
@@ -616,6 +616,34 @@ shift rate, the 5 ns window), data at half of that, and all else is quiet.
 
 Sizes and margins
 =================
+
+Trial synthesis
+---------------
+
+The T-CONT count is the one parameter that moves the area much. We synthesized the whole top at the slow corner with
+the register policy of the flow (registers kept one to one with the RTL) at two counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``NUM_TCONT``
+     - Cells (all)
+     - Registers
+     - Area with macros (um2)
+   * - 24
+     - 71,836
+     - about 10,800
+     - 2,590,000
+   * - 16
+     - 62,836
+     - 9,731
+     - 2,496,820
+
+Each T-CONT costs about 1,100 cells, mostly its queue-state adders, its configuration registers and its share of the
+match and snapshot selects. Even at 16 the block is twice the planned 31,000 cells. A synthesis with the hierarchy kept, at 24 T-CONTs, put
+about 18,300 cells in the queue state, 12,700 in the realigner with its 8-beat buffer, 12,300 in the dequeue and
+2,650 in each bank, where the plan had counted far less logic per flop. We therefore build 16 T-CONTs,
+the end of the accepted range nearest the estimate. The outline below is sized from the 16 T-CONT netlist.
 
 Outline
 -------

@@ -2,7 +2,7 @@
 package uqm_pkg;
 
   // SIZES
-  localparam int NUM_TCONT = 24;
+  localparam int NUM_TCONT = 16;
   localparam int MAX_PACKET_BYTES = 2048;
   localparam int MACROS = 11;
 
