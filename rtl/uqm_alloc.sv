@@ -38,7 +38,7 @@ module uqm_alloc #(
 
   // UNSPENT COMMIT RETURN
   output logic                     transfer_busy,
-  output logic [4:0]               transfer_tcont,
+  output logic                     job_hold,         // the transfer may still add to the next job
   output logic                     rt_valid,
   output logic [NUM_TCONT-1:0]     rt_select,
   output logic [15:0]              rt_bytes,
@@ -161,7 +161,7 @@ module uqm_alloc #(
   logic [PTR_BITS:0] write_ptr;
   logic [PTR_BITS:0] read_ptr;
   logic [PTR_BITS:0] plan_ptr;
-  logic [PTR_BITS-1:0] job_slot;
+  logic [4:0]        job_owner;               // T-CONT of the job in the walk
   logic              bypass;
 
   assign fifo_full = ((write_ptr - read_ptr) == (PTR_BITS+1)'(DEPTH));
@@ -192,13 +192,26 @@ module uqm_alloc #(
 
   always_ff @(posedge clk) begin
     if (job_take) begin
-      job_slot <= PTR_BITS'(plan_ptr);
+      job_owner <= job_tcont;
       job_commit <= bypass ? commit : entry_commit[PTR_BITS'(plan_ptr)];
     end
   end
 
+  // DIRECT TRANSFER
+  // When the next job is of the finished burst's T-CONT, it takes its share of the unspent commit in the cycle
+  // of job_done. The walk can then start it at once instead of waiting for the engine below.
+  logic [PTR_BITS-1:0] plan_slot;
+  logic                direct_valid;
+  logic [15:0]         direct_headroom;
+  logic [15:0]         direct_grant;
+
+  assign plan_slot = PTR_BITS'(plan_ptr);
+  assign direct_valid = job_done && !bypass && entry_known[plan_slot] && (entry_tcont[plan_slot] == job_owner);
+  assign direct_headroom = entry_limit[plan_slot] - entry_commit[plan_slot];
+  assign direct_grant = !direct_valid ? 16'd0 : (direct_headroom < job_unspent) ? direct_headroom : job_unspent;
+
   // TRANSFER ENGINE
-  // The unspent commit of a finished burst goes to the waiting requests of its T-CONT in order, one request per
+  // The rest of the unspent commit goes to the later waiting requests of its T-CONT in order, one request per
   // three cycles (pick, size, add), and what no request can take is returned to the committed count.
   typedef enum logic [1:0] {
     PICK,
@@ -207,6 +220,7 @@ module uqm_alloc #(
   } phase_t;
 
   phase_t              transfer_phase;
+  logic [4:0]          transfer_tcont;
   logic [PTR_BITS-1:0] transfer_slot;
   logic [15:0]         transfer_grant;
   logic [15:0]         transfer_amount;
@@ -244,7 +258,7 @@ module uqm_alloc #(
       transfer_phase <= PICK;
       rt_valid <= 1'b0;
     end else if (job_done) begin
-      transfer_busy <= (job_unspent != 16'd0);
+      transfer_busy <= (job_unspent != direct_grant);
       transfer_phase <= PICK;
     end else if (transfer_busy) begin
       if (rt_valid) begin
@@ -277,12 +291,13 @@ module uqm_alloc #(
 
   always_ff @(posedge clk) begin
     if (job_done) begin
-      transfer_amount <= job_unspent;
+      transfer_amount <= job_unspent - direct_grant;
     end else if (transfer_add) begin
       transfer_amount <= transfer_amount - transfer_grant;
     end
+    // The job's entry may already hold a new request once its burst has started, so the T-CONT is kept aside.
     if (job_done) begin
-      transfer_tcont <= entry_tcont[job_slot];
+      transfer_tcont <= job_owner;
     end
     if (transfer_phase == PICK) begin
       transfer_slot <= candidate_slot;
@@ -297,6 +312,10 @@ module uqm_alloc #(
   end
   assign rt_bytes = transfer_amount;
 
+  // A job whose commit has reached its limit can take nothing more, so the walk may start it during a transfer.
+  assign job_hold = transfer_busy && job_known && (transfer_tcont == job_tcont)
+                    && (bypass || (entry_commit[plan_slot] != entry_limit[plan_slot]));
+
   // ENTRY FIELDS
   always_ff @(posedge clk) begin
     if (enter) begin
@@ -307,6 +326,8 @@ module uqm_alloc #(
       if (enter && (PTR_BITS'(write_ptr) == PTR_BITS'(i))) begin
         entry_commit[i] <= commit;
         entry_limit[i] <= match_limit;
+      end else if (direct_valid && (plan_slot == PTR_BITS'(i))) begin
+        entry_commit[i] <= entry_commit[i] + direct_grant;
       end else if (transfer_add && !job_done && (transfer_slot == PTR_BITS'(i))) begin
         entry_commit[i] <= entry_commit[i] + transfer_grant;
       end

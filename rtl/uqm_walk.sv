@@ -16,7 +16,7 @@ module uqm_walk #(
   output logic              job_done,
   output logic [15:0]       job_unspent,
   input  logic              transfer_busy,
-  input  logic [4:0]        transfer_tcont,
+  input  logic              job_hold,
 
   // HEAD STATE
   output logic [4:0]        hd_tcont,
@@ -47,8 +47,9 @@ module uqm_walk #(
   output logic [3:0][8:0]   bank_rd_addr,
   output logic              link_req,
   output logic [8:0]        link_addr,
+  output logic              link_follow,      // the read in the next cycle takes its address from link_rd_data
   input  logic              link_grant,
-  input  logic [8:0]        link_rd_data,
+  input  logic [9:0]        link_rd_data,
   output logic              desc_rd_valid,
   output logic [8:0]        desc_rd_addr,
   input  logic [31:0]       desc_rd_data,
@@ -173,8 +174,9 @@ module uqm_walk #(
   logic         reader_parity;                   // toggles when the reader enters a new packet
 
   // SEGMENT CHAIN
-  // Segments that follow the reader's segment in list order. A packet's first segment has its descriptor read
-  // in the cycle that its link is read, so both arrive together and the chain moves one segment per 3 cycles.
+  // Segments that follow the reader's segment in list order. The end flag of each link tells whether the next
+  // segment starts a packet, whose descriptor is then read. Followed reads move the chain one segment per two
+  // cycles, ahead of the reader for packets of two segments or more.
   logic [8:0]   chain_seg [CHAIN];
   logic [CHAIN-1:0] chain_start;
   logic [CHAIN-1:0] chain_desc_ok;
@@ -182,8 +184,6 @@ module uqm_walk #(
   logic [15:0]  chain_port_id [CHAIN];
   logic [2:0]   chain_count;
   logic [8:0]   front_seg;                       // newest segment of the chain, or the reader's
-  logic [11:0]  front_remain;                    // bytes of its packet from the start of front_seg
-  logic         front_known;
 
   // TAG OF THE WORDS READ IN THE PREVIOUS CYCLE
   logic         tag_valid;
@@ -212,7 +212,6 @@ module uqm_walk #(
   logic         desc_result;
   logic         chain_pending;
   logic         chain_result;
-  logic [11:0]  result_remain;                   // bytes of the front packet from the start of front_seg
   logic         result_start;                    // the segment read starts a packet
   logic [2:0]   chain_count_after;
   logic         chain_pop;
@@ -221,6 +220,11 @@ module uqm_walk #(
   logic [8:0]   request_seg;
   logic         request_chain;
   logic         request_desc;
+  logic         follow_request;                  // ask for a followed read in the next cycle
+  logic         follow_now;                      // the port reads the link of the segment in link_rd_data
+  logic         follow_keep;                     // and that read extends the chain
+  logic         follow_drop;
+  logic [8:0]   tail_last;                       // hd_tail of the previous cycle
 
   assign chain_pending = |(link_busy & link_chain & ~(link_gen ^ {3{generation}}));
   assign link_result = link_busy[2] && (link_gen[2] == generation);
@@ -231,7 +235,7 @@ module uqm_walk #(
   logic start_reads;
 
   assign start = (mode == IDLE) && job_valid && (lead < 16'(LEAD_LIMIT)) && !free_almost_full
-                 && !(transfer_busy && (transfer_tcont == job_tcont)) && !(finish_busy && (finish_tcont == job_tcont));
+                 && !job_hold && !(finish_busy && (finish_tcont == job_tcont));
   assign start_reads = start && job_known && (hd_packets != 10'd0);
   assign job_take = start;
   assign hd_tcont = (mode == IDLE) ? job_tcont : job_tcont_q;
@@ -305,7 +309,7 @@ module uqm_walk #(
     lead_enough = (lead + least >= 16'd5);
   end
   assign read_new_packet = reader_packet_read;
-  assign read_seg = !use_entry ? reader_seg : entry_seg_now ? link_rd_data : chain_seg[0];
+  assign read_seg = !use_entry ? reader_seg : entry_seg_now ? link_rd_data[8:0] : chain_seg[0];
   assign read_word_index = use_entry ? 2'd0 : reader_word;
   assign read_lane = use_entry ? 2'd0 : reader_lane;
   assign read_remain = !reader_packet_read ? reader_remain : entry_desc_now ? desc_rd_data[11:0] : chain_length[0];
@@ -339,8 +343,7 @@ module uqm_walk #(
   // CHAIN REQUESTS
   assign chain_result = link_result && link_chain[2];
   assign chain_wanted = (mode == PLAN) || ((mode != IDLE) && (head_kind == HEAD_PACKET_END) && !head_next_packet_ok);
-  assign result_remain = front_known ? front_remain : desc_rd_data[11:0];
-  assign result_start = (result_remain <= 12'd64);
+  assign result_start = link_rd_data[9];
   assign chain_pop = read_word && (use_entry || (read_two && second_cross));
   assign chain_count_after = chain_count + 3'(chain_result) - 3'(chain_pop);
 
@@ -353,17 +356,29 @@ module uqm_walk #(
       request_chain = (request_seg != hd_tail);
       request_desc = start_seed && start_seed_start;
     end else if (fetching && chain_result && chain_wanted) begin
-      request_seg = link_rd_data;
+      request_seg = link_rd_data[8:0];
       request_desc = result_start;
-      request_chain = (link_rd_data != hd_tail) && (chain_count_after < 3'(CHAIN));
+      request_chain = (link_rd_data[8:0] != hd_tail) && (chain_count_after < 3'(CHAIN)) && !follow_keep;
     end else if (fetching && !chain_pending && chain_wanted) begin
       request_chain = (front_seg != hd_tail) && (chain_count_after < 3'(CHAIN));
     end
   end
 
+  // LINK FOLLOW
+  // A chain read that returns in the next cycle is followed: the port then reads the link of the segment that
+  // the capture register holds. The read is asked for one cycle ahead and is dropped from the chain when that
+  // segment turns out to be unwanted. It is also dropped when the segment was the tail in the previous cycle,
+  // because the queue state may write its link in this one, and is then asked for again the usual way.
+  assign follow_request = fetching && (mode == PLAN) && link_busy[1] && link_chain[1] && (link_gen[1] == generation)
+                          && (chain_count_after < 3'(CHAIN - 1)) && !finish_request && !request_chain;
+  assign follow_keep = follow_now && fetching && chain_result && chain_wanted && (link_rd_data[8:0] != hd_tail)
+                       && (link_rd_data[8:0] != tail_last) && (chain_count_after < 3'(CHAIN));
+  assign follow_drop = follow_now && !follow_keep;
+
   // The finisher's single read goes first; a chain read that loses is asked again in the next cycle.
-  assign link_req = finish_request || request_chain;
+  assign link_req = finish_request || request_chain || follow_request;
   assign link_addr = finish_request ? finish_seg : request_seg;
+  assign link_follow = follow_request;
   assign chain_granted = request_chain && !finish_request;
 
   // READER AND CHAIN REGISTERS
@@ -377,8 +392,8 @@ module uqm_walk #(
       chain_count <= 3'd0;
       chain_start <= '0;
       chain_desc_ok <= '0;
-      front_known <= 1'b0;
       generation <= 1'b0;
+      follow_now <= 1'b0;
       link_busy <= 3'd0;
       link_gen <= 3'd0;
       link_chain <= 3'd0;
@@ -386,9 +401,10 @@ module uqm_walk #(
       desc_gen <= 3'd0;
       desc_rd_valid <= 1'b0;
     end else begin
-      link_busy <= {link_busy[1:0], chain_granted && link_grant};
+      link_busy <= {link_busy[1], link_busy[0] && !follow_drop, (chain_granted || follow_request) && link_grant};
       link_gen <= {link_gen[1:0], generation ^ start};
-      link_chain <= {link_chain[1:0], chain_granted && link_grant};
+      link_chain <= {link_chain[1], link_chain[0] && !follow_drop, (chain_granted || follow_request) && link_grant};
+      follow_now <= follow_request && link_grant;
       desc_busy <= {desc_busy[1:0], request_desc};
       desc_gen <= {desc_gen[1:0], generation ^ start};
       desc_rd_valid <= request_desc;
@@ -404,11 +420,9 @@ module uqm_walk #(
         chain_count <= 3'd0;
         chain_start <= '0;
         chain_desc_ok <= '0;
-        front_known <= 1'b1;
         if (start_reads) begin
           chain_count <= 3'(start_seed);
           chain_start <= {3'd0, start_seed_start};
-          front_known <= !(start_seed && start_seed_start);
           if (!start_two) begin
             reader_packet_read <= 1'b1;
           end else if (hd_remain <= start_bytes_first + 12'd16) begin
@@ -449,7 +463,6 @@ module uqm_walk #(
         if (chain_result) begin
           chain_start[2'(chain_count_after - 3'd1)] <= result_start;
           chain_desc_ok[2'(chain_count_after - 3'd1)] <= 1'b0;
-          front_known <= !result_start;
         end
         chain_count <= chain_count_after;
 
@@ -463,9 +476,6 @@ module uqm_walk #(
                 chain_desc_ok[i - 1] <= 1'b1;
               end
             end
-          end
-          if ((desc_seg[2] == front_seg) && !chain_result) begin
-            front_known <= 1'b1;
           end
         end
       end
@@ -481,7 +491,6 @@ module uqm_walk #(
       reader_port_id <= hd_port_id;
       chain_seg[0] <= hd_next;
       front_seg <= start_seed ? hd_next : hd_seg;
-      front_remain <= start_seed ? start_seg_remain - 12'd64 : start_seg_remain;
       if (!start_two) begin
         reader_remain <= hd_remain;
         reader_word <= hd_offset[3:2];
@@ -516,9 +525,8 @@ module uqm_walk #(
         end
       end
       if (chain_result) begin
-        chain_seg[2'(chain_count_after - 3'd1)] <= link_rd_data;
-        front_seg <= link_rd_data;
-        front_remain <= result_remain - 12'd64;
+        chain_seg[2'(chain_count_after - 3'd1)] <= link_rd_data[8:0];
+        front_seg <= link_rd_data[8:0];
       end
       if (desc_result) begin
         for (int i = 0; i < CHAIN; i++) begin
@@ -532,16 +540,14 @@ module uqm_walk #(
             end
           end
         end
-        if ((desc_seg[2] == front_seg) && !chain_result) begin
-          front_remain <= desc_rd_data[11:0];
-        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
+    tail_last <= hd_tail;
     link_seg[0] <= link_addr;
-    link_seg[1] <= link_seg[0];
+    link_seg[1] <= follow_now ? link_rd_data[8:0] : link_seg[0];
     link_seg[2] <= link_seg[1];
     desc_rd_addr <= request_seg;
     desc_seg[0] <= request_seg;
@@ -869,8 +875,8 @@ module uqm_walk #(
         free_a_valid = free_a_valid && (count_b != 3'd0);
         free_b_valid = 1'b0;
       end
-      // A first frame of one lane gets an underrun frame in front of it, or the short idle that ends the
-      // burst. Its payload is at most 4 bytes, so the 8 bytes taken in front never change it.
+      // A first frame of one lane is followed in the same step by an underrun frame, or by the short idle
+      // that ends the burst, so that the first step still fills a whole beat behind the frame's header.
       if (first_step && count_one_first) begin
         if (room == 14'd4) begin
           piece_kind[pieces] = KIND_ZERO;
@@ -879,18 +885,9 @@ module uqm_walk #(
           lanes = lanes + 4'd1;
           room_next = 14'd0;
         end else if (room > 14'd4) begin
-          piece_kind[2] = piece_kind[1];
-          piece_bank[2] = piece_bank[1];
-          piece_lane[2] = piece_lane[1];
-          piece_count[2] = piece_count[1];
-          piece_bytes[2] = piece_bytes[1];
-          piece_kind[1] = KIND_HEADER;
-          piece_bank[1] = 2'd0;
-          piece_lane[1] = 2'd0;
-          piece_count[1] = 3'd2;
-          piece_bytes[1] = 2'd0;
-          piece_kind[0] = KIND_IDLE;
-          pieces = 2'd3;
+          piece_kind[pieces] = KIND_IDLE;
+          piece_count[pieces] = 3'd2;
+          pieces = pieces + 2'd1;
           lanes = lanes + 4'd2;
           room_next = room - 14'd5;
           room_limit_next = room_limit - 14'd5;
@@ -1123,7 +1120,7 @@ module uqm_walk #(
       head_port_id <= tag_port_id;
     end
     if (link_result && (link_seg[2] == head_seg) && !head_set) begin
-      head_next <= link_rd_data;
+      head_next <= link_rd_data[8:0];
     end
   end
 
@@ -1219,9 +1216,9 @@ module uqm_walk #(
     if (finish_write) begin
       hw_valid = 1'b1;
       hw_tcont = finish_tcont;
-      hw_seg = finish_advance ? link_rd_data : finish_seg;
+      hw_seg = finish_advance ? link_rd_data[8:0] : finish_seg;
       hw_offset = finish_advance ? 4'd0 : finish_offset;
-      hw_next = link_rd_data;
+      hw_next = link_rd_data[8:0];
       hw_remain = finish_remain;
       hw_port_id = finish_port_id;
     end else begin
