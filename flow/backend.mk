@@ -1,0 +1,68 @@
+# LAYOUT FROM THE PLACED DESIGN
+LAYOUT := $(BUILD)/layout
+FINAL := $(BUILD)/final
+LAYOUT_LOGS := $(LAYOUT)/logs
+LAYOUT_SDC := $(wildcard constraints/*.sdc)
+CORNERS := slow typ fast
+KIT_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	$(foreach macro,$(MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(macro).gds)
+LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+ROUTE_THREADS := 8
+export LAYOUT FINAL
+
+define layout_stage
+	@mkdir -p $(LAYOUT_LOGS) $(FINAL)
+	$(3) SDC_FILE=constraints/uqm_func.sdc $(PNR_RUN) $(1) > $(LAYOUT_LOGS)/$(2).log 2>&1 || { tail -20 $(LAYOUT_LOGS)/$(2).log; exit 1; }
+endef
+
+.PHONY: cts route eco layout views signoff
+
+# CLOCK TREE AND REPAIR
+$(LAYOUT)/8_cts.odb: $(FLOW)/7_place.odb flow/cts.tcl flow/settings/cts.tcl flow/settings/place.tcl $(LAYOUT_SDC)
+	$(call layout_stage,flow/cts.tcl,8_cts)
+
+cts: $(LAYOUT)/8_cts.odb
+
+# ROUTING
+$(LAYOUT)/9_route.odb: private THREADS = $(ROUTE_THREADS)
+$(LAYOUT)/9_route.odb: $(LAYOUT)/8_cts.odb flow/route.tcl flow/settings/route.tcl
+	$(call layout_stage,flow/route.tcl,9_route)
+	@grep -h -A3 "^Final congestion report" $(LAYOUT_LOGS)/9_route.log || true
+
+route: $(LAYOUT)/9_route.odb
+
+# ECO AND FILL
+$(LAYOUT)/10_eco.odb: private THREADS = $(ROUTE_THREADS)
+$(LAYOUT)/10_eco.odb: $(LAYOUT)/9_route.odb flow/eco.tcl flow/settings/eco.tcl
+	$(call layout_stage,flow/eco.tcl,10_eco)
+	@grep -h "^extracted" $(LAYOUT_LOGS)/10_eco.log
+
+eco: $(LAYOUT)/10_eco.odb
+
+# HAND-OFF VIEWS
+$(FINAL)/$(TOP).def: $(LAYOUT)/10_eco.odb flow/finish.tcl
+	$(call layout_stage,flow/finish.tcl,11_finish)
+
+$(FINAL)/$(TOP).gds: $(FINAL)/$(TOP).def flow/stream.py $(KIT_GDS)
+	klayout -b -r flow/stream.py -rd def_file=$< -rd gds_file=$@ -rd lef_files="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" \
+		-rd cell_gds_files="$(KIT_GDS)" -rd layer_map=$(LAYER_MAP) > $(LAYOUT_LOGS)/11_stream.log 2>&1 \
+		|| { tail -20 $(LAYOUT_LOGS)/11_stream.log; exit 1; }
+
+# A timing model is written in a session of its own for each corner, since a session with several corners gives
+# the fast model the slow clock-to-output.
+$(FINAL)/$(TOP)_%.lib: $(LAYOUT)/10_eco.odb flow/timing_model.tcl
+	$(call layout_stage,flow/timing_model.tcl,11_model_$*,CORNER=$*)
+
+$(FINAL)/$(TOP).png: $(FINAL)/$(TOP).def flow/image.tcl
+	IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=2 $(IMAGE_RUN) flow/image.tcl > $(LAYOUT_LOGS)/11_image.log 2>&1
+
+$(FINAL)/$(TOP)_small.png: $(FINAL)/$(TOP).def flow/image.tcl
+	IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=8 $(IMAGE_RUN) flow/image.tcl > $(LAYOUT_LOGS)/11_image_small.log 2>&1
+
+views: $(foreach corner,$(CORNERS),$(FINAL)/$(TOP)_$(corner).lib)
+
+layout: $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).png $(FINAL)/$(TOP)_small.png views
+
+# SIGN-OFF
+signoff: $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).def $(BUILD)/synth/$(TOP).v
+	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP) -j 8
