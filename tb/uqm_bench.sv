@@ -1,0 +1,1453 @@
+`timescale 1ns/1ps
+
+package uqm_bench_pkg;
+
+  import uqm_model_pkg::*;
+
+  // REGISTER ADDRESSES
+  localparam int ID = 12'h000;
+  localparam int STATUS = 12'h001;
+  localparam int STATUS_CLEAR = 12'h002;
+  localparam int COMMAND = 12'h003;
+  localparam int FREE_COUNT = 12'h004;
+  localparam int DROP_COUNT = 12'h005;
+  localparam int ERROR_COUNT = 12'h006;
+  localparam int UNKNOWN_COUNT = 12'h007;
+  localparam int BIST_FAIL = 12'h008;
+  localparam int CONFIG = 12'h009;
+  localparam int TCONT_CFG = 12'h100;
+  localparam int TCONT_THRESHOLD = 12'h140;
+  localparam int TCONT_BYTES = 12'h180;
+  localparam int TCONT_PACKETS = 12'h1C0;
+
+  localparam int INIT_BUSY = 0;
+  localparam int BIST_BUSY = 1;
+  localparam int BIST_DONE = 2;
+  localparam int BIST_REFUSED = 3;
+  localparam int FLUSH_BUSY = 4;
+  localparam int FLUSH_DONE = 5;
+  localparam int ALLOC_OVERFLOW = 6;
+  localparam int DQ_IDLE = 7;
+  localparam int ENQ_IDLE = 8;
+
+  localparam int INIT_CYCLES = 512;
+  localparam int READY_STALL = 64;        // longest in_ready low in traffic, a few staging-full cycles allowed
+  localparam int REG_BOUND = 4;
+
+  class uqm_bench;
+
+    virtual uqm_pins vif;
+    real period_ns;
+    real test_period_ns;
+
+    function new(virtual uqm_pins pins, real period, real test_period);
+      vif = pins;
+      period_ns = period;
+      test_period_ns = test_period;
+    endfunction
+
+    // BENCH STATE
+    uqm_model model = new();
+    string test_name = "workload";
+    int seed = 1;
+    int bench_errors = 0;
+    longint watchdog = 400000;
+
+    bit core_reset = 1'b1;                 // rst_n low, the model holds nothing
+    longint reset_release = 0;             // first cycle that ends with rst_n high
+    bit traffic_ready = 1'b0;              // init done, requests are served
+    bit cfg_hold = 1'b0;                   // no SOP and no request near a configuration write
+    bit flush_active = 1'b0;
+    int ready_low = 0;                     // cycles since in_ready was last high
+
+    function void error(string text);
+      bench_errors++;
+      if (bench_errors <= 20)
+        $display("ERROR cycle %0d: %s", vif.cycle, text);
+    endfunction
+
+    // INGRESS DRIVER
+    typedef struct {
+      int tcont;
+      int port;
+      int length;
+      int gap;                             // idle cycles before the SOP
+      longint at;                          // earliest cycle of the SOP
+      int bubble_percent;                      // chance of a bubble inside the packet
+      int first_beat;                      // above 0: a headless tail, not an SOP
+    } packet_item_t;
+
+    packet_item_t ingress_queue[$];
+    bit packet_active = 1'b0;
+    bit packet_orphan = 1'b0;
+    packet_item_t current;
+    int current_serial = 0;
+    int current_index = -1;
+    int current_beat = 0;
+    int current_beats = 0;
+    int gap_left = 0;
+    int next_serial = 1;
+    longint window_beats = 0;
+    longint window_stalls = 0;             // a beat offered and not taken
+
+    function logic [127:0] beat_data(int serial, int length, int beat);
+      logic [127:0] data;
+      for (int b = 0; b < 16; b++) begin
+        int index;
+        index = 16 * beat + b;
+        data[127 - 8 * b -: 8] = index < length ? packet_byte(serial, index) : 8'($urandom);
+      end
+      return data;
+    endfunction
+
+    task drive_ingress_idle();
+      vif.in_valid <= 1'b0;
+      vif.in_data <= {$urandom, $urandom, $urandom, $urandom};
+      vif.in_sop <= 1'($urandom);
+      vif.in_eop <= 1'($urandom);
+      vif.in_empty <= 4'($urandom);
+      vif.in_tcont <= 5'($urandom);
+      vif.in_port_id <= 16'($urandom);
+    endtask
+
+    task drive_ingress();
+      if (!packet_active && ingress_queue.size() > 0) begin
+        if (gap_left == 0 && vif.cycle >= ingress_queue[0].at && (!cfg_hold || ingress_queue[0].first_beat > 0)) begin
+          current = ingress_queue.pop_front();
+          packet_active = 1'b1;
+          packet_orphan = current.first_beat > 0;
+          current_serial = next_serial++;
+          current_beat = current.first_beat;
+          current_beats = (current.length + 15) / 16;
+          current_index = -1;
+          if (ingress_queue.size() > 0)
+            gap_left = ingress_queue[0].gap;
+        end else if (gap_left > 0) begin
+          gap_left--;
+        end
+      end
+
+      if (!packet_active || (current_beat == 0 && cfg_hold) ||
+          (current.bubble_percent > 0 && $urandom_range(99) < current.bubble_percent)) begin
+        drive_ingress_idle();
+        return;
+      end
+
+      vif.in_valid <= 1'b1;
+      vif.in_data <= beat_data(current_serial, current.length, current_beat);
+      vif.in_sop <= !packet_orphan && current_beat == 0;
+      vif.in_eop <= current_beat == current_beats - 1;
+      vif.in_empty <= current_beat == current_beats - 1 ? 4'(16 * current_beats - current.length) : 4'($urandom);
+      vif.in_tcont <= current_beat == 0 ? 5'(current.tcont) : 5'($urandom);
+      vif.in_port_id <= current_beat == 0 ? 16'(current.port) : 16'($urandom);
+
+      if (!vif.in_ready && vif.cycle >= model.window_start && vif.cycle < model.window_end)
+        window_stalls++;
+      if (vif.in_ready) begin
+        if (vif.cycle >= model.window_start && vif.cycle < model.window_end)
+          window_beats++;
+        if (!packet_orphan && current_beat == 0) begin
+          current_index = model.packet_start(current_serial, current.tcont, current.port, current.length, vif.cycle);
+        end
+        if (current_beat == current_beats - 1) begin
+          if (!packet_orphan)
+            model.packet_end(current_index, vif.cycle);
+          packet_active = 1'b0;
+        end
+        current_beat++;
+      end
+    endtask
+
+    // A reset cuts the packet; its remaining beats become a headless tail
+    function void ingress_cut();
+      if (packet_active) begin
+        if (current_index >= 0)
+          model.packet_abandon(current_index);
+        packet_orphan = 1'b1;
+        if (current_beat == 0)
+          packet_active = 1'b0;
+      end
+    endfunction
+
+    // ALLOCATION DRIVER
+    typedef struct {
+      int alloc_id;
+      int size;
+      bit dbru;
+      longint at;
+    } alloc_item_t;
+
+    alloc_item_t alloc_queue[$];
+    int alloc_limit = 6;
+
+    task drive_allocation();
+      bit contended;
+      if (alloc_queue.size() > 0 && vif.cycle >= alloc_queue[0].at && !cfg_hold &&
+          (alloc_queue[0].size == 0 || model.outstanding() < alloc_limit)) begin
+        alloc_item_t item;
+        item = alloc_queue.pop_front();
+        vif.al_valid <= 1'b1;
+        vif.al_alloc_id <= 14'(item.alloc_id);
+        vif.al_size <= 14'(item.size);
+        vif.al_dbru <= item.dbru;
+        contended = model.outstanding() > 0 || egress_busy || last_burst_end >= vif.cycle - 1 || flush_active;
+        if (traffic_ready)
+          model.request(item.alloc_id, item.size, item.dbru, vif.cycle, contended);
+        return;
+      end
+      vif.al_valid <= 1'b0;
+      vif.al_alloc_id <= 14'($urandom);
+      vif.al_size <= 14'($urandom);
+      vif.al_dbru <= 1'($urandom);
+    endtask
+
+    // EGRESS AND DBRU MONITORS
+    bit egress_busy = 1'b0;
+    longint last_burst_end = -100;
+    longint burst_first = 0;
+    int burst_beats = 0;
+    logic [7:0] burst_bytes[$];
+
+    function void monitor_egress();
+      if (!vif.eg_valid) begin
+        if (vif.eg_start || vif.eg_end)
+          error($sformatf("eg_start %b eg_end %b without eg_valid", vif.eg_start, vif.eg_end));
+        if (egress_busy)
+          error("gap inside a burst");
+        egress_busy = 1'b0;
+        return;
+      end
+
+      if (!egress_busy) begin
+        if (!vif.eg_start)
+          error("burst beat without eg_start");
+        egress_busy = 1'b1;
+        burst_first = vif.cycle;
+        burst_beats = 0;
+        burst_bytes.delete();
+        model.burst_start(vif.cycle);
+      end else if (vif.eg_start) begin
+        error("eg_start inside a burst");
+      end
+
+      if (!vif.eg_end && vif.eg_keep !== 4'b1111)
+        error($sformatf("keep %04b before the last beat", vif.eg_keep));
+      if (!(vif.eg_keep inside {4'b0001, 4'b0011, 4'b0111, 4'b1111}))
+        error($sformatf("keep %04b", vif.eg_keep));
+      for (int lane = 0; lane < 4; lane++) begin
+        logic [31:0] word;
+        word = vif.eg_data[127 - 32 * lane -: 32];
+        if (vif.eg_keep[lane]) begin
+          for (int b = 0; b < 4; b++)
+            burst_bytes.push_back(word[31 - 8 * b -: 8]);
+        end else if (word !== 32'b0) begin
+          error($sformatf("lane %0d without keep carries 0x%08h", lane, word));
+        end
+      end
+      burst_beats++;
+      model.burst_beat();
+
+      if (vif.eg_end) begin
+        model.burst(burst_bytes, burst_first, vif.cycle, burst_beats, vif.eg_keep);
+        egress_busy = 1'b0;
+        last_burst_end = vif.cycle;
+      end
+    endfunction
+
+    function void monitor_dbru();
+      if (vif.dbru_valid)
+        model.dbru(vif.dbru_data, vif.cycle);
+      model.dbru_deadline(vif.cycle);
+      model.burst_deadline(vif.cycle);
+      if (!egress_busy)
+        model.expire(vif.cycle, last_burst_end);
+    endfunction
+
+    // CYCLE LOOP
+
+    task cycle_loop();
+      forever begin
+        @(negedge vif.clk);
+        model.now = vif.cycle;
+        if (!vif.rst_n) begin
+          if (!core_reset) begin
+            core_reset = 1'b1;
+            traffic_ready = 1'b0;
+            model.reset_state();
+            ingress_cut();
+            egress_busy = 1'b0;
+          end
+          if ({vif.in_ready, vif.eg_valid, vif.eg_start, vif.eg_end, vif.eg_keep, vif.dbru_valid, vif.reg_ack} !== 10'b0)
+            error("control output not 0 in reset");
+          drive_ingress_idle();
+          vif.al_valid <= 1'b0;
+        end else begin
+          core_reset = 1'b0;
+          if (vif.cycle < reset_release + 2 + INIT_CYCLES - 8 && vif.in_ready !== 1'b0)
+            error("in_ready high while the free list initialises");
+          if (vif.cycle >= reset_release + 2) begin
+            if ($isunknown({vif.in_ready, vif.eg_valid, vif.eg_start, vif.eg_end, vif.dbru_valid, vif.reg_ack}))
+              error("control output unknown after reset");
+            ready_low = vif.in_ready ? 0 : ready_low + 1;
+            if (traffic_ready && ready_low > READY_STALL)
+              error($sformatf("in_ready low for %0d cycles", ready_low));
+            monitor_egress();
+            monitor_dbru();
+          end
+          drive_ingress();
+          drive_allocation();
+        end
+        if (vif.cycle > watchdog) begin
+          error($sformatf("watchdog: %0d packets and %0d requests to send, %0d bursts outstanding, reg_req %b",
+                          ingress_queue.size() + packet_active, alloc_queue.size(), model.outstanding(), vif.reg_req));
+          finish_run();
+        end
+        if (model.errors + bench_errors > 20)
+          finish_run();
+      end
+    endtask
+
+    // REGISTER PORT
+    bit reg_busy = 1'b0;
+    logic ack_before = 1'b0;
+
+    task ack_monitor();
+      forever begin
+        @(negedge vif.clk);
+        if (vif.rst_n && vif.cycle >= reset_release + 2 && vif.reg_ack === 1'b1 && (!reg_busy || ack_before === 1'b1))
+          error("reg_ack without a transfer");
+        ack_before = vif.reg_ack;
+      end
+    endtask
+
+    task reg_access(input bit write, input int address, input logic [31:0] data, output logic [31:0] value);
+      longint first;
+      longint deadline;
+      bit hold;
+      hold = write && (address >= TCONT_CFG && address < TCONT_BYTES);
+      if (hold) begin
+        cfg_hold = 1'b1;
+        @(negedge vif.clk);
+      end
+      @(negedge vif.clk);
+      vif.reg_req <= 1'b1;
+      vif.reg_we <= write;
+      vif.reg_addr <= 12'(address);
+      vif.reg_wdata <= data;
+      reg_busy = 1'b1;
+      first = vif.cycle;
+      value = 'x;
+      forever begin
+        @(negedge vif.clk);
+        deadline = (first > reset_release + 2 ? first : reset_release + 2) + REG_BOUND;
+        if (vif.reg_ack === 1'b1 && vif.rst_n) begin
+          value = vif.reg_rdata;
+          if (write && vif.reg_rdata !== 32'b0)
+            error($sformatf("write to 0x%03h acknowledged with data 0x%08h", address, vif.reg_rdata));
+          break;
+        end
+        if (vif.cycle > deadline && vif.rst_n && vif.cycle > reset_release + 2) begin
+          error($sformatf("no acknowledge for 0x%03h", address));
+          break;
+        end
+      end
+      if (write)
+        apply_write(address, data);
+      @(negedge vif.clk);
+      vif.reg_req <= 1'b0;
+      vif.reg_we <= 1'($urandom);
+      vif.reg_addr <= 12'($urandom);
+      vif.reg_wdata <= $urandom;
+      reg_busy = 1'b0;
+      if (hold) begin
+        repeat (3) @(negedge vif.clk);
+        cfg_hold = 1'b0;
+      end
+    endtask
+
+    function void apply_write(int address, logic [31:0] data);
+      model.note($sformatf("write 0x%08h to 0x%03h", data, address));
+      if (address >= TCONT_CFG && address < TCONT_CFG + model.num_tcont)
+        model.write_cfg(address - TCONT_CFG, data[31], data[13:0]);
+      if (address >= TCONT_THRESHOLD && address < TCONT_THRESHOLD + model.num_tcont)
+        model.write_threshold(address - TCONT_THRESHOLD, data[15:0]);
+      if (address == COMMAND && data[1])
+        model.flush_command(data[12:8], vif.cycle);
+    endfunction
+
+    task reg_write(int address, logic [31:0] data);
+      logic [31:0] unused;
+      reg_access(1'b1, address, data, unused);
+    endtask
+
+    task reg_read(int address, output logic [31:0] value);
+      reg_access(1'b0, address, 32'($urandom), value);
+    endtask
+
+    task reg_expect(int address, logic [31:0] expected, logic [31:0] mask = 32'hFFFFFFFF);
+      logic [31:0] value;
+      reg_read(address, value);
+      if ((value & mask) !== (expected & mask))
+        error($sformatf("register 0x%03h reads 0x%08h, expected 0x%08h (mask 0x%08h)", address, value, expected,
+                        mask));
+    endtask
+
+    task reg_expect_range(int address, longint low, longint high, string name);
+      logic [31:0] value;
+      reg_read(address, value);
+      if (value < low || value > high)
+        error($sformatf("%s reads %0d, expected %0d..%0d", name, value, low, high));
+    endtask
+
+    // COMMON STEPS
+    task finish_run();
+      int total;
+      total = model.errors + bench_errors;
+      $display("%0d cycles, %0d packets, %0d requests, %0d bursts", vif.cycle, model.packets.size(),
+               model.requests.size(), model.bursts_seen);
+      if (total == 0)
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL: %0d errors in test %s", total, test_name);
+      $finish;
+    endtask
+
+    // Both edges fall a quarter period after a clock edge, so cycle r below is the one that rst_n rises in
+    task pulse_reset(int low_cycles);
+      @(posedge vif.clk);
+      #(period_ns / 4.0);
+      vif.rst_n = 1'b0;
+      repeat (low_cycles) @(posedge vif.clk);
+      #(period_ns / 4.0);
+      vif.rst_n = 1'b1;
+      reset_release = vif.cycle;
+    endtask
+
+    task wait_init(bit after_reset = 1'b1);
+      logic [31:0] status;
+      longint start;
+      start = vif.cycle;
+      reg_read(STATUS, status);
+      if (after_reset && status !== 32'h181)
+        error($sformatf("STATUS 0x%03h after reset, expected 0x181", status));
+      while (status[INIT_BUSY]) begin
+        reg_read(STATUS, status);
+        if (vif.cycle - start > 4 * INIT_CYCLES) begin
+          error("init_busy never falls");
+          break;
+        end
+      end
+      repeat (2) @(negedge vif.clk);
+      if (!vif.in_ready)
+        error("in_ready low after init");
+      traffic_ready = 1'b1;
+    endtask
+
+    task start_core();
+      logic [31:0] tconts;
+      // Both resets start high and fall before the first clock edge, so that their assertion is an edge that
+      // clears flops whose start value is random.
+      #1;
+      vif.test_rst_n = 1'b0;
+      vif.rst_n = 1'b0;
+      repeat (6) @(posedge vif.clk);
+      #(period_ns / 4.0);
+      vif.test_rst_n = 1'b1;
+      vif.rst_n = 1'b1;
+      reset_release = vif.cycle;
+      wait_init();
+      reg_expect(ID, 32'h55514D01);
+      reg_read(CONFIG, tconts);
+      if (tconts < 16 || tconts > 32)
+        error($sformatf("CONFIG reads %0d T-CONTs", tconts));
+      else
+        model.num_tcont = tconts;
+    endtask
+
+    function int id_of(int t);
+      return 16'h0100 + 37 * t;
+    endfunction
+
+    function int port_of(int t, int k);
+      return 16'h1000 + 16 * t + k;
+    endfunction
+
+    task enable(int t, int id = -1);
+      reg_write(TCONT_CFG + t, {1'b1, 17'b0, 14'(id < 0 ? id_of(t) : id)});
+    endtask
+
+    task disable_tcont(int t);
+      reg_write(TCONT_CFG + t, {18'b0, 14'(model.alloc_id[t])});
+    endtask
+
+    task send(int t, int length, int port = -1, int gap = 0, int bubble = 0);
+      packet_item_t item;
+      item.tcont = t;
+      item.port = port < 0 ? port_of(t, 0) : port;
+      item.length = length;
+      item.gap = gap;
+      item.at = 0;
+      item.bubble_percent = bubble;
+      item.first_beat = 0;
+      ingress_queue.push_back(item);
+    endtask
+
+    task grant(int id, int size, bit dbru = 1'b0, longint at = 0);
+      alloc_item_t item;
+      item.alloc_id = id;
+      item.size = size;
+      item.dbru = dbru;
+      item.at = at;
+      alloc_queue.push_back(item);
+    endtask
+
+    task wait_ingress();
+      while (ingress_queue.size() > 0 || packet_active)
+        @(negedge vif.clk);
+    endtask
+
+    task wait_egress();
+      while (alloc_queue.size() > 0 || model.outstanding() > 0 || model.dbru_pending() || egress_busy)
+        @(negedge vif.clk);
+    endtask
+
+    // Quiet for 40 cycles: appends and returned commits have all landed
+    task settle();
+      wait_ingress();
+      wait_egress();
+      repeat (40) @(negedge vif.clk);
+    endtask
+
+    // Isolated grant, after everything before it has left
+    task grant_alone(int id, int size, bit dbru = 1'b1);
+      settle();
+      grant(id, size, dbru);
+      wait_egress();
+    endtask
+
+    // Grant every T-CONT until its queue is empty; maybes left behind were dropped
+    task drain(int rounds = 8);
+      for (int round = 0; round < rounds; round++) begin
+        int granted[MAX_TCONT];
+        bit any;
+        any = 1'b0;
+        settle();
+        for (int t = 0; t < model.num_tcont; t++) begin
+          granted[t] = -1;
+          if (model.lists[t].queue.size() > 0 && model.match(model.alloc_id[t]) == t) begin
+            longint bytes;
+            bytes = model.unsent_bytes(t, 1);
+            granted[t] = model.requests.size() + alloc_queue.size();
+            grant(model.alloc_id[t], int'(min2(16383, (bytes + 24 * model.lists[t].queue.size()) / 4 + 8)));
+            any = 1'b1;
+          end
+        end
+        wait_egress();
+        // a maybe left behind by a burst that ended with room to spare was dropped
+        for (int t = 0; t < model.num_tcont; t++)
+          if (granted[t] >= 0 && granted[t] < model.requests.size() && model.requests[granted[t]].room_left >= 12)
+            model.settle(t);
+        if (!any)
+          break;
+      end
+      settle();
+    endtask
+
+    // Registers against the model when all is quiet
+    task check_quiet(string where);
+      logic [31:0] value;
+      int maybes;
+      settle();
+      for (int t = 0; t < model.num_tcont; t++)
+        if (model.maybes_of(t) > 0) begin
+          reg_read(TCONT_PACKETS + t, value);
+          model.resolve_by_count(t, value);
+        end
+      maybes = model.maybe_count();
+      for (int t = 0; t < model.num_tcont; t++) begin
+        bit certain;
+        certain = 1'b1;
+        foreach (model.lists[t].queue[i])
+          if (model.packets[model.lists[t].queue[i]].fate == MAYBE)
+            certain = 1'b0;
+        reg_read(TCONT_BYTES + t, value);
+        if (certain && value !== {16'b0, 16'(model.unsent_bytes(t, 0))})
+          error($sformatf("%s: TCONT_BYTES[%0d] 0x%08h, expected queued %0d committed 0", where, t, value,
+                          model.unsent_bytes(t, 0)));
+        if (!certain && value[31:16] !== 16'b0)
+          error($sformatf("%s: TCONT_BYTES[%0d] 0x%08h, committed not 0", where, t, value));
+        reg_read(TCONT_PACKETS + t, value);
+        if (certain && value !== model.unsent_packets(t))
+          error($sformatf("%s: TCONT_PACKETS[%0d] %0d, expected %0d", where, t, value, model.unsent_packets(t)));
+      end
+      reg_expect_range(FREE_COUNT, SEGMENTS - model.segments_queued(1), SEGMENTS - model.segments_queued(0),
+                       {where, ": FREE_COUNT"});
+      reg_expect_range(DROP_COUNT, model.drop_count, model.drop_count + maybes, {where, ": DROP_COUNT"});
+      reg_expect(ERROR_COUNT, model.error_count);
+      reg_expect(UNKNOWN_COUNT, model.unknown_count);
+      reg_read(STATUS, value);
+      if (!value[DQ_IDLE] || !value[ENQ_IDLE] || value[INIT_BUSY] || value[BIST_BUSY] || value[FLUSH_BUSY])
+        error($sformatf("%s: STATUS 0x%03h is not idle", where, value));
+      if (!model.overflow_maybe && value[ALLOC_OVERFLOW] !== model.overflow_seen)
+        error($sformatf("%s: alloc_overflow %b, expected %b", where, value[ALLOC_OVERFLOW], model.overflow_seen));
+    endtask
+
+    // TESTS
+    // Background traffic
+    bit feeding = 1'b0;
+    bit granting = 1'b0;
+    int feed_tconts[$];
+    int feed_min = 64;
+    int feed_max = 2048;
+    int feed_gap = 0;
+    int feed_bubble = 0;
+    int grant_size = 256;
+    int grant_depth = 3;
+
+    task feeder();
+      while (feeding) begin
+        if (ingress_queue.size() < 2) begin
+          int t;
+          t = feed_tconts[$urandom_range(feed_tconts.size() - 1)];
+          send(t, $urandom_range(feed_max, feed_min), port_of(t, $urandom_range(3)), feed_gap, feed_bubble);
+        end
+        @(negedge vif.clk);
+      end
+    endtask
+
+    // Back-to-back grants, always to the T-CONT with the largest backlog
+    task granter();
+      while (granting) begin
+        if (model.outstanding() < grant_depth && alloc_queue.size() == 0) begin
+          int best;
+          longint most;
+          best = feed_tconts[0];
+          most = -1;
+          foreach (feed_tconts[i]) begin
+            int t;
+            longint backlog;
+            t = feed_tconts[i];
+            backlog = model.unsent_bytes(t, 0) - model.open_commit(t, model.requests.size());
+            if (backlog > most) begin
+              most = backlog;
+              best = t;
+            end
+          end
+          grant(model.alloc_id[best], grant_size, model.requests.size() % 4 == 0);
+        end
+        @(negedge vif.clk);
+      end
+    endtask
+
+    function int permille(longint count, longint cycles);
+      return int'(count * 1000 / cycles);
+    endfunction
+
+    task measure(int cycles, string prefix);
+      model.window_start = vif.cycle + 1;
+      model.window_end = vif.cycle + 1 + cycles;
+      model.data_beats = 0;
+      model.data_bytes = 0;
+      model.read_words = 0;
+      window_beats = 0;
+      window_stalls = 0;
+      repeat (cycles + 1) @(negedge vif.clk);
+      granting = 1'b0;
+      feeding = 1'b0;
+      // bursts granted in the window leave shortly after it
+      wait_egress();
+      $display("FIGURE %senqueue_permille %0d", prefix, permille(window_beats, cycles));
+      $display("%0d of %0d cycles offered a beat that did not move", window_stalls, cycles);
+
+      // A beat counts as dequeued when it carries bytes of a data frame. The ports cannot show bank reads, so a
+      // read is counted for each 16-byte buffer word that a frame's payload touches, a resumed word once more.
+      $display("FIGURE %sdequeue_permille %0d", prefix, permille(model.data_beats, cycles));
+      $display("FIGURE %sdata_share_permille %0d", prefix, permille(model.data_bytes, 16 * cycles));
+      $display("FIGURE %sread_permille %0d", prefix, permille(model.read_words, cycles));
+    endtask
+
+    // WORKLOAD
+    task test_workload();
+      for (int t = 0; t < 8; t++) begin
+        enable(t);
+        feed_tconts.push_back(t);
+      end
+
+      // queues build up with no grants
+      feeding = 1'b1;
+      fork
+        feeder();
+      join_none
+      repeat (1100) @(negedge vif.clk);
+
+      // latency without contention, one probe per T-CONT
+      for (int t = 0; t < 8; t++) begin
+        while (egress_busy || model.outstanding() > 0 || last_burst_end >= vif.cycle - 2)
+          @(negedge vif.clk);
+        grant(id_of(t), 16, 1'b1);
+        repeat (2) @(negedge vif.clk);
+        wait_egress();
+      end
+
+      // sustained window
+      granting = 1'b1;
+      fork
+        granter();
+      join_none
+      repeat (300) @(negedge vif.clk);
+      measure(16000, "");
+      $display("FIGURE first_word_latency_cycles %0d", model.worst_uncontended);
+      $display("FIGURE dbru_latency_cycles %0d", model.worst_dbru);
+
+      drain();
+      check_quiet("workload");
+    endtask
+
+    // RANDOM TRAFFIC
+    task random_sender(int cycles);
+      longint stop;
+      stop = vif.cycle + cycles;
+      while (vif.cycle < stop) begin
+        if (ingress_queue.size() < 2) begin
+          int t;
+          int length;
+          int pick;
+          pick = $urandom_range(99);
+          t = pick < 4 ? $urandom_range(31, model.num_tcont) : $urandom_range(7);
+          pick = $urandom_range(99);
+          if (pick < 10)
+            length = $urandom_range(16, 1);
+          else if (pick < 80)
+            length = $urandom_range(1500, 17);
+          else if (pick < 95)
+            length = $urandom_range(2048, 1501);
+          else
+            length = $urandom_range(2120, 2049);
+          send(t, length, port_of(t % model.num_tcont, $urandom_range(3)),
+               $urandom_range(3) == 0 ? $urandom_range(20) : 0, $urandom_range(3) == 0 ? 20 : 0);
+        end
+        @(negedge vif.clk);
+      end
+    endtask
+
+    task random_granter(int cycles);
+      longint stop;
+      stop = vif.cycle + cycles;
+      while (vif.cycle < stop) begin
+        if (alloc_queue.size() == 0) begin
+          int id;
+          int size;
+          int pick;
+          pick = $urandom_range(99);
+          if (pick < 80)
+            id = id_of($urandom_range(7));
+          else if (pick < 90)
+            id = model.alloc_id[$urandom_range(7)];
+          else
+            id = $urandom_range(16383);
+          pick = $urandom_range(99);
+          if (pick < 8)
+            size = 0;
+          else if (pick < 12)
+            size = 1;
+          else if (pick < 40)
+            size = $urandom_range(40, 2);
+          else if (pick < 95)
+            size = $urandom_range(700, 41);
+          else
+            size = $urandom_range(3000, 701);
+          grant(id, size, $urandom_range(1), vif.cycle + $urandom_range(40));
+        end
+        @(negedge vif.clk);
+      end
+    endtask
+
+    // One configuration change in the middle of random traffic
+    task random_change();
+      int t;
+      t = $urandom_range(7);
+      case ($urandom_range(4))
+        0: reg_write(TCONT_THRESHOLD + t, $urandom_range(9000, 500));
+        1: reg_write(TCONT_THRESHOLD + t, 16'hFFFF);
+        2: disable_tcont(t);
+        3: enable(t, $urandom_range(3) == 0 ? id_of($urandom_range(9)) : id_of(t));
+        default: enable(t);
+      endcase
+    endtask
+
+    task test_random();
+      for (int t = 0; t < 7; t++)
+        enable(t);
+      reg_write(TCONT_THRESHOLD + 2, 3000);
+      reg_write(TCONT_THRESHOLD + 3, 8000);
+      alloc_limit = 6;
+
+      for (int phase = 0; phase < 8; phase++) begin
+        fork
+          random_sender(4000);
+          random_granter(4000);
+          begin
+            repeat (1000 + $urandom_range(2000)) @(negedge vif.clk);
+            random_change();
+          end
+        join
+        if (phase % 3 == 2) begin
+          drain();
+          check_quiet($sformatf("random, phase %0d", phase));
+        end
+      end
+      for (int t = 0; t < 8; t++)
+        enable(t);
+      drain();
+      check_quiet("random");
+    endtask
+
+    // R1: RESUME AT EVERY OFFSET CLASS
+    task test_resume();
+      int classes;
+      enable(0);
+      enable(1);
+
+      // a long packet cut after 392 bytes, its segments left around while another T-CONT churns
+      send(0, 1500, 16'h0123);
+      send(0, 700, 16'h0124);
+      settle();
+      grant_alone(id_of(0), (392 + 8) / 4);
+      for (int i = 0; i < 12; i++)
+        send(1, 100 + 97 * i);
+      settle();
+      drain();
+      grant_alone(id_of(0), 30);
+
+      // 68-byte steps walk the resume offset through all 16 classes
+      for (int i = 0; i < 18; i++)
+        grant_alone(id_of(0), (68 + 8) / 4);
+      // 60-byte steps walk them backwards, through the last word of each segment
+      send(0, 2048, 16'h0125);
+      for (int i = 0; i < 20; i++)
+        grant_alone(id_of(0), (60 + 8) / 4);
+      // odd sizes, data spread over several frames
+      send(0, 333, 16'h0126);
+      send(0, 1, 16'h0127);
+      send(0, 46, 16'h0128);
+      for (int i = 0; i < 12; i++)
+        grant_alone(id_of(0), 9 + 7 * i);
+      drain();
+
+      classes = 0;
+      for (int c = 0; c < 16; c++)
+        classes += model.resume_classes[c];
+      if (classes != 16)
+        error($sformatf("only %0d of 16 resume offset classes reached", classes));
+      $display("FIGURE resume_first_word_latency_cycles %0d", model.worst_uncontended);
+      check_quiet("resume");
+    endtask
+
+    // R2: FILL FOR EVERY SIZE RESIDUE
+    task test_fill();
+      int lengths[$] = '{60, 56, 52, 100, 101, 102, 103, 64, 65, 1, 2, 3, 4, 5, 200, 1500, 7, 9, 31, 77};
+      enable(0);
+      enable(1);
+
+      // empty T-CONT, unknown Alloc-ID: fill alone
+      for (int size = 0; size <= 41; size++)
+        grant_alone(id_of(1), size);
+      foreach (lengths[i])
+        grant_alone(16'h3FFF, lengths[i]);
+
+      // backlogged T-CONT: every residue, with packets ending near the burst end
+      foreach (lengths[i])
+        send(0, lengths[i], port_of(0, i % 4));
+      for (int size = 2; size <= 45; size++) begin
+        if (model.lists[0].queue.size() < 4)
+          foreach (lengths[i])
+            send(0, lengths[i], port_of(0, i % 4));
+        grant_alone(id_of(0), size);
+      end
+      drain();
+
+      // past the 16,380-byte PLI limit
+      grant_alone(id_of(1), 4097);
+      grant_alone(id_of(1), 4098);
+      grant_alone(id_of(1), 4099);
+      grant_alone(16'h3FFE, 8195);
+      send(0, 2000);
+      send(0, 1999);
+      grant_alone(id_of(0), 4100);
+      grant_alone(id_of(1), 16383);
+
+      // 16-byte grants on a 68-byte packet, isolated and then back to back
+      send(0, 68);
+      for (int i = 0; i < 10; i++)
+        grant_alone(id_of(0), 4);
+      send(0, 68);
+      settle();
+      for (int i = 0; i < 10; i++)
+        grant(id_of(0), 4, 1'b1);
+      wait_egress();
+      drain();
+      check_quiet("fill");
+    endtask
+
+    // R3: 65-BYTE PACKETS
+    task test_short65();
+      enable(0);
+      feed_tconts.push_back(0);
+      feed_min = 65;
+      feed_max = 65;
+      for (int i = 0; i < 150; i++)
+        send(0, 65, port_of(0, i % 4));
+      settle();
+      feeding = 1'b1;
+      granting = 1'b1;
+      grant_depth = 3;
+      fork
+        feeder();
+        granter();
+      join_none
+      repeat (200) @(negedge vif.clk);
+      measure(2000, "short65_");
+      drain();
+      check_quiet("short65");
+    endtask
+
+    // R4: LINK RACES
+    task test_link_race();
+      enable(3);
+      enable(5);
+      for (int delta = -12; delta <= 40; delta += 2) begin
+        longint at;
+        packet_item_t item;
+        // T-CONT 3 holds one packet, a grant takes it, a second packet lands around that grant
+        send(3, 200, port_of(3, 0));
+        settle();
+        at = vif.cycle + 30;
+        grant(id_of(3), 64, 1'b1, at);
+        item.tcont = 3;
+        item.port = port_of(3, 1);
+        item.length = 160;
+        item.gap = 0;
+        item.at = at + delta - 9;
+        item.bubble_percent = 0;
+        item.first_beat = 0;
+        ingress_queue.push_back(item);
+        // T-CONT 5 takes the freed segments before T-CONT 3 links on
+        for (int i = 0; i < 4; i++)
+          send(5, 64 + 64 * i, port_of(5, i));
+        wait_egress();
+        send(3, 90, port_of(3, 2));
+        grant_alone(id_of(5), 200);
+        grant_alone(id_of(3), 200);
+      end
+      drain();
+      check_quiet("link_race");
+    endtask
+
+    // R5: BIST
+    task test_bist();
+      logic [31:0] status;
+      longint start;
+
+      // a start in the first cycle after reset finds init_busy
+      traffic_ready = 1'b0;
+      pulse_reset(4);
+      reg_write(COMMAND, 32'h1);
+      reg_read(STATUS, status);
+      if (!status[BIST_REFUSED] || status[BIST_BUSY] || !status[INIT_BUSY])
+        error($sformatf("bist_start after reset: STATUS 0x%03h", status));
+      wait_init(1'b0);
+      reg_write(STATUS_CLEAR, 32'h1FF);
+      reg_expect(STATUS, 32'h180);
+
+      // refused with a T-CONT enabled, during traffic
+      enable(0);
+      enable(1);
+      for (int i = 0; i < 10; i++)
+        send(i % 2, 300 + 150 * i);
+      repeat (60) @(negedge vif.clk);
+      reg_write(COMMAND, 32'h1);
+      grant(id_of(0), 100, 1'b1);
+      reg_expect(STATUS, 32'h8, 32'hE);
+      reg_write(STATUS_CLEAR, 32'h8);
+
+      // refused with all disabled but a burst still running
+      settle();
+      grant(id_of(0), 1000);
+      repeat (12) @(negedge vif.clk);
+      disable_tcont(0);
+      disable_tcont(1);
+      reg_write(COMMAND, 32'h1);
+      reg_expect(STATUS, 32'h8, 32'hE);
+      wait_egress();
+      reg_write(STATUS_CLEAR, 32'h8);
+
+      // accepted, with data left in disabled T-CONTs
+      settle();
+      reg_write(COMMAND, 32'h1);
+      traffic_ready = 1'b0;
+      reg_expect(STATUS, 32'h2, 32'h2);
+      start = vif.cycle;
+      do begin
+        repeat (200) @(negedge vif.clk);
+        if (vif.in_ready)
+          error("in_ready high during BIST");
+        reg_read(STATUS, status);
+      end while (status[BIST_BUSY] && vif.cycle - start < 60000);
+      if (!status[BIST_DONE] || status[BIST_BUSY])
+        error($sformatf("BIST did not finish: STATUS 0x%03h", status));
+      $display("BIST took %0d cycles", vif.cycle - start);
+      model.clear_queues();
+      wait_init(1'b0);
+      reg_expect(BIST_FAIL, 32'h0);
+      for (int t = 0; t < model.num_tcont; t++) begin
+        reg_expect(TCONT_BYTES + t, 32'h0);
+        reg_expect(TCONT_PACKETS + t, 32'h0);
+      end
+      reg_expect(FREE_COUNT, SEGMENTS);
+      reg_write(STATUS_CLEAR, 32'h4);
+      reg_expect(STATUS, 32'h180);
+
+      // traffic after BIST fills the whole buffer
+      enable(0);
+      enable(1);
+      for (int i = 0; i < 40; i++)
+        send(i % 2, 1024 + 25 * i, port_of(i % 2, i % 3));
+      settle();
+      reg_expect_range(FREE_COUNT, 0, MIN_FREE + 32, "FREE_COUNT with a full buffer");
+      drain();
+      check_quiet("after BIST");
+    endtask
+
+    task wait_flush();
+      logic [31:0] status;
+      longint start;
+      start = vif.cycle;
+      flush_active = 1'b1;
+      do begin
+        reg_read(STATUS, status);
+        if (vif.cycle - start > 20000) begin
+          error("flush never finishes");
+          break;
+        end
+      end while (!status[FLUSH_DONE]);
+      if (status[FLUSH_BUSY])
+        error("flush_busy with flush_done");
+      flush_active = 1'b0;
+      for (int t = 0; t < model.num_tcont; t++)
+        if (model.flush_pending[t])
+          model.flush_finish(t);
+      reg_write(STATUS_CLEAR, 32'h20);
+    endtask
+
+    // R6: DISABLE, FLUSH, MOVE
+    task test_flush();
+      logic [31:0] status;
+
+      // disable with backlog and a grant running, then flush
+      enable(2);
+      enable(4);
+      for (int i = 0; i < 24; i++)
+        send(2, 100 + 41 * i, port_of(2, i % 4));
+      send(4, 500);
+      settle();
+      grant(id_of(2), 2000, 1'b1);
+      repeat (15) @(negedge vif.clk);
+      disable_tcont(2);
+      grant(id_of(2), 50, 1'b1);
+      reg_write(COMMAND, {19'b0, 5'd2, 6'b0, 2'b10});
+      // a second flush while the first is busy is ignored
+      reg_write(COMMAND, {19'b0, 5'd4, 6'b0, 2'b10});
+      reg_expect(STATUS, 32'h10, 32'h30);
+      wait_flush();
+      settle();
+      reg_expect(TCONT_BYTES + 2, 32'h0);
+      reg_expect(TCONT_PACKETS + 2, 32'h0);
+      check_quiet("flush");
+
+      // ignored: enabled T-CONT, T-CONT out of range
+      reg_write(COMMAND, {19'b0, 5'd4, 6'b0, 2'b10});
+      reg_write(COMMAND, {19'b0, 5'd30, 6'b0, 2'b10});
+      repeat (50) @(negedge vif.clk);
+      reg_expect(STATUS, 32'h0, 32'h30);
+      drain();
+
+      // the T-CONT comes back empty
+      enable(2);
+      send(2, 300, port_of(2, 1));
+      grant_alone(id_of(2), 100);
+
+      // flush while a packet for the T-CONT still arrives
+      send(4, 2000, port_of(4, 3), 0, 70);
+      while (!packet_active || current.tcont != 4 || current_beat < 10)
+        @(negedge vif.clk);
+      disable_tcont(4);
+      reg_write(COMMAND, {19'b0, 5'd4, 6'b0, 2'b10});
+      reg_expect(STATUS, 32'h10, 32'h10);
+      wait_flush();
+      check_quiet("flush during a packet");
+      enable(4);
+      send(4, 120);
+      grant_alone(id_of(4), 60);
+
+      // an Alloc-ID moves mid-traffic; waiting requests keep their T-CONT
+      enable(1, 200);
+      enable(6, 300);
+      feed_tconts = '{1, 6};
+      feed_max = 600;
+      feeding = 1'b1;
+      fork
+        feeder();
+      join_none
+      repeat (400) @(negedge vif.clk);
+      for (int i = 0; i < 6; i++)
+        grant(i % 2 ? 300 : 200, 120, 1'b1);
+      repeat (10) @(negedge vif.clk);
+      enable(6, 200);
+      for (int i = 0; i < 4; i++)
+        grant(200, 80, 1'b1);
+      repeat (40) @(negedge vif.clk);
+      enable(1, 201);
+      for (int i = 0; i < 6; i++)
+        grant(i % 2 ? 201 : 200, 100, 1'b1);
+      repeat (200) @(negedge vif.clk);
+      feeding = 1'b0;
+      drain();
+      check_quiet("moved Alloc-ID");
+    endtask
+
+    // R7 AND THE UNSPENT COMMIT
+    task test_fifo_full();
+      logic [31:0] status;
+      enable(0);
+      enable(1);
+      for (int i = 0; i < 4; i++)
+        send(0, 2048);
+      settle();
+      grant(id_of(0), 2000, 1'b1);
+      while (!egress_busy)
+        @(negedge vif.clk);
+      repeat (20) @(negedge vif.clk);
+      alloc_limit = 32;
+      for (int i = 0; i < 14; i++)
+        grant(id_of(1), 4 * (i + 2), 1'b1);
+      wait_egress();
+      alloc_limit = 6;
+      reg_read(STATUS, status);
+      if (!status[ALLOC_OVERFLOW])
+        error("alloc_overflow not set after 14 requests behind a long burst");
+      reg_write(STATUS_CLEAR, 32'h40);
+      reg_expect(STATUS, 32'h0, 32'h40);
+      model.overflow_seen = 1'b0;
+      model.overflow_maybe = 1'b0;
+      drain();
+
+      // unspent commit: 100 and 101 bytes, grants of 30 then 100 words
+      send(0, 100);
+      send(0, 101);
+      settle();
+      grant(id_of(0), 30, 1'b1);
+      grant(id_of(0), 100, 1'b1);
+      wait_egress();
+      check_quiet("unspent, back to back");
+      drain();
+      send(0, 100);
+      send(0, 101);
+      grant_alone(id_of(0), 30);
+      grant_alone(id_of(0), 100);
+      check_quiet("unspent, apart");
+      send(0, 100);
+      send(0, 101);
+      send(0, 50);
+      settle();
+      grant(id_of(0), 30, 1'b1);
+      grant(id_of(0), 5, 1'b1);
+      grant(id_of(0), 100, 1'b1);
+      wait_egress();
+      drain();
+      check_quiet("fifo_full");
+    endtask
+
+    // R8 AND DROPS
+    task test_oversize();
+      int lengths[$] = '{2049, 2050, 2063, 2080, 2100, 2400};
+      enable(0);
+      enable(1);
+
+      send(0, 2064);
+      send(0, 2048);
+      settle();
+      reg_expect(DROP_COUNT, 1);
+      reg_expect(FREE_COUNT, SEGMENTS - 32);
+      drain();
+      reg_expect(FREE_COUNT, SEGMENTS);
+
+      foreach (lengths[i]) begin
+        send(i % 2, lengths[i]);
+        send(i % 2, 64 * i + 1);
+      end
+      for (int length = 1; length <= 17; length++)
+        send(1, length, port_of(1, length % 4));
+      for (int t = model.num_tcont; t < 32; t++)
+        send(t, 100);
+      send(2, 100);
+      send(0, 2048, -1, 0, 30);
+      send(1, 2049, -1, 0, 30);
+      drain();
+      check_quiet("oversize");
+    endtask
+
+    // RESETS
+    task test_resets();
+      for (int t = 0; t < 4; t++) begin
+        enable(t);
+        feed_tconts.push_back(t);
+      end
+      feeding = 1'b1;
+      granting = 1'b1;
+      grant_size = 120;
+      fork
+        feeder();
+        granter();
+      join_none
+
+      // core reset in mid-burst and mid-packet; the tail of the cut packet must be discarded
+      repeat (700) @(negedge vif.clk);
+      while (!egress_busy || !packet_active || current_beat < 3)
+        @(negedge vif.clk);
+      granting = 1'b0;
+      feeding = 1'b0;
+      alloc_queue.delete();
+      ingress_queue.delete();
+      traffic_ready = 1'b0;
+      pulse_reset(5);
+      fork
+        reg_write(TCONT_CFG, {1'b1, 17'b0, 14'(id_of(0))});
+        grant(id_of(0), 20, 1'b1);
+      join
+      send(0, 300);
+      wait_init();
+      reg_expect(TCONT_CFG + 1, 32'h0);
+      reg_expect(TCONT_THRESHOLD + 1, 32'hFFFF);
+      reg_expect(DROP_COUNT, 0);
+      grant_alone(id_of(0), 100);
+      check_quiet("after rst_n, tail first");
+
+      // core reset again; an SOP and a request in the first cycle after it
+      for (int t = 0; t < 4; t++)
+        send(t, 500);
+      repeat (30) @(negedge vif.clk);
+      traffic_ready = 1'b0;
+      ingress_queue.delete();
+      packet_active = 1'b0;
+      send(0, 200, port_of(0, 2));
+      grant(id_of(0), 20, 1'b1);
+      pulse_reset(3);
+      reg_write(TCONT_CFG, {1'b1, 17'b0, 14'(id_of(0))});
+      wait_init();
+      grant_alone(id_of(0), 80);
+      reg_expect(UNKNOWN_COUNT, 0);
+      check_quiet("after rst_n, SOP first");
+
+      // test reset alone in mid-traffic changes nothing
+      for (int t = 1; t < 4; t++)
+        enable(t);
+      feeding = 1'b1;
+      granting = 1'b1;
+      fork
+        feeder();
+        granter();
+      join_none
+      repeat (300) @(negedge vif.clk);
+      while (!egress_busy)
+        @(negedge vif.clk);
+      #(test_period_ns * 0.3);
+      vif.test_rst_n = 1'b0;
+      #(test_period_ns * 7);
+      vif.test_rst_n = 1'b1;
+      reg_expect(ID, 32'h55514D01);
+      repeat (300) @(negedge vif.clk);
+      feeding = 1'b0;
+      granting = 1'b0;
+      drain();
+      check_quiet("after test_rst_n");
+    endtask
+
+    // REGISTER PORT, COUNTERS, DBRU VALUES
+    task test_regs();
+      int unmapped[$] = '{12'h00A, 12'h00F, 12'h0FF, 12'h13F, 12'h17F, 12'h1BF, 12'h1FF, 12'h200, 12'h3C0, 12'h7FF,
+                          12'h800, 12'h901, 12'hFFF};
+      logic [31:0] value;
+      int num_tcont;
+
+      num_tcont = model.num_tcont;
+      if (num_tcont < 32)
+        for (int base = TCONT_CFG; base <= TCONT_PACKETS; base += 12'h40)
+          unmapped.push_back(base + num_tcont);
+
+      // reset values
+      reg_expect(STATUS, 32'h180);
+      reg_expect(FREE_COUNT, SEGMENTS);
+      reg_expect(DROP_COUNT, 0);
+      reg_expect(ERROR_COUNT, 0);
+      reg_expect(UNKNOWN_COUNT, 0);
+      reg_expect(BIST_FAIL, 0);
+      for (int t = 0; t < model.num_tcont; t++) begin
+        reg_expect(TCONT_CFG + t, 0);
+        reg_expect(TCONT_THRESHOLD + t, 32'hFFFF);
+        reg_expect(TCONT_BYTES + t, 0);
+        reg_expect(TCONT_PACKETS + t, 0);
+      end
+
+      // read-write fields, each T-CONT its own value
+      for (int t = 0; t < model.num_tcont; t++) begin
+        reg_write(TCONT_CFG + t, 32'h7FFF_C000 | (32'h1111 * t + 7));
+        reg_write(TCONT_THRESHOLD + t, 32'hABCD_0000 | (16'h0F0F ^ (t << 8)));
+      end
+      for (int t = 0; t < model.num_tcont; t++) begin
+        reg_expect(TCONT_CFG + t, (32'h1111 * t + 7) & 32'h3FFF);
+        reg_expect(TCONT_THRESHOLD + t, 16'h0F0F ^ (t << 8));
+      end
+      reg_write(TCONT_CFG + 5, 32'hFFFF_FFFF);
+      reg_expect(TCONT_CFG + 5, 32'h8000_3FFF);
+      reg_write(TCONT_THRESHOLD + 5, 32'hFFFF_FFFF);
+      reg_expect(TCONT_THRESHOLD + 5, 32'h0000_FFFF);
+      for (int t = 0; t < model.num_tcont; t++) begin
+        reg_write(TCONT_CFG + t, 0);
+        reg_write(TCONT_THRESHOLD + t, 32'hFFFF);
+      end
+
+      // read-only and unmapped addresses ignore writes
+      foreach (unmapped[i]) begin
+        reg_write(unmapped[i], 32'hFFFF_FFFF);
+        reg_expect(unmapped[i], 0);
+      end
+      reg_write(ID, 0);
+      reg_write(FREE_COUNT, 0);
+      reg_write(DROP_COUNT, 32'hFFFF);
+      reg_write(CONFIG, 0);
+      reg_write(TCONT_BYTES + 3, 32'hFFFF_FFFF);
+      reg_write(TCONT_PACKETS + 3, 32'hFFFF_FFFF);
+      reg_write(BIST_FAIL, 32'h7FF);
+      reg_expect(ID, 32'h55514D01);
+      reg_expect(CONFIG, model.num_tcont);
+      reg_expect(FREE_COUNT, SEGMENTS);
+      reg_expect(DROP_COUNT, 0);
+      reg_expect(BIST_FAIL, 0);
+      reg_expect(TCONT_BYTES + 3, 0);
+      reg_expect(TCONT_PACKETS + 3, 0);
+      for (int t = 0; t < model.num_tcont; t++)
+        reg_expect(TCONT_CFG + t, 0);
+
+      // sticky bits: set, read, clear one at a time
+      reg_write(COMMAND, {19'b0, 5'd7, 6'b0, 2'b10});
+      repeat (20) @(negedge vif.clk);
+      enable(0);
+      reg_write(COMMAND, 32'h1);
+      reg_expect(STATUS, 32'h1A8);
+      reg_write(STATUS_CLEAR, 32'h8);
+      reg_expect(STATUS, 32'h1A0);
+      reg_write(STATUS_CLEAR, 32'h20);
+      reg_expect(STATUS, 32'h180);
+      reg_write(COMMAND, 32'hFFFF_E0FC);
+      repeat (20) @(negedge vif.clk);
+      reg_expect(STATUS, 32'h180);
+
+      // counters
+      enable(1);
+      grant(id_of(0), 1, 1'b1);
+      grant(id_of(0), 1);
+      grant(16'h2222, 1, 1'b1);
+      grant(16'h2222, 0, 1'b1);
+      grant(16'h2223, 6, 1'b1);
+      grant(id_of(1), 0, 1'b1);
+      grant(id_of(0), 0);
+      wait_egress();
+      reg_expect(ERROR_COUNT, 3);
+      reg_expect(UNKNOWN_COUNT, 3);
+
+      // BufOcc and CRC as the queue grows
+      for (int i = 0; i < 30; i++) begin
+        send(0, 1 + 37 * i, port_of(0, i % 4));
+        settle();
+        grant(id_of(0), 0, 1'b1);
+        if (i % 5 == 4) begin
+          grant(id_of(0), 3 + i, 1'b1);
+          grant(id_of(0), 0, 1'b1);
+        end
+        wait_egress();
+        reg_read(TCONT_BYTES, value);
+        if (value !== {16'b0, 16'(model.unsent_bytes(0, 0))})
+          error($sformatf("TCONT_BYTES[0] 0x%08h, queued %0d", value, model.unsent_bytes(0, 0)));
+      end
+
+      // live status bits while a packet arrives and while a burst leaves
+      send(0, 1800, port_of(0, 1), 0, 60);
+      while (!packet_active || current_beat < 8)
+        @(negedge vif.clk);
+      reg_expect(STATUS, 32'h0, 32'h100);
+      settle();
+      grant(id_of(0), 1200);
+      while (!egress_busy)
+        @(negedge vif.clk);
+      reg_expect(STATUS, 32'h0, 32'h80);
+      reg_read(TCONT_BYTES, value);
+      if (value[31:16] > 4 * 1200 - 8 || value[15:0] < value[31:16])
+        error($sformatf("TCONT_BYTES[0] 0x%08h during a burst", value));
+      wait_egress();
+
+      // a DBRu-only request every cycle
+      for (int i = 0; i < 40; i++)
+        grant(i % 3 == 2 ? 16'h1234 : id_of(i % 2), 0, 1'b1);
+      wait_egress();
+
+      // threshold drops against queued bytes
+      reg_write(TCONT_THRESHOLD + 1, 900);
+      for (int i = 0; i < 16; i++) begin
+        send(1, 300, port_of(1, i % 4));
+        settle();
+        reg_read(TCONT_PACKETS + 1, value);
+        model.resolve_by_count(1, value);
+      end
+      drain();
+      check_quiet("regs");
+    endtask
+
+    task run_test(string name);
+      case (name)
+        "workload", "random", "bist", "fill": watchdog = 120000;
+        default: watchdog = 40000;
+      endcase
+      case (name)
+        "workload": test_workload();
+        "random": test_random();
+        "resume": test_resume();
+        "fill": test_fill();
+        "short65": test_short65();
+        "link_race": test_link_race();
+        "bist": test_bist();
+        "flush": test_flush();
+        "fifo_full": test_fifo_full();
+        "oversize": test_oversize();
+        "resets": test_resets();
+        "regs": test_regs();
+        default: error($sformatf("unknown test %s", name));
+      endcase
+    endtask
+
+    task main(string name, int run_seed);
+      test_name = name;
+      seed = run_seed;
+      model.verbose = $test$plusargs("verbose");
+      drive_ingress_idle();
+      fork
+        cycle_loop();
+        ack_monitor();
+      join_none
+      start_core();
+      run_test(test_name);
+      finish_run();
+    endtask
+
+  endclass
+
+endpackage
