@@ -8,8 +8,8 @@ module uqm
   input  logic         test_rst_n,
   input  logic         test_mode,
   input  logic         scan_en,
-  input  logic [15:0]  scan_in,
-  output logic [15:0]  scan_out,
+  input  logic [31:0]  scan_in,
+  output logic [31:0]  scan_out,
 
   input  logic         in_valid,
   input  logic [127:0] in_data,
@@ -43,7 +43,8 @@ module uqm
 );
 
   // CLOCKS AND RESET
-  // Group clocks: 0 east, 1 bank channels, 2 west, 3 south.
+  // Group clocks: 0 east, 1 bank channels, 2 west, 3 south strip and the two-port memories.
+  // The two-port memories' wrappers and the free list join group 3 so that 32 chains balance within 5%.
   logic       shift_select;
   logic [3:0] shift_clk;
   logic [3:0] group_clk;
@@ -104,7 +105,7 @@ module uqm
   );
 
   // Chains are stitched in the layout.
-  assign scan_out = 16'd0;
+  assign scan_out = 32'd0;
 
   // INTERCONNECT
   logic [NUM_TCONT-1:0]    cfg_enable;
@@ -141,6 +142,8 @@ module uqm
   logic                    link_wr_grant;
   logic                    link_rd_valid;
   logic [8:0]              link_rd_addr;
+  logic                    link_rd_follow;
+  logic [8:0]              link_read_addr;
   logic [15:0]             link_rd_data;
 
   logic                    desc_we;
@@ -349,6 +352,7 @@ module uqm
     .bank_rd_addr    (bank_rd_addr),
     .link_rd_valid   (link_rd_valid),
     .link_rd_addr    (link_rd_addr),
+    .link_rd_follow  (link_rd_follow),
     .link_rd_data    (link_rd_data),
     .desc_rd_valid   (desc_rd_valid),
     .desc_rd_addr    (desc_rd_addr),
@@ -420,11 +424,13 @@ module uqm
     .dbru_data   (dbru_data)
   );
 
-  // Link memory. The queue state's tail link has priority on the write port.
+  // Link memory. The queue state's tail link has priority on the write port. A followed read takes its
+  // address straight from the read capture register, so that a hop along the list costs two cycles.
   assign link_wr_grant = ~qs_link_we;
+  assign link_read_addr = link_rd_follow ? link_rd_data[8:0] : link_rd_addr;
 
   uqm_sram_2p512x16 u_link (
-    .clk       (group_clk[0]),
+    .clk       (group_clk[3]),
     .scan_en   (scan_en),
     .a_men     (qs_link_we | enq_link_we),
     .a_wen     (qs_link_we | enq_link_we),
@@ -435,7 +441,7 @@ module uqm
     .b_men     (link_rd_valid),
     .b_wen     (1'b0),
     .b_ren     (link_rd_valid),
-    .b_addr    (link_rd_addr),
+    .b_addr    (link_read_addr),
     .b_din     (16'd0),
     .b_dout    (link_rd_data),
     .bist_en   (bist_en),
@@ -448,7 +454,7 @@ module uqm
   );
 
   uqm_sram_2p512x32 u_desc (
-    .clk       (group_clk[0]),
+    .clk       (group_clk[3]),
     .scan_en   (scan_en),
     .a_men     (desc_we),
     .a_wen     (desc_we),
@@ -631,7 +637,7 @@ module uqm
   );
 
   uqm_freelist u_freelist (
-    .clk           (group_clk[2]),
+    .clk           (group_clk[3]),
     .rst_n         (core_rst_n),
     .scan_en       (scan_en),
     .pop_request   (pop_request),

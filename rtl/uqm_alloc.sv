@@ -161,16 +161,21 @@ module uqm_alloc #(
   logic [PTR_BITS:0] write_ptr;
   logic [PTR_BITS:0] read_ptr;
   logic [PTR_BITS:0] plan_ptr;
+  logic [PTR_BITS-1:0] plan_slot;
   logic [4:0]        job_owner;               // T-CONT of the job in the walk
   logic              bypass;
+  logic              direct_valid;
+  logic [15:0]       direct_headroom;
+  logic [15:0]       direct_grant;
 
   assign fifo_full = ((write_ptr - read_ptr) == (PTR_BITS+1)'(DEPTH));
   assign bypass = (plan_ptr == write_ptr);
+  assign plan_slot = PTR_BITS'(plan_ptr);
 
   assign job_valid = !bypass || enter;
-  assign job_tcont = bypass ? match_tcont : entry_tcont[PTR_BITS'(plan_ptr)];
-  assign job_known = bypass ? match_known : entry_known[PTR_BITS'(plan_ptr)];
-  assign job_size = bypass ? match_size : entry_size[PTR_BITS'(plan_ptr)];
+  assign job_tcont = bypass ? match_tcont : entry_tcont[plan_slot];
+  assign job_known = bypass ? match_known : entry_known[plan_slot];
+  assign job_size = bypass ? match_size : entry_size[plan_slot];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -193,19 +198,13 @@ module uqm_alloc #(
   always_ff @(posedge clk) begin
     if (job_take) begin
       job_owner <= job_tcont;
-      job_commit <= bypass ? commit : entry_commit[PTR_BITS'(plan_ptr)];
+      job_commit <= bypass ? commit : entry_commit[plan_slot] + direct_grant;
     end
   end
 
   // DIRECT TRANSFER
   // When the next job is of the finished burst's T-CONT, it takes its share of the unspent commit in the cycle
   // of job_done. The walk can then start it at once instead of waiting for the engine below.
-  logic [PTR_BITS-1:0] plan_slot;
-  logic                direct_valid;
-  logic [15:0]         direct_headroom;
-  logic [15:0]         direct_grant;
-
-  assign plan_slot = PTR_BITS'(plan_ptr);
   assign direct_valid = job_done && !bypass && entry_known[plan_slot] && (entry_tcont[plan_slot] == job_owner);
   assign direct_headroom = entry_limit[plan_slot] - entry_commit[plan_slot];
   assign direct_grant = !direct_valid ? 16'd0 : (direct_headroom < job_unspent) ? direct_headroom : job_unspent;

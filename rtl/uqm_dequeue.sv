@@ -62,6 +62,7 @@ module uqm_dequeue #(
   output logic [3:0][8:0]          bank_rd_addr,
   output logic                     link_rd_valid,
   output logic [8:0]               link_rd_addr,
+  output logic                     link_rd_follow,
   input  logic [15:0]              link_rd_data,
   output logic                     desc_rd_valid,
   output logic [8:0]               desc_rd_addr,
@@ -106,7 +107,7 @@ module uqm_dequeue #(
   logic                 job_done;
   logic [15:0]          job_unspent;
   logic                 transfer_busy;
-  logic [4:0]           transfer_tcont;
+  logic                 job_hold;
   logic                 rt_valid;
   logic [NUM_TCONT-1:0] rt_select;
   logic [15:0]          rt_bytes;
@@ -123,6 +124,7 @@ module uqm_dequeue #(
   logic                 walk_dq_packet;
   logic                 walk_link_req;
   logic [8:0]           walk_link_addr;
+  logic                 walk_link_follow;
   logic                 walk_free_req;
   logic [8:0]           walk_free_seg;
   logic                 flush_link_req;
@@ -161,7 +163,7 @@ module uqm_dequeue #(
     .job_unspent    (job_unspent),
     .eg_start       (eg_start),
     .transfer_busy  (transfer_busy),
-    .transfer_tcont (transfer_tcont),
+    .job_hold       (job_hold),
     .rt_valid       (rt_valid),
     .rt_select      (rt_select),
     .rt_bytes       (rt_bytes),
@@ -188,7 +190,7 @@ module uqm_dequeue #(
     .job_done       (job_done),
     .job_unspent    (job_unspent),
     .transfer_busy  (transfer_busy),
-    .transfer_tcont (transfer_tcont),
+    .job_hold       (job_hold),
     .hd_tcont       (hd_tcont),
     .hd_seg         (hd_seg),
     .hd_offset      (hd_offset),
@@ -213,8 +215,9 @@ module uqm_dequeue #(
     .bank_rd_addr   (bank_rd_addr),
     .link_req       (walk_link_req),
     .link_addr      (walk_link_addr),
+    .link_follow    (walk_link_follow),
     .link_grant     (walk_link_req),
-    .link_rd_data   (link_rd_data[8:0]),
+    .link_rd_data   (link_rd_data[9:0]),
     .desc_rd_valid  (desc_rd_valid),
     .desc_rd_addr   (desc_rd_addr),
     .desc_rd_data   (desc_rd_data),
@@ -274,9 +277,11 @@ module uqm_dequeue #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       link_rd_valid <= 1'b0;
+      link_rd_follow <= 1'b0;
       free_push <= 1'b0;
     end else begin
       link_rd_valid <= walk_link_req || flush_link_req;
+      link_rd_follow <= walk_link_follow;
       free_push <= walk_free_req || flush_free_req;
     end
   end

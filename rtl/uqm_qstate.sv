@@ -198,11 +198,16 @@ module uqm_qstate #(
   end
 
   // HEAD AND FLUSH READ
-  assign hd_seg = head_seg[hd_tcont[INDEX_BITS-1:0]];
-  assign hd_offset = head_offset[hd_tcont[INDEX_BITS-1:0]];
-  assign hd_next = head_next[hd_tcont[INDEX_BITS-1:0]];
-  assign hd_remain = head_remain[hd_tcont[INDEX_BITS-1:0]];
-  assign hd_port_id = head_port_id[hd_tcont[INDEX_BITS-1:0]];
+  // A head written in this cycle is passed through, because the dequeue may start the next burst of the same
+  // T-CONT in the cycle that it writes the head back.
+  logic head_through;
+
+  assign head_through = hw_valid && (hw_tcont == hd_tcont);
+  assign hd_seg = head_through ? hw_seg : head_seg[hd_tcont[INDEX_BITS-1:0]];
+  assign hd_offset = head_through ? hw_offset : head_offset[hd_tcont[INDEX_BITS-1:0]];
+  assign hd_next = head_through ? hw_next : head_next[hd_tcont[INDEX_BITS-1:0]];
+  assign hd_remain = head_through ? hw_remain : head_remain[hd_tcont[INDEX_BITS-1:0]];
+  assign hd_port_id = head_through ? hw_port_id : head_port_id[hd_tcont[INDEX_BITS-1:0]];
   assign hd_packets = packets[hd_tcont[INDEX_BITS-1:0]];
   assign hd_tail = tail_seg[hd_tcont[INDEX_BITS-1:0]];
   assign hd_appending = app_valid && (app_tcont == hd_tcont);

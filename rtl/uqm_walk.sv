@@ -172,6 +172,8 @@ module uqm_walk #(
   logic         reader_advance;                  // position is word 0 of the next segment of the packet
   logic         reader_packet_read;              // every word of the packet has been read
   logic         reader_parity;                   // toggles when the reader enters a new packet
+  logic [8:0]   reader_last_seg;                 // segment the reader left last, whose successor is reader_seg
+  logic         reader_last_ok;
 
   // SEGMENT CHAIN
   // Segments that follow the reader's segment in list order. The end flag of each link tells whether the next
@@ -231,14 +233,27 @@ module uqm_walk #(
   assign desc_result = desc_busy[2] && (desc_gen[2] == generation);
 
   // JOB START
+  // The next job also starts in the cycle that ends the wrap-up, so that short bursts follow each other without
+  // a gap. The head port then already shows the next job's T-CONT, except while the old head still waits for
+  // the chain, which needs the old T-CONT's tail. The queue state passes a head written in the same cycle
+  // through, and the packet that the last step has taken off is not counted yet.
   logic start;
   logic start_reads;
+  logic start_early;
+  logic wrap_chain;                              // the old head waits for the chain at a packet end
+  logic same_tcont;
+  logic [9:0] start_packets;
 
-  assign start = (mode == IDLE) && job_valid && (lead < 16'(LEAD_LIMIT)) && !free_almost_full
+  assign wrap_chain = (head_kind == HEAD_PACKET_END) && !head_next_packet_ok;
+  assign same_tcont = (job_tcont == job_tcont_q);
+  assign start_early = (mode == WRAP) && wrap_done && (!wrap_chain || same_tcont)
+                       && !(finish_handover && same_tcont);
+  assign start = ((mode == IDLE) || start_early) && job_valid && (lead < 16'(LEAD_LIMIT)) && !free_almost_full
                  && !job_hold && !(finish_busy && (finish_tcont == job_tcont));
-  assign start_reads = start && job_known && (hd_packets != 10'd0);
+  assign start_packets = hd_packets - 10'(dq_valid && dq_packet_dec && same_tcont);
+  assign start_reads = start && job_known && (start_packets != 10'd0);
   assign job_take = start;
-  assign hd_tcont = (mode == IDLE) ? job_tcont : job_tcont_q;
+  assign hd_tcont = ((mode == IDLE) || ((mode == WRAP) && !wrap_chain)) ? job_tcont : job_tcont_q;
   assign walk_busy = (mode != IDLE);
   assign walk_tcont = job_tcont_q;
 
@@ -264,6 +279,7 @@ module uqm_walk #(
   // READ POSITION
   logic        use_entry;                        // the read takes word 0 of chain entry 0
   logic        lead_enough;
+  logic        stall_now;                        // no word to plan at a frame boundary
   logic        entry_seg_now;
   logic        entry_desc_now;
   logic        can_read;
@@ -297,7 +313,8 @@ module uqm_walk #(
 
   // A word that starts a packet is read only if the lead in the cycle that plans it will be 1 or more. Such a
   // frame starts at lane 0, so its first step plans at least 3 lanes, or a header and a full word and later
-  // at least 1 more lane per step. The lanes of this cycle's step are taken at their least.
+  // at least 1 more lane per step. The lanes of this cycle's step are taken at their least, and a stalled step
+  // counts the underrun frames that it inserts.
   always_comb begin
     logic [9:0]  lanes_left;
     logic [15:0] least;
@@ -305,6 +322,8 @@ module uqm_walk #(
     least = 16'd0;
     if ((mode == PLAN) && tag_valid) begin
       least = (frame_left == 12'd0) ? 16'd3 : (lanes_left < 10'd4) ? 16'(lanes_left) : 16'd4;
+    end else if (stall_now && (lead < 16'd5)) begin
+      least = (room < 14'd6) ? 16'(room) : 16'd6;
     end
     lead_enough = (lead + least >= 16'd5);
   end
@@ -389,6 +408,7 @@ module uqm_walk #(
       reader_advance <= 1'b0;
       reader_packet_read <= 1'b0;
       reader_parity <= 1'b0;
+      reader_last_ok <= 1'b0;
       chain_count <= 3'd0;
       chain_start <= '0;
       chain_desc_ok <= '0;
@@ -417,6 +437,7 @@ module uqm_walk #(
         fetching <= start_reads;
         reader_advance <= 1'b0;
         reader_packet_read <= 1'b0;
+        reader_last_ok <= 1'b0;
         chain_count <= 3'd0;
         chain_start <= '0;
         chain_desc_ok <= '0;
@@ -455,6 +476,7 @@ module uqm_walk #(
 
         // chain queue: pop at the reader, push at a link result
         if (chain_pop) begin
+          reader_last_ok <= 1'b1;
           for (int i = 0; i < CHAIN - 1; i++) begin
             chain_start[i] <= chain_start[i + 1];
             chain_desc_ok[i] <= chain_desc_ok[i + 1];
@@ -518,6 +540,7 @@ module uqm_walk #(
         reader_port_id <= read_port_id;
       end
       if (chain_pop) begin
+        reader_last_seg <= reader_seg;
         for (int i = 0; i < CHAIN - 1; i++) begin
           chain_seg[i] <= chain_seg[i + 1];
           chain_length[i] <= chain_length[i + 1];
@@ -672,7 +695,6 @@ module uqm_walk #(
   logic         boundary;
   logic         fill_now;                        // this step plans fill
   logic         frame_now;                       // this step starts a data frame
-  logic         stall_now;                       // no word to plan at a frame boundary
 
   assign commit_now = first_step ? job_commit : commit_left;
   assign use_remain = (16'(tag_remain) <= commit_now) && ((room_limit > 14'd511) || (tag_remain <= {room_limit[9:0], 2'b00}));
@@ -1029,21 +1051,6 @@ module uqm_walk #(
       carry <= step_last_q ? 2'd0 : carry + lanes_last[1:0];
       case (mode)
         IDLE: begin
-          if (start) begin
-            mode <= PLAN;
-            job_tcont_q <= job_tcont;
-            first_step <= 1'b1;
-            room <= job_size;
-            room_limit <= job_size - 14'd2;
-            frame_left <= 12'd0;
-            fill_zeros <= 12'd0;
-            data_over <= 1'b0;
-            head_dirty <= 1'b0;
-            head_next_packet_ok <= 1'b0;
-            head_free_deferred <= 1'b0;
-            head_written <= 1'b0;
-            done_sent <= 1'b0;
-          end
         end
         PLAN, FILL: begin
           first_step <= 1'b0;
@@ -1089,13 +1096,31 @@ module uqm_walk #(
         head_next_packet_ok <= 1'b1;
         head_next_ok <= tag_next_ok;
       end
-      if (head_free_push) begin
+      // The finisher frees the segment of a head that it takes over, and the wrap-up may still wait for job_done.
+      if (head_free_push || finish_handover) begin
         head_free_deferred <= 1'b0;
       end
 
       // next segment of the head
       if (link_result && (link_seg[2] == head_seg) && !head_set) begin
         head_next_ok <= 1'b1;
+      end
+
+      // job start, also over a wrap-up that ends in this cycle
+      if (start) begin
+        mode <= PLAN;
+        job_tcont_q <= job_tcont;
+        first_step <= 1'b1;
+        room <= job_size;
+        room_limit <= job_size - 14'd2;
+        frame_left <= 12'd0;
+        fill_zeros <= 12'd0;
+        data_over <= 1'b0;
+        head_dirty <= 1'b0;
+        head_next_packet_ok <= 1'b0;
+        head_free_deferred <= 1'b0;
+        head_written <= 1'b0;
+        done_sent <= 1'b0;
       end
     end
   end
@@ -1134,10 +1159,32 @@ module uqm_walk #(
                           || ((head_kind == HEAD_VALID) && (head_offset >= 4'd4)
                               && (16'(head_remain) > {10'd0, 4'd15 - head_offset, 2'b00} + 16'd4));
 
+  // The next burst's start segment often has its successor in the chain or behind the reader already. Handing
+  // it over saves that burst a link read before its first word of the next packet, and the finisher a hop.
+  logic [8:0] after_key;
+  logic       after_found;
+  logic [8:0] after_seg;
+
+  always_comb begin
+    after_key = (head_kind == HEAD_ADVANCE) ? head_next : head_seg;
+    after_found = (chain_count != 3'd0) && (reader_seg == after_key);
+    after_seg = chain_seg[0];
+    if (reader_last_ok && (reader_last_seg == after_key)) begin
+      after_found = 1'b1;
+      after_seg = reader_seg;
+    end
+    for (int i = 0; i < CHAIN - 1; i++) begin
+      if ((chain_count > 3'(i + 1)) && (chain_seg[i] == after_key)) begin
+        after_found = 1'b1;
+        after_seg = chain_seg[i + 1];
+      end
+    end
+  end
+
   always_comb begin
     head_write_seg = head_seg;
     head_write_offset = head_offset;
-    head_write_next = head_next_ok ? head_next : head_seg;
+    head_write_next = head_next_ok ? head_next : after_found ? after_seg : head_seg;
     head_write_remain = head_remain;
     head_write_port_id = head_port_id;
     head_ready = 1'b1;
@@ -1145,20 +1192,21 @@ module uqm_walk #(
       HEAD_ADVANCE: begin
         head_write_seg = head_next;
         head_write_offset = 4'd0;
-        head_write_next = head_next;
+        head_write_next = after_found ? after_seg : head_next;
         head_ready = head_next_ok;
       end
       HEAD_VALID: begin
-        head_ready = !head_need_next || head_next_ok;
+        head_ready = !head_need_next || head_next_ok || after_found;
       end
       HEAD_PACKET_END: begin
         if (!head_next_packet_ok) begin
           head_write_seg = chain_seg[0];
           head_write_offset = 4'd0;
           head_write_next = (chain_count > 3'd1) ? chain_seg[1] : chain_seg[0];
-          head_write_remain = chain_length[0];
-          head_write_port_id = chain_port_id[0];
-          head_ready = reader_packet_read && (chain_count != 3'd0) && chain_start[0] && chain_desc_ok[0];
+          head_write_remain = entry_desc_now ? desc_rd_data[11:0] : chain_length[0];
+          head_write_port_id = entry_desc_now ? desc_rd_data[31:16] : chain_port_id[0];
+          head_ready = reader_packet_read && (chain_count != 3'd0) && chain_start[0]
+                       && (chain_desc_ok[0] || entry_desc_now);
         end
       end
       default: begin
