@@ -7,9 +7,9 @@ export EQUIV_PORTS := scan_out
 export EQUIV_CONSTANTS := scan_en: 0, test_mode: 0
 export EQUIV_BUDGET ?= 840
 
-# The reference and every check are made again on each call, because they take seconds and a result kept from
-# another netlist or another RTL would pass unseen. The RTL ties the scan outputs low and the layout drives them
-# from the chains, so they leave both sides.
+# The reference and the checks run again on every call, so that a result kept from another netlist or another
+# RTL can never pass unseen. The RTL ties the scan outputs low and the layout drives them from the chains, so they
+# leave both sides.
 equiv_ref:
 	@mkdir -p $(EQUIV_DIR)
 	gatesyn ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) $(addprefix --remove-port ,$(EQUIV_PORTS)) \

@@ -7,13 +7,11 @@ PNR_RUN = laypnr -exit -no_splash -threads $(THREADS)
 # endpoints are let pass, because some are open in one mode by design and the flow judges them over all modes.
 PNR_STRICT_RUN = $(PNR_RUN) --no-guess --allow STA-9764 tools/strict.tcl
 
-# SIMULATION AND EQUIVALENCE
-SIM = poppy sim
+# SIMULATION
 # $(call SIM_RUN,TOP,FILE_LIST) simulates in four states and exits non-zero on $$error; GATESIM_RUN does the same on a
 # netlist with the kit's cell models, without their timing.
 SIM_RUN = poppy sim --timescale 1ns/1ps --top $(1) -f $(2)
 GATESIM_RUN = poppy sim --timescale 1ns/1ps -nospecify --top $(1) -f $(2)
-EQUIV = eqcheck
 
 # PICTURES
 IMAGE_RUN = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS)
