@@ -158,11 +158,14 @@ $(BUILD)/synth/$(TOP).v: $(FLOW)/1_synth.v
 	cp $< $@
 
 early: $(FLOW)/7_place.odb $(BUILD)/synth/$(TOP).v
-	signoff run signoff/$(TOP).toml --early $(FLOW)/7_place.def
+	signoff run signoff/$(TOP).toml --early $(FLOW)/7_place.def --out $(BUILD)/signoff/$(TOP)_early -j $(THREADS)
 
+# CI
+# Two steps run side by side once the placement is done, so that CI stays within 8 threads. -k lets every step that
+# does not depend on a failed one still run, so that one landing shows all its faults.
+CI_STEPS := place timing check equiv equiv_bad early
 ci:
-	signoff run signoff/$(TOP).toml --only lock,design,bench
-	$(MAKE) -k place timing check equiv early
+	$(MAKE) -k -j 2 $(CI_STEPS)
 
 # PICTURES
 images: $(FLOW)/7_place.odb

@@ -13,7 +13,7 @@ source constraints/uqm_scan_groups.sdc
 
 # TARGETS OF THE SPECIFICATION
 set target_utilization 0.52
-set target_chains 16
+set target_chains 32
 set target_balance 0.05
 set signal_layer_range {Metal1 Metal5}
 
@@ -167,13 +167,16 @@ check layers {
 }
 
 # SCAN CHAINS
-# A chain is followed from its scan input to its scan output, from each scan data pin to the next through any
-# buffers that repair has put on the way.
+# A chain is followed from its scan input to its scan output, from each scan data pin to the next through the
+# buffers and inverters that repair has put on the way. An odd count of inverters between two flops is a fault.
+proc is_repeater {master} {
+    return [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master] || [string match sg13g2_inv_* $master]}]
+}
 proc next_flops {net} {
-    set waiting [list $net]
+    set waiting [list $net 0]
     set found {}
     while {[llength $waiting]} {
-        set waiting [lassign $waiting net]
+        set waiting [lassign $waiting net inverted]
         foreach iterm [$net getITerms] {
             if {[$iterm getIoType] ne "INPUT"} {
                 continue
@@ -181,26 +184,30 @@ proc next_flops {net} {
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
             if {[[$iterm getMTerm] getName] eq $::scan_data_pin && $master in [dict values $::scan_equivalents]} {
-                lappend found $inst
-            } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
-                lappend waiting {*}[output_nets $inst]
+                lappend found $inst $inverted
+            } elseif {[is_repeater $master]} {
+                foreach next [output_nets $inst] {
+                    lappend waiting $next [expr {$inverted ^ [string match sg13g2_inv_* $master]}]
+                }
             }
         }
     }
     return $found
 }
-proc ends_chain {net chain} {
+proc ends_chain {net chain {inverted 0}} {
     foreach terminal [$net getBTerms] {
         if {[$terminal getName] eq "scan_out\[$chain\]"} {
-            return 1
+            return [expr {$inverted ? -1 : 1}]
         }
     }
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[$iterm getIoType] eq "INPUT" && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        set master [[$inst getMaster] getName]
+        if {[$iterm getIoType] eq "INPUT" && [is_repeater $master]} {
             foreach next [output_nets $inst] {
-                if {[ends_chain $next $chain]} {
-                    return 1
+                set found [ends_chain $next $chain [expr {$inverted ^ [string match sg13g2_inv_* $master]}]]
+                if {$found} {
+                    return $found
                 }
             }
         }
@@ -228,11 +235,14 @@ check chains {
         set net [$terminal getNet]
         set length 0
         set last ""
-        while {![ends_chain $net $chain]} {
+        while {![set end [ends_chain $net $chain]]} {
             set next [next_flops $net]
-            if {[llength $next] != 1} {
+            if {[llength $next] != 2} {
                 lappend faults "chain $chain forks or breaks after [expr {$last eq {} ? {its scan input} : [$last getName]}]"
                 break
+            }
+            if {[lindex $next 1]} {
+                lappend faults "chain $chain inverts after [expr {$last eq {} ? {its scan input} : [$last getName]}]"
             }
             set name [[lindex $next 0] getName]
             if {[dict exists $seen $name]} {
@@ -246,6 +256,9 @@ check chains {
             set last [lindex $next 0]
             incr length
             set net [[$last findITerm Q] getNet]
+        }
+        if {$end < 0} {
+            lappend faults "chain $chain reaches scan_out\[$chain\] inverted"
         }
         if {$last ne "" && [string match $synchronizer_first_stage [$last getName]]} {
             lappend faults "chain $chain ends on the synchronizer stage [$last getName]"

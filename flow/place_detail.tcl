@@ -21,6 +21,12 @@ repair_tie_fanout sg13g2_tiehi/L_HI
 
 # LEGALIZE
 detailed_placement
+
+# SETUP REPAIR
+# Clocks are still ideal here. The tree stage repairs again on propagated clocks, so this pass only sizes the
+# drivers and buffers the long wires that the macro moves leave behind.
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
 optimize_mirroring
 check_placement
 
