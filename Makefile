@@ -51,7 +51,7 @@ define pnr_stage
 	$(PNR_RUN) $(1) > $(LOGS)/$(2).log 2>&1 || { tail -20 $(LOGS)/$(2).log; exit 1; }
 endef
 
-.PHONY: synth floorplan power place timing route_trial early ci check check_plan check_plan_bad images flow clean_flow FORCE
+.PHONY: bench model synth floorplan power place timing route_trial early ci check check_plan check_plan_bad images flow clean_flow FORCE
 
 flow: place timing check equiv
 
@@ -163,7 +163,16 @@ early: $(FLOW)/7_place.odb $(BUILD)/synth/$(TOP).v
 # CI
 # Two steps run side by side once the placement is done, so that CI stays within 8 threads. -k lets every step that
 # does not depend on a failed one still run, so that one landing shows all its faults.
-CI_STEPS := place timing check equiv equiv_bad early
+# VERIFICATION
+# The bench runs on the RTL in the sign-off command, with the mutants drawn from it.
+bench:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(BUILD)/signoff/$(TOP)_bench -j $(THREADS)
+
+# Protocol models, outside CI.
+model:
+	$(MAKE) -C model
+
+CI_STEPS := bench place timing check equiv equiv_bad early
 ci:
 	$(MAKE) -k -j 2 $(CI_STEPS)
 
