@@ -210,6 +210,8 @@ package uqm_bench_pkg;
 
     function void monitor_egress();
       if (!vif.eg_valid) begin
+        if (vif.cycle >= model.window_start && vif.cycle < model.window_end)
+          model.note("no egress beat in the window");
         if (vif.eg_start || vif.eg_end)
           error($sformatf("eg_start %b eg_end %b without eg_valid", vif.eg_start, vif.eg_end));
         if (egress_busy)
@@ -372,7 +374,7 @@ package uqm_bench_pkg;
       if (address >= TCONT_THRESHOLD && address < TCONT_THRESHOLD + model.num_tcont)
         model.write_threshold(address - TCONT_THRESHOLD, data[15:0]);
       if (address == COMMAND && data[1])
-        model.flush_command(data[12:8], vif.cycle);
+        model.flush_command(data[12:8]);
     endfunction
 
     task reg_write(int address, logic [31:0] data);
@@ -403,8 +405,9 @@ package uqm_bench_pkg;
     task finish_run();
       int total;
       total = model.errors + bench_errors;
-      $display("%0d cycles, %0d packets, %0d requests, %0d bursts", vif.cycle, model.packets.size(),
-               model.requests.size(), model.bursts_seen);
+      $display("%0d cycles, %0d packets, %0d requests, %0d bursts; frames: %0d data (%0d cut), %0d underrun, %0d fill",
+               vif.cycle, model.packets.size(), model.requests.size(), model.bursts_seen, model.data_frames,
+               model.cut_fragments, model.underrun_frames, model.idle_frames);
       if (total == 0)
         $display("BENCH PASS");
       else
@@ -696,6 +699,11 @@ package uqm_bench_pkg;
       join_none
       repeat (300) @(negedge vif.clk);
       measure(16000, "");
+      if (window_stalls > 0)
+        error($sformatf("%0d ingress beats waited in the sustained window", window_stalls));
+      if (model.data_beats < 16000)
+        error($sformatf("%0d of 16000 cycles in the sustained window carried no data frame",
+                        16000 - model.data_beats));
       $display("FIGURE first_word_latency_cycles %0d", model.worst_uncontended);
       $display("FIGURE dbru_latency_cycles %0d", model.worst_dbru);
 
@@ -907,6 +915,9 @@ package uqm_bench_pkg;
       join_none
       repeat (200) @(negedge vif.clk);
       measure(2000, "short65_");
+      // 65-byte packets need five reads for 76 bytes of frame, so 950 per 1,000 is the stated share
+      if (model.data_bytes * 1000 < 950 * 16 * 2000)
+        error($sformatf("65-byte data share %0d per 1,000, below 950", permille(model.data_bytes, 16 * 2000)));
       drain();
       check_quiet("short65");
     endtask
@@ -987,6 +998,9 @@ package uqm_bench_pkg;
       traffic_ready = 1'b0;
       reg_expect(STATUS, 32'h2, 32'h2);
       start = vif.cycle;
+      // requests while BIST runs are ignored: no burst, no DBRu, no count
+      grant(id_of(0), 20, 1'b1);
+      grant(16'h3ABC, 1, 1'b1);
       do begin
         repeat (200) @(negedge vif.clk);
         if (vif.in_ready)
@@ -1058,6 +1072,11 @@ package uqm_bench_pkg;
       // a second flush while the first is busy is ignored
       reg_write(COMMAND, {19'b0, 5'd4, 6'b0, 2'b10});
       reg_expect(STATUS, 32'h10, 32'h30);
+      // an enable written while the flush is busy waits for flush_done
+      enable(2);
+      grant(id_of(2), 40, 1'b1);
+      send(2, 80, port_of(2, 3));
+      wait_ingress();
       wait_flush();
       settle();
       reg_expect(TCONT_BYTES + 2, 32'h0);
@@ -1438,6 +1457,8 @@ package uqm_bench_pkg;
       test_name = name;
       seed = run_seed;
       model.verbose = $test$plusargs("verbose");
+      if (encoding_errors() != 0)
+        error("the model's HEC or CRC-8 misses the specification's vectors");
       drive_ingress_idle();
       fork
         cycle_loop();

@@ -58,6 +58,24 @@ package uqm_model_pkg;
     return {occupancy, crc8(occupancy)};
   endfunction
 
+  // Test vectors of the interface specification, so that a wrong encoder fails every run
+  function automatic int encoding_errors();
+    int errors;
+    errors = 0;
+    errors += xgem_header(0, 16'hFFFF, 1) != 64'h0000FFFF0000299E;
+    errors += xgem_header(64, 16'h0001, 1) != 64'h010000010000201C;
+    errors += xgem_header(392, 16'h0123, 0) != 64'h0620012300000269;
+    errors += xgem_header(1500, 16'h0123, 1) != 64'h1770012300002AA0;
+    errors += xgem_header(16380, 16'hFFFF, 1) != 64'hFFF0FFFF00003541;
+    errors += dbru_word(24'h000000) != 32'h00000000;
+    errors += dbru_word(24'h000001) != 32'h00000107;
+    errors += dbru_word(24'h000100) != 32'h00010015;
+    errors += dbru_word(24'h001F40) != 32'h001F4053;
+    errors += dbru_word(24'h123456) != 32'h1234567C;
+    errors += dbru_word(24'hFFFFFF) != 32'hFFFFFF0F;
+    return errors;
+  endfunction
+
   // PACKET CONTENT
   // Bytes 0 to 2 carry the serial, so the first word of a frame names its packet.
   function automatic logic [7:0] packet_byte(int serial, int index);
@@ -91,17 +109,6 @@ package uqm_model_pkg;
     return a > b ? a : b;
   endfunction
 
-  // Payload of the next frame from room r, commit k and packet remainder L
-  function automatic int frame_payload(int room, longint commit, int remaining);
-    longint p;
-    if (room < 12)
-      return 0;
-    p = min2(min2(remaining, commit), room - 8);
-    if (p < remaining)
-      p = p & ~3;
-    return p > 0 ? int'(p) : 0;
-  endfunction
-
   // Idle frames closing r bytes of room; -1 stands for the short idle word
   function automatic void fill_plan(int room, ref int plis[$]);
     int r;
@@ -132,12 +139,10 @@ package uqm_model_pkg;
     int tcont;
     int port;
     int length;
-    longint sop_cycle;
     longint eop_cycle;                 // -1 while beats still arrive
     fate_t fate;
     bit complete;
     bit queued;                        // in its T-CONT's queue list
-    bit seen;                          // its first byte has left
   endclass
 
   class request_rec;
@@ -250,7 +255,6 @@ package uqm_model_pkg;
     int next_burst;
     int next_dbru;
     bit flush_pending[MAX_TCONT];
-    longint flush_cycle[MAX_TCONT];
 
     int live_tcont = -1;               // T-CONT of the burst on the egress now
     int live_beats;                    // its beats so far
@@ -264,13 +268,11 @@ package uqm_model_pkg;
     longint data_bytes;
     longint read_words;
     longint bursts_seen;
-    int worst_first_word;
     int worst_dbru;
     int worst_uncontended;
     int data_frames;
     int idle_frames;
     int underrun_frames;
-    int short_idles;
     int cut_fragments;
     int resume_classes[16];
 
@@ -295,7 +297,7 @@ package uqm_model_pkg;
 
     // RESET AND CLEAR
     function void reset_state();
-      for (int t = 0; t < num_tcont; t++) begin
+      for (int t = 0; t < MAX_TCONT; t++) begin
         enable[t] = 0;
         alloc_id[t] = 0;
         threshold[t] = 16'hFFFF;
@@ -307,7 +309,7 @@ package uqm_model_pkg;
       overflow_maybe = 0;
       unresolved = 0;
       abandon_requests();
-      for (int t = 0; t < num_tcont; t++)
+      for (int t = 0; t < MAX_TCONT; t++)
         clear_tcont(t);
     endfunction
 
@@ -471,7 +473,6 @@ package uqm_model_pkg;
       p.tcont = tcont;
       p.port = port;
       p.length = length;
-      p.sop_cycle = cycle;
       p.eop_cycle = -1;
       verdict = admission(tcont, length, cycle);
       p.fate = verdict;
@@ -547,7 +548,8 @@ package uqm_model_pkg;
     // ALLOCATION REQUESTS
     function void request(int id, int size, bit want_dbru, longint cycle, bit contended);
       request_rec r;
-      int waiting;
+      int waiting_lo;
+      int waiting_hi;
       longint app_lo;
       longint app_hi;
       r = new();
@@ -568,18 +570,21 @@ package uqm_model_pkg;
       if (size == 1)
         error_count++;
 
-      // FIFO entry
-      waiting = 0;
+      // FIFO entry, counting earlier requests whose first beat has not shown yet
+      waiting_lo = 0;
+      waiting_hi = 0;
       for (int i = next_burst; i < requests.size(); i++)
-        if (requests[i].burst && requests[i].fate != DROP && requests[i].first_beat < 0)
-          waiting++;
+        if (requests[i].burst && requests[i].first_beat < 0) begin
+          waiting_hi++;
+          waiting_lo += requests[i].fate == ADMIT;
+        end
       if (size == 0) begin
         r.fate = DROP;
         r.burst = 0;
-      end else if (waiting < FIFO_DEPTH) begin
+      end else if (waiting_hi < FIFO_DEPTH) begin
         r.fate = ADMIT;
         r.burst = 1;
-      end else if (waiting >= FIFO_DEPTH + 3) begin
+      end else if (waiting_lo >= FIFO_DEPTH + 3) begin
         r.fate = DROP;
         r.burst = 0;
         overflow_seen = 1;
@@ -1040,7 +1045,6 @@ package uqm_model_pkg;
       p = packets[list.queue[0]];
       if (p.fate == MAYBE)
         admit(p);
-      p.seen = 1;
       head_offset[t] += bytes_sent;
       sent[t] += bytes_sent;
       if (head_offset[t] == p.length) begin
@@ -1094,6 +1098,8 @@ package uqm_model_pkg;
           end
         if (has_data && cycle >= window_start && cycle < window_end)
           data_beats++;
+        if (!has_data && cycle >= window_start && cycle < window_end)
+          note($sformatf("beat %0d of request %0d carries no data frame", b, r.index));
         if (has_data && b == 0 && !r.contended) begin
           int latency;
           latency = int'(first_cycle - r.cycle) + 1;
@@ -1107,11 +1113,10 @@ package uqm_model_pkg;
     endfunction
 
     // FLUSH
-    function void flush_command(int t, longint cycle);
+    function void flush_command(int t);
       if (t >= num_tcont || enable[t] || flush_pending[t])
         return;
       flush_pending[t] = 1;
-      flush_cycle[t] = cycle;
     endfunction
 
     // The flush runs once t's requests are done; its data never leaves

@@ -65,7 +65,6 @@ module uqm_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
-    #0;
     bench = new(pins, period_ns, test_period_ns);
     bench.main(test_name, seed);
   end
