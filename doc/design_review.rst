@@ -4,11 +4,13 @@ Yarmouth-UQM design review
 
 The plan was reviewed before design work began, against the requirements alone, by reviewers who had no part in it.
 They worked concrete cases through it and reported only faults that they could show with a failing case. These are
-R1 to R10 (serious) and m1 to m10 (minor). A second pass over the fixed plan found six more cases, C1 to C6. C7 came up
-while the port specification was written, and it changes the floorplan. The plan and *Yarmouth-UQM at its ports* carry
-every fix below.
+R1 to R10 (serious) and m1 to m10 (minor). A second pass over the fixed plan found six more cases, C1 to C6. The
+architecture changed after that, while the ports were specified, after trial synthesis, and when the testbench, the
+protocol models and the layout ran. Those changes are listed in the same form under Later changes and Protocol
+models, each with the case that forced it. The plan and *Yarmouth-UQM at its ports* carry every fix below.
 
-The last column names the testbench run or the flow run that covers each finding. Model means the protocol models.
+The last column names the testbench run (see *Yarmouth-UQM plan*, section Verification) or the flow run that covers
+each finding. Bench results are those of the runs of 08:35 unless another run is named.
 
 Findings
 ========
@@ -29,7 +31,7 @@ Findings
      - Serious
      - The head holds the packet's remaining bytes, port ID and next segment. The descriptor is read only for a new
        head packet, and the first read of a burst takes words w and w + 1.
-     - resume
+     - resume (first-word latency 8 at every offset class)
    * - R2
      - An empty T-CONT granted 25 words is left with 4 bytes after twelve 8-byte idle frames, which no idle frame can
        close.
@@ -42,28 +44,29 @@ Findings
      - Serious
      - Only beats of data frames count, ``read_permille`` is recorded beside it, and the data-share limit for
        lengths of 16k + 1 to 16k + 4 bytes is stated and measured.
-     - workload, short65
+     - workload (999, see A6), short65 (972)
    * - R4
      - T-CONT 3 drains its only packet and frees tail segment 17, which T-CONT 5 reuses. T-CONT 3's next append
        writes link 17 and corrupts T-CONT 5's list. In a second case the dequeue reads the tail's link before an
        append rewrites it and follows a stale pointer.
      - Serious
      - A packet count per T-CONT and the three link rules of the queue state.
-     - link_race, model
+     - link_race, pipeline model
    * - R5
      - BIST after reset or during traffic overwrites the free list through the BIST ports. Every later pop returns
        segment 0 and the queues loop.
      - Serious
      - BIST starts only with traffic disabled and the datapath idle, or is refused with a status bit. At its end the
-       free list initialises again and the queue state clears. Banks are tested two at a time.
-     - bist, gate simulation on the final netlist
+       free list initialises again and the queue state clears. Bank macros are tested two at a time, one bank per
+       pass.
+     - bist. BIST on the final netlist is not run yet
    * - R6
      - A disabled T-CONT keeps its 300 segments for ever, and still wins every grant for its old Alloc-ID after that
        ID has moved to another T-CONT.
      - Serious
      - A disabled T-CONT never matches. A flush returns its segments after its queued allocations finish, and a
        request keeps the T-CONT that it matched on arrival.
-     - flush, regs
+     - flush
    * - R7
      - Six requests in six cycles overflow a 4-entry FIFO with no defined outcome. The lost request's commit is never
        returned, so BufOcc under-reports for ever.
@@ -83,54 +86,55 @@ Findings
      - Serious
      - Queue state, dequeue and DBRu share group 0, and the groups are numbered against the data flow so the main
        flow gets 15 ns. Other such paths are relaxed in the shift constraints with a written reason, hold kept.
-     - Shift timing at placement and at sign-off
+     - Placement run 3 (shift setup +0.438 ns, hold +0.235 ns), sign-off run 4 (shift met at slow and fast)
    * - R10
      - A 0.4 ns macro clock advance gives a 0.7 ns spread against the 0.6 ns skew limit, and still leaves macro input
        hold at the slow corner short by up to 0.28 ns.
      - Serious
      - At most 0.2 ns of advance, and hold repaired at the slow corner too, with delay cells on the macro inputs
        counted in the 8% hold-buffer share.
-     - Clock tree run (skew and hold-share scripts), hold at sign-off
+     - Layout run 4 (macro clocks 0.081 ns behind to 0.035 ns ahead, 1,282 hold buffers, 1.24%), sign-off run 4
+       (hold met in every mode and corner). The project's skew and hold-share scripts are not run yet
    * - m1
      - The latency table mixed register and port cycles, and drove the macro addresses through a 24 to 1 select in
        the same cycle.
      - Minor
      - One convention, with the head select registered in cycle 2. First beat on the port in cycle 7, DBRu in
        cycle 4.
-     - workload, resume
+     - workload (latencies 8 and 5), resume
    * - m2
      - A burst could send data appended after its commit, so committed exceeded queued and the DBRu over-reported.
      - Minor
      - A burst sends at most its commit.
-     - random
+     - random, link_race
    * - m3
      - Back-to-back bursts for one T-CONT selected a head that the previous burst had not yet moved.
      - Minor
      - The walk owns the head and the next burst starts from it.
-     - workload, random
+     - workload, random, fifo_full
    * - m4
      - A registered commit could miss the snapshot of the next request.
      - Minor
      - The commit in flight is forwarded into the snapshot.
-     - random
+     - regs, random, pipeline model
    * - m5
      - ``in_tcont`` of ``NUM_TCONT`` or more and ``al_size`` of 0 or 1 had no outcome, and 4 x 0 - 8 underflowed the
        commit.
      - Minor
      - Such packets are dropped at SOP and counted. Size 0 asks only for the DBRu, size 1 gets one zero beat and an
        error count, and the commit is floored at 0.
-     - random, fill
+     - oversize, regs, random
    * - m6
      - ``rst_n`` and ``test_rst_n`` reach registers directly in the test modes with no input delay, which fails the
        check for unconstrained endpoints. After a reset the classifier may be in mid-packet.
      - Minor
      - Both pins are bounded where they act. The ingress discards beats until an SOP, and a reset cuts a burst.
-     - resets, placement check in CI
+     - resets, the flow's check for unconstrained endpoints in CI
    * - m7
      - Metal2 and Metal4 are vertical in this kit, so the channel buses had only Metal3, about 82% of its tracks.
      - Minor
      - Buses on Metal3 and Metal5, and channels widened from the south strip.
-     - First global route
+     - Layout run 5 (79 gcell edges over capacity at global route, routed without violations)
    * - m8
      - The SRAM fast view is characterised at -55 C and the cells' at -40 C.
      - Minor
@@ -139,14 +143,13 @@ Findings
    * - m9
      - Whole modules, floorplan regions and flop balance cannot all hold with 16 chains.
      - Minor
-     - Chain counts per group are set after trial synthesis, whole T-CONT banks may move between groups, and 32
-       chains are used if needed. The count is fixed at freeze.
-     - Trial synthesis, chain check, scan shift simulation
+     - Superseded by A2.
+     - See A2
    * - m10
      - The threshold test ignores packets not yet appended, so a T-CONT can pass its threshold by up to two packets.
      - Minor
      - Stated in the specification, and the model allows the tolerance.
-     - random
+     - regs, random
    * - C1
      - Packets of 100 and 101 bytes are queued on one T-CONT, and requests of 30 and 100 words arrive back to back.
        They commit 112 and 89 bytes. The first burst sends 104 bytes, and the second, held to 89, cuts the 101-byte
@@ -154,7 +157,7 @@ Findings
      - Serious
      - The unspent commit of a burst passes to the next waiting requests of the T-CONT, up to 4 S - 8 each, and only
        the rest is taken off committed.
-     - resume
+     - fifo_full
    * - C2
      - An empty T-CONT granted 5,000 words needs an idle frame with a PLI of 19,992, beyond the 14-bit field.
      - Serious
@@ -166,59 +169,159 @@ Findings
      - Serious
      - ``bist_end`` empties the prefetch and the held segments, clears the queue state and restarts the free-list
        initialisation.
-     - bist
+     - bist (traffic after BIST fills the whole buffer), segment model
    * - C4
      - The walk fixes a frame's length for the room left and then puts an 8-byte underrun frame in front of it, so
        the burst runs 8 bytes past its grant.
      - Serious
      - The underrun frame's 8 bytes are counted against the room before the next frame's length is fixed and the head
        moves.
-     - short65, random
+     - short65, link_race, fill, random
    * - C5
      - A packet for T-CONT t is admitted, t is disabled, and a flush runs before the packet is appended. The append
        then links onto a tail that the flush has freed.
      - Serious
      - ``enq_pending`` per T-CONT. A flush starts only when t is disabled, has no queued allocation and no pending
        packet.
-     - flush
+     - flush (a packet still arriving), segment model
    * - C6
      - A 68-byte packet served by 4-word grants sends 8 bytes a burst. With 4 bytes left, the rule that ends a
        fragment 4 bytes early leaves nothing to send, and the T-CONT stalls for ever.
      - Serious
      - The rule is removed. A gap of 4 bytes gets a short idle.
      - fill
+
+Later changes
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
    * - C7
      - A burst that starts at word 0 or 2 of a segment reads words w and w + 1 from banks 0 and 1, or 2 and 3, which
        share a channel. One read bus per channel passes only one of them in cycle 5, and the first beat misses the
        8-cycle bound.
      - Serious
-     - Each bank has its own 128-bit read bus to the east. The channels carry two read buses each, about 36% of
-       their Metal3 and Metal5 tracks with the write bus.
-     - resume, workload, first global route
+     - Each bank has its own 128-bit read bus to the east, two per channel, about 36% of the channels' Metal3 and
+       Metal5 tracks with the write bus.
+     - resume, workload (first-word latency 8), layout runs 4 and 5
+   * - A1
+     - Trial synthesis of the whole top at 24 T-CONTs gave 71,836 cells against the planned 31,000, so the outline and
+       every area-based budget of the plan were off by a factor of two.
+     - Serious
+     - ``NUM_TCONT`` is 16, the end of the accepted range nearest the estimate (62,836 cells, 9,731 registers). The
+       core is sized from the synthesized netlist. The bench reads ``NUM_TCONT`` from CONFIG and uses the T-CONTs
+       above it as bad ones.
+     - Trial synthesis, floorplan check in CI, regs, oversize
+   * - A2
+     - With 16 T-CONTs the groups held 5,321, 2,740, 1,570 and 1,028 flops. The best split of 16 chains (8, 4, 2, 2)
+       lies 23% off the mean, and the best split of 32 chains still 5.7%.
+     - Serious
+     - 32 chains (``scan_in[31:0]``, ``scan_out[31:0]``). The free list and the link and descriptor wrappers move to
+       group 3, which gives 4,607, 2,740, 1,486 and 904 flops in 15, 9, 5 and 3 chains. The new paths from group 3
+       into the walk get 5 ns in shift and are relaxed with the other paths between groups, hold kept.
+     - Stitching of placement run 3 (297 to 308 flops, worst 2.4% from the mean), chain check in CI. The scan shift
+       simulation is not run yet
+   * - A3
+     - The link read address comes from the walk's register, so a hop takes three cycles. 65-byte packets span two
+       segments and five words, and the short65 run measured 722 per 1,000 bytes of data frames against the stated
+       950.
+     - Serious
+     - A 2:1 select (``link_rd_follow``) in front of the link macro's port B address takes the next segment from the
+       link capture register, so a hop takes two cycles. Packet starts come from the link end flag, and the walk reads
+       two words in one cycle inside a packet when it is behind.
+     - short65 (972), workload, link_race, pipeline model
+   * - A4
+     - In layout run 2 setup repair pulled the capture register of ``u_bank2.u_high.dout[4]`` across its bank row. No
+       wire crosses a row, so the read was routed round the bank array and missed by 4.85 ns at global route. About
+       1,000 nets had pins on both sides of a row, and the extracted design missed by 5.3 ns with about 640 slew
+       violations.
+     - Serious
+     - After global placement every cell on a macro edge's nets is moved to the pin side within 40 um of its pins,
+       bank cells are mirrored into the channel their macros face, and the rest is placed again incrementally.
+     - Placement run 3 (426 nets across a row, func setup +0.472 ns), layout run 5
+   * - A5
+     - In fifo_full, requests of 30 and 100 words for T-CONT 0 come one cycle apart. The second burst starts two cycles
+       after the first ends, because the next job waited for the unspent-commit transfer and for an idle cycle after
+       the wrap-up. The workload figure fell to 991.
+     - Serious
+     - The walk starts the next job in the cycle that ends the wrap-up, the next request takes its share of the
+       transfer in that cycle, and the queue state passes a head written in that cycle through.
+     - fifo_full, random, workload
+   * - A6
+     - In the workload run a burst opens with a short resumed fragment that ends its packet, and the walk inserts three
+       underrun frames behind it, so one beat carries no data. ``dequeue_permille`` is 999 against 1000 (cycle 18,275,
+       one beat in the two-state and two in the four-state simulator).
+     - Serious
+     - None yet. The fault is open, and the workload run fails on it.
+     - workload
+
+Protocol models
+===============
+
+The counterexamples of the protocol models (see *Yarmouth-UQM plan*, section Protocol models) are reviewed like the
+other findings. No bench run replays either of them yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - M1
+     - Pipeline model of 08:18 with 4 segments. The walk's head reaches the old tail in the cycle in which the
+       tail-link write of an append sits in its register. The link read of that address collides with the write,
+       and the dequeue follows a link that was never written.
+     - Serious
+     - The hand-off of the new first segment also covers a head that reaches the old tail while the tail write is
+       in its register. The RTL's walk does not ask for the link of a T-CONT's tail.
+     - Pipeline model of 08:34 (no error). No bench run yet, link_race comes nearest
+   * - M2
+     - Pipeline model of 08:20. A hand-off answers a link read, and the descriptor read that went out with it is
+       dropped, so the head never learns the new packet's length and the walk stalls.
+     - Serious
+     - A hand-off answers only the link, and the descriptor is still taken. In the RTL a head at a packet end takes a
+       descriptor that arrives in the same cycle.
+     - Pipeline model of 08:34 (no error). No bench run yet
 
 Checked and found to close
 ==========================
 
-The reviewers also worked these through and found them to close. They are estimates from reading, and the runs named
-must confirm them.
+The reviewers also worked these through and found them to close, as estimates from reading. The last column gives
+what the runs have shown since.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 40 60
 
    * - Item
-     - Confirmed by
+     - Result
    * - Area, with the macros at 1.53 mm2 or 33% of the core, and the outline and region fit
-     - First synthesis, placement check
+     - Did not close. The cells came to twice the estimate (A1), the macros take 28% of the core of 08:35, and
+       placement run 3 reached 50.1% utilization
    * - Pin pitch, tightest about 5.5 um on the east edge
-     - Floorplan run
+     - 6.1 um on the east edge of the core of 08:35, with 504 pins after A2
    * - Port budgets
-     - Placed timing, sign-off
+     - Placement run 3 met func setup (+0.472 ns). Sign-off run 4 missed setup by 0.520 ns on an internal path
    * - SRAM read path without clock advance, +0.7 ns for the 2P 512x32
-     - Placed and routed timing
-   * - List walk at two cycles per hop, enqueue at 1000 per 1,000 for 64 to 2,048 bytes, staging depth never above two
-     - workload
+     - Worst bank read +0.60 ns in placement run 3. Not yet confirmed on a signed-off routed design
+   * - List walk at two cycles per hop
+     - Closed only with the link read select (A3)
+   * - Enqueue at 1000 per 1,000 for 64 to 2,048 bytes
+     - workload and short65, 1000
+   * - Staging depth never above two
+     - Not measured. No offered beat waited in the workload and short65 windows
    * - DBRu encoding
-     - random, regs
+     - regs, random
    * - Functional and shift drop with the planned grid, about 10 mV and 5 mV against 19.2 mV
-     - Drop analysis of both loads
+     - Not analysed on a routed design. A dry run on an early netlist gave 2.4% (VDD) and 2.8% (VSS) for the shift
+       load of group 0 at 1.25 times the load, above the 2% limit

@@ -256,13 +256,13 @@ Register port, clocks and test (south)
      - 1 while shifting, changed only while both clocks are quiet
    * - ``scan_in``
      - in
-     - 16
+     - 32
      - shift clock of the chain's group
      - 8 ns
      - Scan chain inputs
    * - ``scan_out``
      - out
-     - 16
+     - 32
      - shift clock of the chain's group
      - 8 ns
      - Scan chain outputs, 0 until the chains are stitched in the layout
@@ -377,14 +377,9 @@ bytes of its T-CONT, and the committed count grows by that amount. An unknown re
 finds the FIFO full is dropped before it commits. It gets no burst, STATUS.alloc_overflow is set, and its DBRu is
 still sent if asked for.
 
-A request waits from its arrival until the dequeue takes it up. The dequeue takes up a request no earlier than the
-cycle in which the previous burst's first beat is on the port, and no later than its own first beat. For a request on
-the port in cycle c, let N be the number of earlier accepted requests whose first beat is not on the port by cycle
-c + 1. The outcome is:
-
-* N of 7 or less: the request is accepted
-* N of 10 or more: the request is dropped
-* N of 8 or 9: either, depending on the cycles of the take-up and of the FIFO entry.
+A request holds its FIFO entry until its burst's first beat is on the port. For a request on the port in cycle c, let
+N be the number of earlier accepted requests whose first beat is not on the port in cycle c + 1 or before. The request
+is accepted when N is 7 or less and dropped when N is 8, and N is never more than 8.
 
 The framer should keep at most 8 requests outstanding. Bursts leave in the order of their requests, and a dropped
 request leaves no gap in that order.
@@ -594,8 +589,8 @@ of the previous burst's last beat, and both bursts have 8 beats or more.
      - 1 beat of data frames per cycle
      - Back-to-back allocations, every granted T-CONT backlogged, packets of 64 to 2,048 bytes
    * - Data share, lengths 16k + 1 to 16k + 4 bytes
-     - (16k + 12) / (16k + 16)
-     - A long run of such packets, so 950 per 1,000 for 65 bytes
+     - At least (16k + 12) / (16k + 16)
+     - A long run of such packets, so at least 950 per 1,000 for 65 bytes
 
 Register port
 =============
@@ -647,7 +642,7 @@ reads 0 and ignores writes. That includes the per-T-CONT addresses of t at or ab
      - FREE_COUNT
      - RO
      - 0
-     - [9:0] segments in the free list
+     - [9:0] free segments, see below
    * - 0x005
      - DROP_COUNT
      - RO
@@ -671,7 +666,7 @@ reads 0 and ignores writes. That includes the per-T-CONT addresses of t at or ab
    * - 0x009
      - CONFIG
      - RO
-     - 24
+     - 16
      - [7:0] ``NUM_TCONT``
    * - 0x100 + t
      - TCONT_CFG
@@ -773,8 +768,8 @@ BIST
 ----
 
 A bist_start runs only when every T-CONT is disabled, STATUS shows dq_idle and enq_idle, and neither init_busy nor
-bist_busy is set. Otherwise it sets bist_refused and changes nothing else. A BIST runs March C- on all 11 macros
-(about 21,000 cycles, an estimate), writes BIST_FAIL, then clears every T-CONT's queue state and counts, empties the
+bist_busy is set. Otherwise it sets bist_refused and changes nothing else. A BIST runs March C- on all 11 macros,
+with bist_busy set for 20,484 cycles, writes BIST_FAIL, then clears every T-CONT's queue state and counts, empties the
 enqueue's held segments and initialises the free list again. bist_done is set when BIST ends, and init_busy follows for
 the 512 cycles of the initialisation. All queued data is lost.
 
@@ -854,9 +849,30 @@ usual.
 Scan
 ====
 
-In shift (``test_mode`` 1, ``scan_en`` 1) the core registers form 16 chains, ``scan_in[i]`` to ``scan_out[i]``, each
-inside one of four clock groups. The sequencer, running on ``test_clk``, gives group g one shift edge every fourth
-``test_clk`` cycle, one cycle after group g - 1, so every chain shifts at 50 MHz and the groups are 5 ns apart. The
-scan map handed over with the layout lists each chain's group and length. The macros are idle while ``scan_en`` is
-high. In capture (``test_mode`` 1, ``scan_en`` 0) all groups run on ``clk`` for two pulses and the timing is the
-functional timing.
+In shift (``test_mode`` 1, ``scan_en`` 1) the core registers form 32 chains, chain k from ``scan_in[k]`` to
+``scan_out[k]``, each inside one of four clock groups. The sequencer, running on ``test_clk``, gives group g one shift
+edge every fourth ``test_clk`` cycle, one cycle after group g - 1, so every chain shifts at 50 MHz and the groups are
+5 ns apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Group
+     - Shift clock
+   * - 0 to 14
+     - 0
+     - ``shift_clk0``
+   * - 15 to 23
+     - 1
+     - ``shift_clk1``
+   * - 24 to 28
+     - 2
+     - ``shift_clk2``
+   * - 29 to 31
+     - 3
+     - ``shift_clk3``
+
+The chain lengths depend on the stitching. The scan map handed over with the layout lists every flop of every chain
+in shift order, with its group. The macros are idle while ``scan_en`` is high. In capture (``test_mode`` 1,
+``scan_en`` 0) all groups run on ``clk`` for two pulses and the timing is the functional timing.

@@ -6,9 +6,12 @@ Yarmouth-UQM is the upstream queue manager of an XGS-PON ONU. It buffers upstrea
 upstream framer. Packets arrive from the UNI classifier on a 128-bit stream in the west, are cut into 64-byte segments
 in a 32 KB buffer of four banks, and leave in the east as XGEM frames inside the bursts that the framer asks for. On
 request it also reports each T-CONT's occupancy as a DBRu word. The block is built flat, as one level, on IHP SG13G2 at
-120 MHz, with about 31,000 cells and 11 SRAM macros.
+120 MHz, with 11 SRAM macros and about 63,000 cells after synthesis, twice the 31,000 of the first estimate (see Trial
+synthesis).
 
 What the block does at its ports, with every rule a checker needs, is specified in *Yarmouth-UQM at its ports*.
+
+Figures in this document name the run that produced them. Figures without a run are estimates.
 
 Names
 =====
@@ -28,7 +31,9 @@ Names
    * - Resets
      - ``rst_n`` (core, active low, asynchronous assert), ``test_rst_n`` (test-clock domain)
    * - Sizing parameter
-     - ``NUM_TCONT`` in ``uqm_pkg``, 16 (24 planned, 16 to 32 accepted; set at trial synthesis, see Size)
+     - ``NUM_TCONT`` in ``uqm_pkg``, 16 (24 planned, 16 to 32 accepted)
+   * - Scan chains
+     - 32, ``scan_in[31:0]`` and ``scan_out[31:0]``
    * - Corners
      - slow_1p08V_125C (setup and hold), typ_1p20V_25C (power and drop), fast_1p32V_m40C (hold)
 
@@ -59,10 +64,10 @@ Units
      - 4-entry free-segment prefetch, the packet's segment list (up to 32)
    * - ``uqm_bank`` (4)
      - 1
-     - Two 512x64 macros, write staging queue, dequeue-first arbitration, read capture register
+     - Two 512x64 macros, write staging queue, dequeue-first arbitration, read capture registers
      - Staging queue of 4 entries of 128 + 9 bits
    * - ``uqm_freelist``
-     - 2
+     - 3
      - Free-segment FIFO on its macro, initialisation, free count
      - Pointers, count
    * - ``uqm_qstate``
@@ -71,8 +76,9 @@ Units
      - ``NUM_TCONT`` register banks
    * - ``uqm_dequeue``
      - 0
-     - Allocation match and FIFO, commit, list walk, bank, link and descriptor reads, fragmentation and fill, flush
-     - 8-entry allocation FIFO, 8-beat prefetch buffer
+     - Contains ``uqm_alloc`` (allocation port, match, commit, request FIFO, unspent-commit transfer), ``uqm_walk``
+       (list walk, bank, link and descriptor reads, frame and fill planning) and ``uqm_flush``
+     - 8-entry request FIFO, the walk's head copy and lead count
    * - ``uqm_xgem``
      - 0
      - XGEM header fields and the 13-bit HEC
@@ -80,7 +86,7 @@ Units
    * - ``uqm_realign``
      - 0
      - 4-byte lane alignment, header insertion, padding, egress registers
-     - One beat of carry
+     - 8-beat FIFO in front of the egress port
    * - ``uqm_dbru``
      - 0
      - Snapshot, BufOcc, CRC-8, DBRu registers
@@ -99,8 +105,9 @@ Units
      - 2-bit phase counter
 
 SRAMs, clock gates, clock muxes and synchronizers sit behind wrappers (``uqm_sram_1p512x64``, ``uqm_sram_2p512x16``,
-``uqm_sram_2p512x32``, ``uqm_clock_gate``, ``uqm_clock_mux``, ``uqm_sync``). There is one module per file. The link and
-descriptor macros are instantiated in the top and belong to group 0, and the free-list macro to group 2.
+``uqm_sram_2p512x32``, ``uqm_clock_gate``, ``uqm_clock_mux``, ``uqm_sync``). There is one module per file. The link
+(``u_link``) and descriptor (``u_desc``) wrappers are instantiated in the top. They and the free list are clocked by
+group 3, which balances the scan chains (see Scan), although they are placed in the east and west.
 
 Enqueue
 -------
@@ -111,17 +118,17 @@ bit and the free count. The enqueue then takes a segment from its prefetch every
 segment to bank n with the segment number as the address. Inside a packet it writes the link from each segment to the
 next, and at the first segment the descriptor (length and port ID). It keeps the packet's segment list, so that a
 packet dropped for length returns nothing through the busy ports. Those segments stay with the enqueue, count as free
-in the next SOP test and are used by the next packet.
+in the next SOP test and are used first by the next packet.
 
 A packet is appended (``app_valid`` to ``uqm_qstate``) only when every one of its words has been written into its bank
 (``wr_retired``) and its own link and descriptor writes are done. Until then neither the dequeue nor the DBRu can see
-it, so the dequeue never reads a word that is still in a staging queue. The ingress exports ``enq_pending`` per T-CONT
-for the flush.
+it, so the dequeue never reads a word that is still in a staging queue. Without a bank conflict the append comes
+6 cycles after the packet's last beat moved on the port. The ingress exports ``enq_pending`` per T-CONT for the flush.
 
 The enqueue stalls (``in_ready`` low) only when a staging queue is full. Every packet starts in bank 0 and its beats
-rotate through the banks, so each bank sees at most one write every four cycles. The dequeue reads one word per cycle
-in the same rotation, so a bank is normally free in three cycles of four. A quick model of 64 to 2,048-byte traffic
-never needed more than two staging entries, and four leave room.
+rotate through the banks, so each bank sees at most one write every four cycles. A quick model of 64 to 2,048-byte
+traffic never needed more than two staging entries, and four leave room. The depth actually reached is not measured,
+but no offered beat waited in the workload and short65 windows.
 
 Buffer and memories
 -------------------
@@ -158,10 +165,11 @@ A bank serves one access per cycle. A dequeue read always goes ahead. An enqueue
 the bank is free and its staging queue is empty, and otherwise waits in the staging queue, which drains in order in
 the free cycles. The bank pulses ``wr_retired`` for each word written.
 
-Every macro DOUT pin drives a capture register placed beside the pin, and every macro input is driven from a register
-through at most the dequeue-first 2:1 select. A_DLY and B_DLY are tied to 1 and the byte masks to all ones. Each
-wrapper clocks its macro through a clock gate that is held off while ``scan_en`` is high, and the BIST clock pins take
-the same gated clock.
+Every macro DOUT pin drives a capture register, and every macro input is driven from a register through at most one
+2:1 select (the dequeue-first select of a bank, and the follow select of the link read address below). A_DLY and
+B_DLY are tied to 1 and the byte masks to all ones. Each wrapper clocks its macro through a clock gate that is held
+off while ``scan_en`` is high, and the BIST clock pins take the same gated clock. The capture registers run on the
+ungated group clock.
 
 Each bank has its own 128-bit read bus to the east, so four read buses leave the bank array, two through each channel.
 The first read of a burst takes words w and w + 1 from two banks at once, and when w is even those two banks share a
@@ -174,10 +182,8 @@ Each T-CONT holds, in flops:
 
 * the head: segment, word, next segment, and the head packet's remaining bytes and XGEM port ID, so that a resumed
   packet needs no descriptor read
-* the tail segment, the packet count, and a flag that the dequeue has already read the tail's link
+* the tail segment and the packet count
 * queued bytes and committed bytes, 16 bits each.
-
-The descriptor memory is read only when the head moves on to a new packet.
 
 Three ports update the counters in the same cycle, for any T-CONTs and also for one T-CONT:
 
@@ -186,19 +192,22 @@ Three ports update the counters in the same cycle, for any T-CONTs and also for 
   committed the unspent commit that no waiting request of the T-CONT can take
 * the commit of a new allocation adds its bytes to committed.
 
-Each T-CONT has its own adders, so no update waits for another. A burst never sends more than its commit, so committed
-never exceeds queued. The snapshot port reads the registered values, and a snapshot in cycle c does not contain the
-updates of cycle c. A commit that is registered but not yet applied is forwarded into the snapshot, because the
-request one cycle later must see it.
+Each T-CONT has its own adders, and the dequeue and commit ports select their T-CONT with a registered one-hot vector
+(``dq_select``, ``cm_select``), so no decode sits in front of the adders and no update waits for another. A burst
+never sends more than its commit, so committed never exceeds queued. The snapshot port reads the registered values,
+and a snapshot in cycle c does not contain the updates of cycle c. A commit that is registered but not yet applied is
+forwarded into the snapshot, because the request one cycle later must see it. A head that the walk writes back is
+passed through to a read of the same T-CONT in that cycle, so the next burst can start at once.
 
 The links between packets follow three rules, which the protocol models check:
 
 * an append to a T-CONT that holds no packet, once this cycle's dequeue update is counted, sets the head and writes no
   link
-* an append onto a tail whose link the dequeue has already read also hands the new first segment to the dequeue
-  through the queue state, and the dequeue takes it from there instead of the stale link
-* a segment is freed only when its last byte has been sent, never when it is read into the prefetch buffer, because a
-  cut frame resumes from it.
+* an append onto a tail that the walk has already reached must not leave the walk with a stale link. The walk does not
+  ask for the link of its T-CONT's tail (``hd_tail``), and the queue state reports an append to the T-CONT that the
+  walk reads in the same cycle (``hd_appending``)
+* a segment is freed only when its last byte has been sent, never when it is read, because a cut frame resumes from
+  it.
 
 The tail-link write of an append goes to link port A in the cycle after ``app_valid``, and the enqueue leaves port A
 free in that cycle. Freed segments reach the free list at most one per cycle, and never while it initialises.
@@ -206,28 +215,45 @@ free in that cycle. Freed segments reach the free list at most one per cycle, an
 Dequeue
 -------
 
-The dequeue registers the allocation port, matches the Alloc-ID against the enabled T-CONTs (lowest index first) into
-a one-hot register, and computes the commit from the same T-CONT select. Requests with a burst enter the 8-entry FIFO.
-The walk takes up one request at a time, not before the previous burst has started on the egress, and plans its
-frames from the T-CONT's head. It owns the head, so the next burst of the same T-CONT starts where this one left off.
+``uqm_alloc`` registers the allocation port, matches the Alloc-ID against the enabled T-CONTs (lowest index first)
+into a one-hot register, and computes the commit from the same select. Requests with a burst enter the 8-entry FIFO.
+An entry stays until its burst's first beat is on the egress port, so the FIFO level counts every request whose burst
+has not started. The walk reads ahead of that through its own pointer (``plan_ptr``) and keeps the T-CONT of the job
+it plans in a register of its own, because a new request may take the FIFO slot once the burst has started.
 
-The walk reads one word per cycle and follows the links at two cycles per hop, which keeps up with the four words of a
-segment. The first read of a burst takes words w and w + 1 together (w + 1 may lie in the next segment, which the head
-holds), so a resume at any 4-byte offset still fills its first beat. The words wait in the 8-beat prefetch buffer until
-the realign unit merges them with the headers into 4-byte lanes.
+The walk plans one job at a time from the T-CONT's head. It owns the head, so the next burst of the same T-CONT starts
+where this one left off. It starts the next job in the cycle that ends the wrap-up of the previous one, and the next
+request of the same T-CONT takes its share of the unspent-commit transfer in that cycle.
+
+Each cycle the walk plans one step of at most three pieces: the words read in the cycle before with their frame
+header, underrun frames, or fill. The realigner merges the pieces into 4-byte lanes and queues whole beats in its
+8-beat FIFO, from which the egress registers are loaded. The walk counts the lanes it has planned ahead of the egress
+(the lead, at most 20) and reads a new word only while the lead is below that. Inside a packet it reads two words in
+one cycle while the lead is at least two words below the limit, which lets it catch up after a link hop or a packet
+start.
+
+The link read address of port B comes through a 2:1 select (``link_rd_follow``). When the walk follows a chain, the
+address is the next-segment field of the link capture register, that is the entry read two cycles before, instead of
+the walk's own address register. A hop therefore takes two cycles, which keeps up with the four words of a segment.
+A packet start is taken from the end flag [9] of the link entry, and the descriptor is read only for the length and
+port ID of the new packet. A head at a packet end takes a descriptor that arrives in the same cycle. The first read of
+a burst takes words w and w + 1 together (w + 1 may lie in the next segment, which the head holds), so a resume at any
+4-byte offset still fills its first beat.
 
 The frame and fill rules are given in *Yarmouth-UQM at its ports*, section Bursts. In short:
 
 * data frames come first and carry at most the commit, and a fragment that does not end its packet is a multiple of
   4 bytes, so every resume offset is a multiple of 4
-* an 8-byte underrun frame is inserted when the walk predicts that the prefetch buffer would run dry, and its 8 bytes
-  are counted against the room before the next frame's length is fixed
+* an 8-byte underrun frame is inserted when the walk has no word ready and the egress would otherwise run dry, and its
+  8 bytes are counted against the room before the next frame's length is fixed. A first frame of one lane is
+  followed by its underrun frame in the same step, never preceded by it
 * the room left after the data is closed by a short idle of 4 bytes or by idle frames, with PLI at most 16,380
 * the unspent commit of a burst passes to the next waiting requests of the T-CONT.
 
-For lengths of 16k + 1 to 16k + 4 bytes a frame is shorter than the words read for it, so at one read per cycle the
-data share of the egress falls below one beat per cycle for a long run of such packets. We accept this limit, which
-*Yarmouth-UQM at its ports* states under Latency and throughput, and the short65 run measures it.
+For lengths of 16k + 1 to 16k + 4 bytes a frame carries fewer bytes than the words read for it. At one read per cycle
+the data share of the egress would fall to (16k + 12) / (16k + 16), or 950 per 1,000 for 65 bytes. That is the lower
+limit stated at the ports, and the reads of two words in one cycle lift the measured share above it (see
+Verification).
 
 The flush engine is part of the dequeue. It starts only when its T-CONT is disabled, has no waiting or unfinished
 allocation and no pending admitted packet (``enq_pending``). It then follows the list through link port B and pushes
@@ -237,7 +263,8 @@ Latency
 -------
 
 Each row loads a register at the end of its cycle, and the request is on the port in cycle 0. The tables hold without
-contention, that is with the FIFO empty and no burst in progress.
+contention, that is with the FIFO empty and no burst in progress. The workload run of 08:35 measured a first-word
+latency of 8 and a DBRu latency of 5, both at their bounds.
 
 .. list-table:: Toward the first egress beat (bound 8)
    :header-rows: 1
@@ -294,6 +321,11 @@ contention, that is with the FIFO empty and no burst in progress.
      - ``dbru_valid`` on the port
      -
 
+Cycle 2 holds the deepest logic of the design. In placement run 3 the path from ``u_dequeue.u_alloc.plan_ptr`` to
+``u_dequeue.u_walk.bank_rd_addr`` had about 35 levels and met timing only after repair. If the routed design cannot
+close it, the job fields read through ``plan_ptr`` must be registered first, and that costs the cycle that the
+first-word bound has left.
+
 DBRu
 ----
 
@@ -308,11 +340,11 @@ The register port sets each T-CONT's Alloc-ID, enable bit and threshold, and rea
 never matches an allocation, and a request keeps the T-CONT that it matched on arrival.
 
 BIST starts only with every T-CONT disabled and the datapath idle, and is refused with a status bit otherwise. It runs
-March C- through the BIST ports. The eight bank macros are tested two at a time so that the BIST current stays below
-the functional load, and the three two-port macros run alongside. At the end ``uqm_mbist`` pulses ``bist_end``. The
-queue state clears, the enqueue empties its prefetch and held segments, and the free list initialises again for 512
-cycles. While BIST runs and during that initialisation ``in_ready`` is low and allocation requests are ignored. The
-per-macro result is read over the register port.
+March C- through the BIST ports in four passes of 5,120 operations, bank n in pass n with both halves together, and the
+three two-port macros alongside pass 0. At the end ``uqm_mbist`` pulses ``bist_end``. The queue state clears, the
+enqueue empties its prefetch and held segments, and the free list initialises again for 512 cycles. While BIST runs and
+during that initialisation ``in_ready`` is low and allocation requests are ignored. The per-macro result is read over
+the register port.
 
 Clocks, modes and resets
 ========================
@@ -339,10 +371,12 @@ Clocks, modes and resets
      - Outputs of the four shift clock gates, group g on ``test_clk`` edges 4k + g
 
 Every core register is clocked from one of four group clocks. Each group clock comes from a clock mux
-(``uqm_clock_mux``) that selects ``clk`` in ``func`` and ``capture``, and that group's shift clock in ``shift``, with
-``test_mode & scan_en`` as the select. In ``shift`` the sequencer enables ``test_clk`` through one of four clock gates
-in turn, so each group shifts at 50 MHz, 5 ns after the group before it. The tester changes ``scan_en`` only while both
-clocks are quiet. Functional clock gates are ``sg13g2_slgcp_1`` with the test enable on ``scan_en``.
+(``u_clock_mux0`` to ``u_clock_mux3``) that selects ``clk`` in ``func`` and ``capture``, and that group's shift clock
+in ``shift``, with ``test_mode & scan_en`` as the select. In ``shift`` the sequencer enables ``test_clk`` through one of
+four clock gates in turn (``u_scan_ctrl.u_shift_gate0`` to ``u_shift_gate3``), so each group shifts at 50 MHz, 5 ns
+after the group before it. The tester changes ``scan_en`` only while both clocks are quiet. Functional clock gates are
+``sg13g2_slgcp_1`` with the test enable on ``scan_en``. No data path crosses between the ``test_clk`` domain and the
+core. The only ``test_clk`` flops are the sequencer's phase counter, which feeds only the shift clock gates.
 
 .. list-table::
    :header-rows: 1
@@ -368,102 +402,86 @@ clocks are quiet. Functional clock gates are ``sg13g2_slgcp_1`` with the test en
 Skew stays within 0.6 ns in the core clock and within each shift group. The macro clocks may arrive up to 0.2 ns
 ahead of the register clocks, inside that budget, which helps the read path.
 
-``rst_n`` passes a two-stage synchronizer (``uqm_sync``) and reaches every core register as an asynchronous reset. Its
-assertion acts at once and its release two cycles later. In test mode the pin drives the reset directly. ``test_rst_n``
-resets only the sequencer and never disturbs traffic. Both pins get a bound in the modes where they reach registers.
-After ``rst_n`` rises the free list initialises in 512 cycles, the ingress discards beats until an SOP, and a reset in
-mid-burst cuts the burst.
+``rst_n`` passes a two-stage synchronizer (``u_reset_sync``) and reaches every core register as an asynchronous
+reset. Its assertion acts at once and its release two cycles later. In test mode a kit mux (``u_reset_mux``) lets the
+pin drive the reset directly. That one net reaches about 10,000 flops and needs its own buffer tree. In placement
+run 3 its recovery check into the free list at the north-west corner was the worst setup endpoint (+0.47 ns, 7.27 ns
+through the reset buffers). ``test_rst_n`` resets only the sequencer and never disturbs traffic. Both pins get a bound
+in the modes where they reach registers. After ``rst_n`` rises the free list initialises in 512 cycles, the ingress
+discards beats until an SOP, and a reset in mid-burst cuts the burst.
 
 Scan
 ====
 
-Every core flip-flop is a scan flop except the reset synchronizer and the sequencer. There are 16 chains (``scan_in``
-and ``scan_out`` [15:0]), raised to 32 only if trial synthesis shows that the groups cannot be balanced with 16, and
-fixed at RTL freeze. A chain stays inside one group, and every chain is within 5% of the mean length. Chains are
-stitched by location after the first global placement, so a hop is short and needs hold margin at the fast corner.
+Every core flip-flop is a scan flop except the reset synchronizer and the sequencer. There are 32 chains, chain k from
+``scan_in[k]`` to ``scan_out[k]``. A chain stays inside one group, and every chain is within 5% of the mean length.
+Chains are stitched by location after global placement, along a serpentine over 40 um strips in each group, so a hop
+is short and needs hold margin at the fast corner. The stitching writes the chain map (``scan_chains.tsv``) that the
+scan shift simulation and the hand-off use.
+
+With 16 chains the groups could not be balanced. The synthesis of 06:40 gave 5,321, 2,740, 1,570 and 1,028 flops in
+groups 0 to 3, and the best split of 16 chains (8, 4, 2, 2) was 23% off the mean. With 32 chains the best split was
+still 5.7% off. We therefore went to 32 chains and moved the free list and the two-port memories' wrappers into
+group 3. The counts below are from the synthesis of 07:50, and the lengths from the stitching of placement run 3.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 18 44 28
+   :widths: 8 14 38 10 8 10 12
 
    * - Group
      - Region
      - Units
-     - Reason
+     - Flops
+     - Chains
+     - Length
+     - From the mean
    * - 0
      - East
-     - ``uqm_qstate``, ``uqm_dequeue``, ``uqm_xgem``, ``uqm_realign``, ``uqm_dbru``, link and descriptor wrappers
-     - The counter loop runs through qstate, dequeue and DBRu
+     - ``uqm_qstate``, ``uqm_dequeue``, ``uqm_xgem``, ``uqm_realign``, ``uqm_dbru``
+     - 4,607
+     - 0 to 14
+     - 307 to 308
+     - +1.2%
    * - 1
      - Bank channels
      - ``uqm_bank`` (4)
-     -
+     - 2,740
+     - 15 to 23
+     - 304 to 305
+     - +0.2%
    * - 2
      - West
-     - ``uqm_ingress``, ``uqm_enqueue``, ``uqm_freelist``
-     -
+     - ``uqm_ingress``, ``uqm_enqueue``
+     - 1,486
+     - 24 to 28
+     - 297 to 298
+     - -2.4%
    * - 3
-     - South strip
-     - ``uqm_regs``, ``uqm_mbist``
-     -
+     - South strip, two-port memories
+     - ``uqm_regs``, ``uqm_mbist``, ``uqm_freelist``, ``u_link``, ``u_desc``
+     - 904
+     - 29 to 31
+     - 301 to 302
+     - -1.1%
+
+The mean is 304.3 flops, and the worst chain lies 2.4% from it. Queue state, dequeue and DBRu stay together in group 0,
+because the counter loop runs through all three.
 
 The scan flops have no condition on their D-pin arcs, so in ``shift`` the timer checks the functional paths between
 groups against the group offsets. A path from group g to group h gets 5 ns times ((h - g) mod 4), or 20 ns inside a
 group, so g to g + 1 gets 5 ns and g to g - 1 gets 15 ns. The groups are numbered against the data flow (west 2, banks
-1, east 0), so the main flow gets 15 ns. The configuration paths from group 3 to group 0 get only 5 ns. These D-pin
-paths are not captured while ``scan_en`` is high, and the shift constraints relax their setup check with a written
-reason. Their hold check stays, and so do the chain hops.
-
-Chain lengths
--------------
-
-We estimate the flops per group from the state of each unit. Trial synthesis replaces these counts.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 10 46 12 10 22
-
-   * - Group
-     - Main contributors
-     - Flops (est.)
-     - Chains
-     - Length (est.)
-   * - 0
-     - Queue state 24 x 105, prefetch 1,024, FIFO 320, realign and egress 520, rest 500
-     - 4,900
-     - 8
-     - 612
-   * - 1
-     - Staging 4 x 548, capture 4 x 128, control
-     - 2,800
-     - 4
-     - 700
-   * - 2
-     - Port registers and skid 470, segment list 288, write path 400, rest 140
-     - 1,300
-     - 2
-     - 650
-   * - 3
-     - Configuration 24 x 31, counters 128, port and status 130, BIST 120
-     - 1,100
-     - 2
-     - 550
-   * - All
-     -
-     - 10,100
-     - 16
-     - 631
-
-With these estimates groups 1 and 3 lie about 11% above and 13% below the mean, outside the 5% band. The counts from
-trial synthesis decide the split. We then move whole modules or whole T-CONT register banks between neighbouring
-groups, keeping the counter loop in group 0, and go to 32 chains only if that fails.
+1, east 0), so the main flow gets 15 ns. Paths from group 3 to group 0 get only 5 ns. Since the group move these
+include the link and descriptor read data into the walk, besides the configuration. These D-pin paths are not
+captured while ``scan_en`` is high, and the shift constraints relax their setup check with a written reason. Their
+hold check stays, and so do the chain hops. Placement run 3 gave shift setup +0.438 ns and shift hold +0.235 ns.
 
 Ports
 =====
 
 All ports are registered, and *Yarmouth-UQM at its ports* lists them with their budgets. Every port is driven by
-``sg13g2_buf_4`` and loaded with 10 fF. The sides follow the data flow, with ``in_*`` on the west edge, ``eg_*``, ``al_*``
-and ``dbru_*`` on the east edge, and the register port, the test pins, ``clk`` and ``rst_n`` on the south edge.
+``sg13g2_buf_4`` and loaded with 10 fF. The sides follow the data flow, with ``in_*`` on the west edge, ``eg_*``,
+``al_*`` and ``dbru_*`` on the east edge, and the register port, the test pins, ``clk`` and ``rst_n`` on the south
+edge. West and east pins are on Metal3, south pins on Metal2 within the width of the bank array.
 
 .. list-table::
    :header-rows: 1
@@ -475,73 +493,103 @@ and ``dbru_*`` on the east edge, and the register port, the test pins, ``clk`` a
      - Pitch
    * - West
      - 157
-     - 1,300 um (beside the free-list macro)
-     - 8.3 um
+     - 1,424 um (beside the free-list macro)
+     - 9.1 um
    * - East
      - 198
-     - 1,080 um (between the link and descriptor macros)
-     - 5.5 um
+     - 1,205 um (between the link and descriptor macros)
+     - 6.1 um
    * - South
-     - 117
-     - 1,600 um (the south strip)
-     - 13.7 um
+     - 149
+     - 1,599 um (the bank array's width)
+     - 10.7 um
 
-That makes 472 pins. The tightest pitch, on the east edge, is still 13 Metal3 tracks.
+That makes 504 pins. The lengths are those of the core of placement run 3.
 
 Floorplan
 =========
 
-The core is about 3,040 by 1,520 um, long west to east at about 2 to 1, sized for 52% utilization counted as standard
-cells plus macros over the core area on the routed design. The outline is fixed at RTL freeze.
+The core is sized from the synthesized netlist, for 52% utilization counted as standard cells plus macros over the
+core area on the routed design. The scan flops add a known area, and 15% is added for buffers, ties and the clock tree:
+
+    A = ((S + D) x 1.15 + M) / 0.52
+
+S is the synthesized cell area, D what the scan flops add and M the 1.528 mm2 of the macros. The core is twice as wide
+as high, with the height rounded to rows (3.78 um) and the width to sites (0.48 um). The outline follows the netlist
+until RTL freeze, and is then fixed. Placement run 3 and layout run 5 have the same core as the floorplan of 08:35.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 16 14 54
+
+   * - Run
+     - S (um2)
+     - D (um2)
+     - Core (um)
+     - Macros
+   * - Floorplan of layout run 4
+     - 1,046,428
+     - 155,690
+     - 3,348.96 x 1,674.54
+     - 27.3%
+   * - Floorplan of 08:35
+     - 977,241
+     - 141,349
+     - 3,288.48 x 1,644.30
+     - 28.3%
+
+Placement run 3 reached 50.1% utilization before the clock tree. Layout run 4 ended at 51.1% (1,335,487 um2 of cells
+without fill), below the 52% that the outline was sized for.
+
+The regions below are those of placement run 3, in core coordinates. The bank array holds two 1P macros side by side
+with a 30 um gap (1,598.96 um), and the rest of the width is shared between west and east as 690 to 750. Down the core,
+the four bank rows stand at the north edge with rows 1 and 2 back to back 3.78 um apart, the south strip keeps about
+200 um, and the two channels share the rest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 18 48
 
    * - Region
      - x (um)
      - y (um)
      - Contents
    * - West
-     - 0 to 690
-     - 0 to 1,520
-     - ``in_*`` pins, ingress, enqueue, free list. Free-list macro at the north edge, pins south
+     - 0 to 809
+     - 0 to 1,644
+     - ``in_*`` pins, ingress, enqueue. Free-list macro at the north edge, pins south
    * - Bank row 0
-     - 690 to 2,290
-     - 1,329 to 1,520
+     - 809 to 2,408
+     - 1,453 to 1,644
      - Bank 0, low half west and high half east
    * - Channel A
-     - 690 to 2,290
-     - 1,059 to 1,329
+     - 809 to 2,408
+     - 1,117 to 1,453
      - Staging queues and capture registers of banks 0 and 1, write bus, two read buses
    * - Bank rows 1 and 2
-     - 690 to 2,290
-     - 676 to 1,059
+     - 809 to 2,408
+     - 730 to 1,117
      - Banks 1 and 2, back to back
    * - Channel B
-     - 690 to 2,290
-     - 406 to 676
+     - 809 to 2,408
+     - 394 to 730
      - The same for banks 2 and 3
    * - Bank row 3
-     - 690 to 2,290
-     - 215 to 406
+     - 809 to 2,408
+     - 202 to 394
      - Bank 3
    * - South strip
-     - 690 to 2,290
-     - 0 to 215
+     - 809 to 2,408
+     - 0 to 202
      - Register port, BIST, sequencer, ``reg_*`` and test pins
    * - East
-     - 2,290 to 3,040
-     - 0 to 1,520
+     - 2,408 to 3,288
+     - 0 to 1,644
      - Queue state, dequeue, XGEM, realign, DBRu. Link macro at the north edge, descriptor macro at the south edge.
        ``eg_*``, ``al_*`` and ``dbru_*`` pins
 
-The y limits follow from 191 um rows and 270 um channels, and leave 215 um for the south strip. Halos come out of the
-channels and the strip.
-
 All macro signal pins lie on one long edge (the bottom edge in the LEF, on Metal2), and every macro faces that edge to
 the logic it serves. No macro is turned by 90 degrees, because their supply pins run upright on Metal4 and the Metal5
-straps must cross them.
+straps must cross them. Rows are cut 10 um around every macro.
 
 .. list-table::
    :header-rows: 1
@@ -568,34 +616,70 @@ straps must cross them.
      - MX
      - North, into channel B
    * - Free list
-     - West region, north edge
+     - West region, north edge, centred
      - R0
      - South, into the west logic
    * - Link
-     - East region, north edge
+     - East region, north edge, centred
      - R0
      - South, into the east logic
    * - Descriptors
-     - East region, south edge
+     - East region, south edge, centred
      - MX
      - North, into the east logic
 
 The 128-bit buses run west to east through the two channels and never cross a macro. Metal2 and Metal4 are vertical in
-this kit, so the channels carry the buses on Metal3 and Metal5. Each channel carries one write bus and two read buses,
-about 420 wires with control. A 270 um channel holds about 640 tracks on each of the two layers, and the power straps
-take about a fifth of Metal5, so the buses use about 36% of the channel's tracks. The four rows leave about 755 um of
-height for the two channels and the south strip. We start with the split above and settle it at the first global
-route.
+this kit and blocked over the SRAMs, so the channels carry the buses on Metal3 and Metal5, and no wire can cross a bank
+row from north to south. Each channel carries one write bus and two read buses, about 420 wires with control.
+
+The global placer does not know that a net cannot cross a bank row. In layout run 2 a bank capture register that
+setup repair had pulled across its row was routed round the bank array and missed by 4.85 ns at global route, and about
+1,000 nets had pins on both sides of a row. The placement therefore ends with three steps:
+
+* every cell on a net of one macro edge is moved past that edge and to within 40 um (along the edge) of the pins that
+  it serves, about 1,600 cells
+* every named cell of a bank unit outside the channel its macros face is mirrored into that channel, about 550 cells
+* with these cells held, the rest is placed again incrementally.
+
+Placement run 3 left 426 nets with pins on both sides of a row, most of them read data of banks 2 and 3 into dequeue
+and realign logic that the placer puts at the east end of channel A. They route round the east end of the array. The
+plan's regions are not enforced by fences, because every attempt cost timing (2.1 ns of setup in the best one).
 
 Power
 =====
 
-The grid uses TopMetal1 (vertical) and Metal5 (horizontal) straps over the Metal1 rails. The Metal5 straps cross every
-macro's Metal4 supply pins. We plan TopMetal1 straps 10 um wide every 50 um per rail, and Metal5 straps 3 um wide every
-30 um per rail, which leaves about 80% of Metal5 for the channel buses.
+The grid uses TopMetal1 (vertical) and Metal5 (horizontal) straps over the Metal1 rails, with via stacks at every
+crossing of a rail and a TopMetal1 strap.
 
-Each rail is fed at five TopMetal1 taps where the chip's straps cross the block, 10 um inside the core. These taps
-are the only sources in every drop analysis.
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch per net
+     - Role
+   * - Metal1
+     - Horizontal
+     - 0.44 um
+     - Every row
+     - Rails
+   * - Metal5
+     - Horizontal
+     - 3 um
+     - 30.24 um
+     - Spreads current between TopMetal1 straps, crosses the macros' Metal4 supply pins
+   * - TopMetal1
+     - Vertical
+     - 10 um
+     - 50 um
+     - Carries current from the taps
+
+The core Metal5 straps stop 10 um from each macro, whose own grid lays Metal5 straps tied down to its Metal4 supply
+pins and up to TopMetal1.
+
+Each rail is fed at five TopMetal1 taps where the chip's straps cross the block, each on the strap of its net nearest
+to the point. The taps are the block's only supply pins and the only sources in every drop analysis.
 
 .. list-table::
    :header-rows: 1
@@ -605,10 +689,10 @@ are the only sources in every drop analysis.
      - x
      - y
    * - North 1, 2, 3
-     - W/6, W/2, 5W/6 (about 507, 1,520, 2,533 um)
+     - W/6, W/2, 5W/6 (548, 1,644 and 2,740 um for the core of placement run 3)
      - 10 um below the north edge
    * - South 1, 2
-     - W/3, 2W/3 (about 1,013, 2,027 um)
+     - W/3, 2W/3 (1,096 and 2,192 um)
      - 10 um above the south edge
 
 The shift load is judged per group. That group's flops and clock branch switch at 200 MHz (four times the group's
@@ -621,7 +705,7 @@ Trial synthesis
 ---------------
 
 The T-CONT count is the one parameter that moves the area much. We synthesized the whole top at the slow corner with
-the register policy of the flow (registers kept one to one with the RTL) at two counts:
+the registers kept one to one with the RTL, at two counts:
 
 .. list-table::
    :header-rows: 1
@@ -640,62 +724,17 @@ the register policy of the flow (registers kept one to one with the RTL) at two 
      - 2,496,820
 
 Each T-CONT costs about 1,100 cells, mostly its queue-state adders, its configuration registers and its share of the
-match and snapshot selects. Even at 16 the block is twice the planned 31,000 cells. A synthesis with the hierarchy kept, at 24 T-CONTs, put
-about 18,300 cells in the queue state, 12,700 in the realigner with its 8-beat buffer, 12,300 in the dequeue and
-2,650 in each bank, where the plan had counted far less logic per flop. We therefore build 16 T-CONTs,
-the end of the accepted range nearest the estimate. The outline below is sized from the 16 T-CONT netlist.
-
-Outline
--------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 12 16 16 16
-
-   * - Macro (from the kit LEFs)
-     - Count
-     - Size (um)
-     - Area each (um2)
-     - Area (mm2)
-   * - RM_IHPSG13_1P_512x64_c2_bm_bist
-     - 8
-     - 784.48 x 191.34
-     - 150,102
-     - 1.201
-   * - RM_IHPSG13_2P_512x16_c2_bm_bist
-     - 2
-     - 402.61 x 219.77
-     - 88,482
-     - 0.177
-   * - RM_IHPSG13_2P_512x32_c2_bm_bist
-     - 1
-     - 685.49 x 219.77
-     - 150,650
-     - 0.151
-   * - Macros
-     -
-     -
-     -
-     - 1.528
-
-The standard cell area is an estimate until the first synthesis. We take 31,000 cells, about 10,000 scan flops of about
-60 um2 and 21,000 logic cells of about 13 um2, which gives 0.874 mm2 (28.2 um2 a cell). With that
-
-* the core area is (1.528 + 0.874) / 0.52 = 4.62 mm2,
-* at 2 to 1 the height is sqrt(4.62 / 2) = 1,520 um and the width 3,040 um,
-* the macros take 33% of the core.
-
-The bank array needs two macros side by side, 1,569 um of the 1,600 um region, which leaves 31 um for halos. The four
-rows take 765 um of the 1,520 um height, and the rest goes to the two channels and the south strip. The first
-synthesis gives the real cell area, and we resize the outline before RTL freeze.
+match and snapshot selects. A synthesis with the hierarchy kept, at 24 T-CONTs, put about 18,300 cells in the queue
+state, 12,700 in the realigner with its 8-beat FIFO, 12,300 in the dequeue and 2,650 in each bank, where the first
+estimate had counted far less logic per flop. We therefore build 16 T-CONTs, the end of the accepted range nearest the
+estimate. The flow's synthesis of 07:47 gave 63,435 cells and 9,741 registers.
 
 Macro read path
 ---------------
 
-The read path runs from the macro clock pin through the read access to the capture register beside DOUT. We take the
-access time from the kit's slow Liberty (1.08 V, 125 C) at 0.107 ns clock slew and 5 fF load, add 5% late derate, and
-subtract it with the 3% setup uncertainty and the capture flop's setup (about 0.35 ns for a scan flop at that corner)
-from the period.
+The read path runs from the macro clock pin through the read access to the capture register beside DOUT. We took the
+access time from the kit's slow Liberty (1.08 V, 125 C) at 0.107 ns clock slew and 5 fF load, added 5% late derate,
+and subtracted it with the 3% setup uncertainty and the capture flop's setup (about 0.35 ns) from the period.
 
 .. list-table::
    :header-rows: 1
@@ -727,21 +766,59 @@ from the period.
      - +0.53 ns
 
 Slack is 8.333 - 0.25 - derated access - 0.35 ns. The worst column takes the table's largest entry (0.6 ns slew,
-64 fF), which a capture register beside the pin never sees. The clock-path derate on the few hundred ps of tree that
-the macro and its capture register do not share costs a few tens of ps more. Up to 0.2 ns of macro clock advance adds
-to these margins. These figures rest on the kit's Liberty alone and are estimates until the routed design is timed.
+64 fF). These are estimates from the Liberty alone. In placement run 3 the worst data path was a bank read at
++0.60 ns. In layout run 2 a capture register placed across its bank row missed by 4.85 ns, which the pin-side moves
+above fixed.
+
+The kit's Liberty gives every DOUT pin of the 1P macro a max_capacitance of 0.064 pF. The platform's copy of the same
+file has 6.4e-14 pF, which no load meets, so the flow and sign-off read the kit's SRAM Liberty.
 
 Macro input hold
 ----------------
 
-The macro inputs need 0.76 to 0.99 ns of hold at the slow corner for a 0.107 ns slew (DIN of the 1P macro 0.99 ns,
-ADDR 0.85 ns), and up to 1.38 ns at the table's largest slews. A launching flop gives about 0.25 ns. With 0.2 ns of
-clock advance and 0.05 ns of hold uncertainty, each pin needs about 0.6 ns more, which is one
-``sg13g2_dlygate4sd3_1`` (0.54 ns, 16.3 um2). Hold is therefore repaired at the slow corner as well as the fast one.
+The macro inputs need 0.76 to 0.99 ns of hold at the slow corner for a 0.107 ns slew, and up to 1.38 ns at the
+table's largest slews. A launching flop gives about 0.25 ns, so hold is repaired at the slow corner as well as the
+fast one, with about one ``sg13g2_dlygate4sd3_1`` (0.54 ns) on each macro input.
 
-About 810 functional macro inputs and some 200 BIST nets need such a cell, about 16,500 um2 or 1.9% of the estimated
-cell area. That leaves about 6% of the 8% hold-buffer limit for chain hops and paths between groups at the fast
-corner.
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Hold buffers
+     - Share of cell area
+     - Limit
+   * - Estimate
+     - about 1,000 macro inputs
+     - 1.9%
+     - 8%
+   * - Layout run 4, after the ECO
+     - 1,282 (16,622 um2)
+     - 1.24%
+     - 8%
+
+Clock tree
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Layout run 4
+     - Layout run 5
+     - Limit
+   * - ``clk`` register arrivals, slow corner
+     - 1.827 to 2.388 ns (0.561 ns), extracted wires
+     - 1.724 to 2.116 ns (0.392 ns), after the tree
+     - 0.6 ns
+   * - Macro clock pins against the mean register
+     - 0.081 ns behind to 0.035 ns ahead
+     -
+     - at most 0.2 ns ahead
+
+The tree builder balances the macro clock gates like registers, so the tree stage adds delay cells on each macro's
+branch until its clock pins stand within 0.2 ns of the mean register. Hold repair after that moves the register tree,
+which is why the macros in layout run 4 ended slightly behind. The project's skew script has not yet been run on a
+routed database.
 
 Drop budget
 -----------
@@ -753,47 +830,233 @@ functional load at about 100 mW at the typical corner (40 mW of it in the macros
 A hand estimate treats the straps as two sheets, Metal5 along x at 0.103 x 30 / 3 = 1.03 ohm/sq and TopMetal1 along y
 at 0.021 x 50 / 10 = 0.105 ohm/sq. Each tap feeds about 17 mA into their geometric mean of 0.33 ohm/sq, and the
 spreading resistance from a 10 um tap out to 500 um is about 0.33 / (2 pi) x ln 50 = 0.2 ohm, so about 3.5 mV. Twice
-that for the uneven load gives about 7 mV in the straps. The Metal1 rails add well under 1 mV between TopMetal1 straps
-50 um apart. A rough grid model of the same straps puts the functional drop at about 10 mV and the worst shift group
-at about 5 mV. All of these are estimates, and the drop analysis of both loads must confirm them.
+that for the uneven load gives about 7 mV in the straps, and a rough grid model gave about 10 mV.
+
+The shift load is the larger risk. A dry run of the project's shift-drop script, on an early netlist with 4,312 flops
+in group 0 and a stand-in clock tree, gave 2.40% on VDD and 2.80% on VSS for group 0 at 1.25 times the load (96 mW in
+its 5 ns window), against the 2% limit. Groups 1 to 3 gave 1.16, 1.05 and 0.86%. The drop of both loads has not been
+analysed on a routed database yet.
 
 Verification
 ============
 
 The specification and a transaction-level SystemVerilog model come before the RTL. The testbench is self-checking
-against the model and is written from *Yarmouth-UQM at its ports*. Its workload run prints the figures below, and its
-activity gives the power.
+against the model and is written from *Yarmouth-UQM at its ports*. It reads ``NUM_TCONT`` from CONFIG and uses
+``in_tcont`` values at and above it as the bad T-CONT. Its twelve runs are listed below, and the design review table
+names the run that covers each finding.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 50 20
+   :widths: 14 86
+
+   * - Run
+     - Covers
+   * - workload
+     - Eight backlogged T-CONTs, a beat offered every cycle, back-to-back grants of 256 words to the largest backlog,
+       three outstanding. Latency probes without contention, then a 16,000-cycle window for the figures below
+   * - random
+     - Random packets, grants, sizes and DBRu flags on all T-CONTs, one configuration change mid-traffic
+   * - resume
+     - A 1,500-byte packet cut after 392 bytes, resumes at all 16 offset classes of a segment and through the last word
+       of each segment, first-word latency of resumed bursts
+   * - fill
+     - Allocation sizes of every residue mod 4 on empty and backlogged T-CONTs, unknown Alloc-IDs, idle frames past
+       the 16,380-byte PLI, 4-word grants on a 68-byte packet
+   * - short65
+     - 65-byte packets with back-to-back grants, the 65-byte figures
+   * - link_race
+     - A single-packet T-CONT with an append racing its burst, drain to empty then append, freed segments reused by
+       another T-CONT
+   * - bist
+     - BIST refused in the first cycle after reset, during traffic and with a burst running, then accepted with data
+       left. Requests during BIST are ignored, and traffic after BIST fills the whole buffer
+   * - flush
+     - Disable with a backlog and a grant running, then flush. A second flush, an enable during a flush, ignored
+       flushes, a flush while a packet still arrives, and an Alloc-ID moved mid-traffic
+   * - fifo_full
+     - More requests than the FIFO holds, back to back, and the unspent-commit case of 100 and 101-byte packets
+   * - oversize
+     - A 2,064-byte packet followed back to back by a 2,048-byte one, drops and the free count
+   * - resets
+     - ``rst_n`` in mid-burst and mid-packet, an SOP and a request in the first cycle after it, ``test_rst_n`` alone
+       in mid-traffic
+   * - regs
+     - Reset values, every field, sticky bits, counters, BufOcc and CRC as a queue grows, a DBRu-only request every
+       cycle, threshold drops
+
+The bench runs of 08:35, on the RTL of that time, in both the two-state and the four-state simulator, passed eleven
+of the twelve. The workload run failed on one check (below).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 20 20
 
    * - Figure
      - Meaning
      - Limit
+     - Run of 08:35
    * - ``enqueue_permille``
      - Ingress beats accepted per 1,000 cycles, a beat offered every cycle, 64 to 2,048 bytes
      - At least 1000
+     - 1000
    * - ``dequeue_permille``
-     - Egress beats of data frames (idle frames excluded) per 1,000 cycles, back-to-back allocations, every granted
-       T-CONT backlogged
+     - Egress beats of data frames (idle frames excluded) per 1,000 cycles
      - At least 1000
+     - 999 (fails)
    * - ``read_permille``
      - Bank words read per 1,000 cycles in the same window, derived from the frames sent
      - Recorded
+     - 1001 (1000 in the four-state run)
    * - ``first_word_latency_cycles``
-     - Worst request-to-first-beat latency without contention, the first beat carrying data when data is queued
+     - Worst request-to-first-beat latency without contention
      - At most 8
+     - 8
    * - ``dbru_latency_cycles``
      - Worst request-to-DBRu latency
      - At most 5
+     - 5
+   * - ``short65_data_share_permille``
+     - Bytes of data frames per 16,000 egress bytes, 65-byte packets
+     - At least 950
+     - 972
+   * - ``short65_dequeue_permille``, ``short65_read_permille``
+     - As above, 65-byte packets
+     - Recorded
+     - 984, 1022
 
-The other runs are named in the design review table. BIST of all 11 macros is a bench run, so the gate simulation on
-the final netlist covers it. The scan shift simulation, the shift drop, skew, the hold-buffer share, utilization and
-chain balance are our own scripts.
+In the workload window one beat (two in the four-state run) carried no byte of a data frame. In each case a burst
+opened with a short resumed fragment that ended its packet, and the walk inserted three underrun frames behind it. The
+resume run measured a first-word latency of 8 for resumed bursts. The bist run saw BIST finish within 20,500 cycles of
+the command (polled every 200 cycles).
+
+Still to run:
+
+* the bench on the synthesized and final netlists, and BIST on the final netlist. In sign-off run 4 the testbench did
+  not build, so no gate simulation has passed yet
+* the scan shift simulation through every chain on the final netlist, and the reset X check on it
+* the project's skew, hold-share and drop scripts on a routed database.
+
+Results of the layout
+=====================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup WNS
+     - Hold WNS
+     - Other
+   * - Placement run 3 (RTL of 08:15)
+     - func +0.472 ns, shift +0.438 ns
+     - shift +0.235 ns (func left to the tree)
+     - 50.1% utilization, 426 nets across a bank row
+   * - Layout run 4 (16 chains), router's extraction
+     - +0.165 ns
+     - +0.104 ns
+     - 0 antenna violations, 8 Metal5 spacing violations in the grid beside the free list
+   * - Sign-off run 4, same layout
+     - -0.520 ns (func and capture, slow), 39 endpoints
+     - met in every mode and corner, worst +0.088 ns (capture, fast)
+     - slew up to 4.34 ns and capacitance up to 665 fF on the moved capture registers' reset and scan nets
+   * - Layout run 5 of 08:35, after two ECO rounds
+     - -0.056 ns
+     - +0.104 ns
+     - 79 gcell edges over capacity at global route, 0 routing and antenna violations, 0 limit violations
+
+The worst path of sign-off run 4 ran from ``u_bank3.u_high.dout[3]`` to ``u_realign.fifo_data[1][35]``, with 474 fF,
+152 fF and 194 fF of wire on three of its nets. Sign-off takes 1.12 times the nominal capacitance at the slow corner,
+which the router's own extraction did not, so the ECO of layout run 5 repairs with sign-off's extraction rules and
+wider margins. The Metal5 spacing violations of layout run 4 came from an older grid and are not seen in the grid of
+placement run 3. The sign-off of layout run 5 had not finished when this was written.
 
 Protocol models
 ===============
 
-The findings of the two protocol models (segment ownership and packet order, and the bank and queue-state pipeline),
-with the decisions they forced and what each model leaves out, are added here once the models have run.
+Two Murphi models check the buffer manager's protocol at the smallest sizes at which requests collide. Both hold two
+T-CONTs and track every segment's owner, the data and order of every packet, the counters against the commits
+outstanding, and deadlock. Each has seeded faults (``FAULT``) that must each give an error.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Model
+     - Scope
+     - Size
+   * - ``model/segments.m``
+     - Messages between the register port, free list, ingress and enqueue, queue state, dequeue and flush, with
+       BIST end, oversized drops, cut frames and the unspent-commit transfer. A message that a state does not expect
+       is an error
+     - 4 segments of 2 words, packets of up to 2 segments, 8-byte headers as 2 words, allocations of 3 to 5 words,
+       a FIFO of 1 request, 1 free push in flight
+   * - ``model/pipeline.m``
+     - The bank and queue-state pipeline cycle by cycle: staging queues with dequeue-first arbitration, append after
+       retire, the link write port with the tail write first, link reads and the three link rules, the three counter
+       updates against the snapshot with the forwarded commit
+     - 3 segments, 2 banks, packets of up to 3 words, staging depth 2, 2 enqueue link writes waiting, a FIFO of 2
+       requests, commits of up to 2 words, a walk stall limit of 4 cycles
+
+Both models leave out the data width, the XGEM header and HEC, the fill rules, thresholds, and more than two T-CONTs.
+A packet has at most 3 words in the pipeline model, because a fourth adds no new case.
+
+The runs so far, with rumur's C compiled at -O2 -mcx16 and 4 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - States
+     - Time
+   * - Segment model of 07:29, 3 segments
+     - No error
+     - 2,849,710
+     - 67 s
+   * - Segment model of 07:30, 4 segments (as it stands)
+     - Not finished
+     - over 23 million
+     - stopped at 900 s
+   * - Segment model of 07:30, 3 segments, faults 1 to 9 seeded one at a time
+     - Each gives an error
+     - 206 to 117,558
+     - 0 to 12 s
+   * - Pipeline model of 08:17, 3 segments, faults 1 to 5 seeded one at a time
+     - Each gives an error
+     - 2,289 to 62,802
+     - 0 to 21 s
+   * - Pipeline model of 08:18, 4 segments
+     - Counterexample: the dequeue follows a link that was never written
+     - 672,676
+     - 54 s
+   * - Pipeline model of 08:20
+     - Counterexample: the walk stalls
+     - 1,880,363
+     - 271 s
+   * - Pipeline model of 08:33, FIFO of 1 request
+     - No error
+     - 256,354
+     - 44 s
+   * - Pipeline model of 08:34 (as it stands)
+     - No error
+     - 1,709,206
+     - 331 s
+
+Faults 6 and 7 of the present pipeline model have not been seeded yet. The two counterexamples led to these
+decisions, which the pipeline model now holds:
+
+* The tail-link write of an append stays in its register for one cycle, and a read of the same link address in that
+  cycle returns garbage. When the walk's head reaches the old tail in that cycle, the queue state must hand it the new
+  first segment. The RTL's walk does not ask for the link of a segment while it is the T-CONT's tail (``hd_tail``), and
+  a followed read also skips the tail of the cycle before. Whether that closes the same case has not been checked
+  against the trace.
+* A hand-off answers only the link. The descriptor read that went out with the link read must still be taken, or the
+  head never learns the new packet's length and the walk stalls. In the RTL a head at a packet end takes a descriptor
+  that arrives in the same cycle.
+
+No bench run has been shown to replay either counterexample yet. The link_race run exercises appends racing a burst of
+the same T-CONT, but it was not written from these traces.
+
+Both models, as they stand, run past the five-minute limit, the segment model by far. They must be cut down (the
+segment model to 3 segments and the pipeline model to a FIFO of 1 request each finish well inside it), and this
+section must then say what the smaller sizes leave out. ``make model`` calls a makefile in ``model/`` that is not
+written yet.
