@@ -151,6 +151,8 @@ module uqm
   logic [31:0]             desc_wdata;
   logic                    desc_rd_valid;
   logic [8:0]              desc_rd_addr;
+  logic                    desc_rd_follow;
+  logic [8:0]              desc_read_addr;
   logic [31:0]             desc_rd_data;
 
   logic [3:0]              bank_rd_valid;
@@ -356,6 +358,7 @@ module uqm
     .link_rd_data    (link_rd_data),
     .desc_rd_valid   (desc_rd_valid),
     .desc_rd_addr    (desc_rd_addr),
+    .desc_rd_follow  (desc_rd_follow),
     .desc_rd_data    (desc_rd_data),
     .free_push       (free_push),
     .free_push_seg   (free_push_seg),
@@ -424,10 +427,12 @@ module uqm
     .dbru_data   (dbru_data)
   );
 
-  // Link memory. The queue state's tail link has priority on the write port. A followed read takes its
-  // address straight from the read capture register, so that a hop along the list costs two cycles.
+  // Link memory. The queue state's tail link has priority on the write port. A followed read of the link or
+  // descriptor port takes its address straight from the link capture register, so that a hop along the list
+  // costs two cycles and brings the next packet's descriptor with it.
   assign link_wr_grant = ~qs_link_we;
   assign link_read_addr = link_rd_follow ? link_rd_data[8:0] : link_rd_addr;
+  assign desc_read_addr = desc_rd_follow ? link_rd_data[8:0] : desc_rd_addr;
 
   uqm_sram_2p512x16 u_link (
     .clk       (group_clk[3]),
@@ -465,7 +470,7 @@ module uqm
     .b_men     (desc_rd_valid),
     .b_wen     (1'b0),
     .b_ren     (desc_rd_valid),
-    .b_addr    (desc_rd_addr),
+    .b_addr    (desc_read_addr),
     .b_din     (32'd0),
     .b_dout    (desc_rd_data),
     .bist_en   (bist_en),

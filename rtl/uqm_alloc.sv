@@ -167,6 +167,11 @@ module uqm_alloc #(
   logic              direct_valid;
   logic [15:0]       direct_headroom;
   logic [15:0]       direct_grant;
+  logic [15:0]       direct_rest;             // what the engine below still has to place
+  logic              direct_short;            // the request can take the whole unspent commit
+  logic [PTR_BITS-1:0] add_slot;              // one adder serves both kinds of transfer
+  logic [15:0]       add_amount;
+  logic [15:0]       commit_added;
 
   assign fifo_full = ((write_ptr - read_ptr) == (PTR_BITS+1)'(DEPTH));
   assign bypass = (plan_ptr == write_ptr);
@@ -198,7 +203,7 @@ module uqm_alloc #(
   always_ff @(posedge clk) begin
     if (job_take) begin
       job_owner <= job_tcont;
-      job_commit <= bypass ? commit : entry_commit[plan_slot] + direct_grant;
+      job_commit <= bypass ? commit : direct_valid ? commit_added : entry_commit[plan_slot];
     end
   end
 
@@ -207,7 +212,8 @@ module uqm_alloc #(
   // of job_done. The walk can then start it at once instead of waiting for the engine below.
   assign direct_valid = job_done && !bypass && entry_known[plan_slot] && (entry_tcont[plan_slot] == job_owner);
   assign direct_headroom = entry_limit[plan_slot] - entry_commit[plan_slot];
-  assign direct_grant = !direct_valid ? 16'd0 : (direct_headroom < job_unspent) ? direct_headroom : job_unspent;
+  assign {direct_short, direct_rest} = {1'b0, job_unspent} - {1'b0, direct_headroom};
+  assign direct_grant = !direct_valid ? 16'd0 : direct_short ? job_unspent : direct_headroom;
 
   // TRANSFER ENGINE
   // The rest of the unspent commit goes to the later waiting requests of its T-CONT in order, one request per
@@ -257,7 +263,7 @@ module uqm_alloc #(
       transfer_phase <= PICK;
       rt_valid <= 1'b0;
     end else if (job_done) begin
-      transfer_busy <= (job_unspent != direct_grant);
+      transfer_busy <= !direct_valid ? (job_unspent != 16'd0) : (!direct_short && (direct_rest != 16'd0));
       transfer_phase <= PICK;
     end else if (transfer_busy) begin
       if (rt_valid) begin
@@ -290,7 +296,7 @@ module uqm_alloc #(
 
   always_ff @(posedge clk) begin
     if (job_done) begin
-      transfer_amount <= job_unspent - direct_grant;
+      transfer_amount <= !direct_valid ? job_unspent : direct_short ? 16'd0 : direct_rest;
     end else if (transfer_add) begin
       transfer_amount <= transfer_amount - transfer_grant;
     end
@@ -316,6 +322,10 @@ module uqm_alloc #(
                     && (bypass || (entry_commit[plan_slot] != entry_limit[plan_slot]));
 
   // ENTRY FIELDS
+  assign add_slot = direct_valid ? plan_slot : transfer_slot;
+  assign add_amount = direct_valid ? direct_grant : transfer_grant;
+  assign commit_added = entry_commit[add_slot] + add_amount;
+
   always_ff @(posedge clk) begin
     if (enter) begin
       entry_tcont[PTR_BITS'(write_ptr)] <= match_tcont;
@@ -326,9 +336,9 @@ module uqm_alloc #(
         entry_commit[i] <= commit;
         entry_limit[i] <= match_limit;
       end else if (direct_valid && (plan_slot == PTR_BITS'(i))) begin
-        entry_commit[i] <= entry_commit[i] + direct_grant;
+        entry_commit[i] <= commit_added;
       end else if (transfer_add && !job_done && (transfer_slot == PTR_BITS'(i))) begin
-        entry_commit[i] <= entry_commit[i] + transfer_grant;
+        entry_commit[i] <= commit_added;
       end
     end
   end

@@ -66,6 +66,7 @@ module uqm_dequeue #(
   input  logic [15:0]              link_rd_data,
   output logic                     desc_rd_valid,
   output logic [8:0]               desc_rd_addr,
+  output logic                     desc_rd_follow,
   input  logic [31:0]              desc_rd_data,
 
   // FREE LIST
@@ -220,6 +221,7 @@ module uqm_dequeue #(
     .link_rd_data   (link_rd_data[9:0]),
     .desc_rd_valid  (desc_rd_valid),
     .desc_rd_addr   (desc_rd_addr),
+    .desc_rd_follow (desc_rd_follow),
     .desc_rd_data   (desc_rd_data),
     .free_req       (walk_free_req),
     .free_seg       (walk_free_seg),

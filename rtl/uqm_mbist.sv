@@ -87,7 +87,7 @@ module uqm_mbist
     end else begin
       bist_done <= 1'b0;
       bist_end <= 1'b0;
-      unique case (state)
+      case (state)
         IDLE: begin
           if (start) begin
             state <= RUN;
@@ -124,6 +124,10 @@ module uqm_mbist
             bist_busy <= 1'b0;
             bist_done <= 1'b1;
           end
+        end
+        default: begin
+          state <= IDLE;
+          bist_busy <= 1'b0;
         end
       endcase
     end

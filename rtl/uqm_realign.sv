@@ -104,7 +104,7 @@ module uqm_realign #(
               end
             end
             if (bytes != 2'd0) begin
-              piece_lanes[p][count - 3'd1] = piece_lanes[p][count - 3'd1] & ~(32'hFFFFFFFF >> (8 * bytes));
+              piece_lanes[p][2'(count - 3'd1)] = piece_lanes[p][2'(count - 3'd1)] & ~(32'hFFFFFFFF >> (8 * bytes));
             end
             piece_size[p] = count;
           end
@@ -126,13 +126,13 @@ module uqm_realign #(
   logic [2:0][31:0]  carry_lanes;
   logic              carry_first;               // the carried lanes begin a burst
   logic              flush_pending;
-  logic [31:0]       packed_lanes [12];
+  logic [31:0]       packed_lanes [16];         // 12 lanes at most, the rest read as zeros
   logic [3:0]        total_count;
   logic              burst_first;
 
   always_comb begin
     logic [3:0] position;
-    for (int i = 0; i < 12; i++) begin
+    for (int i = 0; i < 16; i++) begin
       packed_lanes[i] = 32'd0;
     end
     for (int i = 0; i < 3; i++) begin

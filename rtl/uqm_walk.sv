@@ -1,7 +1,7 @@
 // List walk that reads a T-CONT's words and plans the frames and fill of each burst.
 module uqm_walk #(
   parameter int NUM_TCONT = uqm_pkg::NUM_TCONT,
-  parameter int LEAD_LIMIT = 16
+  parameter int LEAD_LIMIT = 20
 ) (
   input  logic              clk,
   input  logic              rst_n,
@@ -52,6 +52,7 @@ module uqm_walk #(
   input  logic [9:0]        link_rd_data,
   output logic              desc_rd_valid,
   output logic [8:0]        desc_rd_addr,
+  output logic              desc_rd_follow,   // the read takes its address from link_rd_data
   input  logic [31:0]       desc_rd_data,
 
   // FREED SEGMENTS
@@ -101,6 +102,7 @@ module uqm_walk #(
   mode_t        mode;
   logic [4:0]   job_tcont_q;
   logic         first_step;
+  logic         first_lead_low;                  // the first step will find a lead below 5 lanes
   logic [13:0]  room;                            // lanes of the burst not yet planned
   logic [13:0]  room_limit;                      // the same less a header, kept beside it
   logic [15:0]  commit_left;
@@ -226,6 +228,9 @@ module uqm_walk #(
   logic         follow_now;                      // the port reads the link of the segment in link_rd_data
   logic         follow_keep;                     // and that read extends the chain
   logic         follow_drop;
+  logic         desc_follow_request;             // ask for a descriptor read of the next chain result
+  logic         desc_follow_keep;                // that segment starts a packet
+  logic         desc_follow_drop;
   logic [8:0]   tail_last;                       // hd_tail of the previous cycle
 
   assign chain_pending = |(link_busy & link_chain & ~(link_gen ^ {3{generation}}));
@@ -280,6 +285,7 @@ module uqm_walk #(
   logic        use_entry;                        // the read takes word 0 of chain entry 0
   logic        lead_enough;
   logic        stall_now;                        // no word to plan at a frame boundary
+  logic [1:0]  stall_frames;                     // underrun frames that bring the lead back to 1 or more
   logic        entry_seg_now;
   logic        entry_desc_now;
   logic        can_read;
@@ -311,6 +317,10 @@ module uqm_walk #(
                         && (chain_desc_ok[0] || entry_desc_now));
   assign read_word = reading && can_read && (lead < 16'(LEAD_LIMIT)) && (!reader_packet_read || lead_enough);
 
+  // A stalled step plans only the underrun frames that keep the egress fed, because each frame too many may
+  // leave a beat without data. A room of less than 3 lanes is used up at once, since no data frame fits in it.
+  assign stall_frames = (lead > 16'd2) ? 2'd1 : (lead > 16'd0) ? 2'd2 : 2'd3;
+
   // A word that starts a packet is read only if the lead in the cycle that plans it will be 1 or more. Such a
   // frame starts at lane 0, so its first step plans at least 3 lanes, or a header and a full word and later
   // at least 1 more lane per step. The lanes of this cycle's step are taken at their least, and a stalled step
@@ -323,7 +333,7 @@ module uqm_walk #(
     if ((mode == PLAN) && tag_valid) begin
       least = (frame_left == 12'd0) ? 16'd3 : (lanes_left < 10'd4) ? 16'(lanes_left) : 16'd4;
     end else if (stall_now && (lead < 16'd5)) begin
-      least = (room < 14'd6) ? 16'(room) : 16'd6;
+      least = ((room < 14'({stall_frames, 1'b0}) + 14'd3)) ? 16'(room) : 16'({stall_frames, 1'b0});
     end
     lead_enough = (lead + least >= 16'd5);
   end
@@ -337,14 +347,16 @@ module uqm_walk #(
   assign read_ends_packet = (read_remain <= read_bytes);
 
   // SECOND WORD
-  // Inside a packet the reader takes two words while the lead is below its limit less a word, so the walk gets
-  // ahead of the egress also in long frames and the next burst can start before this one leaves.
+  // Inside a packet the reader takes two words while the lead is below its limit less two words, so the walk
+  // gets ahead of the egress also in long frames and the next burst can start before this one leaves. The
+  // limit of 20 lanes keeps about 5 beats ahead for the stalls at a burst start, and the single reads near it
+  // keep the beat FIFO at 7 of its 8 beats at most (6 in the bench runs).
   assign second_cross = (read_word_index == 2'd3);
   assign second_seg = second_cross ? chain_seg[0] : read_seg;
   assign two_remain = read_remain - read_bytes - 12'd16;
   assign second_next = second_cross ? chain_seg[1] : read_next;
   assign second_next_ok = second_cross ? (chain_count > 3'd1) : read_next_ok;
-  assign read_two = read_word && !reader_packet_read && !read_ends_packet && (lead < 16'(LEAD_LIMIT - 4))
+  assign read_two = read_word && !reader_packet_read && !read_ends_packet && (lead < 16'(LEAD_LIMIT - 8))
                     && (!second_cross || (!use_entry && (chain_count != 3'd0) && !chain_start[0]));
 
   // Next segment of the segment read, when the chain knows it.
@@ -376,7 +388,7 @@ module uqm_walk #(
       request_desc = start_seed && start_seed_start;
     end else if (fetching && chain_result && chain_wanted) begin
       request_seg = link_rd_data[8:0];
-      request_desc = result_start;
+      request_desc = result_start && !desc_rd_follow;
       request_chain = (link_rd_data[8:0] != hd_tail) && (chain_count_after < 3'(CHAIN)) && !follow_keep;
     end else if (fetching && !chain_pending && chain_wanted) begin
       request_chain = (front_seg != hd_tail) && (chain_count_after < 3'(CHAIN));
@@ -393,6 +405,13 @@ module uqm_walk #(
   assign follow_keep = follow_now && fetching && chain_result && chain_wanted && (link_rd_data[8:0] != hd_tail)
                        && (link_rd_data[8:0] != tail_last) && (chain_count_after < 3'(CHAIN));
   assign follow_drop = follow_now && !follow_keep;
+
+  // The descriptor port follows a chain result in the same way, so that the length and port ID of a new packet
+  // arrive with the next link. The read is made for every result and kept only for one that starts a packet.
+  assign desc_follow_request = fetching && chain_wanted && link_busy[1] && link_chain[1]
+                               && (link_gen[1] == generation) && !request_desc;
+  assign desc_follow_keep = desc_rd_follow && fetching && chain_result && chain_wanted && result_start;
+  assign desc_follow_drop = desc_rd_follow && !desc_follow_keep;
 
   // The finisher's single read goes first; a chain read that loses is asked again in the next cycle.
   assign link_req = finish_request || request_chain || follow_request;
@@ -420,14 +439,16 @@ module uqm_walk #(
       desc_busy <= 3'd0;
       desc_gen <= 3'd0;
       desc_rd_valid <= 1'b0;
+      desc_rd_follow <= 1'b0;
     end else begin
       link_busy <= {link_busy[1], link_busy[0] && !follow_drop, (chain_granted || follow_request) && link_grant};
       link_gen <= {link_gen[1:0], generation ^ start};
       link_chain <= {link_chain[1], link_chain[0] && !follow_drop, (chain_granted || follow_request) && link_grant};
       follow_now <= follow_request && link_grant;
-      desc_busy <= {desc_busy[1:0], request_desc};
+      desc_busy <= {desc_busy[1], desc_busy[0] && !desc_follow_drop, request_desc || desc_follow_request};
       desc_gen <= {desc_gen[1:0], generation ^ start};
-      desc_rd_valid <= request_desc;
+      desc_rd_valid <= request_desc || desc_follow_request;
+      desc_rd_follow <= desc_follow_request;
       if (start) begin
         generation <= !generation;
       end
@@ -574,7 +595,7 @@ module uqm_walk #(
     link_seg[2] <= link_seg[1];
     desc_rd_addr <= request_seg;
     desc_seg[0] <= request_seg;
-    desc_seg[1] <= desc_seg[0];
+    desc_seg[1] <= desc_rd_follow ? link_rd_data[8:0] : desc_seg[0];
     desc_seg[2] <= desc_seg[1];
   end
 
@@ -898,7 +919,8 @@ module uqm_walk #(
         free_b_valid = 1'b0;
       end
       // A first frame of one lane is followed in the same step by an underrun frame, or by the short idle
-      // that ends the burst, so that the first step still fills a whole beat behind the frame's header.
+      // that ends the burst, so that the first step still fills a whole beat behind the frame's header. Behind
+      // a previous burst with beats to spare the underrun frame is left to the stalled steps that follow.
       if (first_step && count_one_first) begin
         if (room == 14'd4) begin
           piece_kind[pieces] = KIND_ZERO;
@@ -906,7 +928,7 @@ module uqm_walk #(
           pieces = pieces + 2'd1;
           lanes = lanes + 4'd1;
           room_next = 14'd0;
-        end else if (room > 14'd4) begin
+        end else if ((room == 14'd5) || ((room > 14'd5) && first_lead_low)) begin
           piece_kind[pieces] = KIND_IDLE;
           piece_count[pieces] = 3'd2;
           pieces = pieces + 2'd1;
@@ -921,7 +943,8 @@ module uqm_walk #(
     // underrun frames while waiting for the next packet
     if (stall_now && (lead < 16'd5)) begin
       for (int p = 0; p < 3; p++) begin
-        if (room_next >= 14'd2) begin
+        if ((2'(p) >= stall_frames) && (room_next >= 14'd3)) begin
+        end else if (room_next >= 14'd2) begin
           piece_kind[p] = KIND_IDLE;
           piece_count[p] = 3'd2;
           pieces = pieces + 2'd1;
@@ -1024,6 +1047,7 @@ module uqm_walk #(
       mode <= IDLE;
       job_tcont_q <= 5'd0;
       first_step <= 1'b0;
+      first_lead_low <= 1'b0;
       room <= 14'd0;
       room_limit <= 14'd0;
       commit_left <= 16'd0;
@@ -1050,8 +1074,6 @@ module uqm_walk #(
       step_last_q <= step_last;
       carry <= step_last_q ? 2'd0 : carry + lanes_last[1:0];
       case (mode)
-        IDLE: begin
-        end
         PLAN, FILL: begin
           first_step <= 1'b0;
           commit_left <= commit_next;
@@ -1088,6 +1110,22 @@ module uqm_walk #(
           if (wrap_done) begin
             mode <= IDLE;
           end
+
+          // job start, also over a wrap-up that ends in this cycle
+          if (start) begin
+            mode <= PLAN;
+            job_tcont_q <= job_tcont;
+            first_step <= 1'b1;
+            first_lead_low <= (lead < 16'd9);
+            room <= job_size;
+            room_limit <= job_size - 14'd2;
+            frame_left <= 12'd0;
+            fill_zeros <= 12'd0;
+            data_over <= 1'b0;
+            head_dirty <= 1'b0;
+            head_written <= 1'b0;
+            done_sent <= 1'b0;
+          end
         end
       endcase
 
@@ -1106,21 +1144,9 @@ module uqm_walk #(
         head_next_ok <= 1'b1;
       end
 
-      // job start, also over a wrap-up that ends in this cycle
       if (start) begin
-        mode <= PLAN;
-        job_tcont_q <= job_tcont;
-        first_step <= 1'b1;
-        room <= job_size;
-        room_limit <= job_size - 14'd2;
-        frame_left <= 12'd0;
-        fill_zeros <= 12'd0;
-        data_over <= 1'b0;
-        head_dirty <= 1'b0;
         head_next_packet_ok <= 1'b0;
         head_free_deferred <= 1'b0;
-        head_written <= 1'b0;
-        done_sent <= 1'b0;
       end
     end
   end
@@ -1199,14 +1225,22 @@ module uqm_walk #(
         head_ready = !head_need_next || head_next_ok || after_found;
       end
       HEAD_PACKET_END: begin
-        if (!head_next_packet_ok) begin
+        // The chain front is the next packet only until the reader has entered that packet. The tag of its
+        // first word, one cycle after the read, then gives the head instead.
+        if (!head_next_packet_ok && head_capture) begin
+          head_write_seg = tag_seg;
+          head_write_offset = 4'd0;
+          head_write_next = tag_next_ok ? tag_next : tag_seg;
+          head_write_remain = tag_remain;
+          head_write_port_id = tag_port_id;
+        end else if (!head_next_packet_ok) begin
           head_write_seg = chain_seg[0];
           head_write_offset = 4'd0;
           head_write_next = (chain_count > 3'd1) ? chain_seg[1] : chain_seg[0];
           head_write_remain = entry_desc_now ? desc_rd_data[11:0] : chain_length[0];
           head_write_port_id = entry_desc_now ? desc_rd_data[31:16] : chain_port_id[0];
           head_ready = reader_packet_read && (chain_count != 3'd0) && chain_start[0]
-                       && (chain_desc_ok[0] || entry_desc_now);
+                       && (chain_desc_ok[0] || entry_desc_now) && !head_capture;
         end
       end
       default: begin
