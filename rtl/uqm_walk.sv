@@ -349,8 +349,8 @@ module uqm_walk #(
   // SECOND WORD
   // Inside a packet the reader takes two words while the lead is below its limit less two words, so the walk
   // gets ahead of the egress also in long frames and the next burst can start before this one leaves. The
-  // limit of 20 lanes keeps about 5 beats ahead for the stalls at a burst start, and the single reads near it
-  // keep the beat FIFO at 7 of its 8 beats at most (6 in the bench runs).
+  // limit of 20 lanes keeps about 5 beats in hand for the stalls at a burst start. Near the limit the reader
+  // takes single words, which keeps the beat FIFO within its 8 beats.
   assign second_cross = (read_word_index == 2'd3);
   assign second_seg = second_cross ? chain_seg[0] : read_seg;
   assign two_remain = read_remain - read_bytes - 12'd16;
@@ -408,8 +408,8 @@ module uqm_walk #(
 
   // The descriptor port follows a chain result in the same way, so that the length and port ID of a new packet
   // arrive with the next link. The read is made for every result and kept only for one that starts a packet.
-  assign desc_follow_request = fetching && chain_wanted && link_busy[1] && link_chain[1]
-                               && (link_gen[1] == generation) && !request_desc;
+  assign desc_follow_request = fetching && (mode == PLAN) && link_busy[1] && link_chain[1]
+                               && (link_gen[1] == generation) && !(chain_result && result_start);
   assign desc_follow_keep = desc_rd_follow && fetching && chain_result && chain_wanted && result_start;
   assign desc_follow_drop = desc_rd_follow && !desc_follow_keep;
 
@@ -943,20 +943,21 @@ module uqm_walk #(
     // underrun frames while waiting for the next packet
     if (stall_now && (lead < 16'd5)) begin
       for (int p = 0; p < 3; p++) begin
-        if ((2'(p) >= stall_frames) && (room_next >= 14'd3)) begin
-        end else if (room_next >= 14'd2) begin
-          piece_kind[p] = KIND_IDLE;
-          piece_count[p] = 3'd2;
-          pieces = pieces + 2'd1;
-          lanes = lanes + 4'd2;
-          room_next = room_next - 14'd2;
-          room_limit_next = room_limit_next - 14'd2;
-        end else if (room_next == 14'd1) begin
-          piece_kind[p] = KIND_ZERO;
-          piece_count[p] = 3'd1;
-          pieces = pieces + 2'd1;
-          lanes = lanes + 4'd1;
-          room_next = 14'd0;
+        if ((2'(p) < stall_frames) || (room_next < 14'd3)) begin
+          if (room_next >= 14'd2) begin
+            piece_kind[p] = KIND_IDLE;
+            piece_count[p] = 3'd2;
+            pieces = pieces + 2'd1;
+            lanes = lanes + 4'd2;
+            room_next = room_next - 14'd2;
+            room_limit_next = room_limit_next - 14'd2;
+          end else if (room_next == 14'd1) begin
+            piece_kind[p] = KIND_ZERO;
+            piece_count[p] = 3'd1;
+            pieces = pieces + 2'd1;
+            lanes = lanes + 4'd1;
+            room_next = 14'd0;
+          end
         end
       end
       over_next = (room_next < 14'd3);
@@ -1240,7 +1241,7 @@ module uqm_walk #(
           head_write_remain = entry_desc_now ? desc_rd_data[11:0] : chain_length[0];
           head_write_port_id = entry_desc_now ? desc_rd_data[31:16] : chain_port_id[0];
           head_ready = reader_packet_read && (chain_count != 3'd0) && chain_start[0]
-                       && (chain_desc_ok[0] || entry_desc_now) && !head_capture;
+                       && (chain_desc_ok[0] || entry_desc_now);
         end
       end
       default: begin
