@@ -32,8 +32,16 @@ export TOP THREADS
 export RESULTS := $(FLOW)
 
 # PROJECT CHECKS
+# Clock skew and shift drop mean little before the tree, so the checks take the routed database and its netlist
+# once the layout has been built.
+ROUTED_DB := $(BUILD)/layout/10_eco.odb
+ifneq ($(wildcard $(ROUTED_DB)),)
+CHECK_DB := $(ROUTED_DB)
+CHECK_NETLIST := $(BUILD)/final/$(TOP).v
+else
 CHECK_DB := $(FLOW)/7_place.odb
 CHECK_NETLIST := $(FLOW)/7_place.v
+endif
 SCAN_CHAINS := $(FLOW)/scan_chains.tsv
 POWER_TAPS := $(FLOW)/4_power_taps.toml
 CHECK_RC := $(PLATFORM_DIR)/setRC.tcl
@@ -160,18 +168,18 @@ $(BUILD)/synth/$(TOP).v: $(FLOW)/1_synth.v
 early: $(FLOW)/7_place.odb $(BUILD)/synth/$(TOP).v
 	signoff run signoff/$(TOP).toml --early $(FLOW)/7_place.def --out $(BUILD)/signoff/$(TOP)_early -j $(THREADS)
 
-# CI
-# Two steps run side by side once the placement is done, so that CI stays within 8 threads. -k lets every step that
-# does not depend on a failed one still run, so that one landing shows all its faults.
 # VERIFICATION
-# The bench runs on the RTL in the sign-off command, with the mutants drawn from it.
+# The bench runs on the RTL in the sign-off command, with its coverage and the mutants drawn from it.
 bench:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(BUILD)/signoff/$(TOP)_bench -j $(THREADS)
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(TOP)_bench -j $(THREADS)
 
 # Protocol models, outside CI.
 model:
 	$(MAKE) -C model
 
+# CI
+# Two steps run side by side, so that CI stays within 8 threads. -k lets every step that does not depend on a failed
+# one still run, so that one landing shows all its faults.
 CI_STEPS := bench place timing check equiv equiv_bad early
 ci:
 	$(MAKE) -k -j 2 $(CI_STEPS)

@@ -36,3 +36,29 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after the first global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.first", "u_reset_sync.q"]
+modes = ["func"]
+reason = "the core reset pin, asserted asynchronously and released through the two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["capture", "shift"]
+reason = "in test mode the pin drives every core reset directly, past the synchronizer, so that the tester controls it; it changes only while the clocks are stopped"
+
+[[crossing]]
+scheme = "other"
+from = ["test_rst_n"]
+to = ["u_scan_ctrl.phase"]
+reason = "the sequencer's reset, which the tester applies and releases while test_clk is stopped; it touches no core register"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]"]
+reason = "no register has a writable field in bits 16 to 30 (the T-CONT enable is bit 31)"

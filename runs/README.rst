@@ -1,0 +1,95 @@
+====
+Runs
+====
+
+Each row is a run that decided something. Slack is at the slow corner in ``func`` unless stated, with 5% derates and
+the specified uncertainty. Placement figures use placement parasitics and ideal clocks. Layout figures before
+sign-off come from the router's own extraction. Area is standard-cell area without fill.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 10 10 12 12 8 10 10
+
+   * - Run
+     - Stage reached
+     - Setup WNS (ns)
+     - Setup TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - Trial synthesis, 24 and 16 T-CONTs
+     - synthesis
+     - estimate met
+     - 
+     - 
+     - 
+     - 
+     - 1,046,000 (16)
+     - ``synthesis.rst``
+   * - Placement 1 (32 chains, first flow)
+     - detailed placement
+     - -0.880
+     - -6.31
+     - -0.644 (ideal clocks)
+     - 
+     - 
+     - 
+     - ``placement.rst``
+   * - Placement 2 (pin side, setup repair)
+     - detailed placement
+     - +0.413
+     - 0
+     - -0.648 (ideal clocks)
+     - 
+     - 
+     - 
+     - ``placement.rst``
+   * - Placement 3 (bank cells in their channel)
+     - detailed placement
+     - +0.472
+     - 0
+     - -0.657 (ideal clocks)
+     - 0 (trial route of placement 1 flow)
+     - 
+     - 
+     - ``placement.rst``
+   * - Layout 2 (16 chains)
+     - ECO
+     - -0.61 after ECO
+     - 
+     - +0.10
+     - 3,536 tracks over the adjusted capacity
+     - 0
+     - 1,384,229
+     - ``layout.rst``
+   * - Layout 4 (16 chains)
+     - GDS
+     - +0.165
+     - 0
+     - +0.104
+     - 24 edges (free tracks)
+     - 8 (Metal5 grid spacing)
+     - 1,335,487
+     - ``layout.rst``
+   * - Sign-off of layout 4
+     - whole sign-off run
+     - -0.520 (func, capture)
+     - -7.26
+     - +0.088 (capture, fast)
+     - 
+     - 0 router markers
+     - 
+     - ``layout.rst``
+   * - Layout 5 (32 chains)
+     - GDS
+     - -0.056
+     - 
+     - +0.104
+     - 79 edges (free tracks)
+     - 0
+     - 1,245,529
+     - ``layout.rst``
+
+Bench runs are recorded in ``bench.rst``.

@@ -1,0 +1,70 @@
+Bench runs
+==========
+
+The bench has twelve runs. The sign-off command builds it in the two-state simulator and runs each once, and the
+same runs pass in the four-state simulator. All twelve together take about 5 s of simulation in the two-state
+simulator and 15 s in the four-state one.
+
+First runs on the integrated RTL
+--------------------------------
+
+The first runs against the whole RTL found six faults, each against a rule of the interface specification:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Run
+     - Cause and fix
+   * - B1, gaps of 1 to 4 cycles between bursts requested in time
+     - workload, short65, random
+     - the next job of a T-CONT waited for the unspent-commit transfer and an idle cycle; the next request now
+       takes its share in the cycle its predecessor ends
+   * - B2, an uncontended burst that opened with an underrun frame
+     - regs, resume, fill, oversize
+     - a one-lane first frame now has its underrun frame after it
+   * - B3, the RTL's own assertion that committed never exceeds queued
+     - fifo_full
+     - the transfer took its T-CONT from a FIFO slot that a new request could already hold
+   * - B4, 65-byte data share of 722 against 950
+     - short65
+     - a link hop took three cycles; a select in front of the link macro's read address takes the next segment
+       straight from the capture register, so a hop takes two
+   * - B5, a gap inside a burst and then no more bursts
+     - random
+     - fixed with B1 (a head handed to the finisher kept a deferred free)
+   * - B6, one beat without data after a short resumed fragment
+     - workload
+     - the walk inserted three underrun frames after a fragment that ended its packet
+
+Figures
+-------
+
+Sign-off bench check on the RTL of commit cd45f2a, all 16 items passed:
+
+::
+
+    PASS  bench        16 of 16 items passed, 37 s
+    figures: bench_enqueue_permille=1000 bench_dequeue_permille=1000 bench_data_share_permille=999
+    bench_read_permille=1001 bench_first_word_latency_cycles=8 bench_dbru_latency_cycles=5
+    bench_resume_first_word_latency_cycles=8 bench_short65_enqueue_permille=1000 bench_short65_dequeue_permille=1000
+    bench_short65_data_share_permille=997 bench_short65_read_permille=1047
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before the fixes
+     - Commit cd45f2a
+   * - ``dequeue_permille``
+     - 991
+     - 1000
+   * - 65-byte data share
+     - 722
+     - 997
+   * - ``first_word_latency_cycles``
+     - 8
+     - 8
+   * - ``dbru_latency_cycles``
+     - 5
+     - 5

@@ -1,0 +1,72 @@
+# Yarmouth-UQM
+
+Yarmouth-UQM is the upstream queue manager and DBRu generator of an XGS-PON ONU. It takes packets from the UNI
+classifier on a 128-bit stream, queues them per T-CONT in a 32 KB buffer of four SRAM banks, and sends them to the
+upstream framer as XGEM frames inside the bursts that the framer grants, with a DBRu word on request. The block is
+implemented flat on IHP SG13G2 at 120 MHz, with 16 T-CONTs, 11 SRAM macros, about 63,000 cells and full scan on four
+staggered shift clocks.
+
+![Layout](runs/layout.png)
+
+**Status: not signed off.** The design is placed and routed, and the sign-off command has been run on it whole,
+but it does not yet give SIGNOFF PASS. Every open item stands in `signoff/pending` with its figure and cause.
+
+## Targets and results
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Core clock | 8.333 ns (120 MHz) | placed func setup +0.472 ns at the slow corner | placement run 3, commit 4a940ff |
+| Routed setup, sign-off | slack >= 0 | -0.520 ns (func and capture, slow corner) | sign-off run 4 |
+| Routed hold, sign-off | slack >= 0 in every mode and corner | +0.088 ns worst (capture, fast) | sign-off run 4 |
+| Ingress rate `enqueue_permille` | >= 1000 | 1000 | bench workload |
+| Egress data rate `dequeue_permille` | >= 1000 | 999 (open, B6) | bench workload |
+| First egress word | <= 8 cycles | 8 | bench workload, resume |
+| DBRu word | <= 5 cycles | 5 | bench workload |
+| 65-byte data share | >= 950 (stated limit) | 972 | bench short65 |
+| Cells | about 31,000 (estimate) | 63,579 at 16 T-CONTs | synthesis of 07:50 |
+| Utilization | 52% | 50.1% | placement run 3 |
+| Scan chains | balanced within 5% | 32 chains of 297 to 308 flops (2.4%) | placement run 3 |
+| Hold buffers | < 8% of cell area | 1.24% | layout run 4 |
+| Static IR drop | <= 2% at 1.25 x load | not yet measured on the routed design | |
+
+Figures name the run in `runs/`, where each run has its record. The bench figures come from the runs of the
+sign-off command's bench check on the commit given in `runs/README.rst`.
+
+## Building and testing
+
+The test command, which CI runs (`.ci/run`), is:
+
+    make ci
+
+It runs the sign-off command's lock, design, bench and mutants checks on the RTL, the flow through detailed placement
+(which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected
+supply), the equivalence check of the placed netlist against the RTL, the early sign-off on the placed design, and
+the floorplan and scan target check with its bad input. It takes about 20 minutes on 8 cores.
+
+Other targets:
+
+| Target | What it does |
+|---|---|
+| `make place` | synthesis, floorplan, scan swap, power grid, global placement, chain stitching, detailed placement |
+| `make layout` | clock trees, routing, the ECO stage, fill, GDS and the hand-off views |
+| `make signoff` | the whole sign-off run on the layout, and the project's own checks |
+| `make checks` | the project's own checks: scan shift simulation, reset X check, skew, hold share, utilization, chains, shift drop |
+| `make model` | the Murphi protocol models (outside CI) |
+
+Every result is rebuilt from committed files into `build/`, which is never committed. A stage runs again only
+when the content of its inputs changes.
+
+## Tools
+
+The project needs the `signoff` command, which is the project's sign-off: only SIGNOFF PASS is signed off. The
+synthesis, layout, simulation and equivalence tools, their versions and the step each runs are listed in
+`tools/README.rst`. OpenROAD draws the pictures and KLayout merges the GDS. The IHP SG13G2 kit is read from
+`$PDK_ROOT`.
+
+## Documents
+
+- `doc/plan.rst`: the specification, with the floorplan, clocking, scan and the derived sizes and margins
+- `doc/interface.rst`: ports, registers and every outcome that the testbench checks
+- `doc/design_review.rst`: the review findings, their fixes and the runs that cover them
+- `flow/README.rst`: the flow's stages and settings
+- `runs/README.rst`: the table of runs and their records
