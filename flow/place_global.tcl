@@ -82,12 +82,13 @@ puts "$moved cells moved beside the pins of their macro"
 
 # BANK CHANNELS
 # A bank's staging registers feed only its own macros but were often placed in the channel across the back-to-back
-# rows. Every named cell of a bank that lies outside the channel its macros face is mirrored into it. The cells moved
-# so far are then held while the rest is placed again, so that the unnamed logic follows them.
+# rows. Every named cell of a bank that lies outside the channel its macros face is mirrored into it. The bank cells
+# and the cells beside the macro pins are then held while the rest is placed again, so that the unnamed logic
+# follows them.
 source flow/macro_roles.tcl
 set roles [macro_roles $block]
 set core [$block getCoreArea]
-set held [dict keys $targets]
+set held [dict keys [dict filter $targets script {inst target} { expr {[lindex $target 0] ne {}} }]]
 set mirrored 0
 foreach bank {0 1 2 3} {
     set low [[dict get $roles bank${bank}_low] getBBox]
