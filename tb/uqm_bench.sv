@@ -394,10 +394,13 @@ package uqm_bench_pkg;
                         mask));
     endtask
 
+    // Compare as signed, because the model's low bound can fall below 0 when maybes count as held
     task reg_expect_range(int address, longint low, longint high, string name);
       logic [31:0] value;
+      longint number;
       reg_read(address, value);
-      if (value < low || value > high)
+      number = longint'({32'b0, value});
+      if ($isunknown(value) || number < low || number > high)
         error($sformatf("%s reads %0d, expected %0d..%0d", name, value, low, high));
     endtask
 
@@ -670,8 +673,9 @@ package uqm_bench_pkg;
     endtask
 
     // WORKLOAD
+    // Every other T-CONT, so that the fed ones stay backlogged and the upper half is used
     task test_workload();
-      for (int t = 0; t < 8; t++) begin
+      for (int t = 0; t < model.num_tcont; t += 2) begin
         enable(t);
         feed_tconts.push_back(t);
       end
@@ -684,7 +688,9 @@ package uqm_bench_pkg;
       repeat (1100) @(negedge vif.clk);
 
       // latency without contention, one probe per T-CONT
-      for (int t = 0; t < 8; t++) begin
+      foreach (feed_tconts[i]) begin
+        int t;
+        t = feed_tconts[i];
         while (egress_busy || model.outstanding() > 0 || last_burst_end >= vif.cycle - 2)
           @(negedge vif.clk);
         grant(id_of(t), 16, 1'b1);
@@ -721,7 +727,7 @@ package uqm_bench_pkg;
           int length;
           int pick;
           pick = $urandom_range(99);
-          t = pick < 4 ? $urandom_range(31, model.num_tcont) : $urandom_range(7);
+          t = pick < 4 ? $urandom_range(31, model.num_tcont) : $urandom_range(model.num_tcont - 1);
           pick = $urandom_range(99);
           if (pick < 10)
             length = $urandom_range(16, 1);
@@ -748,9 +754,9 @@ package uqm_bench_pkg;
           int pick;
           pick = $urandom_range(99);
           if (pick < 80)
-            id = id_of($urandom_range(7));
+            id = id_of($urandom_range(model.num_tcont - 1));
           else if (pick < 90)
-            id = model.alloc_id[$urandom_range(7)];
+            id = model.alloc_id[$urandom_range(model.num_tcont - 1)];
           else
             id = $urandom_range(16383);
           pick = $urandom_range(99);
@@ -773,7 +779,7 @@ package uqm_bench_pkg;
     // One configuration change in the middle of random traffic
     task random_change();
       int t;
-      t = $urandom_range(7);
+      t = $urandom_range(model.num_tcont - 1);
       case ($urandom_range(4))
         0: reg_write(TCONT_THRESHOLD + t, $urandom_range(9000, 500));
         1: reg_write(TCONT_THRESHOLD + t, 16'hFFFF);
@@ -784,7 +790,7 @@ package uqm_bench_pkg;
     endtask
 
     task test_random();
-      for (int t = 0; t < 7; t++)
+      for (int t = 0; t < model.num_tcont - 1; t++)
         enable(t);
       reg_write(TCONT_THRESHOLD + 2, 3000);
       reg_write(TCONT_THRESHOLD + 3, 8000);
@@ -804,7 +810,7 @@ package uqm_bench_pkg;
           check_quiet($sformatf("random, phase %0d", phase));
         end
       end
-      for (int t = 0; t < 8; t++)
+      for (int t = 0; t < model.num_tcont; t++)
         enable(t);
       drain();
       check_quiet("random");
