@@ -20,27 +20,28 @@ endef
 # CLOCK TREE AND REPAIR
 $(LAYOUT)/8_cts.odb: $(FLOW)/7_place.odb flow/cts.tcl flow/settings/cts.tcl flow/settings/place.tcl $(LAYOUT_SDC)
 	$(call layout_stage,flow/cts.tcl,8_cts)
+	@grep -h "^after the tree" $(LAYOUT_LOGS)/8_cts.log
 
 cts: $(LAYOUT)/8_cts.odb
 
 # ROUTING
 $(LAYOUT)/9_route.odb: private THREADS = $(ROUTE_THREADS)
-$(LAYOUT)/9_route.odb: $(LAYOUT)/8_cts.odb flow/route.tcl flow/settings/route.tcl
+$(LAYOUT)/9_route.odb: $(LAYOUT)/8_cts.odb flow/route.tcl flow/settings/route.tcl flow/settings/cts.tcl $(LAYOUT_SDC)
 	$(call layout_stage,flow/route.tcl,9_route)
-	@grep -h -A3 "^Final congestion report" $(LAYOUT_LOGS)/9_route.log || true
+	@grep -h "^global route" $(LAYOUT_LOGS)/9_route.log
 
 route: $(LAYOUT)/9_route.odb
 
 # ECO AND FILL
 $(LAYOUT)/10_eco.odb: private THREADS = $(ROUTE_THREADS)
-$(LAYOUT)/10_eco.odb: $(LAYOUT)/9_route.odb flow/eco.tcl flow/settings/eco.tcl
+$(LAYOUT)/10_eco.odb: $(LAYOUT)/9_route.odb flow/eco.tcl flow/settings/eco.tcl flow/settings/cts.tcl $(LAYOUT_SDC)
 	$(call layout_stage,flow/eco.tcl,10_eco)
 	@grep -h "^extracted" $(LAYOUT_LOGS)/10_eco.log
 
 eco: $(LAYOUT)/10_eco.odb
 
 # HAND-OFF VIEWS
-$(FINAL)/$(TOP).def: $(LAYOUT)/10_eco.odb flow/finish.tcl
+$(FINAL)/$(TOP).def: $(LAYOUT)/10_eco.odb flow/finish.tcl $(LAYOUT_SDC)
 	$(call layout_stage,flow/finish.tcl,11_finish)
 
 $(FINAL)/$(TOP).gds: $(FINAL)/$(TOP).def flow/stream.py $(KIT_GDS)
@@ -50,14 +51,15 @@ $(FINAL)/$(TOP).gds: $(FINAL)/$(TOP).def flow/stream.py $(KIT_GDS)
 
 # A timing model is written in a session of its own for each corner, since a session with several corners gives
 # the fast model the slow clock-to-output.
-$(FINAL)/$(TOP)_%.lib: $(LAYOUT)/10_eco.odb flow/timing_model.tcl
+$(FINAL)/$(TOP)_%.lib: $(LAYOUT)/10_eco.odb flow/timing_model.tcl constraints/uqm_func.sdc
 	$(call layout_stage,flow/timing_model.tcl,11_model_$*,CORNER=$*)
 
 $(FINAL)/$(TOP).png: $(FINAL)/$(TOP).def flow/image.tcl
-	IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=2 $(IMAGE_RUN) flow/image.tcl > $(LAYOUT_LOGS)/11_image.log 2>&1
+	IMAGE_DEF=$(FINAL)/$(TOP)_picture.def IMAGE_FILE=$@ IMAGE_RESOLUTION=2 $(IMAGE_RUN) flow/image.tcl > $(LAYOUT_LOGS)/11_image.log 2>&1
 
-$(FINAL)/$(TOP)_small.png: $(FINAL)/$(TOP).def flow/image.tcl
-	IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=8 $(IMAGE_RUN) flow/image.tcl > $(LAYOUT_LOGS)/11_image_small.log 2>&1
+# The picture tool leaves out cells below a few pixels, so the small picture is scaled down from the large one.
+$(FINAL)/$(TOP)_small.png: $(FINAL)/$(TOP).png
+	convert $< -resize 700x $@
 
 views: $(foreach corner,$(CORNERS),$(FINAL)/$(TOP)_$(corner).lib)
 

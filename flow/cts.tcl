@@ -94,45 +94,6 @@ foreach group {0 1 2 3} {
 repair_clock_nets
 detailed_placement
 
-# MACRO CLOCK ADVANCE
-# The tree builder balances the macro gates like registers, which leaves the macro pins about 0.45 ns ahead of the
-# mean register. Buffers after each macro clock gate bring the lead into the window below, since a lead over
-# 0.2 ns breaks the skew budget and one under zero gives away hold at the SRAM inputs.
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-proc latest_arrival {pins} {
-    set latest -1e9
-    foreach pin $pins {
-        set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
-    }
-    return $latest
-}
-set register_pins {}
-foreach pin [all_registers -clock_pins -rise_clock clk] {
-    if {![get_property [$pin instance] is_macro]} {
-        lappend register_pins $pin
-    }
-}
-set mean_arrival [expr {[tcl::mathop::+ {*}[lmap pin $register_pins { get_property $pin arrival_max_rise }]] \
-    / [llength $register_pins]}]
-set macro_gates [get_cells -hierarchical *u_gate.u_cell]
-foreach gate $macro_gates {
-    set gate_name [get_full_name $gate]
-    set macro_name [string map {.u_gate.u_cell {}} $gate_name]
-    set clock_pins [get_pins -of_objects [get_nets -of_objects [get_pins $gate_name/GCLK]] -filter "direction == input"]
-    for {set count 0} {$count < $macro_clock_buffers_max} {incr count} {
-        set lead [expr {$mean_arrival - [latest_arrival $clock_pins]}]
-        if {$lead <= $macro_clock_lead_target} {
-            break
-        }
-        insert_buffer -net [get_full_name [get_nets -of_objects [lindex $clock_pins 0]]] -buffer_cell sg13g2_buf_2 \
-            -buffer_name ${macro_name}_clock_delay -net_name ${macro_name}_clock
-        estimate_parasitics -placement
-    }
-    puts [format "%-32s lead %.3f ns after %d buffers" $gate_name $lead $count]
-}
-detailed_placement
-
 # CONSTRAINTS BEHIND THE TREE
 foreach lib $::env(FAST_LIBS) {
     read_liberty $lib
@@ -156,6 +117,49 @@ estimate_parasitics -placement
 # TIMING REPAIR
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+
+# MACRO CLOCK ADVANCE
+# The tree builder balances the macro gates like registers, which leaves the macro pins about 0.45 ns ahead of the
+# mean register. Buffers after each macro clock gate bring the lead into the window below, since a lead over
+# 0.2 ns breaks the skew budget and one under zero gives away hold at the SRAM inputs. Setup repair moves the
+# register tree a little, so the lead is set after it, at the slow corner of the functional mode.
+# A pin's arrival property is the latest over all scenes, and a register's comes from the shift clocks in shift
+# mode, so the arrivals are read from the functional scene alone.
+proc clock_arrival {pin} {
+    with_output_to_variable text { report_arrival -scene [lindex $::repair_modes 0]_slow -digits 6 $pin }
+    regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late
+    return $late
+}
+proc latest_arrival {pins} {
+    return [tcl::mathfunc::max {*}[lmap pin $pins { clock_arrival $pin }]]
+}
+set register_pins {}
+foreach pin [all_registers -clock_pins -rise_clock clk] {
+    if {![get_property [$pin instance] is_macro]} {
+        lappend register_pins $pin
+    }
+}
+set mean_arrival [expr {[tcl::mathop::+ {*}[lmap pin $register_pins { clock_arrival $pin }]] / [llength $register_pins]}]
+set macro_gates [get_cells -hierarchical *u_gate.u_cell]
+foreach gate $macro_gates {
+    set gate_name [get_full_name $gate]
+    set macro_name [string map {.u_gate.u_cell {}} $gate_name]
+    set clock_pins [get_pins -of_objects [get_nets -of_objects [get_pins $gate_name/GCLK]] -filter "direction == input"]
+    for {set count 0} {$count < $macro_clock_buffers_max} {incr count} {
+        set lead [expr {$mean_arrival - [latest_arrival $clock_pins]}]
+        if {$lead <= $macro_clock_lead_target} {
+            break
+        }
+        insert_buffer -net [get_full_name [get_nets -of_objects [lindex $clock_pins 0]]] -buffer_cell sg13g2_buf_2 \
+            -buffer_name ${macro_name}_clock_delay -net_name ${macro_name}_clock
+        estimate_parasitics -placement
+    }
+    puts [format "%-32s lead %.3f ns after %d buffers" $gate_name $lead $count]
+}
+detailed_placement
+estimate_parasitics -placement
+
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 check_placement
@@ -163,8 +167,14 @@ check_placement
 # RESULTS
 estimate_parasitics -placement
 report_clock_skew > $::env(LAYOUT)/8_cts_skew.rpt
-report_checks -path_delay max -group_path_count 5 > $::env(LAYOUT)/8_cts_setup.rpt
-report_checks -path_delay min -group_path_count 5 > $::env(LAYOUT)/8_cts_hold.rpt
+file delete $::env(LAYOUT)/8_cts_timing.rpt
+foreach mode $repair_modes {
+    foreach corner {slow fast} {
+        report_checks -scenes ${mode}_$corner -path_delay min_max -group_path_count 3 >> $::env(LAYOUT)/8_cts_timing.rpt
+    }
+}
+puts [format "after the tree: setup %.3f ns, hold %.3f ns" [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 report_design_area
 write_db $::env(LAYOUT)/8_cts.odb
 write_def $::env(LAYOUT)/8_cts.def

@@ -25,15 +25,28 @@ foreach mode $repair_modes {
 set_mode [lindex $repair_modes 0]
 
 # TIMING ON EXTRACTED WIRES
-# The SRAM outputs carry a capacitance limit that no load meets, so limits at the macro pins are left out of the
-# count that decides on a round.
+proc extract_corners {} {
+    foreach {layer ohms} $::cut_resistances {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+    extract_parasitics -ext_model_file $::extraction_rules
+    set nominal $::env(LAYOUT)/10_nominal.spef
+    write_spef $nominal
+    foreach {corner scale} $::capacitance_scales {
+        set scaled $::env(LAYOUT)/10_$corner.spef
+        exec sed "s/^\\*C_UNIT 1 PF$/*C_UNIT $scale PF/" $nominal > $scaled
+        foreach mode $::repair_modes {
+            read_spef -corner ${mode}_$corner $scaled
+        }
+    }
+}
 proc report_extracted {label} {
     set limits $::env(LAYOUT)/10_limits_$label.rpt
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $limits
     set file [open $limits]
     set count 0
     foreach line [split [read $file] \n] {
-        if {[string match *VIOLATED* $line] && ![string match *u_macro/* $line]} {
+        if {[string match *VIOLATED* $line]} {
             incr count
         }
     }
@@ -43,25 +56,26 @@ proc report_extracted {label} {
     puts [format "extracted %s: setup %.3f ns, hold %.3f ns, %d limit violations" $label $setup $hold $count]
     return [expr {$setup < $::setup_margin || $hold < $::hold_margin || $count > 0}]
 }
-extract_parasitics -ext_model_file $extraction_rules -for_timing
+extract_corners
 set misses [report_extracted routed]
 
 # ECO ROUNDS
-# Only cells that the repair adds or resizes move, and only their nets are routed again.
-for {set round 1} {$misses && $round <= $eco_rounds} {incr round} {
+# Only cells that the repair adds or resizes move, and only their nets are routed again. The first round always
+# runs, because the limits are repaired with a margin that the count above does not see.
+for {set round 1} {($misses || $round == 1) && $round <= $eco_rounds} {incr round} {
     global_route -start_incremental
-    repair_design
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
     repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
     detailed_placement
     global_route -end_incremental
     detailed_route -output_drc $::env(LAYOUT)/10_eco_drc.rpt -droute_time_limit $route_time_limit -verbose 1
-    extract_parasitics -ext_model_file $extraction_rules -for_timing
+    extract_corners
     set misses [report_extracted round$round]
 }
+check_antennas -report_file $::env(LAYOUT)/10_antennas.rpt
 
 # FILL
-check_antennas -report_file $::env(LAYOUT)/10_antennas.rpt
 filler_placement $fill_cells
 global_connect
 check_placement

@@ -27,3 +27,22 @@ foreach mode {func shift capture} {
 # PARASITICS
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $final/$::env(TOP).spef
+
+# PICTURE
+# The picture is drawn from a copy of the placement without wires, grid and fill, which would cover the cells at
+# this scale.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    foreach special [$net getSWires] {
+        odb::dbSWire_destroy $special
+    }
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+        odb::dbInst_destroy $inst
+    }
+}
+write_def $final/$::env(TOP)_picture.def

@@ -47,18 +47,26 @@ if {[file exists $congestion_report]} {
 puts "global route: $crowded_edges gcell edges over their adjusted capacity"
 
 # TIMING ON GLOBAL ROUTES
+# The repaired cells move the routes of their neighbours too, so a pass that ends short of the margins is repeated
+# on the updated routes.
 estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-detailed_placement
-global_route -end_incremental -congestion_report_file $congestion_report
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
+for {set pass 1} {$pass <= $repair_passes} {incr pass} {
+    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    puts [format "global route, repair pass %d: setup %.3f ns, hold %.3f ns" $pass $setup $hold]
+    if {$pass > 1 && $setup >= $setup_margin && $hold >= $hold_margin} {
+        break
+    }
+    global_route -start_incremental
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $congestion_report
+    estimate_parasitics -global_routing
+}
+puts [format "global route after repair: setup %.3f ns, hold %.3f ns" [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
 # ANTENNAS
 repair_antennas $antenna_diode -ratio_margin $antenna_margin

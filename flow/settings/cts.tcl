@@ -19,7 +19,9 @@ set macro_clock_lead_target 0.15     ;# a macro clock pin may lead the mean regi
 set macro_clock_buffers_max 6
 
 # REPAIR
-set setup_margin 0.05
+# Placed wires do not show the detours round the macro rows, and the first routed layouts lost 0.6 to 0.8 ns of
+# setup against the estimate after the tree.
+set setup_margin 0.3
 # The SRAM inputs ask up to 1 ns of hold at the slow corner, and hold there was short at sign-off with a margin
 # under 0.1 ns.
 set hold_margin 0.1

@@ -10,8 +10,11 @@ set layer_adjustments {
 set congestion_iterations 100
 
 # REPAIR ON GLOBAL ROUTES
-set setup_margin 0.0
+set repair_passes 2
+set setup_margin 0.2
 set hold_margin 0.1
+set slew_margin 20                   ;# percent, for the maximum RC rules of sign-off
+set cap_margin 20                    ;# percent
 
 # ANTENNAS
 set antenna_diode sg13g2_antennanp
