@@ -848,6 +848,29 @@ package uqm_bench_pkg;
         grant_alone(id_of(0), 9 + 7 * i);
       drain();
 
+      // unspent commit with nothing waiting
+      // Ten 5-byte packets commit 50 bytes of an 80-byte burst with room for five frames at most. Every burst
+      // returns commit while the FIFO entries of earlier requests still have 22 bytes of headroom, and the one
+      // request of T-CONT 1 halfway moves the later requests to the other FIFO slots.
+      for (int round = 0; round < 20; round++) begin
+        for (int i = model.lists[0].queue.size(); i < 10; i++)
+          send(0, 5, port_of(0, i % 4));
+        grant_alone(id_of(0), 20);
+        if (round == 9)
+          grant_alone(id_of(1), 3);
+      end
+
+      // the same with 2 to 8 requests waiting
+      for (int depth = 2; depth <= 8; depth++) begin
+        for (int i = model.lists[0].queue.size(); i < 10; i++)
+          send(0, 5, port_of(0, i % 4));
+        settle();
+        for (int i = 0; i < depth; i++)
+          grant(id_of(0), i % 3 == 2 ? 1 : 20, 1'b1);
+        wait_egress();
+      end
+      drain();
+
       classes = 0;
       for (int c = 0; c < 16; c++)
         classes += model.resume_classes[c];
