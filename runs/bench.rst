@@ -68,3 +68,47 @@ Sign-off bench check on the RTL of commit cd45f2a, all 16 items passed:
    * - ``dbru_latency_cycles``
      - 5
      - 5
+
+Mutants and coverage
+--------------------
+
+The sign-off command's mutant check draws 30 general and 20 control mutants of the RTL. The first draw on the
+integrated design left too many survivors, and each round of better tests was measured with the same draw.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - General caught (bar 26)
+     - Control caught (bar 14)
+   * - commit cd45f2a
+     - 24
+     - 13
+   * - all 16 T-CONTs in the random run, signed FREE_COUNT checks (bd9a1a4)
+     - 25
+     - 15
+   * - requests that leave commit unspent at every FIFO fill level (7ee2fa0)
+     - 26
+     - 15
+
+The coverage check on commit 7ee2fa0 reached 1,758 of 1,770 lines (99.3%) and 806 of 815 branches (98.9%).
+
+The survivors and why a port-level test does not reach them:
+
+- a BIST fault flag of the free-list macro, which changes only when the macro is faulty;
+- two mutants of the shift sequencer, which act only in shift mode (a register access in shift mode did not answer
+  in a draft test, and the cause was not found, so no shift-mode run is in the bench);
+- a bank macro's clock inverted at its gate, which moves only the clock phase of a zero-delay model;
+- the walk's packet tag left without reset, which realigns at the first burst (not proved);
+- slot 2 of bank 3's staging queue and the ingress skid buffer's second entry, which need a full staging queue
+  that legal traffic did not reach;
+- the free-list macro's clock gate held on, which changes only the macro's clock while it is idle;
+- one select of the enqueue's link entries, which seems to be overwritten by the next append (not confirmed).
+
+Weaknesses seen
+---------------
+
+- With ten 5-byte packets queued, every 20-word burst carries one data frame followed by eight underrun frames, so
+  it sends 5 of its 50 committed bytes (resume run, requests 54 to 73). The specification allows underrun frames
+  anywhere in the data part, so the bench accepts it, but the egress wastes most of such a grant.
+- No run exercises shift mode, and none injects a memory fault into BIST.

@@ -62,3 +62,8 @@ reason = "the sequencer's reset, which the tester applies and releases while tes
 what = "unread_input"
 names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]"]
 reason = "no register has a writable field in bits 16 to 30 (the T-CONT enable is bit 31)"
+
+# DECKS
+# The extra rules took over 100 minutes on this die; a release run applies them regardless.
+[decks]
+extra_rules = false

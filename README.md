@@ -15,22 +15,25 @@ but it does not yet give SIGNOFF PASS. Every open item stands in `signoff/pendin
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 8.333 ns (120 MHz) | placed func setup +0.472 ns at the slow corner | placement run 3, commit 4a940ff |
-| Routed setup, sign-off | slack >= 0 | -0.520 ns (func and capture, slow corner) | sign-off run 4 |
-| Routed hold, sign-off | slack >= 0 in every mode and corner | +0.088 ns worst (capture, fast) | sign-off run 4 |
-| Ingress rate `enqueue_permille` | >= 1000 | 1000 | bench workload |
-| Egress data rate `dequeue_permille` | >= 1000 | 999 (open, B6) | bench workload |
-| First egress word | <= 8 cycles | 8 | bench workload, resume |
+| Core clock | 8.333 ns (120 MHz) | placed func setup +0.472 ns at the slow corner | placement run 3 |
+| Routed setup | slack >= 0 | -0.113 ns after the ECO (sign-off's extraction rules); -0.520 ns in the sign-off of layout run 4 | layout run 6, sign-off of layout 4 |
+| Routed hold | slack >= 0 in every mode and corner | +0.103 ns after the ECO; +0.088 ns worst in the sign-off of layout run 4 | layout run 6, sign-off of layout 4 |
+| Ingress rate `enqueue_permille` | >= 1000 | 1000 | bench workload, commit 2a8b306 |
+| Egress data rate `dequeue_permille` | >= 1000 | 1000 | bench workload, commit 2a8b306 |
+| First egress word | <= 8 cycles | 8 | bench workload and resume |
 | DBRu word | <= 5 cycles | 5 | bench workload |
-| 65-byte data share | >= 950 (stated limit) | 972 | bench short65 |
-| Cells | about 31,000 (estimate) | 63,579 at 16 T-CONTs | synthesis of 07:50 |
-| Utilization | 52% | 50.1% | placement run 3 |
+| 65-byte data share | >= 950 (stated floor) | 997 | bench short65 |
+| RTL coverage | 90% of lines and branches | 99.3% of lines, 98.9% of branches | sign-off coverage check, commit 7ee2fa0 |
+| Mutants caught | 26 of 30 general, 14 of 20 control | 26 of 30, 15 of 20 | sign-off mutant check, commit 7ee2fa0 |
+| Cells | about 31,000 (estimate) | 63,717 at 16 T-CONTs | synthesis of 09:00 |
+| Utilization | 52% | 50.3% placed, 51% after the clock tree | placement run 3, layout run 6 |
 | Scan chains | balanced within 5% | 32 chains of 297 to 308 flops (2.4%) | placement run 3 |
-| Hold buffers | < 8% of cell area | 1.24% | layout run 4 |
+| Hold buffers | < 8% of cell area | 1.20% | layout run 6 |
+| Clock skew | <= 0.6 ns | register clock spread 0.366 ns at the slow corner | layout run 6 |
 | Static IR drop | <= 2% at 1.25 x load | not yet measured on the routed design | |
 
-Figures name the run in `runs/`, where each run has its record. The bench figures come from the runs of the
-sign-off command's bench check on the commit given in `runs/README.rst`.
+Figures name the run in `runs/`, where each run has its record. Layout figures before sign-off come from our own
+extraction with sign-off's rules, and are not sign-off figures.
 
 ## Building and testing
 
