@@ -44,7 +44,7 @@ The test command, which CI runs (`.ci/run`), is:
 It runs the sign-off command's lock, design, bench and mutants checks on the RTL, the flow through detailed placement
 (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected
 supply), the equivalence check of the placed netlist against the RTL, the early sign-off on the placed design, and
-the floorplan and scan target check with its bad input. It takes about 20 minutes on 8 cores.
+the floorplan and scan target check with its bad input. On a clean clone it took 9 min 5 s with two steps of 4 threads side by side.
 
 Other targets:
 
