@@ -278,20 +278,27 @@ other findings. No bench run replays either of them yet.
      - Fix, or reason for none
      - Covered by
    * - M1
-     - Pipeline model of 08:18 with 4 segments. The walk's head reaches the old tail in the cycle in which the
-       tail-link write of an append sits in its register. The link read of that address collides with the write,
-       and the dequeue follows a link that was never written.
+     - Segment model: a single pending flag per T-CONT is cleared by the first of two packets' appends, so a flush
+       starts while the second packet is still in the enqueue and its append lands on a flushed T-CONT.
      - Serious
-     - The hand-off of the new first segment also covers a head that reaches the old tail while the tail write is
-       in its register. The RTL's walk does not ask for the link of a T-CONT's tail.
-     - Pipeline model of 08:34 (no error). No bench run yet, link_race comes nearest
+     - ``enq_pending`` covers every packet of the T-CONT that is admitted and not yet appended. The RTL sets it from
+       every place such a packet can be (ingress, open packet, append queue, append port).
+     - Segment model (seeded fault 10). flush run, with one packet arriving instead of two
    * - M2
-     - Pipeline model of 08:20. A hand-off answers a link read, and the descriptor read that went out with it is
-       dropped, so the head never learns the new packet's length and the walk stalls.
+     - Pipeline model: a link read issued in the append cycle, or by a head that reaches the old tail in the
+       tail-write cycle, returns the unwritten entry, and the walk follows it.
+     - Serious
+     - The new first segment is handed to the head in the append cycle and in the tail-write cycle. The RTL's walk
+       never reads the link of a T-CONT's tail instead.
+     - Pipeline model (seeded faults 2, 6 and 7). link_race sweeps the arrival over -12 to +40 cycles in steps of 2,
+       which is near but not an exact replay
+   * - M3
+     - Pipeline model: a hand-off answers the link, and the descriptor read that went out with it is dropped, so the
+       head never learns the new packet's length and the walk stalls.
      - Serious
      - A hand-off answers only the link, and the descriptor is still taken. In the RTL a head at a packet end takes a
        descriptor that arrives in the same cycle.
-     - Pipeline model of 08:34 (no error). No bench run yet
+     - Pipeline model (seeded fault 8). link_race, random
 
 Checked and found to close
 ==========================

@@ -972,91 +972,215 @@ placement run 3. The sign-off of layout run 5 had not finished when this was wri
 Protocol models
 ===============
 
-Two Murphi models check the buffer manager's protocol at the smallest sizes at which requests collide. Both hold two
-T-CONTs and track every segment's owner, the data and order of every packet, the counters against the commits
-outstanding, and deadlock. Each has seeded faults (``FAULT``) that must each give an error.
+The segment ownership and packet order protocol, and the bank and queue-state pipeline that carries
+it, are model-checked in Murphi before the buffer manager's RTL is trusted. The models live in
+``model/``. ``make model`` translates each with rumur, compiles the verifier, runs it with a limit of
+300 s and fails if a model reports an error or runs out of time. It then builds every model again
+with each seeded fault switched on and fails unless every one of them ends in an error, so each check
+is seen to fail on a bad design.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 16 44 40
+Segment model
+-------------
 
-   * - Model
-     - Scope
-     - Size
-   * - ``model/segments.m``
-     - Messages between the register port, free list, ingress and enqueue, queue state, dequeue and flush, with
-       BIST end, oversized drops, cut frames and the unspent-commit transfer. A message that a state does not expect
-       is an error
-     - 4 segments of 2 words, packets of up to 2 segments, 8-byte headers as 2 words, allocations of 3 to 5 words,
-       a FIFO of 1 request, 1 free push in flight
-   * - ``model/pipeline.m``
-     - The bank and queue-state pipeline cycle by cycle: staging queues with dequeue-first arbitration, append after
-       retire, the link write port with the tail write first, link reads and the three link rules, the three counter
-       updates against the snapshot with the forwarded commit
-     - 3 segments, 2 banks, packets of up to 3 words, staging depth 2, 2 enqueue link writes waiting, a FIFO of 2
-       requests, commits of up to 2 words, a walk stall limit of 4 cycles
+``segments.m`` treats the units as state machines that exchange messages: the free list, the
+enqueue (with the segments kept from an oversize drop), the append on its way to the queue state,
+the queue state, the dequeue (allocation FIFO, commit, frames with headers, cut and resume, unspent
+commit transfer), link reads, flush, BIST and the free-list initialisation. Delivery takes any
+number of steps, and a message that arrives in a state that does not expect it is an error.
 
-Both models leave out the data width, the XGEM header and HEC, the fill rules, thresholds, and more than two T-CONTs.
-A packet has at most 3 words in the pipeline model, because a fourth adds no new case.
+It checks the following properties in every state.
 
-The runs so far, with rumur's C compiled at -O2 -mcx16 and 4 threads:
+- Every segment is held by exactly one of the free list, the enqueue, an append in flight, one
+  T-CONT's list or the free push, also across BIST end and the oversize reuse.
+- Each T-CONT's list, walked from its head through the link memory, matches its packet count and
+  queued words.
+- Committed equals the commits of the T-CONT's outstanding requests and never exceeds queued.
+- Every word sent belongs to the head packet of its own T-CONT, and packets leave in order.
+- While work is in flight (a packet, an append, a free push, a request, a burst, a flush, BIST or
+  initialisation) some unit can move, so there is no deadlock.
 
-.. list-table::
-   :header-rows: 1
+Pipeline model
+--------------
 
-   * - Run
-     - Result
-     - States
-     - Time
-   * - Segment model of 07:29, 3 segments
-     - No error
-     - 2,849,710
-     - 67 s
-   * - Segment model of 07:30, 4 segments (as it stands)
-     - Not finished
-     - over 23 million
-     - stopped at 900 s
-   * - Segment model of 07:30, 3 segments, faults 1 to 9 seeded one at a time
-     - Each gives an error
-     - 206 to 117,558
-     - 0 to 12 s
-   * - Pipeline model of 08:17, 3 segments, faults 1 to 5 seeded one at a time
-     - Each gives an error
-     - 2,289 to 62,802
-     - 0 to 21 s
-   * - Pipeline model of 08:18, 4 segments
-     - Counterexample: the dequeue follows a link that was never written
-     - 672,676
-     - 54 s
-   * - Pipeline model of 08:20
-     - Counterexample: the walk stalls
-     - 1,880,363
-     - 271 s
-   * - Pipeline model of 08:33, FIFO of 1 request
-     - No error
-     - 256,354
-     - 44 s
-   * - Pipeline model of 08:34 (as it stands)
-     - No error
-     - 1,709,206
-     - 331 s
+``pipeline.m`` has one rule per clock cycle, with the ingress beat, the allocation request and an
+early burst end chosen freely each cycle. It holds the staging queues with dequeue-first
+arbitration, the bank macros and their two-cycle read, the link port A shared by the queue state's
+tail write (priority) and the enqueue's own link writes, the link and descriptor reads, the queue
+state with its three counter updates and the registered commit, and the list walk. The timing it
+assumes is listed here.
 
-Faults 6 and 7 of the present pipeline model have not been seeded yet. The two counterexamples led to these
-decisions, which the pipeline model now holds:
+- The enqueue writes one word a cycle into the staging queue of its bank and appends a packet only
+  when its words have retired and its own link writes are done.
+- The queue state applies the append to its counters at the end of the ``app_valid`` cycle and
+  writes the tail link one cycle later.
+- The walk reads one word a cycle. A segment's link and, for a packet's first segment, its
+  descriptor are read in the cycle the head moves onto it, and the data arrive two cycles later.
+- Bank read data arrive two cycles after the read. A segment whose last word has arrived is pushed
+  to the free list, where it can be popped one cycle later.
+- A link read and a write of the same address in one cycle return an undefined entry.
 
-* The tail-link write of an append stays in its register for one cycle, and a read of the same link address in that
-  cycle returns garbage. When the walk's head reaches the old tail in that cycle, the queue state must hand it the new
-  first segment. The RTL's walk does not ask for the link of a segment while it is the T-CONT's tail (``hd_tail``), and
-  a followed read also skips the tail of the cycle before. Whether that closes the same case has not been checked
-  against the trace.
-* A hand-off answers only the link. The descriptor read that went out with the link read must still be taken, or the
-  head never learns the new packet's length and the walk stalls. In the RTL a head at a packet end takes a descriptor
-  that arrives in the same cycle.
+Besides the checks of the segment model it checks that a snapshot equals the defined occupancy, that
+the walk never waits more than two cycles in a row and that a written packet is appended within two
+cycles.
 
-No bench run has been shown to replay either counterexample yet. The link_race run exercises appends racing a burst of
-the same T-CONT, but it was not written from these traces.
+Sizes and results
+-----------------
 
-Both models, as they stand, run past the five-minute limit, the segment model by far. They must be cut down (the
-segment model to 3 segments and the pipeline model to a FIFO of 1 request each finish well inside it), and this
-section must then say what the smaller sizes leave out. ``make model`` calls a makefile in ``model/`` that is not
-written yet.
+Both models use two T-CONTs, segments of two words and the admission test of the plan scaled to
+the largest packet (two segments). The sizes were cut until each model finished in about a minute,
+and the cuts are listed at the top of each file.
+
+======== ================================================ ========= =========== ==== ========
+model    sizes                                            states    rules fired time result
+======== ================================================ ========= =========== ==== ========
+segments 3 segments, packets of 1 to 4 words or oversize, 2,849,710 14,821,764  60 s no error
+         requests of 3 or 5 words, 2-word headers,
+         1 waiting request
+pipeline 4 segments, 2 banks, staging depth 2, packets    461,115   17,406,320  70 s no error
+         of 1 to 3 words, commits of 1 or 2 words,
+         1 waiting request
+======== ================================================ ========= =========== ==== ========
+
+The whole ``make model`` with all seeded faults takes about 8 minutes, most of it compiling
+verifiers. Larger sizes did not finish in time.
+
+- The segment model with four segments had passed 14.8 million states after 9.5 minutes.
+- The segment model with two waiting requests took 11.7 million states and 341 s.
+- The pipeline model with two waiting requests (and three segments) took 1.7 million states and
+  331 s.
+
+The cuts leave out the following cases.
+
+- The segment model never appends a packet behind a two-segment packet, because with three
+  segments the admission test refuses it. The pipeline model covers that case.
+- Neither model has more than one request waiting behind the running burst.
+- The segment model has one free push in flight and no underrun idle frames, which only take room
+  as headers do.
+- The pipeline model has no packet longer than three words, no commit above two words and no
+  two-bank first read.
+
+Two abstractions hold in both models. Packet lengths are whole 4-byte words, because padding carries
+no ownership. In the pipeline model the XGEM framing is replaced by a burst that may end before its
+commit is spent, which produces the same unspent commits.
+
+Counterexamples
+---------------
+
+The first five were found in the design as the plan describes it, and led to the decisions below.
+The verifier prints the full trace of each into the model's log under ``build/model``. Cycle c is the cycle in
+which the named append is valid (``app_valid``).
+
+1. **A single pending flag per T-CONT releases a flush too early** (segment model). T-CONT 1 is
+   enabled. Packet A (one segment) is written and its append sent, and packet B for T-CONT 1 is
+   admitted behind it. T-CONT 1 is disabled and ``flush_start`` is written for it. A's append
+   clears the pending flag although B is still in the enqueue, the flush starts, and B's append
+   arrives while the flush walks the list (segments fault 10).
+   Bench: two back-to-back packets for one T-CONT, then disable and ``flush_start`` between the
+   first packet's EOP and the second's. ``flush_done`` must follow both appends, and
+   FREE_COUNT must return to 512.
+
+2. **A link read issued in the append cycle returns the old tail entry** (pipeline model, the
+   first form of fault 2 that the model found). T-CONT 1 holds one one-word packet A in segment 0,
+   head equal to tail, and a burst of T-CONT 1 is running. In cycle c the dequeue issues the link read of segment 0 while
+   packet B (segment 1) appends. The tail write goes in c+1, so the read returns the unwritten
+   entry. The plan's rule hands off only for a link "already read", which does not include this
+   read, and the walk follows the old entry at the end of A.
+
+3. **The head reaches the old tail in the tail-write cycle** (pipeline model, faults 2 and 6).
+   T-CONT 1 holds packet A of three words in segments 1 and 2, its head is in segment 1 with the
+   next segment known, and a burst with a commit of two words reads A. In cycle c the walk reads
+   word 0 of segment 1 while packet C (segment 3) appends. The head is not on the tail, so no
+   hand-off. In c+1 the walk reads word 1, moves onto segment 2 and issues its link read in the
+   cycle the tail link is written, which returns an undefined entry. The walk follows it at the end
+   of A.
+
+4. **A hand-off in the tail-write cycle alone comes too late** (pipeline model, fault 7). T-CONT 1
+   holds one one-word packet A in segment 0, and the link read of segment 0 returns the unwritten
+   entry in cycle c, in which packet B (segment 1) appends. A burst sends A's word in c+1 and leaves
+   A with the stale next segment, while a hand-off made in c+1 counts only from c+2.
+
+5. **A hand-off must not drop the descriptor read** (pipeline model, fault 8). T-CONT 1 holds
+   packet A (segment 0) and packet B (segment 1, the tail), and a burst with a commit of two words
+   runs. In cycle c the walk sends A's last word, moves onto segment 1 and issues its link and
+   descriptor read, while packet C (segment 2) appends and hands segment 2 over. When the read
+   returns in c+2 it was dropped as a whole, B's length was never loaded and the walk waited for
+   ever.
+
+Bench for 2 to 5: one T-CONT with one or two short packets queued, an allocation that reads them,
+and a further packet whose arrival is swept over a window of about 16 cycles around the allocation,
+with one-segment and two-segment packets, the egress checked against the reference model and
+FREE_COUNT at the end. The link_race run comes near this but does not replay it exactly: it sweeps the
+second packet's arrival from 12 cycles before to 40 cycles after the grant in steps of 2 cycles, with
+a 200-byte packet queued and a 160-byte packet arriving, so the odd offsets and the one-segment
+packets of the traces are not run. The flush run requests a flush while one packet of the T-CONT is
+still arriving, which is counterexample 1 with one packet instead of two.
+
+The seeded faults remove one rule each that the plan or the interfaces state, and each is caught:
+
+======== ===== ========================================================= ================================================ =======
+model    fault rule removed                                              error                                            states
+======== ===== ========================================================= ================================================ =======
+segments 1     an append to an empty T-CONT writes no link               segment owned twice (reused segment relinked)    37,319
+segments 2     hand-off of the new first segment                         dequeue follows a link never written             86,721
+segments 3     free only after the segment's last word is sent           segment owned twice (cut frame resumes in it)    8,572
+segments 4     flush waits for ``enq_pending``                           append to a T-CONT under flush                   936
+segments 5     a T-CONT under flush counts as disabled                   append to a T-CONT under flush                   6,892
+segments 6     ``enq_pending`` held until the append is applied          append to a T-CONT under flush                   1,180
+segments 7     the unspent leftover comes off committed                  committed differs from the outstanding commits   183,121
+segments 8     no admission or match during BIST                         allocation served during BIST                    1,060
+segments 9     ``dq_idle`` waits for the last free push                  segment in flight at BIST end                    22,543
+segments 10    ``enq_pending`` counts packets                            append to a T-CONT under flush                   50,630
+pipeline 1     the empty test counts this cycle's dequeue update         segment owned twice (tail link into a freed one) 6,242
+pipeline 2     hand-off as worded in the plan (link already read)        dequeue follows a link never written             99,256
+pipeline 3     any hand-off                                              dequeue follows a link never written             26,283
+pipeline 4     the registered commit is forwarded into the snapshot      snapshot differs from the defined occupancy      435
+pipeline 5     the append's counter update in its own cycle              snapshot differs from the defined occupancy      358
+pipeline 6     hand-off in the tail-write cycle                          dequeue follows a link never written             41,895
+pipeline 7     hand-off in the append cycle                              dequeue follows a link never written             18,868
+pipeline 8     the descriptor read is kept after a hand-off              walk stalled                                     66,110
+======== ===== ========================================================= ================================================ =======
+
+Pipeline fault 1 is the first case of review finding R4 in cycle form: T-CONT 1 holds one one-word
+packet in segment 0, a burst sends that word in cycle c while packet B appends, and a test on the
+registered packet count links B onto segment 0, which is already on its way to the free list.
+
+One plan rule could not be shown necessary at these sizes. With the retire condition removed from
+the append, the pipeline model still passed (388,964 states), because the first read of an appended
+packet comes at least three cycles after the append and the model never reads one bank in two
+consecutive cycles. We keep the rule, because the design's two-bank first read and longer segments
+leave less slack, and it costs only the retire count that the enqueue keeps anyway.
+
+Decisions for the specification
+-------------------------------
+
+- ``enq_pending[t]`` counts the packets of T-CONT t that are admitted and not yet appended or
+  dropped. A packet leaves the count in the cycle the queue state applies its append, which is the
+  ``app_valid`` cycle.
+- A T-CONT whose flush is waiting or running counts as disabled for admission and for allocation
+  matching until ``flush_done``, whatever its enable bit says.
+- While BIST runs and while the free list initialises (after reset and after BIST) no packet is
+  admitted, no allocation commits or reads the buffer, and ``flush_start`` is ignored.
+- ``dq_idle`` rises only after the last free push has reached the free list.
+- The queue state writes the tail link in the cycle after ``app_valid``. In the ``app_valid`` cycle,
+  and again in the tail-write cycle, if the T-CONT's head after that cycle's dequeue update is the
+  old tail, the queue state sets the head's next segment to the new first segment, whether or not
+  the link has been read.
+- Link read data that return for a segment the head has left, or after a hand-off, are ignored. The
+  descriptor read together with them is still used if the head is still on that segment.
+- The design does not rely on the value of a link read that meets a write of the same address in
+  the same cycle.
+- The test "holds no packet" for an append uses the packet count after this cycle's dequeue update.
+- A snapshot in cycle c holds queued and committed as registered at the start of c plus the commit
+  that is registered and not yet applied. Appends and dequeue updates of cycle c are not in it.
+- A segment goes back to the free list only after its last word has been sent, so a cut frame can
+  resume in it.
+- The unspent leftover of a burst that no waiting request of the same T-CONT can take comes off
+  committed at the burst end. Without that, committed stays above the outstanding commits and the
+  T-CONT can stop committing at all.
+- Segments held by the enqueue after an oversize drop count as free in the admission test and are
+  used before the free list (as planned, and checked across BIST end).
+
+The RTL meets the hand-off decisions by its own route. The walk never asks for the link of a segment while that
+segment is its T-CONT's tail, a followed read also skips the tail of the cycle before, and a head at a packet end
+takes a descriptor that arrives in the same cycle. The traces above were not replayed against the RTL itself, so
+that this route closes every traced case rests on the link_race sweep and the random runs.

@@ -1,18 +1,24 @@
+-- Cut to finish within five minutes. Left out against the design:
+--   more than one allocation waiting behind the running burst
+--   packets longer than three words and commits above two words
+--   the two-bank first read of a burst, so the walk reads one word a cycle
+--
 -- Word w of a segment lives in bank w, and a packet starts at word 0 of its
 -- first segment. One rule is one clock cycle.
 
 const
   TCONT_COUNT: 2;
-  SEGMENT_COUNT: 3;
+  SEGMENT_COUNT: 4;
   BANK_COUNT: 2;
   PACKET_SEGMENTS: 2;                   -- admission threshold, largest packet
-  PACKET_WORDS: PACKET_SEGMENTS * BANK_COUNT;
+  PACKET_WORDS: 3;                      -- a fourth word adds no new case
   STAGING_DEPTH: 2;
   LINK_QUEUE_DEPTH: 2;                  -- enqueue link writes waiting for the port
-  FIFO_DEPTH: 2;
+  FIFO_DEPTH: 1;
   LARGEST_CAP: 2;                       -- words an allocation may commit
   SEQUENCE_COUNT: 2;
-  STALL_LIMIT: 4;
+  STALL_LIMIT: 2;                       -- cycles the walk may wait in a row
+  APPEND_LIMIT: 2;                      -- cycles a written packet may wait
   FAULT: 0;                             -- seeded fault, 0 for the design
 
 type
@@ -166,6 +172,7 @@ var
   fifo_count: 0..FIFO_DEPTH;
   burst: Burst;
   stall: 0..STALL_LIMIT;
+  append_wait: 0..APPEND_LIMIT;
 
   -- reference
   in_sequence: array[Tcont] of Sequence;
@@ -234,7 +241,7 @@ end;
 function InList(t: Tcont; s: Segment): boolean;
 var at: Segment;
 begin
-  if queue[t].packets = 0 then return false; endif;
+  if queue[t].packets = 0 | isundefined(queue[t].head) then return false; endif;
   at := queue[t].head;
   for step := 1 to SEGMENT_COUNT do
     if !isundefined(at) then
@@ -256,11 +263,16 @@ begin
 end;
 
 -- CYCLE
+-- Ingress 0 is an idle cycle, 1 the next beat of the packet, and n > 1 the
+-- first beat of a packet of n - 1 words for T-CONT t. A request cap of 0 is
+-- no request, and cut ends the burst early as a full allocation does.
 
 ruleset t: Tcont; ingress: 0..PACKET_WORDS + 1; request_tcont: Tcont; request_cap: Cap; cut: boolean do
   rule "cycle"
     (ingress = 1 -> current.active)
     & (ingress > 1 -> !current.active)
+    & (ingress <= 1 & current.active -> t = current.tcont)
+    & (request_cap = 0 -> request_tcont = t)
     & (cut -> burst.active & burst.left > 0)
   ==>
   var old_queue: array[Tcont] of Queue;
@@ -270,7 +282,7 @@ ruleset t: Tcont; ingress: 0..PACKET_WORDS + 1; request_tcont: Tcont; request_ca
       old_tail_write: TailWrite;
       old_commit: Commit;
       old_late_append: LateAppend;
-      old_staging: array[Bank] of Staging;
+      old_staging_count: array[Bank] of 0..STAGING_DEPTH;
       old_fifo_count: 0..FIFO_DEPTH;
       old_burst: Burst;
       old_finished: Finished;
@@ -283,7 +295,7 @@ ruleset t: Tcont; ingress: 0..PACKET_WORDS + 1; request_tcont: Tcont; request_ca
       bt: Tcont;
       s: Segment;
       read_bank: 0..BANK_COUNT;         -- BANK_COUNT when nothing is read
-      packet_end: boolean;
+      moved: boolean;
       port_write: boolean;
       port_address: Segment;
       port_entry: LinkEntry;
@@ -310,7 +322,9 @@ ruleset t: Tcont; ingress: 0..PACKET_WORDS + 1; request_tcont: Tcont; request_ca
     old_tail_write := tail_write;
     old_commit := commit;
     old_late_append := late_append;
-    old_staging := staging;
+    for b: Bank do
+      old_staging_count[b] := staging[b].count;
+    endfor;
     old_fifo_count := fifo_count;
     old_burst := burst;
     old_finished := finished;
@@ -324,7 +338,7 @@ ruleset t: Tcont; ingress: 0..PACKET_WORDS + 1; request_tcont: Tcont; request_ca
     if request_cap > 0 then
       snapshot_queued := old_queue[request_tcont].queued;
       snapshot_committed := old_queue[request_tcont].committed;
-      if FAULT != 5 & old_commit.valid then
+      if FAULT != 4 & old_commit.valid then
         if old_commit.tcont = request_tcont then
           snapshot_committed := snapshot_committed + old_commit.amount;
         endif;
@@ -349,22 +363,24 @@ ruleset t: Tcont; ingress: 0..PACKET_WORDS + 1; request_tcont: Tcont; request_ca
     bank_read[0].valid := false;
 
     -- LINK READ DATA
-    -- Data for a head that has moved on, or that a hand-off already
-    -- answered, is dropped.
+    -- Data for a head that has moved on is dropped. A hand-off answers only
+    -- the link, so the descriptor read with it is still taken.
     if old_link_read.valid then
       alias q: queue[old_link_read.tcont] do
         if q.packets > 0 then
-          if q.head = old_link_read.segment & q.next_state = NEXT_PENDING then
-            if isundefined(old_link_read.entry.next) then
-              undefine q.next;
-            else
-              q.next := old_link_read.entry.next;
-            endif;
-            q.next_state := NEXT_KNOWN;
-            if isundefined(q.length) then
+          if q.head = old_link_read.segment then
+            if isundefined(q.length) & (q.next_state = NEXT_PENDING | FAULT != 8) then
               if isundefined(old_link_read.descriptor.length) then error "descriptor missing"; endif;
               q.length := old_link_read.descriptor.length;
               q.sequence := old_link_read.descriptor.sequence;
+            endif;
+            if q.next_state = NEXT_PENDING then
+              if isundefined(old_link_read.entry.next) then
+                undefine q.next;
+              else
+                q.next := old_link_read.entry.next;
+              endif;
+              q.next_state := NEXT_KNOWN;
             endif;
           endif;
         endif;
@@ -425,28 +441,9 @@ ruleset t: Tcont; ingress: 0..PACKET_WORDS + 1; request_tcont: Tcont; request_ca
       undefine fifo[fifo_count];
     endif;
 
-    -- LINK READ ISSUE
-    -- A read and a write of one link address in one cycle returns garbage.
-    if old_burst.active then
-      bt := old_burst.tcont;
-      if old_queue[bt].packets > 0 & old_queue[bt].next_state = NEXT_UNREAD then
-        s := old_queue[bt].head;
-        link_read[0].valid := true;
-        link_read[0].tcont := bt;
-        link_read[0].segment := s;
-        if port_write & port_address = s then
-          undefine link_read[0].entry;
-        else
-          link_read[0].entry := link[s];
-        endif;
-        link_read[0].descriptor := descriptor[s];
-        queue[bt].next_state := NEXT_PENDING;
-      endif;
-    endif;
-
     -- WALK
     dequeued := false;
-    packet_end := false;
+    moved := false;
     if old_burst.active & old_burst.left > 0 & !cut then
       bt := old_burst.tcont;
       if HeadReady(old_queue[bt]) then
@@ -478,11 +475,11 @@ ruleset t: Tcont; ingress: 0..PACKET_WORDS + 1; request_tcont: Tcont; request_ca
             error "dequeue follows a link that was never written";
           endif;
           if o.position = o.length - 1 then
-            packet_end := true;
             q.packets := q.packets - 1;
             out_sequence[bt] := (out_sequence[bt] + 1) % SEQUENCE_COUNT;
             if q.packets > 0 then
               q.head := o.next;
+              moved := true;
               q.position := 0;
               undefine q.length;
               undefine q.sequence;
@@ -497,6 +494,7 @@ ruleset t: Tcont; ingress: 0..PACKET_WORDS + 1; request_tcont: Tcont; request_ca
             q.next_state := NEXT_UNREAD;
           elsif LeavesSegment(o) then
             q.head := o.next;
+            moved := true;
             q.position := o.position + 1;
             undefine q.next;
             q.next_state := NEXT_UNREAD;
@@ -507,6 +505,7 @@ ruleset t: Tcont; ingress: 0..PACKET_WORDS + 1; request_tcont: Tcont; request_ca
       endif;
     endif;
 
+    -- stall bound
     if old_burst.active & old_burst.left > 0 & !cut & !dequeued then
       if stall = STALL_LIMIT then error "walk stalled"; endif;
       stall := stall + 1;
@@ -514,13 +513,57 @@ ruleset t: Tcont; ingress: 0..PACKET_WORDS + 1; request_tcont: Tcont; request_ca
       stall := 0;
     endif;
 
+    -- LINK READ ISSUE
+    -- The link and descriptor of a segment are read in the cycle the head
+    -- moves onto it, or in the first burst cycle after an append set the
+    -- head. A read and a write of one link address in one cycle return an
+    -- undefined entry.
+    if old_burst.active then
+      bt := old_burst.tcont;
+      if queue[bt].packets > 0 & (moved | old_queue[bt].next_state = NEXT_UNREAD) then
+        s := queue[bt].head;
+        link_read[0].valid := true;
+        link_read[0].tcont := bt;
+        link_read[0].segment := s;
+        if port_write & port_address = s then
+          undefine link_read[0].entry;
+        else
+          link_read[0].entry := link[s];
+        endif;
+        link_read[0].descriptor := descriptor[s];
+        queue[bt].next_state := NEXT_PENDING;
+      endif;
+    endif;
+
+    -- HAND-OFF
+    -- In the cycle the tail link is written, a head that sits on the old
+    -- tail after this cycle's walk takes the new first segment from the
+    -- queue state, because its read of that link collides with the write.
+    if old_tail_write.valid & FAULT != 2 & FAULT != 3 & FAULT != 6 then
+      alias q: queue[old_tail_write.tcont] do
+        if q.packets > 0 then
+          if q.head = old_tail_write.address then
+            q.next := old_tail_write.next;
+            q.next_state := NEXT_KNOWN;
+          endif;
+        endif;
+      endalias;
+    endif;
+
     -- APPEND
     -- Only a packet whose words have all left staging and whose own links
     -- are written may be appended.
     appending := old_finished.valid
-               & (FAULT = 4 | (!InStaging(old_finished.first) & !InStaging(old_finished.last)))
+               & !InStaging(old_finished.first)
+               & !InStaging(old_finished.last)
                & !LinkQueued(old_finished.first)
                & !LinkQueued(old_finished.last);
+    if old_finished.valid & !appending then
+      if append_wait = APPEND_LIMIT then error "append stalled"; endif;
+      append_wait := append_wait + 1;
+    else
+      append_wait := 0;
+    endif;
     if appending then
       at := old_finished.tcont;
       alias q: queue[at]; o: old_queue[at] do
@@ -539,16 +582,15 @@ ruleset t: Tcont; ingress: 0..PACKET_WORDS + 1; request_tcont: Tcont; request_ca
           tail_write.address := o.tail;
           tail_write.next := old_finished.first;
 
-          -- hand the new first segment to the dequeue if its head sits on the
-          -- old tail, whether or not the link has been read yet
-          if FAULT = 2 then
-            if o.packets > 0 then
-              if o.head = o.tail & o.next_state != NEXT_UNREAD then
-                q.next := old_finished.first;
-                q.next_state := NEXT_KNOWN;
-              endif;
+          if FAULT = 2 & o.packets > 0 then
+            if o.head = o.tail & o.next_state != NEXT_UNREAD then
+              q.next := old_finished.first;
+              q.next_state := NEXT_KNOWN;
             endif;
-          elsif FAULT != 3 & q.packets > 0 then
+          endif;
+          -- a head on the old tail after this cycle's walk takes the new first
+          -- segment now, because a link it has read or is reading is stale
+          if FAULT != 2 & FAULT != 3 & FAULT != 7 & q.packets > 0 then
             if q.head = o.tail then
               q.next := old_finished.first;
               q.next_state := NEXT_KNOWN;
@@ -557,7 +599,7 @@ ruleset t: Tcont; ingress: 0..PACKET_WORDS + 1; request_tcont: Tcont; request_ca
         endif;
         q.tail := old_finished.last;
         q.packets := q.packets + 1;
-        if FAULT != 6 then
+        if FAULT != 5 then
           q.queued := q.queued + old_finished.length;
         endif;
         defined_queued[at] := defined_queued[at] + old_finished.length;
@@ -566,7 +608,7 @@ ruleset t: Tcont; ingress: 0..PACKET_WORDS + 1; request_tcont: Tcont; request_ca
       finished.valid := false;
     endif;
 
-    if FAULT = 6 then
+    if FAULT = 5 then
       if old_late_append.valid then
         queue[old_late_append.tcont].queued := queue[old_late_append.tcont].queued + old_late_append.length;
       endif;
@@ -600,19 +642,20 @@ ruleset t: Tcont; ingress: 0..PACKET_WORDS + 1; request_tcont: Tcont; request_ca
       link[port_address] := port_entry;
     endif;
 
-    -- FREE LIST
-    -- Pop first from the list as it stood, then the registered push.
+    -- INGRESS
+    -- The enqueue pops from the free list as it stood at the start of the
+    -- cycle, and the registered push lands after the pop.
     if ingress > 0 then
       word := ingress = 1 ? current.written : 0;
       word_bank := word % BANK_COUNT;
       eop := (ingress = 1 & word = current.length - 1) | ingress = 2;
       link_writes := (word_bank = 0 & word > 0 ? 1 : 0) + (eop ? 1 : 0);
-      if old_staging[word_bank].count < STAGING_DEPTH
+      if old_staging_count[word_bank] < STAGING_DEPTH
          & old_link_queue_count + link_writes <= LINK_QUEUE_DEPTH
          & !(eop & old_finished.valid)
          & (ingress = 1 | old_free_count >= PACKET_SEGMENTS) then
 
-        -- INGRESS
+        -- packet start
         if ingress > 1 then
           current.active := true;
           current.tcont := t;
@@ -668,6 +711,7 @@ ruleset t: Tcont; ingress: 0..PACKET_WORDS + 1; request_tcont: Tcont; request_ca
       endif;
     endif;
 
+    -- FREE LIST
     if !isundefined(old_free_push) then
       free_list[free_count] := old_free_push;
       free_count := free_count + 1;
@@ -676,13 +720,24 @@ ruleset t: Tcont; ingress: 0..PACKET_WORDS + 1; request_tcont: Tcont; request_ca
     -- BANKS
     -- A bank that the dequeue reads this cycle keeps its staged writes.
     for b: Bank do
-      if b != read_bank & old_staging[b].count > 0 then
-        bank[b][old_staging[b].entry[0].segment] := old_staging[b].entry[0].tag;
+      if b != read_bank & old_staging_count[b] > 0 then
+        bank[b][staging[b].entry[0].segment] := staging[b].entry[0].tag;
         for i := 0 to STAGING_DEPTH - 1 do
           if i + 1 < staging[b].count then staging[b].entry[i] := staging[b].entry[i + 1]; endif;
         endfor;
         staging[b].count := staging[b].count - 1;
         undefine staging[b].entry[staging[b].count];
+      endif;
+    endfor;
+
+    -- Sequence numbers restart whenever a T-CONT holds no packet anywhere,
+    -- which keeps states that differ only in them together.
+    for x: Tcont do
+      if queue[x].packets = 0
+         & !(current.active & current.tcont = x)
+         & !(finished.valid & finished.tcont = x) then
+        in_sequence[x] := 0;
+        out_sequence[x] := 0;
       endif;
     endfor;
   end;
@@ -724,7 +779,7 @@ begin
 
   -- a broken list shows up in ListConsistent, so stop at the first gap
   for t: Tcont do
-    if queue[t].packets > 0 then
+    if queue[t].packets > 0 & !isundefined(queue[t].head) then
       at := queue[t].head;
       for step := 1 to SEGMENT_COUNT do
         if !isundefined(at) then
@@ -751,6 +806,7 @@ begin
     if q.packets = 0 then
       return q.queued = 0 & isundefined(q.head) & isundefined(q.tail);
     endif;
+    if isundefined(q.head) | isundefined(q.tail) then return false; endif;
     at := q.head;
     packets := 0;
     if isundefined(q.length) then
@@ -763,7 +819,7 @@ begin
       if isundefined(link[at].last) then return false; endif;
       if link[at].last then packets := packets + 1; endif;
       if at = q.tail then
-        return link[at].last & packets = q.packets & (words = q.queued | FAULT = 6);
+        return link[at].last & packets = q.packets & (words = q.queued | FAULT = 5);
       endif;
       if !HasNext(at) then return false; endif;
       if link[at].last then
@@ -869,4 +925,5 @@ begin
   undefine burst;
   burst.active := false;
   stall := 0;
+  append_wait := 0;
 end;

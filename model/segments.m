@@ -1,9 +1,16 @@
+-- Cut to finish within five minutes. Left out against the design:
+--   a fourth segment, so no packet is appended behind a two-segment packet
+--   (the pipeline model has that case)
+--   more than one allocation waiting behind the running burst
+--   more than one free push in flight
+--   idle frames for prefetch underrun, which only take room as headers do
+--
 -- Words here are the 4-byte words of an allocation, and a segment holds
 -- SEGMENT_WORDS of them.
 
 const
   TCONT_COUNT: 2;
-  SEGMENT_COUNT: 4;
+  SEGMENT_COUNT: 3;
   SEGMENT_WORDS: 2;
   PACKET_SEGMENTS: 2;                   -- admission threshold, largest packet
   PACKET_WORDS: PACKET_SEGMENTS * SEGMENT_WORDS;
@@ -177,14 +184,19 @@ begin
   undefine descriptor[s];
 end;
 
+function InFlight(t: Tcont): 0..2;
+begin
+  return (packet.valid & packet.tcont = t ? 1 : 0) + (append.valid & append.tcont = t ? 1 : 0);
+end;
+
 -- Sequence numbers restart whenever a T-CONT holds no packet, which keeps
 -- states that differ only in them together.
 procedure Resequence(t: Tcont);
 begin
-  if pending[t] = 0 then
+  if InFlight(t) = 0 then
     in_sequence[t] := 0;
   endif;
-  out_sequence[t] := (in_sequence[t] + 2 * SEQUENCE_COUNT - pending[t]) % SEQUENCE_COUNT;
+  out_sequence[t] := (in_sequence[t] + 2 * SEQUENCE_COUNT - InFlight(t)) % SEQUENCE_COUNT;
 end;
 
 procedure ClearQueue(t: Tcont);
@@ -266,8 +278,13 @@ end;
 
 -- FREE LIST
 
+function FreePushReady(): boolean;
+begin
+  return return_count > 0;
+end;
+
 rule "free push"
-  return_count > 0
+  FreePushReady()
 ==>
 var s: Segment;
 begin
@@ -356,8 +373,13 @@ ruleset t: Tcont; first: Segment; second: Segment do
   end;
 end;
 
+function AppendSendReady(): boolean;
+begin
+  return packet.valid & !append.valid;
+end;
+
 rule "append send"
-  packet.valid & !append.valid
+  AppendSendReady()
 ==>
 begin
   append := packet;
@@ -400,7 +422,11 @@ begin
     q.queued := q.queued + append.length;
   endalias;
 
-  if FAULT != 6 then pending[t] := pending[t] - 1; endif;
+  if FAULT = 10 then
+    pending[t] := 0;
+  elsif FAULT != 6 then
+    pending[t] := pending[t] - 1;
+  endif;
   undefine append;
   append.valid := false;
 end;
@@ -426,8 +452,13 @@ ruleset t: Tcont; large: boolean do
   end;
 end;
 
+function BurstStartReady(): boolean;
+begin
+  return !burst.active & fifo_count > 0;
+end;
+
 rule "burst start"
-  !burst.active & fifo_count > 0
+  BurstStartReady()
 ==>
 begin
   burst.active := true;
@@ -444,11 +475,16 @@ begin
   undefine fifo[fifo_count];
 end;
 
+function FrameReady(): boolean;
+begin
+  return burst.active
+       & burst.frame = 0
+       & burst.spent < burst.commit
+       & burst.room >= HEADER_WORDS + 1;
+end;
+
 rule "frame start"
-  burst.active
-  & burst.frame = 0
-  & burst.spent < burst.commit
-  & burst.room >= HEADER_WORDS + 1
+  FrameReady()
 ==>
 begin
   alias q: queue[burst.tcont] do
@@ -475,13 +511,15 @@ end;
 
 function SendReady(): boolean;
 begin
+  if !burst.active then return false; endif;
+  if burst.frame = 0 then return false; endif;
   alias q: queue[burst.tcont] do
     return (!NeedsNext(q) | q.next_read) & (!FreesSegment(q) | return_count < RETURN_DEPTH);
   endalias;
 end;
 
 rule "send word"
-  burst.active & burst.frame > 0 & SendReady()
+  SendReady()
 ==>
 var t: Tcont;
     s: Segment;
@@ -551,12 +589,15 @@ begin
   if frees then Release(s); endif;
 end;
 
+function BurstEndReady(): boolean;
+begin
+  return burst.active & burst.frame = 0 & !FrameReady();
+end;
+
 -- The unspent commit passes to the next waiting requests of the T-CONT, each
 -- up to its own cap, and what is left comes off committed.
 rule "burst end"
-  burst.active
-  & burst.frame = 0
-  & !(burst.spent < burst.commit & burst.room >= HEADER_WORDS + 1)
+  BurstEndReady()
 ==>
 var unspent: Size;
     give: Size;
@@ -581,9 +622,14 @@ end;
 
 -- The link of the tail segment is read before anything is linked to it, so
 -- the read returns whatever the memory holds.
+function LinkReadReady(t: Tcont): boolean;
+begin
+  return queue[t].packets > 0 & !queue[t].next_read;
+end;
+
 ruleset t: Tcont do
   rule "link read"
-    queue[t].packets > 0 & !queue[t].next_read
+    LinkReadReady(t)
   ==>
   begin
     alias q: queue[t] do
@@ -601,20 +647,26 @@ end;
 
 function FlushReady(): boolean;
 begin
-  return (pending[flush_tcont] = 0 | FAULT = 4)
+  return flush_state = FLUSH_WAIT
+       & (pending[flush_tcont] = 0 | FAULT = 4)
        & !RequestWaiting(flush_tcont)
        & !(burst.active & burst.tcont = flush_tcont);
 end;
 
 rule "flush start"
-  flush_state = FLUSH_WAIT & FlushReady()
+  FlushReady()
 ==>
 begin
   flush_state := FLUSH_WALK;
 end;
 
+function FlushStepReady(): boolean;
+begin
+  return flush_state = FLUSH_WALK & return_count < RETURN_DEPTH;
+end;
+
 rule "flush step"
-  flush_state = FLUSH_WALK & return_count < RETURN_DEPTH
+  FlushStepReady()
 ==>
 var s: Segment;
     t: Tcont;
@@ -766,15 +818,16 @@ end;
 
 function UnitCanMove(): boolean;
 begin
-  return (return_count > 0)
-       | (packet.valid & !append.valid)
+  return FreePushReady()
+       | AppendSendReady()
        | append.valid
-       | (!burst.active & fifo_count > 0)
-       | (burst.active & burst.frame = 0)
-       | (burst.active & burst.frame > 0 & SendReady())
-       | (exists t: Tcont do queue[t].packets > 0 & !queue[t].next_read endexists)
-       | (flush_state = FLUSH_WAIT & FlushReady())
-       | (flush_state = FLUSH_WALK & return_count < RETURN_DEPTH)
+       | BurstStartReady()
+       | FrameReady()
+       | SendReady()
+       | BurstEndReady()
+       | (exists t: Tcont do LinkReadReady(t) endexists)
+       | FlushReady()
+       | FlushStepReady()
        | free_state != FREE_READY;
 end;
 
