@@ -63,8 +63,8 @@ when the content of its inputs changes.
 
 The project needs the `signoff` command, which is the project's sign-off: only SIGNOFF PASS is signed off. The
 synthesis, layout, simulation and equivalence tools, their versions and the step each runs are listed in
-`tools/README.rst`. OpenROAD draws the pictures and KLayout merges the GDS. The IHP SG13G2 kit is read from
-`$PDK_ROOT`.
+`tools/README.rst`. OpenROAD draws the pictures and KLayout merges the GDS. The protocol models need rumur (Debian package
+`rumur`) and a C compiler. The IHP SG13G2 kit is read from `$PDK_ROOT`.
 
 ## Documents
 
