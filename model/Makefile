@@ -13,6 +13,7 @@ PIPELINE_FAULTS := 1 2 3 4 5 6 7 8
 
 .PHONY: all check faults clean
 .SECONDARY:
+.DELETE_ON_ERROR:
 
 all: check faults
 
