@@ -13,7 +13,7 @@ module uqm_xcheck_tb;
   logic test_clk = 1'b0;
   logic rst_n = 1'b0;
 
-  wire [15:0] scan_out;
+  wire [31:0] scan_out;
   wire in_ready;
   wire eg_valid;
   wire [127:0] eg_data;
@@ -35,7 +35,7 @@ module uqm_xcheck_tb;
     .test_rst_n (1'b0),
     .test_mode  (1'b0),
     .scan_en    (1'b0),
-    .scan_in    (16'd0),
+    .scan_in    (32'd0),
     .scan_out   (scan_out),
     .in_valid   (1'b0),
     .in_data    (128'd0),
@@ -65,9 +65,11 @@ module uqm_xcheck_tb;
   );
 
   // CONTROL OUTPUTS
-  localparam int OUTPUTS = 8;
+  // scan_out is not among them: in functional mode each bit shows the last flop of a chain, which may be a data
+  // register without reset.
+  localparam int OUTPUTS = 7;
   localparam string NAMES [OUTPUTS] = '{"in_ready", "eg_valid", "eg_start", "eg_end", "eg_keep", "dbru_valid",
-                                        "reg_ack", "scan_out"};
+                                        "reg_ack"};
 
   int first_bad [OUTPUTS];
   string first_value [OUTPUTS];
@@ -81,8 +83,7 @@ module uqm_xcheck_tb;
       3: return $isunknown(eg_end);
       4: return $isunknown(eg_keep);
       5: return $isunknown(dbru_valid);
-      6: return $isunknown(reg_ack);
-      default: return $isunknown(scan_out);
+      default: return $isunknown(reg_ack);
     endcase
   endfunction
 
@@ -94,8 +95,7 @@ module uqm_xcheck_tb;
       3: return $sformatf("%b", eg_end);
       4: return $sformatf("%b", eg_keep);
       5: return $sformatf("%b", dbru_valid);
-      6: return $sformatf("%b", reg_ack);
-      default: return $sformatf("%b", scan_out);
+      default: return $sformatf("%b", reg_ack);
     endcase
   endfunction
 
