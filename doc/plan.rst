@@ -515,8 +515,30 @@ core area on the routed design. The scan flops add a known area, and 15% is adde
     A = ((S + D) x 1.15 + M) / 0.52
 
 S is the synthesized cell area, D what the scan flops add and M the 1.528 mm2 of the macros. The core is twice as wide
-as high, with the height rounded to rows (3.78 um) and the width to sites (0.48 um). The outline follows the netlist
-until RTL freeze, and is then fixed. Placement run 3 and layout run 5 have the same core as the floorplan of 08:35.
+as high, with the height rounded to rows (3.78 um) and the width to sites (0.48 um). The outline followed the netlist
+until RTL freeze and is now fixed in the floorplan settings: a core of 3288.48 x 1644.30 um (6,851 sites by 435
+rows) inside a die of 3308.64 x 1666.98 um. The frozen RTL gives the same figure by the formula (S = 976,240 um2,
+D = 141,364 um2), which the floorplan stage still prints beside the fixed outline. Layout run 6 came to 51% after the
+clock tree and run 7 to 52.6% after the ECO.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 2a8b306. From then on an RTL change needs a reason from a report, a review or a failing
+test, given in its commit message. The supply taps follow the fixed outline, 10 um inside the core:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - North taps at y = 1645.64 um (x in um)
+     - South taps at y = 21.34 um (x in um)
+   * - VDD
+     - 572.58, 1672.58, 2772.58
+     - 1122.58, 2222.58
+   * - VSS
+     - 547.58, 1647.58, 2747.58
+     - 1097.58, 2197.58
 
 .. list-table::
    :header-rows: 1

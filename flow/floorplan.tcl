@@ -46,8 +46,9 @@ foreach lib [[ord::get_db] getLibs] {
     }
 }
 set core_area [expr {(($cell_area + $scan_area) * (1.0 + $growth) + $macro_area) / $utilization}]
-set core_height [expr {$row_height * round(sqrt($core_area / $aspect) / $row_height)}]
-set core_width [expr {$site_width * round($core_height * $aspect / $site_width)}]
+set estimated_height [expr {$row_height * round(sqrt($core_area / $aspect) / $row_height)}]
+set estimated_width [expr {$site_width * round($estimated_height * $aspect / $site_width)}]
+puts [format "outline fixed at %.2f x %.2f um, estimate %.2f x %.2f um" $core_width $core_height $estimated_width $estimated_height]
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
 initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \

@@ -1,4 +1,8 @@
 # CORE SIZE
+# The outline is fixed at RTL freeze. The estimate below is still computed and printed beside it, so that a change
+# of the logic that would move the outline shows in the floorplan report.
+set core_width 3288.48               ;# 6,851 sites
+set core_height 1644.30              ;# 435 rows
 set utilization 0.52                 ;# cells and macros over the core, routed
 set growth 0.15                      ;# buffers, ties and clock tree over the synthesized cells and their scan twins
 set aspect 2.0                       ;# core width over height

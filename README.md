@@ -8,6 +8,9 @@ staggered shift clocks.
 
 ![Layout](runs/layout.png)
 
+**RTL freeze:** the RTL is frozen at commit 2a8b306, with a core of 3288.48 x 1644.30 um (die 3308.64 x 1666.98 um).
+An RTL change from then on needs a reason from a report, a review or a failing test in its commit message.
+
 **Status: not signed off.** The design is placed and routed, and the sign-off command has been run on it whole,
 but it does not yet give SIGNOFF PASS. Every open item stands in `signoff/pending` with its figure and cause.
 
