@@ -18,7 +18,10 @@ endef
 .PHONY: cts route eco layout views signoff
 
 # CLOCK TREE AND REPAIR
+# The chain map is kept with the layout, because the placement and its map can be rebuilt while the layout runs.
 $(LAYOUT)/8_cts.odb: $(FLOW)/7_place.odb flow/cts.tcl flow/settings/cts.tcl flow/settings/place.tcl $(LAYOUT_SDC)
+	@mkdir -p $(LAYOUT)
+	cp $(FLOW)/scan_chains.tsv $(LAYOUT)/scan_chains.tsv
 	$(call layout_stage,flow/cts.tcl,8_cts)
 	@grep -h "^after the tree" $(LAYOUT_LOGS)/8_cts.log
 

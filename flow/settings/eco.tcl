@@ -13,8 +13,12 @@ set setup_margin 0.4
 set hold_margin 0.05
 set slew_margin 20                   ;# percent
 set cap_margin 20                    ;# percent
+set library_max_slew 2.5074           ;# ns, the cells' default_max_transition
+set detour_buffer sg13g2_buf_8
+set detour_reach 150.0               ;# um that a route may stray beyond its pins before it is cut
+set detour_inset 20.0                ;# um from the far edge of the route to the corner buffers
 set route_time_limit 1200            ;# seconds for each reroute of the repaired nets
-set eco_rounds 2
+set eco_rounds 4
 
 # FILL
 # Decap cells break rule M1.b of the kit's deck, so the rows are filled with plain fill cells only.
