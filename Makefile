@@ -38,11 +38,12 @@ ROUTED_DB := $(BUILD)/layout/10_eco.odb
 ifneq ($(wildcard $(ROUTED_DB)),)
 CHECK_DB := $(ROUTED_DB)
 CHECK_NETLIST := $(BUILD)/final/$(TOP).v
+SCAN_CHAINS := $(BUILD)/layout/scan_chains.tsv
 else
 CHECK_DB := $(FLOW)/7_place.odb
 CHECK_NETLIST := $(FLOW)/7_place.v
-endif
 SCAN_CHAINS := $(FLOW)/scan_chains.tsv
+endif
 POWER_TAPS := $(FLOW)/4_power_taps.toml
 CHECK_RC := $(PLATFORM_DIR)/setRC.tcl
 include checks/checks.mk

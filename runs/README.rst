@@ -91,5 +91,32 @@ sign-off come from the router's own extraction. Area is standard-cell area witho
      - 0
      - 1,245,529
      - ``layout.rst``
+   * - Layout 6 (32 chains, sign-off extraction in the ECO)
+     - GDS
+     - -0.113 (sign-off: -0.014)
+     - 
+     - +0.103
+     - 264 edges (free tracks)
+     - 0
+     - 1,286,010
+     - ``layout.rst``
+   * - Layout 7 (ECO on the detoured nets)
+     - GDS
+     - -0.091 (sign-off: -0.031)
+     - -0.039 (sign-off)
+     - +0.105 (sign-off)
+     - 
+     - 0
+     - 1,314,732
+     - ``layout.rst``
+   * - Whole sign-off of layout 7
+     - sign-off run, not finished
+     - -0.031
+     - -0.039
+     - +0.105
+     - 
+     - 0 router markers
+     - 
+     - ``layout.rst``
 
-Bench runs are recorded in ``bench.rst``.
+Bench runs are recorded in ``bench.rst``, and the project's own checks on layout 7 in ``layout.rst``.
