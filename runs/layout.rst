@@ -185,7 +185,7 @@ Layouts 6 and 7 were built from the placement of 08:34, whose netlist predates t
 sign-off run on layout 7 therefore finds the final netlist different from the RTL and from build/synth/uqm.v, and
 the bench fails there on the older RTL's idle beat (bench item B6). A layout of the frozen RTL has not been routed.
 
-Whole sign-off run on layout 7 (started 10:18, not finished when this was written):
+Whole sign-off run on layout 7 (started 10:18; it stopped before its last checks ended):
 
 ::
 
@@ -196,7 +196,7 @@ Whole sign-off run on layout 7 (started 10:18, not finished when this was writte
     FAIL  gatesim      workload at cycle 18275 on both netlists (the older RTL's idle beat), fifo_full on the final one
     ERROR power, ir    the workload does not pass on the final netlist
 
-The drc, lvs, routing, rtl and mutant checks had not finished. On layout 4, lvs passed 12 of 12 items and the main
+The drc, lvs, routing, rtl and mutant checks did not end. On layout 4, lvs passed 12 of 12 items and the main
 DRC rules gave 8 M5.b markers in an older power grid, which layouts 6 and 7 no longer have by the router's check.
 
 Project checks on layout 7

@@ -12,8 +12,7 @@ staggered shift clocks.
 An RTL change from then on needs a reason from a report, a review or a failing test in its commit message.
 
 **Status: not signed off.** The design is placed and routed, and the sign-off command has been run whole on layouts
-4 and 7 (the run on layout 7 had not finished its DRC, LVS, routing, RTL and mutant checks when these results were
-written). It does not give SIGNOFF PASS. Every failing item seen stands in `signoff/pending` with its figure and cause.
+4 and 7 (the run on layout 7 stopped before its DRC, LVS, routing, RTL and mutant checks ended). It does not give SIGNOFF PASS. Every failing item seen stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
