@@ -19,27 +19,28 @@ An RTL change from then on needs a reason from a report, a review or a failing t
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock | 8.333 ns (120 MHz) | placed func setup +0.519 ns at the slow corner | clean-clone CI run of f599e58 |
-| Routed setup | slack >= 0 | -0.031 ns on 2 endpoints (func and capture, slow) | sign-off of layout run 7 |
-| Routed hold | slack >= 0 in every mode and corner | +0.105 ns worst (func, fast) | sign-off of layout run 7 |
-| Slew and capacitance | Liberty's limits | 10 slew misses at slow, 2 at typical, 0 capacitance | sign-off of layout run 7 |
+| Routed setup | slack >= 0 | -0.031 ns on 2 endpoints (func and capture, slow) | sign-off of layout run 7, scripts of 1c2009f |
+| Routed hold | slack >= 0 in every mode and corner | +0.105 ns worst (func, fast) | sign-off of layout run 7, scripts of 1c2009f |
+| Slew and capacitance | Liberty's limits | 10 slew misses at slow, 2 at typical, 0 capacitance | sign-off of layout run 7, scripts of 1c2009f |
 | Ingress rate `enqueue_permille` | >= 1000 | 1000 | bench workload, commit 2a8b306 |
 | Egress data rate `dequeue_permille` | >= 1000 | 1000 | bench workload, commit 2a8b306 |
-| First egress word | <= 8 cycles | 8 | bench workload and resume |
-| DBRu word | <= 5 cycles | 5 | bench workload |
-| 65-byte data share | >= 950 (stated floor) | 997 | bench short65 |
+| First egress word | <= 8 cycles | 8 | bench workload and resume, commit 2a8b306 |
+| DBRu word | <= 5 cycles | 5 | bench workload, commit 2a8b306 |
+| 65-byte data share | >= 950 (stated floor) | 997 | bench short65, commit 2a8b306 |
 | RTL coverage | 90% of lines and branches | 99.3% of lines, 98.9% of branches | sign-off coverage check, commit 7ee2fa0 |
 | Mutants caught | 26 of 30 general, 14 of 20 control | 26 of 30, 15 of 20 | sign-off mutant check, commit 7ee2fa0 |
 | Cells | about 31,000 (estimate) | 63,717 at 16 T-CONTs | synthesis of commit 2a8b306 |
-| Utilization | 52% | 52.6% | layout run 7 |
-| Scan chains | balanced within 5% | 32 chains of 297 to 308 flops (2.4%) | layout run 7 |
-| Scan shift simulation | every chain | 0 errors on all 32 chains | layout run 7 |
-| Clock skew | <= 0.6 ns | 0.520 ns core clock, 0.429 ns worst shift group | layout run 7 |
-| Hold buffers | < 8% of cell area | 1.18% | layout run 7 |
-| Static drop, shift load | <= 2% at 1.25 x load | 1.603% worst (group 0, VDD) | layout run 7 |
-| Static drop, functional load | <= 2% at 1.25 x load | 1.847% estimated (uniform activity); sign-off's own drop check has not run | layout run 7 |
+| Utilization | 52% | 52.6% | layout run 7, scripts of 1c2009f |
+| Scan chains | balanced within 5% | 32 chains of 297 to 308 flops (2.4%) | layout run 7, scripts of 1c2009f |
+| Scan shift simulation | every chain | 0 errors on all 32 chains | layout run 7, scripts of 1c2009f |
+| Clock skew | <= 0.6 ns | 0.520 ns core clock, 0.429 ns worst shift group | layout run 7, scripts of 1c2009f |
+| Hold buffers | < 8% of cell area | 1.18% | layout run 7, scripts of 1c2009f |
+| Static drop, shift load | <= 2% at 1.25 x load | 1.603% worst (group 0, VDD) | layout run 7, scripts of 1c2009f |
+| Static drop, functional load | <= 2% at 1.25 x load | 1.847% estimated (uniform activity); sign-off's own drop check has not run | layout run 7, scripts of 1c2009f |
 
-Layouts 6 and 7 were routed from a netlist that predates the last three RTL commits, so their sign-off also fails
-the equivalence, gate-simulation and power checks. A layout of the frozen RTL has not been routed yet.
+Layouts 6 and 7 were routed from the placement of 08:34, whose netlist came from the RTL as it stood between commits
+0f0fea6 and cd45f2a, a state that was never committed. Their sign-off therefore also fails the equivalence,
+gate-simulation and power checks. A layout of the frozen RTL (2a8b306) has not been routed yet.
 
 Figures name the run in `runs/`, where each run has its record. Layout figures before sign-off come from our own
 extraction with sign-off's rules, and are not sign-off figures.
