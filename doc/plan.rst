@@ -562,10 +562,16 @@ test, given in its commit message. The supply taps follow the fixed outline, 10 
 Placement run 3 reached 50.1% utilization before the clock tree. Layout run 4 ended at 51.1% (1,335,487 um2 of cells
 without fill), below the 52% that the outline was sized for.
 
-The regions below are those of placement run 3, in core coordinates. The bank array holds two 1P macros side by side
+The regions below are those of layout run 8, in core coordinates. The bank array holds two 1P macros side by side
 with a 30 um gap (1,598.96 um), and the rest of the width is shared between west and east as 690 to 750. Down the core,
 the four bank rows stand at the north edge with rows 1 and 2 back to back 3.78 um apart, the south strip keeps about
-200 um, and the two channels share the rest.
+80 um, and the two channels share the rest (396.90 um each).
+
+The south strip was 200 um up to layout run 7. On the frozen RTL the placer filled it with 740 queue-state registers
+and the register port, whose nets to channel B had to pass bank row 3 through the 30 um gap or round its ends. Global
+routing then left 679 gcell edges over their adjusted capacity, a clock branch ran 3.2 mm round the row, and setup
+read -3.88 ns before repair. With an 80 um strip the queue state is placed in channel B beside the walk, and the same
+netlist left 65 edges over capacity and -1.66 ns before repair, on wires that repair buffers (layout run 8).
 
 .. list-table::
    :header-rows: 1
@@ -585,23 +591,23 @@ the four bank rows stand at the north edge with rows 1 and 2 back to back 3.78 u
      - Bank 0, low half west and high half east
    * - Channel A
      - 809 to 2,408
-     - 1,117 to 1,453
+     - 1,056 to 1,453
      - Staging queues and capture registers of banks 0 and 1, write bus, two read buses
    * - Bank rows 1 and 2
      - 809 to 2,408
-     - 730 to 1,117
+     - 670 to 1,056
      - Banks 1 and 2, back to back
    * - Channel B
      - 809 to 2,408
-     - 394 to 730
+     - 273 to 670
      - The same for banks 2 and 3
    * - Bank row 3
      - 809 to 2,408
-     - 202 to 394
+     - 81 to 273
      - Bank 3
    * - South strip
      - 809 to 2,408
-     - 0 to 202
+     - 0 to 81
      - Register port, BIST, sequencer, ``reg_*`` and test pins
    * - East
      - 2,408 to 3,288

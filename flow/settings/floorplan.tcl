@@ -13,7 +13,7 @@ set site CoreSite
 # MACRO ROWS
 set bank_gap 30.0                    ;# between the low and high half of a bank row
 set back_to_back_gap 3.78            ;# between rows 1 and 2, whose pins face away from each other
-set south_strip 200.0                ;# below row 3, for the register port, BIST and the sequencer
+set south_strip 80.0                 ;# below row 3, for the register port, BIST and the sequencer
 set west_share [expr {690.0 / 1440.0}] ;# of the width beside the bank array
 set macro_halo 10.0                  ;# rows cut around every macro
 # Rows 0 and 2 keep their pins at the bottom edge and rows 1 and 3 are mirrored, so that each channel sees the pin
