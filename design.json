@@ -53,6 +53,7 @@
   "bench": {
     "top": "uqm_tb",
     "files": [
+      "tb/uqm_faults.sv",
       "tb/uqm_model.sv",
       "tb/uqm_pins.sv",
       "tb/uqm_bench.sv",

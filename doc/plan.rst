@@ -894,10 +894,12 @@ names the run that covers each finding.
      - 65-byte packets with back-to-back grants, the 65-byte figures
    * - link_race
      - A single-packet T-CONT with an append racing its burst, drain to empty then append, freed segments reused by
-       another T-CONT
+       another T-CONT, one-beat packets offered every cycle while a burst reads one-word packets
    * - bist
      - BIST refused in the first cycle after reset, during traffic and with a burst running, then accepted with data
-       left. Requests during BIST are ignored, and traffic after BIST fills the whole buffer
+       left. Requests during BIST are ignored, and traffic after BIST fills the whole buffer. A stuck-at-1 cell in
+       the free list and a stuck-at-0 cell in the link memory set exactly their two BIST_FAIL bits, and the next
+       start clears them
    * - flush
      - Disable with a backlog and a grant running, then flush. A second flush, an enable during a flush, ignored
        flushes, a flush while a packet still arrives, and an Alloc-ID moved mid-traffic
@@ -907,7 +909,8 @@ names the run that covers each finding.
      - A 2,064-byte packet followed back to back by a 2,048-byte one, drops and the free count
    * - resets
      - ``rst_n`` in mid-burst and mid-packet, an SOP and a request in the first cycle after it, ``test_rst_n`` alone
-       in mid-traffic
+       in mid-traffic. Shift with the staggered sequencer: before stitching, a register read and a DBRu request
+       answered on the edges of groups 3 and 0, and with chains, ones and zeros through every chain
    * - regs
      - Reset values, every field, sticky bits, counters, BufOcc and CRC as a queue grows, a DBRu-only request every
        cycle, threshold drops

@@ -1,9 +1,9 @@
 Bench runs
 ==========
 
-The bench has twelve runs. The sign-off command builds it in the two-state simulator and runs each once, and the
-same runs pass in the four-state simulator. All twelve together take about 5 s of simulation in the two-state
-simulator and 15 s in the four-state one.
+The bench has twelve runs, the most that the sign-off command takes, so new sections go into the existing runs. The
+sign-off command builds it in the two-state simulator and runs each once, and the same runs pass in the four-state
+simulator. All twelve together take about 5 s of simulation in the two-state simulator and 6 s in the four-state one.
 
 First runs on the integrated RTL
 --------------------------------
@@ -90,20 +90,78 @@ integrated design left too many survivors, and each round of better tests was me
    * - requests that leave commit unspent at every FIFO fill level (7ee2fa0)
      - 26
      - 15
+   * - stuck cells in BIST, shift with the sequencer, one-beat packets (on 0e0ac39)
+     - 28
+     - 17
 
-The coverage check on commit 7ee2fa0 reached 1,758 of 1,770 lines (99.3%) and 806 of 815 branches (98.9%).
+The coverage check reached 1,758 of 1,770 lines (99.3%) and 806 of 815 branches (98.9%) on commit 7ee2fa0, and the
+same with the new sections.
 
-The survivors and why a port-level test does not reach them:
+::
 
-- a BIST fault flag of the free-list macro, which changes only when the macro is faulty;
-- two mutants of the shift sequencer, which act only in shift mode (a register access in shift mode did not answer
-  in a draft test, and the cause was not found, so no shift-mode run is in the bench);
-- a bank macro's clock inverted at its gate, which moves only the clock phase of a zero-delay model;
-- the walk's packet tag left without reset, which realigns at the first burst (not proved);
-- slot 2 of bank 3's staging queue and the ingress skid buffer's second entry, which need a full staging queue
-  that legal traffic did not reach;
-- the free-list macro's clock gate held on, which changes only the macro's clock while it is idle;
-- one select of the enqueue's link entries, which seems to be overwritten by the next append (not confirmed).
+    PASS  mutants      2 of 2 items passed, 324 s
+    all      93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent)
+    control  85 % (at least 70), 17 of 20 caught (1 others proved equivalent)
+
+Survivors answered
+------------------
+
+Four of the nine survivors on 0e0ac39 now fail a run. Each new section checks a rule of the interface
+specification.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Run
+     - New section
+   * - 9, ``u_mbist.free_zeros`` stuck at 1
+     - bist
+     - The two-port 512x16 model reads stuck cells from a package of the bench. A stuck-at-1 cell in the free list
+       (word 0x1A5, bit 5) and a stuck-at-0 cell in the link memory (word 0x0C3, bit 12) must give BIST_FAIL 0x300,
+       and the next start must clear it.
+   * - 15, the phase counter stepping 0, 3, 2, 1
+     - resets
+     - Shift, with the sequencer reset while ``test_clk`` is stopped. Before stitching, ``reg_ack`` may change only
+       on edges 4k + 3 and ``dbru_valid`` only on edges 4k, each for one period of its group, and a register read
+       and a DBRu-only request are answered within 4 and 5 of their group's edges.
+   * - 99, no shift clock for group 3
+     - resets
+     - The same section. The register read in shift gets no acknowledge.
+   * - 109, the second skid entry dropped
+     - link_race
+     - 250 one-beat packets offered every cycle while a 1,500-word grant reads 150 one-word packets of another
+       T-CONT, every beat checked against the model.
+
+The draft shift test got no acknowledge because of the two-state simulator, not the RTL. When a class writes a pin
+through the interface, that simulator does not evaluate logic without a clock again, so ``test_mode & scan_en``
+stayed 0 and the group clocks never switched to the shift clocks. The four-state simulator gave the acknowledge on
+edge 4107 (4k + 3) from the same bench. Only ``test_mode``, ``scan_en`` and ``test_rst_n`` reach logic without a
+clock, so the testbench now copies these three from the interface in a process of its own.
+
+On a netlist with chains ``scan_out`` leaves 0, and the same section shifts 1,024 ones and then 1,024 zeros through
+every chain instead. Each output must change only on its group's edges, read all ones and then all zeros, and fall
+exactly once. This part has run only against a copy of the RTL with stand-in chains of 100 to 131 flops, outside
+the repository, because no stitched netlist of the frozen RTL exists yet.
+
+The survivors left, and why no port-level test was found for them:
+
+- 21, the clock of bank 1's low-half macro inverted at its gate. Its read data reaches the capture register one
+  cycle early, which shows only when the bank is read in two consecutive cycles and the first read's data is used.
+  The workload run has 24 such pairs at different addresses in bank 1 and no port differs. Only a simulation with
+  delays, or timing, would see it.
+- 24, the walk's generation bit without reset. It tags link and descriptor reads in flight, none is in flight
+  after a reset, and the tag pipeline has refilled three cycles later, long before the first request is served.
+  We take it as equivalent, but the proof did not finish.
+- 90, slot 2 of bank 3's staging queue. Bank 3 takes at most one write every four cycles and was never read in
+  more than two consecutive cycles, so its queue never held two words. A diagnostic simulation with probes on the
+  staging queues (outside the bench) saw at most two staged words in bank 0 and one in bank 3, in eight of the runs
+  and in the one-beat stream.
+- 97, the free-list macro's clock gate held open in shift. The free list is idle in shift unless it initialises,
+  and shift leaves every flop unknown, so the core is reset and the list rewritten before any read.
+- 107, one select of the enqueue's link entries. When one beat pushes both entries, the end flag of the packet's
+  last segment is written with the inner link's data. The tail link rewrites that entry before the walk reads
+  it, and a read of the tail's own link is dropped, so no port shows it (not proved).
 
 Weaknesses seen
 ---------------
@@ -111,4 +169,11 @@ Weaknesses seen
 - With ten 5-byte packets queued, every 20-word burst carries one data frame followed by eight underrun frames, so
   it sends 5 of its 50 committed bytes (resume run, requests 54 to 73). The specification allows underrun frames
   anywhere in the data part, so the bench accepts it, but the egress wastes most of such a grant.
-- No run exercises shift mode, and none injects a memory fault into BIST.
+- With one-beat packets (1 to 16 bytes) back to back, ``in_ready`` falls in about half the cycles (248 cycles for
+  250 packets in link_race). It does so with no allocation request at all: 96 low cycles for 100 one-beat packets
+  to one T-CONT, at most two in a row, while packets of 17 bytes or more never lowered it. With no bank read no
+  staging queue can fill, so this is outside the causes that the interface names for ``in_ready`` in normal
+  operation. The diagnostic simulation showed the enqueue waiting for its append queue and for the link write
+  port, which every append shares with its tail link. The RTL is frozen, so either the interface states the case
+  or an ECO changes it. The bench only bounds ``in_ready`` low at 64 cycles in a row and checks every beat against
+  the model.

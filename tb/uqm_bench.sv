@@ -59,6 +59,7 @@ package uqm_bench_pkg;
     bit cfg_hold = 1'b0;                   // no SOP and no request near a configuration write
     bit flush_active = 1'b0;
     int ready_low = 0;                     // cycles since in_ready was last high
+    int ready_low_total = 0;
 
     function void error(string text);
       bench_errors++;
@@ -291,6 +292,8 @@ package uqm_bench_pkg;
             if ($isunknown({vif.in_ready, vif.eg_valid, vif.eg_start, vif.eg_end, vif.dbru_valid, vif.reg_ack}))
               error("control output unknown after reset");
             ready_low = vif.in_ready ? 0 : ready_low + 1;
+            if (traffic_ready && !vif.in_ready)
+              ready_low_total++;
             if (traffic_ready && ready_low > READY_STALL)
               error($sformatf("in_ready low for %0d cycles", ready_low));
             monitor_egress();
@@ -981,6 +984,22 @@ package uqm_bench_pkg;
       end
       drain();
       check_quiet("link_race");
+
+      // One-beat packets offered every cycle while a burst reads one-word packets of T-CONT 5. Every append also
+      // writes a tail link, every bank-0 conflict goes to the read, and in_ready falls in about half the cycles.
+      for (int i = 0; i < 150; i++)
+        send(5, 1 + (5 * i) % 16, port_of(5, i % 4));
+      send(3, 100);
+      settle();
+      for (int i = 0; i < 250; i++)
+        send(3, 16 - i % 16, port_of(3, i % 4));
+      repeat (5) @(negedge vif.clk);
+      ready_low_total = 0;
+      grant(id_of(5), 1500, 1'b1);
+      wait_ingress();
+      $display("in_ready low in %0d cycles of the one-beat packets", ready_low_total);
+      drain();
+      check_quiet("one-beat packets");
     endtask
 
     // R5: BIST
@@ -1059,6 +1078,51 @@ package uqm_bench_pkg;
       reg_expect_range(FREE_COUNT, 0, MIN_FREE + 32, "FREE_COUNT with a full buffer");
       drain();
       check_quiet("after BIST");
+
+      // a stuck-at-1 cell in the free list and a stuck-at-0 cell in the link memory
+      disable_tcont(0);
+      disable_tcont(1);
+      settle();
+      uqm_fault_pkg::memory_faults.push_back('{"u_freelist", 9'h1A5, 5, 1'b1});
+      uqm_fault_pkg::memory_faults.push_back('{"u_link", 9'h0C3, 12, 1'b0});
+      run_bist();
+      uqm_fault_pkg::memory_faults.delete();
+      wait_init(1'b0);
+      reg_expect(BIST_FAIL, 32'h300);
+
+      // the next start clears the flags
+      reg_write(STATUS_CLEAR, 32'h4);
+      reg_write(COMMAND, 32'h1);
+      traffic_ready = 1'b0;
+      reg_expect(BIST_FAIL, 32'h0);
+      wait_bist();
+      wait_init(1'b0);
+      reg_expect(BIST_FAIL, 32'h0);
+      reg_write(STATUS_CLEAR, 32'h4);
+      enable(0);
+      send(0, 700);
+      grant_alone(id_of(0), 200);
+      check_quiet("after BIST with faults");
+    endtask
+
+    task run_bist();
+      reg_write(COMMAND, 32'h1);
+      traffic_ready = 1'b0;
+      reg_expect(STATUS, 32'h2, 32'h2);
+      wait_bist();
+    endtask
+
+    task wait_bist();
+      logic [31:0] status;
+      longint start;
+      start = vif.cycle;
+      do begin
+        repeat (100) @(negedge vif.clk);
+        reg_read(STATUS, status);
+      end while (status[BIST_BUSY] && vif.cycle - start < 30000);
+      if (!status[BIST_DONE] || status[BIST_BUSY])
+        error($sformatf("BIST did not finish: STATUS 0x%03h", status));
+      model.clear_queues();
     endtask
 
     task wait_flush();
@@ -1318,6 +1382,187 @@ package uqm_bench_pkg;
       granting = 1'b0;
       drain();
       check_quiet("after test_rst_n");
+
+      test_shift();
+    endtask
+
+    // SCAN SHIFT
+    // Test-clock edges count from the first one after test_rst_n rises, so group g shifts on edges 4k + g. Before the
+    // chains are stitched scan_out stays 0, and the register port (group 3) and the DBRu output (group 0) show on
+    // which edges each group's registers load. With chains, ones and then zeros go through every chain instead.
+    localparam int SHIFTS = 1024;          // past the longest chain
+    localparam int SHIFT_GROUP_DBRU = 0;
+    localparam int SHIFT_GROUP_REGS = 3;
+
+    int shift_edge;
+    logic [31:0] scan_last;
+    int scan_changes[32];
+    bit stitched;
+    logic ack_last;
+    logic dbru_last;
+    int ack_rise;
+    int ack_fall;
+    int dbru_rise;
+    int dbru_fall;
+    logic [31:0] ack_data;
+    logic [31:0] dbru_value;
+
+    function int chain_group(int chain);
+      if (chain < 15)
+        return 0;
+      if (chain < 24)
+        return 1;
+      if (chain < 29)
+        return 2;
+      return 3;
+    endfunction
+
+    // Both clocks stop low, so that test_mode, scan_en and test_rst_n change while they are quiet
+    task stop_clocks();
+      vif.clk_run = 1'b0;
+      vif.test_clk_run = 1'b0;
+      #(2 * period_ns + 2 * test_period_ns);
+    endtask
+
+    // A step ends on the falling test-clock edge after edge shift_edge and judges what that edge did. Inputs change
+    // between steps, so the next edge takes them.
+    task shift_step();
+      @(negedge vif.test_clk);
+      if (vif.scan_out !== '0)
+        stitched = 1'b1;
+      for (int chain = 0; chain < 32; chain++)
+        if (vif.scan_out[chain] !== scan_last[chain]) begin
+          scan_changes[chain]++;
+          if (shift_edge % 4 != chain_group(chain))
+            error($sformatf("scan_out[%0d] of group %0d changed on edge %0d", chain, chain_group(chain), shift_edge));
+        end
+      scan_last = vif.scan_out;
+
+      if (vif.reg_ack !== ack_last) begin
+        if (vif.reg_ack === 1'b1 && ack_rise < 0) begin
+          ack_rise = shift_edge;
+          ack_data = vif.reg_rdata;
+        end else if (vif.reg_ack === 1'b0 && ack_rise >= 0 && ack_fall < 0) begin
+          ack_fall = shift_edge;
+        end
+        if (shift_edge % 4 != SHIFT_GROUP_REGS)
+          error($sformatf("reg_ack changed on shift edge %0d", shift_edge));
+      end
+      ack_last = vif.reg_ack;
+
+      if (vif.dbru_valid !== dbru_last) begin
+        if (vif.dbru_valid === 1'b1 && dbru_rise < 0) begin
+          dbru_rise = shift_edge;
+          dbru_value = vif.dbru_data;
+        end else if (vif.dbru_valid === 1'b0 && dbru_rise >= 0 && dbru_fall < 0) begin
+          dbru_fall = shift_edge;
+        end
+        if (shift_edge % 4 != SHIFT_GROUP_DBRU)
+          error($sformatf("dbru_valid changed on shift edge %0d", shift_edge));
+      end
+      dbru_last = vif.dbru_valid;
+      shift_edge++;
+    endtask
+
+    task test_shift();
+      int request;
+
+      // into shift with the core idle
+      settle();
+      traffic_ready = 1'b0;
+      stop_clocks();
+      vif.test_mode = 1'b1;
+      vif.scan_en = 1'b1;
+      vif.scan_in = '1;
+      vif.test_rst_n = 1'b0;
+      #(test_period_ns);
+      vif.test_rst_n = 1'b1;
+      #(test_period_ns);
+      shift_edge = 0;
+      scan_last = vif.scan_out;
+      scan_changes = '{default: 0};
+      stitched = 1'b0;
+      ack_last = vif.reg_ack;
+      dbru_last = vif.dbru_valid;
+      ack_rise = -1;
+      ack_fall = -1;
+      dbru_rise = -1;
+      dbru_fall = -1;
+      vif.test_clk_run = 1'b1;
+
+      // ones through every chain
+      repeat (4 * SHIFTS)
+        shift_step();
+
+      if (!stitched) begin
+        // a register read, held until its acknowledge
+        vif.reg_req <= 1'b1;
+        vif.reg_we <= 1'b0;
+        vif.reg_addr <= 12'(ID);
+        request = shift_edge + (SHIFT_GROUP_REGS - shift_edge % 4 + 4) % 4;
+        while (ack_rise < 0 && shift_edge <= request + 4 * REG_BOUND)
+          shift_step();
+        vif.reg_req <= 1'b0;
+        while (ack_rise >= 0 && ack_fall < 0 && shift_edge <= ack_rise + 8)
+          shift_step();
+        if (ack_rise < 0 || ack_rise > request + 4 * REG_BOUND)
+          error($sformatf("no reg_ack in shift within %0d edges of group 3 from edge %0d", REG_BOUND, request));
+        else if (ack_fall != ack_rise + 4 || ack_data !== 32'h55514D01)
+          error($sformatf("reg_ack in shift on edges %0d to %0d, data 0x%08h", ack_rise, ack_fall, ack_data));
+
+        // A DBRu-only request for an unknown Alloc-ID, held for four edges so that group 0 takes it once
+        vif.al_valid <= 1'b1;
+        vif.al_alloc_id <= 14'h3ABC;
+        vif.al_size <= 14'd0;
+        vif.al_dbru <= 1'b1;
+        request = shift_edge + (SHIFT_GROUP_DBRU - shift_edge % 4 + 4) % 4;
+        repeat (4)
+          shift_step();
+        vif.al_valid <= 1'b0;
+        while (dbru_fall < 0 && shift_edge <= request + 4 * (DBRU_BOUND + 2))
+          shift_step();
+        if (dbru_rise < 0 || dbru_rise > request + 4 * DBRU_BOUND)
+          error($sformatf("no dbru_valid in shift within %0d edges of group 0 from edge %0d", DBRU_BOUND, request));
+        else if (dbru_fall != dbru_rise + 4 || dbru_value !== dbru_word(24'hFFFFFF))
+          error($sformatf("dbru_valid in shift on edges %0d to %0d, data 0x%08h", dbru_rise, dbru_fall, dbru_value));
+        if (vif.eg_valid !== 1'b0)
+          error("eg_valid after a DBRu-only request in shift");
+        $display("shift without chains: reg_ack on edge %0d, dbru_valid on edge %0d", ack_rise, dbru_rise);
+      end else begin
+        // zeros through every chain, each output falling once
+        if (vif.scan_out !== '1)
+          error($sformatf("scan_out 0x%08h after %0d shifts of ones", vif.scan_out, SHIFTS));
+        vif.scan_in = '0;
+        scan_changes = '{default: 0};
+        repeat (4 * SHIFTS)
+          shift_step();
+        if (vif.scan_out !== '0)
+          error($sformatf("scan_out 0x%08h after %0d shifts of zeros", vif.scan_out, SHIFTS));
+        foreach (scan_changes[chain])
+          if (scan_changes[chain] != 1)
+            error($sformatf("scan_out[%0d] changed %0d times while zeros were shifted", chain, scan_changes[chain]));
+        $display("shift through the chains: %0d edges", shift_edge);
+      end
+
+      // Back to functional mode. The chains leave every flop in an unknown state, so rst_n falls before the clocks
+      // start again.
+      stop_clocks();
+      vif.scan_en = 1'b0;
+      vif.test_mode = 1'b0;
+      vif.scan_in = '0;
+      vif.rst_n = 1'b0;
+      #(test_period_ns);
+      vif.clk_run = 1'b1;
+      vif.test_clk_run = 1'b1;
+      repeat (3) @(posedge vif.clk);
+      #(period_ns / 4.0);
+      vif.rst_n = 1'b1;
+      reset_release = vif.cycle;
+      wait_init();
+      enable(0);
+      send(0, 300);
+      grant_alone(id_of(0), 100);
+      check_quiet("after shift");
     endtask
 
     // REGISTER PORT, COUNTERS, DBRU VALUES
@@ -1462,7 +1707,8 @@ package uqm_bench_pkg;
 
     task run_test(string name);
       case (name)
-        "workload", "random", "bist", "fill": watchdog = 120000;
+        "workload", "random", "fill": watchdog = 120000;
+        "bist": watchdog = 200000;
         default: watchdog = 40000;
       endcase
       case (name)

@@ -8,8 +8,10 @@ interface uqm_pins;
   logic test_rst_n = 1'b1;
   logic test_mode = 1'b0;
   logic scan_en = 1'b0;
-  logic [15:0] scan_in = '0;
-  logic [15:0] scan_out;
+  logic [31:0] scan_in = '0;
+  logic [31:0] scan_out;
+  bit clk_run = 1'b1;                     // 0 stops the clock low after its high phase
+  bit test_clk_run = 1'b1;
 
   logic in_valid = 1'b0;
   logic [127:0] in_data = '0;

@@ -11,13 +11,17 @@ module uqm_tb;
 
   uqm_pins pins();
 
+  logic test_rst_n = 1'b1;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+
   uqm dut (
     .clk(pins.clk),
     .rst_n(pins.rst_n),
     .test_clk(pins.test_clk),
-    .test_rst_n(pins.test_rst_n),
-    .test_mode(pins.test_mode),
-    .scan_en(pins.scan_en),
+    .test_rst_n(test_rst_n),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
     .scan_in(pins.scan_in),
     .scan_out(pins.scan_out),
     .in_valid(pins.in_valid),
@@ -51,11 +55,32 @@ module uqm_tb;
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 8.333;
-    forever #(period_ns / 2.0) pins.clk = ~pins.clk;
+    forever begin
+      #(period_ns / 2.0);
+      if (pins.clk || pins.clk_run)
+        pins.clk = ~pins.clk;
+    end
   end
 
   initial
-    forever #(test_period_ns / 2.0) pins.test_clk = ~pins.test_clk;
+    forever begin
+      #(test_period_ns / 2.0);
+      if (pins.test_clk || pins.test_clk_run)
+        pins.test_clk = ~pins.test_clk;
+    end
+
+  // TEST PINS
+  // These pins reach logic without a clock edge. The two-state simulator does not evaluate that logic again when a
+  // class writes a pin through the interface, so they are copied here, a quarter test-clock period off its edges.
+  initial begin
+    #(test_period_ns / 4.0);
+    forever begin
+      test_rst_n = pins.test_rst_n;
+      test_mode = pins.test_mode;
+      scan_en = pins.scan_en;
+      #(test_period_ns / 2.0);
+    end
+  end
 
   always @(posedge pins.clk)
     pins.cycle <= pins.cycle + 1;
