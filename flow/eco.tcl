@@ -24,6 +24,25 @@ foreach mode $repair_modes {
 }
 set_mode [lindex $repair_modes 0]
 
+# TEST CONTROLS
+# The repair modes hold test_mode and scan_en by case analysis, and the timer checks no limit on a constant net,
+# while sign-off checks the limits of every net: layout run 7 left the scan_en inverter tree at 4.19 ns of slew.
+# Slew, capacitance and fanout are therefore repaired and counted with the controls free in the first mode, and
+# the case analysis is set again before any timing repair.
+proc with_controls_free {script} {
+    set mode [lindex $::repair_modes 0]
+    set_mode $mode
+    foreach {port value} $::case_controls {
+        unset_case_analysis [get_ports $port]
+    }
+    set code [catch {uplevel 1 $script} result]
+    set_mode $mode
+    foreach {port value} $::case_controls {
+        set_case_analysis $value [get_ports $port]
+    }
+    return -code $code $result
+}
+
 # TIMING ON EXTRACTED WIRES
 proc extract_corners {} {
     foreach {layer ohms} $::cut_resistances {
@@ -42,7 +61,9 @@ proc extract_corners {} {
 }
 proc report_extracted {label} {
     set limits $::env(LAYOUT)/10_limits_$label.rpt
-    report_check_types -max_slew -max_capacitance -max_fanout -violators > $limits
+    with_controls_free {
+        report_check_types -max_slew -max_capacitance -max_fanout -violators > $limits
+    }
     set file [open $limits]
     set count 0
     foreach line [split [read $file] \n] {
@@ -68,7 +89,9 @@ proc detoured_drivers {label} {
         set_max_transition $tight [current_design]
     }
     set near $::env(LAYOUT)/10_near_limits_$label.rpt
-    report_check_types -max_slew -max_capacitance -violators > $near
+    with_controls_free {
+        report_check_types -max_slew -max_capacitance -violators > $near
+    }
     foreach mode $::repair_modes {
         set_mode $mode
         set_max_transition $::library_max_slew [current_design]
@@ -193,7 +216,9 @@ set detours [detoured_drivers routed]
 # runs, because the limits are repaired with a margin that the count above does not see.
 for {set round 1} {($misses || $round == 1) && $round <= $eco_rounds} {incr round} {
     global_route -start_incremental
-    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    with_controls_free {
+        repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    }
     repair_timing -setup -setup_margin $setup_margin
     size_detoured_drivers $detours
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent

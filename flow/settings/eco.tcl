@@ -13,6 +13,7 @@ set setup_margin 0.4
 set hold_margin 0.05
 set slew_margin 20                   ;# percent
 set cap_margin 20                    ;# percent
+set case_controls {test_mode 0 scan_en 0} ;# the first repair mode's case analysis, freed for the limits
 set library_max_slew 2.5074           ;# ns, the cells' default_max_transition
 set detour_buffer sg13g2_buf_8
 set detour_reach 150.0               ;# um that a route may stray beyond its pins before it is cut
