@@ -16,6 +16,7 @@ MACRO_MODELS ?= $(foreach macro,1P_512x64 2P_512x16 2P_512x32,$(KIT_REF)/sg13g2_
 
 # LIMITS
 SKEW_LIMIT_NS = 0.6
+MACRO_LEAD_LIMIT_NS = 0.2
 HOLD_SHARE_LIMIT_PCT = 8
 HOLD_PREFIX = hold
 UTILIZATION_MIN_PCT = 50
@@ -47,7 +48,8 @@ fails = { echo "$(1)"; if $(2) > $(1) 2>&1; then echo "  passed on a bad input";
 layout_env = CHECK_DB=$(1) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(MACRO_LEFS)" CHECK_RC=$(CHECK_RC)
 
 skew = CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_LIBS="$(3)" CHECK_CLOCKS="$(4)" CHECK_SPEF=$(5) \
-    CHECK_SDC=constraints/uqm_$(1).sdc SKEW_LIMIT=$(SKEW_LIMIT_NS) $(call layout_env,$(6)) $(PNR_RUN) checks/clock_skew.tcl
+    CHECK_SDC=constraints/uqm_$(1).sdc SKEW_LIMIT=$(SKEW_LIMIT_NS) \
+    MACRO_LEAD_LIMIT=$(MACRO_LEAD_LIMIT_NS) $(call layout_env,$(6)) $(PNR_RUN) checks/clock_skew.tcl
 
 drop = DROP_LOAD=$(1) CHECK_LIBS="$(TYP_LIBS)" CHECK_SPEF=$(CHECK_SPEF_TYP) CHECK_SDC=constraints/uqm_func.sdc \
     CHECK_TAPS=$(3) CHECK_OUT=$(CHECKS_DIR)/$(2) CHECK_ACTIVITY=$(WORKLOAD_ACTIVITY) CHECK_ACTIVITY_SCOPE=$(WORKLOAD_SCOPE) \
@@ -133,6 +135,8 @@ check_skew_bad:
 	@mkdir -p $(CHECKS_DIR)/cases
 	@$(call logged,$(CHECKS_DIR)/cases/clock_skew.log,$(call make_case,clock_skew_late_flop.tcl,clock_skew))
 	@$(call fails,$(CHECKS_DIR)/cases/clock_skew_check.log,$(call skew,func,slow,$(SLOW_LIBS),$(FUNC_CLOCKS),,$(call case_db,clock_skew)),FAIL clk skew)
+	@$(call logged,$(CHECKS_DIR)/cases/macro_clock.log,$(call make_case,macro_clock_early.tcl,macro_clock))
+	@$(call fails,$(CHECKS_DIR)/cases/macro_clock_check.log,$(call skew,func,slow,$(SLOW_LIBS),$(FUNC_CLOCKS),,$(call case_db,macro_clock)),FAIL clk macro clock lead)
 
 # HOLD CELL SHARE
 hold_share = CHECK_LIBS="$(SLOW_LIBS)" HOLD_PREFIX=$(HOLD_PREFIX) HOLD_SHARE_LIMIT=$(HOLD_SHARE_LIMIT_PCT) \
