@@ -33,12 +33,15 @@ export RESULTS := $(FLOW)
 
 # PROJECT CHECKS
 # Clock skew and shift drop mean little before the tree, so the checks take the routed database and its netlist
-# once the layout has been built.
+# once the layout has been built, with the parasitics that the ECO stage extracted last.
 ROUTED_DB := $(BUILD)/layout/10_eco.odb
 ifneq ($(wildcard $(ROUTED_DB)),)
 CHECK_DB := $(ROUTED_DB)
 CHECK_NETLIST := $(BUILD)/final/$(TOP).v
 SCAN_CHAINS := $(BUILD)/layout/scan_chains.tsv
+CHECK_SPEF_SLOW := $(BUILD)/layout/10_slow.spef
+CHECK_SPEF_FAST := $(BUILD)/layout/10_fast.spef
+CHECK_SPEF_TYP := $(BUILD)/layout/10_nominal.spef
 else
 CHECK_DB := $(FLOW)/7_place.odb
 CHECK_NETLIST := $(FLOW)/7_place.v

@@ -105,7 +105,8 @@ foreach chain [lsort -integer [dict keys $chains]] {
             problem "chain $chain: $name is listed twice"
         }
         dict set mapped [$flop getName] $chain
-        if {[[$flop getMaster] getName] ne $cell} {
+        # Timing repair may size a flop after stitching, so only the cell family has to match the map.
+        if {[regsub {_[0-9]+$} [[$flop getMaster] getName] {}] ne [regsub {_[0-9]+$} $cell {}]} {
             problem "chain $chain: $name is a [[$flop getMaster] getName], the map says $cell"
         }
         set flop_group [group_of $flop]
