@@ -69,5 +69,9 @@ views: $(foreach corner,$(CORNERS),$(FINAL)/$(TOP)_$(corner).lib)
 layout: $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).png $(FINAL)/$(TOP)_small.png views
 
 # SIGN-OFF
-signoff: $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).def $(BUILD)/synth/$(TOP).v
-	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP) -j 8
+# The project's checks run in a make of their own, which finds the routed database that this one has just built.
+signoff: layout $(BUILD)/synth/$(TOP).v
+	@status=0; \
+	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP) -j 8 || status=1; \
+	$(MAKE) -k checks checks_bad || status=1; \
+	exit $$status
