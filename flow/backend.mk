@@ -70,8 +70,9 @@ layout: $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).png $(FINAL)/$(TOP)_small.png views
 
 # SIGN-OFF
 # The project's checks run in a make of their own, which finds the routed database that this one has just built.
+# SIGNOFF_FLAGS passes options such as --record to the command.
 signoff: layout $(BUILD)/synth/$(TOP).v
 	@status=0; \
-	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP) -j 8 || status=1; \
+	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP) -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k checks checks_bad || status=1; \
 	exit $$status
