@@ -93,8 +93,9 @@ Findings
      - Serious
      - At most 0.2 ns of advance, and hold repaired at the slow corner too, with delay cells on the macro inputs
        counted in the 8% hold-buffer share.
-     - Layout run 4 (macro clocks 0.081 ns behind to 0.035 ns ahead, 1,282 hold buffers, 1.24%), sign-off run 4
-       (hold met in every mode and corner). The project's skew and hold-share scripts are not run yet
+     - Layout run 8: the skew check reads the macro clocks at most 0.076 ns ahead of the mean register (slow) and a
+       core clock skew of 0.363 ns, the hold-share check 1,222 hold cells (1.14% of cell area), and sign-off meets
+       hold by 0.098 ns or more in every mode and corner
    * - m1
      - The latency table mixed register and port cycles, and drove the macro addresses through a 24 to 1 select in
        the same cycle.
@@ -318,9 +319,11 @@ what the runs have shown since.
    * - Pin pitch, tightest about 5.5 um on the east edge
      - 6.1 um on the east edge of the core of 08:35, with 504 pins after A2
    * - Port budgets
-     - Placement run 3 met func setup (+0.472 ns). Sign-off run 4 missed setup by 0.520 ns on an internal path
+     - Placement run 3 met func setup (+0.472 ns). Sign-off run 4 missed setup by 0.520 ns on an internal path.
+       The sign-off of layout run 8 met setup by 0.194 ns and hold by 0.098 ns in every mode and corner
    * - SRAM read path without clock advance, +0.7 ns for the 2P 512x32
-     - Worst bank read +0.60 ns in placement run 3. Not yet confirmed on a signed-off routed design
+     - Worst bank read +0.60 ns in placement run 3. Setup met in the sign-off of layout run 8 (+0.194 ns worst over
+       all paths)
    * - List walk at two cycles per hop
      - Closed only with the link read select (A3)
    * - Enqueue at 1000 per 1,000 for 64 to 2,048 bytes

@@ -993,12 +993,21 @@ Results of the layout
      - -0.056 ns
      - +0.104 ns
      - 79 gcell edges over capacity at global route, 0 routing and antenna violations, 0 limit violations
+   * - Layout run 8 (frozen RTL, 80 um south strip), after four ECO rounds
+     - +0.085 ns
+     - +0.101 ns
+     - 65 gcell edges over capacity at global route, 0 routing, antenna and limit violations
+   * - Sign-off of layout run 8
+     - +0.194 ns (func and capture, slow), shift +1.014 ns
+     - +0.098 ns (func and capture, fast)
+     - no slew, capacitance or fanout miss; DRC and LVS clean
 
 The worst path of sign-off run 4 ran from ``u_bank3.u_high.dout[3]`` to ``u_realign.fifo_data[1][35]``, with 474 fF,
 152 fF and 194 fF of wire on three of its nets. Sign-off takes 1.12 times the nominal capacitance at the slow corner,
 which the router's own extraction did not, so the ECO of layout run 5 repairs with sign-off's extraction rules and
 wider margins. The Metal5 spacing violations of layout run 4 came from an older grid and are not seen in the grid of
-placement run 3. The sign-off of layout run 5 had not finished when this was written.
+placement run 3. Layouts 6 and 7 came within 0.031 ns of setup at sign-off on the realign FIFO. Layout run 8, of the
+frozen RTL with the narrower south strip, met every sign-off check (runs/layout.rst).
 
 Protocol models
 ===============

@@ -118,5 +118,32 @@ sign-off come from the router's own extraction. Area is standard-cell area witho
      - 0 router markers
      - 
      - ``layout.rst``
+   * - Layout 8, first try (frozen RTL, 200 um south strip)
+     - ECO round 1, stopped
+     - -2.960
+     - 
+     - +0.086
+     - 679 edges (free tracks)
+     - 0
+     - 
+     - ``layout.rst``
+   * - Layout 8 (frozen RTL, 80 um south strip)
+     - GDS
+     - +0.085 (sign-off: +0.194)
+     - 0
+     - +0.101 (sign-off: +0.098)
+     - 65 edges (free tracks)
+     - 0
+     - 1,252,756
+     - ``layout.rst``
+   * - Whole sign-off of layout 8
+     - sign-off run, all checks
+     - +0.194
+     - 0
+     - +0.098
+     - 
+     - DRC and LVS clean
+     - 1,252,800
+     - ``layout.rst``
 
-Bench runs are recorded in ``bench.rst``, and the project's own checks on layout 7 in ``layout.rst``.
+Bench runs are recorded in ``bench.rst``, and the project's own checks on layouts 7 and 8 in ``layout.rst``.

@@ -141,8 +141,8 @@ clock, so the testbench now copies these three from the interface in a process o
 
 On a netlist with chains ``scan_out`` leaves 0, and the same section shifts 1,024 ones and then 1,024 zeros through
 every chain instead. Each output must change only on its group's edges, read all ones and then all zeros, and fall
-exactly once. This part has run only against a copy of the RTL with stand-in chains of 100 to 131 flops, outside
-the repository, because no stitched netlist of the frozen RTL exists yet.
+exactly once. This part passed on the final netlist of layout run 8 in sign-off's gate simulation (run resets, 8,192
+shift edges, with all-ones and three seeded power-up states), as did the bist run with its stuck cells.
 
 The survivors left, and why no port-level test was found for them:
 

@@ -243,3 +243,158 @@ Every bad input failed as it must. The reset X check passed on the RTL and faile
 scan_out was unknown from cycle 3 because 26 chains end in flops without reset. scan_out is test data in functional
 mode, so the check no longer counts it among the control outputs (commit 52551bc). The maps are ``drop_shift.png``
 (groups 0 and 1 above, 2 and 3 below, VDD) and ``drop_func.png`` (VDD left, VSS right), red at the limit.
+
+Layout 8: the frozen RTL
+------------------------
+
+The frozen RTL (2a8b306) was routed twice. With the 200 um south strip of the earlier layouts, the placer put 740
+queue-state registers and 168 register-port registers under bank row 3, and their nets to the walk in channel B had
+to pass the row through the 30 um gap between its halves or round its ends. Global routing left 679 gcell edges over
+the adjusted capacity, with the tightest gcell at 138% beside the east end of row 3 and the descriptor macro. A
+clock branch of the queue state took the same way round (3.2 mm), and hold at the fast corner read -1.40 ns on its
+registers, so repair at global route put up to eleven delay cells on paths that were also setup-critical:
+
+::
+
+    clkbuf_7_2_0__000901_ (2167, 454) -> clkbuf_8_11__f__000901_ (2036, 132)   guide to x = 3,204 um, 1.67 ns
+    u_dequeue.u_flush.state[2] -> 11 hold cells (4.7 ns) -> u_qstate.packets[4][3]/D              -2.467 ns
+
+Setup on our extraction was -2.47 ns after routing and -2.96 ns after the first ECO round, so that try was stopped.
+The strip is now 80 um and each channel 396.90 um. The queue state then stands in channel B beside the walk (no
+register under row 3), and the second try met the ECO's margins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ns)
+     - Hold WNS (ns)
+     - Other
+   * - tree and repair
+     - +0.376
+     - +0.101
+     - macro clocks 0.053 to 0.147 ns ahead after 1 to 4 buffers
+   * - global route
+     - -1.657 before repair, -0.082 after pass 2, -0.520 once rerouted
+     - +0.101
+     - 65 edges over the adjusted capacity, all with free tracks
+   * - detailed route
+     - 
+     - 
+     - 0 violations, 150 s on 8 threads
+   * - extracted as sign-off does
+     - -0.431
+     - +0.045
+     - 18 limit violations, with test_mode and scan_en free
+   * - ECO rounds 1 to 4
+     - +0.050, -0.182, +0.108, +0.085
+     - +0.101
+     - 0 limit violations after round 1, 0 antenna violations
+
+Sign-off of layout 8
+--------------------
+
+The first whole sign-off run on layout 8 (layout scripts of commit eb61933, bench of 5e27b90) found nothing failing
+under any pending row, but its size, equivalence and gate-simulation checks stopped on a missing
+``build/synth/uqm.v``, which ``make layout`` does not write. A run of those checks alone passed once it was written,
+the pending list was emptied, and ``make signoff SIGNOFF_FLAGS=--record`` on commit 29cc0a9 ran the whole command
+again on the same layout:
+
+::
+
+    PASS  lock design size bench structure placement antenna grid crossings equiv coverage macros parasitics
+    PASS  electrical 28/28  slack 57/57  corners  power 4/4  exceptions  clocks 24/24  constrained  sdc 30/30
+    PASS  routing 6/6  gatesim 24/24  ir 2/2  mutants  rtl 7/7  drc 3/3  lvs 12/12  goals 4/4
+    figures: setup_slack_ns=0.19413 hold_slack_ns=0.098215 power_mw=111.24 clock_skew_ns=0.373 ir_drop_pct=0.547
+    SIGNOFF PASS uqm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Slack by mode and corner, with 5% derates and the specified uncertainty:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup slow (ns)
+     - Setup typical (ns)
+     - Setup fast (ns)
+     - Hold slow (ns)
+     - Hold typical (ns)
+     - Hold fast (ns)
+   * - func
+     - +0.194
+     - +2.260
+     - +2.879
+     - +0.302
+     - +0.176
+     - +0.098
+   * - shift
+     - +1.014
+     - +3.085
+     - +3.659
+     - +0.305
+     - +0.176
+     - +0.101
+   * - capture
+     - +0.194
+     - +2.260
+     - +2.879
+     - +0.302
+     - +0.176
+     - +0.098
+
+Sign-off's drop check, static with the workload's activity and the five taps per rail as sources, read 6.56 mV
+(0.547%). The RTL check proves 32,321 of 32,334 compare points and leaves 13 ``u_realign.step_header`` bits to
+20,000 random cycles. DRC ran without the kit's extra rules (``[decks] extra_rules = false``), no density check ran,
+and the macros are black boxes in DRC and LVS. The mutant check left survivors 21, 24, 90, 97 and 107 of this draw
+(``bench.rst``).
+
+Project checks on layout 8
+--------------------------
+
+``make checks`` and ``make checks_bad`` ran on the routed database of layout 8 with the ECO's last extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Limit
+   * - scan shift simulation, 32 chains, 9,739 flops
+     - 0 unload and 0 probe errors on every chain
+     - 
+   * - reset X check, RTL and final netlist
+     - no control output unknown after reset
+     - 
+   * - clock skew, core clock
+     - 0.363 ns slow, 0.240 ns fast
+     - 0.6 ns
+   * - macro clock lead over the mean register
+     - 0.076 ns slow, 0.026 ns fast
+     - 0.2 ns
+   * - clock skew, shift groups 0 to 3, slow
+     - 0.335, 0.263, 0.167, 0.153 ns
+     - 0.6 ns
+   * - clock skew, shift groups 0 to 3, fast
+     - 0.201, 0.072, 0.080, 0.079 ns
+     - 0.6 ns
+   * - hold-buffer share
+     - 1.14% of cell area (1,222 cells)
+     - 8%
+   * - utilization
+     - 51.43%
+     - 52%
+   * - chain balance
+     - 2.41% (297 to 308 flops)
+     - 5%
+   * - shift drop at 1.25 x load, VDD / VSS, groups 0 to 3
+     - 1.724 / 1.503, 1.751 / 1.530, 1.012 / 0.919, 0.763 / 0.574%
+     - 2%
+   * - functional drop at 1.25 x load, VDD / VSS
+     - 1.783 / 1.894% (estimate: activity 0.1 on every net)
+     - sign-off's ir check, which passed
+
+Every bad input failed as it must, the new one included: with one macro's A_CLK taken from the clock port, the
+lead read 1.577 ns. The first pass of these checks read the placement's wire estimates (core clock skew 0.126 ns),
+and the chain check failed on 371 flops that repair had resized between sdfrbpq_1 and sdfrbpq_2 after stitching. Both
+are fixed in commit b42db07, and the figures above are from the second pass. The maps are ``drop_shift.png``
+(groups 0 and 1 above, 2 and 3 below, VDD) and ``drop_func.png`` (VDD left, VSS right), red at the limit.

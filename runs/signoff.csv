@@ -10,3 +10,16 @@ uqm,bench_short65_data_share_permille,997
 uqm,bench_short65_dequeue_permille,1000
 uqm,bench_short65_enqueue_permille,1000
 uqm,bench_short65_read_permille,1047
+uqm,cell_area_um2,1.25276e+06
+uqm,core_area_um2,5.40725e+06
+uqm,die_area_um2,5.51544e+06
+uqm,excepted_endpoints,17348
+uqm,exceptions,13
+uqm,hold_slack_ns,0.098215
+uqm,max_delays_ns,8
+uqm,period_ns,8.333
+uqm,power_mw,111.237
+uqm,setup_slack_ns,0.194133
+uqm,synth_cells,63706
+uqm,timed_endpoints,66276
+uqm,wire_length_um,6.9368e+06

@@ -11,36 +11,36 @@ staggered shift clocks.
 **RTL freeze:** the RTL is frozen at commit 2a8b306, with a core of 3288.48 x 1644.30 um (die 3308.64 x 1666.98 um).
 An RTL change from then on needs a reason from a report, a review or a failing test in its commit message.
 
-**Status: not signed off.** The design is placed and routed, and the sign-off command has been run whole on layouts
-4 and 7 (the run on layout 7 stopped before its DRC, LVS, routing, RTL and mutant checks ended). It does not give SIGNOFF PASS. Every failing item seen stands in `signoff/pending` with its figure and cause.
+**Status: SIGNOFF PASS.** Layout run 8, the frozen RTL routed with an 80 um south strip, passed the whole sign-off
+run in all three modes (`make signoff` on commit 29cc0a9), and the project's own checks passed on it, each also
+failing on its bad input. The records are in `runs/layout.rst`.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 8.333 ns (120 MHz) | placed func setup +0.519 ns at the slow corner | clean-clone CI run of f599e58 |
-| Routed setup | slack >= 0 | -0.031 ns on 2 endpoints (func and capture, slow) | sign-off of layout run 7, scripts of 1c2009f |
-| Routed hold | slack >= 0 in every mode and corner | +0.105 ns worst (func, fast) | sign-off of layout run 7, scripts of 1c2009f |
-| Slew and capacitance | Liberty's limits | 10 slew misses at slow, 2 at typical, 0 capacitance | sign-off of layout run 7, scripts of 1c2009f |
-| Ingress rate `enqueue_permille` | >= 1000 | 1000 | bench workload, commit 2a8b306 |
-| Egress data rate `dequeue_permille` | >= 1000 | 1000 | bench workload, commit 2a8b306 |
-| First egress word | <= 8 cycles | 8 | bench workload and resume, commit 2a8b306 |
-| DBRu word | <= 5 cycles | 5 | bench workload, commit 2a8b306 |
-| 65-byte data share | >= 950 (stated floor) | 997 | bench short65, commit 2a8b306 |
-| RTL coverage | 90% of lines and branches | 99.3% of lines, 98.9% of branches | sign-off coverage check, commit 7ee2fa0 |
-| Mutants caught | 26 of 30 general, 14 of 20 control | 26 of 30, 15 of 20 | sign-off mutant check, commit 7ee2fa0 |
-| Cells | about 31,000 (estimate) | 63,717 at 16 T-CONTs | synthesis of commit 2a8b306 |
-| Utilization | 52% | 52.6% | layout run 7, scripts of 1c2009f |
-| Scan chains | balanced within 5% | 32 chains of 297 to 308 flops (2.4%) | layout run 7, scripts of 1c2009f |
-| Scan shift simulation | every chain | 0 errors on all 32 chains | layout run 7, scripts of 1c2009f |
-| Clock skew | <= 0.6 ns | 0.520 ns core clock, 0.429 ns worst shift group | layout run 7, scripts of 1c2009f |
-| Hold buffers | < 8% of cell area | 1.18% | layout run 7, scripts of 1c2009f |
-| Static drop, shift load | <= 2% at 1.25 x load | 1.603% worst (group 0, VDD) | layout run 7, scripts of 1c2009f |
-| Static drop, functional load | <= 2% at 1.25 x load | 1.847% estimated (uniform activity); sign-off's own drop check has not run | layout run 7, scripts of 1c2009f |
-
-Layouts 6 and 7 were routed from the placement of 08:34, whose netlist came from the RTL as it stood between commits
-0f0fea6 and cd45f2a, a state that was never committed. Their sign-off therefore also fails the equivalence,
-gate-simulation and power checks. A layout of the frozen RTL (2a8b306) has not been routed yet.
+| Core clock | 8.333 ns (120 MHz) | setup +0.194 ns (func and capture, slow) | sign-off of layout run 8 |
+| Routed setup | slack >= 0 | +0.194 ns func and capture, +1.014 ns shift (slow) | sign-off of layout run 8 |
+| Routed hold | slack >= 0 in every mode and corner | +0.098 ns worst (func and capture, fast) | sign-off of layout run 8 |
+| Slew and capacitance | Liberty's limits | no miss in any mode or corner | sign-off of layout run 8 |
+| DRC and LVS | clean | DRC 3 of 3 items, LVS 12 of 12 items (macros as black boxes) | sign-off of layout run 8 |
+| Power | recorded | 111.24 mW (workload activity, typical corner) | sign-off of layout run 8 |
+| Ingress rate `enqueue_permille` | >= 1000 | 1000 | bench workload, commit 5e27b90 |
+| Egress data rate `dequeue_permille` | >= 1000 | 1000 | bench workload, commit 5e27b90 |
+| First egress word | <= 8 cycles | 8 | bench workload and resume, commit 5e27b90 |
+| DBRu word | <= 5 cycles | 5 | bench workload, commit 5e27b90 |
+| 65-byte data share | >= 950 (stated floor) | 997 | bench short65, commit 5e27b90 |
+| RTL coverage | 90% of lines and branches | 99.3% of lines, 98.9% of branches | sign-off coverage check, commit 5e27b90 |
+| Mutants caught | 26 of 30 general, 14 of 20 control | 28 of 30, 17 of 20 | sign-off mutant check, commit 5e27b90 |
+| Cells | about 31,000 (estimate) | 63,706 synthesized at 16 T-CONTs | sign-off of layout run 8 (RTL of commit 2a8b306) |
+| Utilization | 52% | 51.43% | layout run 8, project check |
+| Scan chains | balanced within 5% | 32 chains of 297 to 308 flops (2.41%) | layout run 8, project check |
+| Scan shift simulation | every chain | 0 errors on all 32 chains | layout run 8, project check |
+| Clock skew | <= 0.6 ns | 0.363 ns core clock, 0.335 ns worst shift group | layout run 8, project check |
+| Macro clock lead | <= 0.2 ns | 0.076 ns | layout run 8, project check |
+| Hold buffers | < 8% of cell area | 1.14% | layout run 8, project check |
+| Static drop, shift load | <= 2% at 1.25 x load | 1.751% worst (group 1, VDD) | layout run 8, project check |
+| Static drop, functional load | <= 2% at 1.25 x load | sign-off's ir check 0.547% (6.56 mV) with workload activity; our estimate with activity 0.1 on every net 1.894% | sign-off and project check of layout run 8 |
 
 Figures name the run in `runs/`, where each run has its record. Layout figures before sign-off come from our own
 extraction with sign-off's rules, and are not sign-off figures.
@@ -54,7 +54,8 @@ The test command, which CI runs (`.ci/run`), is:
 It runs the sign-off command's lock, design, bench and mutants checks on the RTL, the flow through detailed placement
 (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected
 supply), the equivalence check of the placed netlist against the RTL, the early sign-off on the placed design, and
-the floorplan and scan target check with its bad input. On a clean clone it took 9 min 5 s with two steps of 4 threads side by side.
+the floorplan and scan target check with its bad input. On a clean clone of commit 7b1c5ab it took 6 min 23 s with two
+steps of 4 threads side by side.
 
 Other targets:
 
@@ -62,7 +63,7 @@ Other targets:
 |---|---|
 | `make place` | synthesis, floorplan, scan swap, power grid, global placement, chain stitching, detailed placement |
 | `make layout` | clock trees, routing, the ECO stage, fill, GDS and the hand-off views |
-| `make signoff` | the whole sign-off run on the layout, and the project's own checks |
+| `make signoff` | the layout if it is not built, the whole sign-off run on it, then the project's own checks and their bad inputs (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
 | `make checks` | the project's own checks: scan shift simulation, reset X check, skew, hold share, utilization, chains, shift drop |
 | `make model` | the Murphi protocol models (outside CI) |
 
