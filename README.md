@@ -19,12 +19,12 @@ failing on its bad input. The records are in `runs/layout.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 8.333 ns (120 MHz) | setup +0.194 ns (func and capture, slow) | sign-off of layout run 8 |
-| Routed setup | slack >= 0 | +0.194 ns func and capture, +1.014 ns shift (slow) | sign-off of layout run 8 |
-| Routed hold | slack >= 0 in every mode and corner | +0.098 ns worst (func and capture, fast) | sign-off of layout run 8 |
-| Slew and capacitance | Liberty's limits | no miss in any mode or corner | sign-off of layout run 8 |
-| DRC and LVS | clean | DRC 3 of 3 items, LVS 12 of 12 items (macros as black boxes) | sign-off of layout run 8 |
-| Power | recorded | 111.24 mW (workload activity, typical corner) | sign-off of layout run 8 |
+| Core clock | 8.333 ns (120 MHz) | setup +0.194 ns (func and capture, slow) | sign-off of layout run 8, commit 29cc0a9 |
+| Routed setup | slack >= 0 | +0.194 ns func and capture, +1.014 ns shift (slow) | sign-off of layout run 8, commit 29cc0a9 |
+| Routed hold | slack >= 0 in every mode and corner | +0.098 ns worst (func and capture, fast) | sign-off of layout run 8, commit 29cc0a9 |
+| Slew and capacitance | Liberty's limits | no miss in any mode or corner | sign-off of layout run 8, commit 29cc0a9 |
+| DRC and LVS | clean | DRC 3 of 3 items, LVS 12 of 12 items (macros as black boxes) | sign-off of layout run 8, commit 29cc0a9 |
+| Power | recorded | 111.24 mW (workload activity, typical corner) | sign-off of layout run 8, commit 29cc0a9 |
 | Ingress rate `enqueue_permille` | >= 1000 | 1000 | bench workload, commit 5e27b90 |
 | Egress data rate `dequeue_permille` | >= 1000 | 1000 | bench workload, commit 5e27b90 |
 | First egress word | <= 8 cycles | 8 | bench workload and resume, commit 5e27b90 |
@@ -32,15 +32,25 @@ failing on its bad input. The records are in `runs/layout.rst`.
 | 65-byte data share | >= 950 (stated floor) | 997 | bench short65, commit 5e27b90 |
 | RTL coverage | 90% of lines and branches | 99.3% of lines, 98.9% of branches | sign-off coverage check, commit 5e27b90 |
 | Mutants caught | 26 of 30 general, 14 of 20 control | 28 of 30, 17 of 20 | sign-off mutant check, commit 5e27b90 |
-| Cells | about 31,000 (estimate) | 63,706 synthesized at 16 T-CONTs | sign-off of layout run 8 (RTL of commit 2a8b306) |
-| Utilization | 52% | 51.43% | layout run 8, project check |
-| Scan chains | balanced within 5% | 32 chains of 297 to 308 flops (2.41%) | layout run 8, project check |
-| Scan shift simulation | every chain | 0 errors on all 32 chains | layout run 8, project check |
-| Clock skew | <= 0.6 ns | 0.363 ns core clock, 0.335 ns worst shift group | layout run 8, project check |
-| Macro clock lead | <= 0.2 ns | 0.076 ns | layout run 8, project check |
-| Hold buffers | < 8% of cell area | 1.14% | layout run 8, project check |
-| Static drop, shift load | <= 2% at 1.25 x load | 1.751% worst (group 1, VDD) | layout run 8, project check |
-| Static drop, functional load | <= 2% at 1.25 x load | sign-off's ir check 0.547% (6.56 mV) with workload activity; our estimate with activity 0.1 on every net 1.894% | sign-off and project check of layout run 8 |
+| Cells | about 31,000 (estimate) | 63,706 synthesized at 16 T-CONTs | sign-off of layout run 8, commit 29cc0a9 (RTL of 2a8b306) |
+| Utilization | 52% | 51.43% | project checks of layout run 8, commit b42db07 |
+| Scan chains | balanced within 5% | 32 chains of 297 to 308 flops (2.41%) | project checks of layout run 8, commit b42db07 |
+| Scan shift simulation | every chain | 0 errors on all 32 chains | project checks of layout run 8, commit b42db07 |
+| Clock skew | <= 0.6 ns | 0.363 ns core clock, 0.335 ns worst shift group | project checks of layout run 8, commit b42db07 |
+| Macro clock lead | <= 0.2 ns | 0.076 ns | project checks of layout run 8, commit b42db07 |
+| Hold buffers | < 8% of cell area | 1.14% | project checks of layout run 8, commit b42db07 |
+| Static drop, shift load | <= 2% at 1.25 x load | 1.751% worst (group 1, VDD) | project checks of layout run 8, commit b42db07 |
+| Static drop, functional load | <= 2% at 1.25 x load | sign-off's ir check 0.547% (6.56 mV) with workload activity; our estimate with activity 0.1 on every net 1.894% | sign-off (29cc0a9) and project check (b42db07) of layout run 8 |
+
+Open items, each recorded in `runs/`:
+
+- Five mutants survive (21, 24, 90, 97 and 107), with no port-level test found for them (`runs/bench.rst`).
+- `in_ready` falls in about half the cycles with back-to-back one-beat packets and no read, a case that the
+  interface does not name, and 5-byte packets fill most of a grant with underrun frames (`runs/bench.rst`).
+- DRC runs without the kit's extra rules and without density, with the macros as black boxes, and the RTL check
+  leaves 13 `u_realign.step_header` bits to random simulation (`runs/layout.rst`).
+- Utilization is 51.43%, under the 52% that the outline was sized for.
+- The protocol models (`make model`) were not rerun on this machine, which lacks rumur.
 
 Figures name the run in `runs/`, where each run has its record. Layout figures before sign-off come from our own
 extraction with sign-off's rules, and are not sign-off figures.
