@@ -10,7 +10,7 @@ protocol models and the layout ran. Those changes are listed in the same form un
 models, each with the case that forced it. The plan and *Yarmouth-UQM at its ports* carry every fix below.
 
 The last column names the testbench run (see *Yarmouth-UQM plan*, section Verification) or the flow run that covers
-each finding. Bench results are those of the runs of 08:35 unless another run is named.
+each finding. Bench results are those of the runs on commit 9a5b23d unless another run is named.
 
 Findings
 ========
@@ -314,10 +314,10 @@ what the runs have shown since.
    * - Item
      - Result
    * - Area, with the macros at 1.53 mm2 or 33% of the core, and the outline and region fit
-     - Did not close. The cells came to twice the estimate (A1), the macros take 28% of the core of 08:35, and
+     - Did not close. The cells came to twice the estimate (A1), the macros take 28% of the core of layout run 5, and
        placement run 3 reached 50.1% utilization
    * - Pin pitch, tightest about 5.5 um on the east edge
-     - 6.1 um on the east edge of the core of 08:35, with 504 pins after A2
+     - 6.1 um on the east edge of the core of layout run 5, with 504 pins after A2
    * - Port budgets
      - Placement run 3 met func setup (+0.472 ns). Sign-off run 4 missed setup by 0.520 ns on an internal path.
        The sign-off of layout run 8 met setup by 0.194 ns and hold by 0.098 ns in every mode and corner

@@ -263,7 +263,7 @@ Latency
 -------
 
 Each row loads a register at the end of its cycle, and the request is on the port in cycle 0. The tables hold without
-contention, that is with the FIFO empty and no burst in progress. The workload run of 08:35 measured a first-word
+contention, that is with the FIFO empty and no burst in progress. The workload run on commit 9a5b23d measured a first-word
 latency of 8 and a DBRu latency of 5, both at their bounds.
 
 .. list-table:: Toward the first egress beat (bound 8)
@@ -553,7 +553,7 @@ test, given in its commit message. The supply taps follow the fixed outline, 10 
      - 155,690
      - 3,348.96 x 1,674.54
      - 27.3%
-   * - Floorplan of 08:35
+   * - Floorplan of layout run 5
      - 977,241
      - 141,349
      - 3,288.48 x 1,644.30
@@ -915,7 +915,7 @@ names the run that covers each finding.
      - Reset values, every field, sticky bits, counters, BufOcc and CRC as a queue grows, a DBRu-only request every
        cycle, threshold drops
 
-The bench runs of 08:35, on the RTL of that time, in both the two-state and the four-state simulator, passed eleven
+The bench runs on commit 9a5b23d, in both the two-state and the four-state simulator, passed eleven
 of the twelve. The workload run failed on one check (below).
 
 .. list-table::
@@ -925,7 +925,7 @@ of the twelve. The workload run failed on one check (below).
    * - Figure
      - Meaning
      - Limit
-     - Run of 08:35
+     - Run on commit 9a5b23d
    * - ``enqueue_permille``
      - Ingress beats accepted per 1,000 cycles, a beat offered every cycle, 64 to 2,048 bytes
      - At least 1000
@@ -989,7 +989,7 @@ Results of the layout
      - -0.520 ns (func and capture, slow), 39 endpoints
      - met in every mode and corner, worst +0.088 ns (capture, fast)
      - slew up to 4.34 ns and capacitance up to 665 fF on the moved capture registers' reset and scan nets
-   * - Layout run 5 of 08:35, after two ECO rounds
+   * - Layout run 5 (placement of commit 4a940ff), after two ECO rounds
      - -0.056 ns
      - +0.104 ns
      - 79 gcell edges over capacity at global route, 0 routing and antenna violations, 0 limit violations

@@ -181,7 +181,8 @@ The worst slew misses left are on the scan_en inverter tree (sg13g2_inv_1 drivin
 them, because scan_en is held by case analysis in both repair modes and the timer checks no limit on a constant net,
 while sign-off checks every net. The next ECO must check the limits once without that case analysis.
 
-Layouts 6 and 7 were built from the placement of 08:34, whose netlist predates the last three RTL commits. The whole
+Layouts 6 and 7 were built from the placement of commit 4a940ff, whose netlist predates the last three RTL
+commits. The whole
 sign-off run on layout 7 therefore finds the final netlist different from the RTL and from build/synth/uqm.v, and
 the bench fails there on the older RTL's idle beat (bench item B6). A layout of the frozen RTL has not been routed.
 
