@@ -42,12 +42,14 @@ SCAN_CHAINS := $(BUILD)/layout/scan_chains.tsv
 CHECK_SPEF_SLOW := $(BUILD)/layout/10_slow.spef
 CHECK_SPEF_FAST := $(BUILD)/layout/10_fast.spef
 CHECK_SPEF_TYP := $(BUILD)/layout/10_nominal.spef
+TAPS_DEF := $(BUILD)/final/$(TOP).def
 else
 CHECK_DB := $(FLOW)/7_place.odb
 CHECK_NETLIST := $(FLOW)/7_place.v
 SCAN_CHAINS := $(FLOW)/scan_chains.tsv
+TAPS_DEF := $(FLOW)/7_place.def
 endif
-POWER_TAPS := $(FLOW)/4_power_taps.toml
+LIMITS := signoff/$(TOP).limits.toml
 CHECK_RC := $(PLATFORM_DIR)/setRC.tcl
 include checks/checks.mk
 include tools/equiv.mk

@@ -1,11 +1,12 @@
 # INPUTS FROM THE FLOW
 # CHECK_DB is the routed database (the placed one until there is a route), CHECK_NETLIST its netlist with scan,
-# SCAN_CHAINS the stitching stage's chain map and POWER_TAPS the grid's feed points. The flow also gives SLOW_LIBS,
-# FAST_LIBS, TYP_LIBS, TECH_LEF, CELL_LEF, MACRO_LEFS and CHECK_RC (layer resistance and capacitance), and may give
-# CHECK_SPEF_SLOW, CHECK_SPEF_FAST and CHECK_SPEF_TYP, and WORKLOAD_ACTIVITY with WORKLOAD_SCOPE for the
-# functional drop map. tools/tools.mk sets PNR_RUN, SIM_RUN and GATESIM_RUN.
+# SCAN_CHAINS the stitching stage's chain map, LIMITS the limits file with the supply taps and TAPS_DEF the layout
+# that must hold them. The flow also gives SLOW_LIBS, FAST_LIBS, TYP_LIBS, TECH_LEF, CELL_LEF, MACRO_LEFS and CHECK_RC
+# (layer resistance and capacitance), and may give CHECK_SPEF_SLOW, CHECK_SPEF_FAST and CHECK_SPEF_TYP, and
+# WORKLOAD_ACTIVITY with WORKLOAD_SCOPE for the functional drop map. tools/tools.mk sets PNR_RUN, SIM_RUN and GATESIM_RUN.
 
 CHECKS_DIR ?= build/checks
+POWER_TAPS ?= $(CHECKS_DIR)/power_taps.toml
 PYTHON ?= python3
 KIT_REF ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
 RTL_FILES ?= rtl/uqm_pkg.sv $(filter-out rtl/uqm_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -63,14 +64,14 @@ make_case = CASE_DB=$(call case_db,$(2)) CHECK_LIBS="$(SLOW_LIBS)" HOLD_PREFIX=$
     $(call layout_env,$(CHECK_DB)) $(PNR_RUN) tests/cases/$(1)
 
 .PHONY: checks checks_bad check_xcheck check_xcheck_netlist check_scan_shift check_skew check_hold_share \
-    check_utilization check_chains check_drop check_xcheck_bad check_scan_shift_bad check_skew_bad \
-    check_hold_share_bad check_utilization_bad check_chains_bad check_drop_bad
+    check_utilization check_chains check_taps check_drop check_xcheck_bad check_scan_shift_bad check_skew_bad \
+    check_hold_share_bad check_utilization_bad check_chains_bad check_taps_bad check_drop_bad
 
 checks: check_xcheck check_xcheck_netlist check_scan_shift check_skew check_hold_share check_utilization \
-    check_chains check_drop
+    check_chains check_taps check_drop
 
 checks_bad: check_xcheck_bad check_scan_shift_bad check_skew_bad check_hold_share_bad check_utilization_bad \
-    check_chains_bad check_drop_bad
+    check_chains_bad check_taps_bad check_drop_bad
 
 # RESET X CHECK
 check_xcheck:
@@ -183,6 +184,22 @@ check_chains_bad:
 	@awk -f tests/cases/scan_chains_regrouped.awk $(SCAN_CHAINS) $(SCAN_CHAINS) > $(CHECKS_DIR)/cases/scan_chains.tsv
 	@$(call fails,$(CHECKS_DIR)/cases/chains_check.log,$(call chains,$(CHECKS_DIR)/cases/scan_chains.tsv),is clocked by group)
 
+# SUPPLY TAPS
+# The drop analysis is fed only at the taps that the limits give, once each is seen on its strap and supply pin.
+$(POWER_TAPS): $(LIMITS) $(TAPS_DEF) checks/power_taps.py
+	$(call need,LIMITS TAPS_DEF)
+	@mkdir -p $(dir $@)
+	@$(call logged,$(CHECKS_DIR)/power_taps.log,$(PYTHON) checks/power_taps.py $(LIMITS) $(TAPS_DEF) $@)
+
+check_taps: $(POWER_TAPS)
+
+check_taps_bad:
+	$(call need,TAPS_DEF)
+	@mkdir -p $(CHECKS_DIR)/cases
+	@$(call fails,$(CHECKS_DIR)/cases/power_taps_check.log,$(PYTHON) checks/power_taps.py tests/cases/power_taps_moved.toml $(TAPS_DEF) $(CHECKS_DIR)/cases/power_taps_moved.toml,VSS tap TopMetal1 (1097.58, 41.34) is on no VSS pin shape)
+	@grep -q 'VDD tap TopMetal1 (547.58, 1645.64) is on no VDD strap' $(CHECKS_DIR)/cases/power_taps_check.log \
+	    || { echo "  the moved VDD tap was not found"; exit 1; }
+
 # SHIFT AND FUNCTIONAL DROP
 # Each load writes the pin voltages of both rails, drawn as maps with red at the limit.
 drop_maps = for net in VDD VSS; do \
@@ -190,7 +207,7 @@ drop_maps = for net in VDD VSS; do \
     $(PYTHON) checks/drop_map.py $(CHECKS_DIR)/$(2)/$(1)_$$net.csv $(CHECKS_DIR)/$(2)/$(1)_$$net.vsrc \
         $(CHECKS_DIR)/$(2)/$(1)_$$net.png --nominal $$nominal --full-scale-mv $(DROP_FULL_SCALE_MV) | sed 's/^/  /'; done
 
-check_drop:
+check_drop: $(POWER_TAPS)
 	$(call need,PNR_RUN CHECK_DB TYP_LIBS CHECK_RC POWER_TAPS)
 	@mkdir -p $(CHECKS_DIR)/drop
 	@status=0; \
@@ -201,7 +218,7 @@ check_drop:
 	done; \
 	exit $$status
 
-check_drop_bad:
+check_drop_bad: $(POWER_TAPS)
 	$(call need,PNR_RUN CHECK_DB TYP_LIBS CHECK_RC POWER_TAPS)
 	@mkdir -p $(CHECKS_DIR)/cases
 	@rm -f $(CHECKS_DIR)/cases/shift0_*.csv

@@ -70,7 +70,7 @@ if {$load eq "func"} {
 report_power
 
 # TAPS
-# The flow writes the five taps of each rail as the grid's feed points.
+# The five taps of each rail, as the limits give them and the tap check found them in the layout.
 set taps {}
 set file [open $::env(CHECK_TAPS)]
 foreach line [split [read $file] \n] {
