@@ -1070,19 +1070,22 @@ Both models use two T-CONTs, segments of two words and the admission test of the
 the largest packet (two segments). The sizes were cut until each model finished in about a minute,
 and the cuts are listed at the top of each file.
 
-======== ================================================ ========= =========== ==== ========
-model    sizes                                            states    rules fired time result
-======== ================================================ ========= =========== ==== ========
-segments 3 segments, packets of 1 to 4 words or oversize, 2,849,710 14,821,764  60 s no error
+======== ================================================ ========= =========== ===== ========
+model    sizes                                            states    rules fired time  result
+======== ================================================ ========= =========== ===== ========
+segments 3 segments, packets of 1 to 4 words or oversize, 2,849,710 14,821,764  106 s no error
          requests of 3 or 5 words, 2-word headers,
          1 waiting request
-pipeline 4 segments, 2 banks, staging depth 2, packets    461,115   17,406,320  70 s no error
+pipeline 4 segments, 2 banks, staging depth 2, packets    461,115   17,406,320  128 s no error
          of 1 to 3 words, commits of 1 or 2 words,
          1 waiting request
-======== ================================================ ========= =========== ==== ========
+======== ================================================ ========= =========== ===== ========
 
-The whole ``make model`` with all seeded faults takes about 8 minutes, most of it compiling
-verifiers. Larger sizes did not finish in time.
+The figures are from ``make model THREADS=2`` on commit 6bca7bb, with rumur 2025.02.02 from the
+Debian package. The state counts equal those of the first runs, which took 60 s and 70 s on more
+threads. That run also caught all 18 seeded faults (10 in the segment model, 8 in the pipeline
+model) and took 10 min 22 s in all, most of it compiling verifiers. Larger sizes did not finish in
+time.
 
 - The segment model with four segments had passed 14.8 million states after 9.5 minutes.
 - The segment model with two waiting requests took 11.7 million states and 341 s.
