@@ -15,7 +15,7 @@ define layout_stage
 	$(3) SDC_FILE=constraints/uqm_func.sdc $(PNR_RUN) $(1) > $(LAYOUT_LOGS)/$(2).log 2>&1 || { tail -20 $(LAYOUT_LOGS)/$(2).log; exit 1; }
 endef
 
-.PHONY: cts route eco layout views signoff
+.PHONY: cts route eco layout views signoff drc_full
 
 # CLOCK TREE AND REPAIR
 # The chain map is kept with the layout, because the placement and its map can be rebuilt while the layout runs.
@@ -76,3 +76,12 @@ signoff: layout $(BUILD)/synth/$(TOP).v
 	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP) -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k checks checks_bad || status=1; \
 	exit $$status
+
+# FULL DRC DECK
+# The extra rules of the kit take over 100 minutes on this die, and a release run of a block this size leaves them
+# out, so they run here in a check of their own on a copy of the configuration that turns them on.
+drc_full: layout $(BUILD)/synth/$(TOP).v
+	@mkdir -p $(BUILD)/signoff
+	sed 's/^extra_rules = false/extra_rules = true/' signoff/$(TOP).toml > $(BUILD)/signoff/$(TOP)_full_deck.toml
+	grep -q '^extra_rules = true' $(BUILD)/signoff/$(TOP)_full_deck.toml
+	signoff run $(BUILD)/signoff/$(TOP)_full_deck.toml --only drc --out $(BUILD)/signoff/$(TOP)_drc_full -j 4
