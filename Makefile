@@ -200,3 +200,4 @@ clean_flow:
 FORCE:
 
 include flow/backend.mk
+include flow/handoff.mk

@@ -53,9 +53,12 @@ $(FINAL)/$(TOP).gds: $(FINAL)/$(TOP).def flow/stream.py $(KIT_GDS)
 		|| { tail -20 $(LAYOUT_LOGS)/11_stream.log; exit 1; }
 
 # A timing model is written in a session of its own for each corner, since a session with several corners gives
-# the fast model the slow clock-to-output.
+# the fast model the slow clock-to-output. Each takes the parasitics of its corner from the ECO stage, the typical
+# model those of the nominal extraction.
+model_spef = $(LAYOUT)/10_$(if $(filter typ,$(1)),nominal,$(1)).spef
+
 $(FINAL)/$(TOP)_%.lib: $(LAYOUT)/10_eco.odb flow/timing_model.tcl constraints/uqm_func.sdc
-	$(call layout_stage,flow/timing_model.tcl,11_model_$*,CORNER=$*)
+	$(call layout_stage,flow/timing_model.tcl,11_model_$*,CORNER=$* MODEL_SPEF=$(call model_spef,$*))
 
 $(FINAL)/$(TOP).png: $(FINAL)/$(TOP).def flow/image.tcl
 	IMAGE_DEF=$(FINAL)/$(TOP)_picture.def IMAGE_FILE=$@ IMAGE_RESOLUTION=2 $(IMAGE_RUN) flow/image.tcl > $(LAYOUT_LOGS)/11_image.log 2>&1

@@ -72,7 +72,9 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make place` | synthesis, floorplan, scan swap, power grid, global placement, chain stitching, detailed placement |
-| `make layout` | clock trees, routing, the ECO stage, fill, GDS and the hand-off views |
+| `make layout` | clock trees, routing, the ECO stage, fill, GDS, LEF, netlists and timing models |
+| `make handoff` | the views for chip integration in `build/handoff/`, with a `MANIFEST` of their SHA-256 sums, built after the layout and its drop maps. It stops when the chains traced in the routed database differ from the stitching map, or when the abstract misses a pin or a tap |
+| `make handoff_bad` | the hand-off checks on their bad inputs (swapped and open chain hops, a lost supply tap), each of which must fail |
 | `make signoff` | the layout if it is not built, the whole sign-off run on it, then the project's own checks and their bad inputs (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
 | `make checks` | the project's own checks: scan shift simulation, reset X check, skew, hold share, utilization, chains, shift drop |
 | `make model` | the Murphi protocol models (outside CI) |
