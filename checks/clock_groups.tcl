@@ -119,13 +119,22 @@ proc shift_branch {block group} {
     return [list $outputs $flops]
 }
 
+proc is_buffer {name} {
+    foreach pattern $::buffer_masters {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc from_scan_enable {net} {
     for {set step 0} {$step < 50 && $net ne "NULL"} {incr step} {
         if {"scan_en" in [lmap bterm [$net getBTerms] { $bterm getName }]} {
             return 1
         }
         set driver [driver_of $net]
-        if {$driver eq "" || [lsearch -glob $::buffer_masters [[$driver getMaster] getName]] < 0} {
+        if {$driver eq "" || ![is_buffer [[$driver getMaster] getName]]} {
             return 0
         }
         set net [[lindex [signal_pins $driver INPUT] 0] getNet]
