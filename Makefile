@@ -65,7 +65,8 @@ define pnr_stage
 	$(PNR_RUN) $(1) > $(LOGS)/$(2).log 2>&1 || { tail -20 $(LOGS)/$(2).log; exit 1; }
 endef
 
-.PHONY: bench model synth floorplan power place timing route_trial early ci check check_plan check_plan_bad images flow clean_flow FORCE
+.PHONY: bench model synth floorplan power place timing route_trial early ci check check_plan check_plan_bad images flow clean_flow \
+	release release_signoff FORCE
 
 flow: place timing check equiv
 
@@ -189,6 +190,17 @@ model:
 CI_STEPS := bench place timing check equiv equiv_bad early
 ci:
 	$(MAKE) -k -j 2 $(CI_STEPS)
+
+# RELEASE
+# The release run, from a clean checkout: every step runs and the target fails if any one did.
+RELEASE_STEPS := ci signoff release_signoff handoff handoff_bad model
+release:
+	@status=0; for step in $(RELEASE_STEPS); do \
+	    echo "== $$step"; $(MAKE) --no-print-directory $$step SIGNOFF_FLAGS=--record || { status=1; echo "== $$step failed"; }; \
+	done; exit $$status
+
+release_signoff: layout $(BUILD)/synth/$(TOP).v
+	signoff run signoff/$(TOP).toml --release --out $(BUILD)/signoff/$(TOP)_release -j 8
 
 # PICTURES
 images: $(FLOW)/7_place.odb

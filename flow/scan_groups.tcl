@@ -21,7 +21,7 @@ proc group_flops {block} {
                     if {[[$iterm getMTerm] getName] eq $::flop_clock_pin} {
                         lappend flops $load
                     }
-                } elseif {[lsearch -glob $::clock_cells $master] >= 0} {
+                } elseif {[lsearch -exact [lmap pattern $::clock_cells { string match $pattern $master }] 1] >= 0} {
                     lappend waiting {*}[output_nets $load]
                 }
             }
