@@ -115,3 +115,26 @@ handoff_bad: $(ROUTED_DB) $(HANDOFF)/$(TOP).lef
 	@$(call fails,$(CHECKS_DIR)/cases/scan_map_open_trace.log,$(call scan_trace,$(CHECKS_DIR)/cases/scan_map_open.odb,$(CHECKS_DIR)/cases/scan_map_open.tsv),chain 9: .* reaches neither)
 	@awk -f tests/cases/abstract_lost_tap.awk $(HANDOFF)/$(TOP).lef > $(CHECKS_DIR)/cases/abstract.lef
 	@$(call fails,$(CHECKS_DIR)/cases/abstract_check.log,$(call abstract_check,$(CHECKS_DIR)/cases/abstract.lef,$(CHECKS_DIR)/cases/abstract_pins.csv),VSS has 4 TopMetal1 taps)
+
+# MODEL AGAINST SIGN-OFF
+# The model is timed alone at each corner on the paths of sign-off's worst port items. The clock latencies are the
+# mean arrivals of clk at the registers in sign-off's clock check of the released layout.
+MODEL_LATENCY_slow := 2.135
+MODEL_LATENCY_typ := 1.375
+MODEL_LATENCY_fast := 0.944
+MODEL_CELL_LIB_slow := $(word 1,$(SLOW_LIBS))
+MODEL_CELL_LIB_typ := $(word 1,$(TYP_LIBS))
+MODEL_CELL_LIB_fast := $(word 1,$(FAST_LIBS))
+
+.PHONY: model_ports
+model_ports: $(foreach corner,$(CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib)
+	@mkdir -p $(CHECKS_DIR)/model_ports
+	@for corner in $(CORNERS); do \
+	    case $$corner in slow) latency=$(MODEL_LATENCY_slow); cells=$(MODEL_CELL_LIB_slow);; \
+	        typ) latency=$(MODEL_LATENCY_typ); cells=$(MODEL_CELL_LIB_typ);; \
+	        fast) latency=$(MODEL_LATENCY_fast); cells=$(MODEL_CELL_LIB_fast);; esac; \
+	    CELL_LIB=$$cells MODEL_LIB=$(HANDOFF)/$(TOP)_$$corner.lib CLOCK_LATENCY=$$latency \
+	        sta -no_init -exit checks/model_ports.tcl > $(CHECKS_DIR)/model_ports/$$corner.log 2>&1 \
+	        || { tail -20 $(CHECKS_DIR)/model_ports/$$corner.log; exit 1; }; \
+	    echo "$$corner:" $$(grep -E 'slack \(' $(CHECKS_DIR)/model_ports/$$corner.log | awk '{ printf "%s ", $$1 }'); \
+	done
