@@ -874,6 +874,20 @@ package uqm_bench_pkg;
       end
       drain();
 
+      // Two T-CONTs of 96-byte packets with grants cut inside word 1, each followed at once by the other T-CONT's
+      // grant, so that a burst start reads a bank that the burst before read in the previous cycle
+      for (int i = 0; i < 6; i++) begin
+        send(0, 96, port_of(0, i % 4));
+        send(1, 96, port_of(1, i % 4));
+      end
+      for (int i = 0; i < 12; i++) begin
+        settle();
+        grant(id_of(0), 9, 1'b1);
+        grant(id_of(1), i % 3 == 2 ? 10 : 9, 1'b1);
+        wait_egress();
+      end
+      drain();
+
       classes = 0;
       for (int c = 0; c < 16; c++)
         classes += model.resume_classes[c];
@@ -929,28 +943,52 @@ package uqm_bench_pkg;
       check_quiet("fill");
     endtask
 
-    // R3: 65-BYTE PACKETS
-    task test_short65();
-      enable(0);
-      feed_tconts.push_back(0);
-      feed_min = 65;
-      feed_max = 65;
-      for (int i = 0; i < 150; i++)
-        send(0, 65, port_of(0, i % 4));
+    // R3: SHORT PACKETS
+    // One window per length, each from a backlog of its own, with packets offered back to back and grants to the
+    // same T-CONT. The plan holds the rates from 64 bytes on, so the shorter lengths are measured and not failed.
+    task short_window(int length, int backlog, int cycles, string prefix);
+      for (int i = 0; i < backlog; i++)
+        send(0, length, port_of(0, i % 4));
+
+      // the backlog arrives with no grant, so no bank is read
+      repeat (4) @(negedge vif.clk);
+      model.window_start = vif.cycle + 1;
+      model.window_end = vif.cycle + 161;
+      window_beats = 0;
+      repeat (161) @(negedge vif.clk);
+      $display("FIGURE %senqueue_alone_permille %0d", prefix, permille(window_beats, 160));
       settle();
+      feed_min = length;
+      feed_max = length;
       feeding = 1'b1;
       granting = 1'b1;
-      grant_depth = 3;
       fork
         feeder();
         granter();
       join_none
       repeat (200) @(negedge vif.clk);
-      measure(2000, "short65_");
+      measure(cycles, prefix);
+      drain();
+    endtask
+
+    task test_short65();
+      enable(0);
+      feed_tconts.push_back(0);
+      grant_depth = 3;
+
+      // one to four beats, 64 bytes being the four-beat case
+      for (int beats = 1; beats <= 4; beats++) begin
+        short_window(16 * beats, 200, 1000, $sformatf("short65_beats%0d_", beats));
+        if (beats == 4 && window_beats < 1000)
+          error($sformatf("64-byte packets: %0d of 1000 cycles took a beat", window_beats));
+      end
+
+      short_window(65, 150, 2000, "short65_");
+      if (window_beats < 2000)
+        error($sformatf("65-byte packets: %0d of 2000 cycles took a beat", window_beats));
       // 65-byte packets need five reads for 76 bytes of frame, so 950 per 1,000 is the stated share
       if (model.data_bytes * 1000 < 950 * 16 * 2000)
         error($sformatf("65-byte data share %0d per 1,000, below 950", permille(model.data_bytes, 16 * 2000)));
-      drain();
       check_quiet("short65");
     endtask
 
@@ -1000,6 +1038,19 @@ package uqm_bench_pkg;
       $display("in_ready low in %0d cycles of the one-beat packets", ready_low_total);
       drain();
       check_quiet("one-beat packets");
+
+      // One-word packets read back to back while long packets arrive every cycle, so that bank 0 is read in about
+      // every other cycle and its staging queue takes a write every four
+      for (int i = 0; i < 200; i++)
+        send(5, 1 + (3 * i) % 16, port_of(5, i % 4));
+      settle();
+      for (int i = 0; i < 8; i++)
+        send(3, 1000 + 8 * i, port_of(3, i % 4));
+      grant(id_of(5), 1000, 1'b1);
+      grant(id_of(5), 1000, 1'b1);
+      wait_ingress();
+      drain();
+      check_quiet("one-word packets read under long ones");
     endtask
 
     // R5: BIST
@@ -1488,6 +1539,8 @@ package uqm_bench_pkg;
       ack_fall = -1;
       dbru_rise = -1;
       dbru_fall = -1;
+      uqm_fault_pkg::clock_edges = 0;
+      uqm_fault_pkg::clocks_watched = 1'b1;
       vif.test_clk_run = 1'b1;
 
       // ones through every chain
@@ -1547,6 +1600,10 @@ package uqm_bench_pkg;
       // Back to functional mode. The chains leave every flop in an unknown state, so rst_n falls before the clocks
       // start again.
       stop_clocks();
+      uqm_fault_pkg::clocks_watched = 1'b0;
+      if (uqm_fault_pkg::clock_edges != 0)
+        error($sformatf("%0d macro clock edges in shift, the last at %s", uqm_fault_pkg::clock_edges,
+                        uqm_fault_pkg::clock_path));
       vif.scan_en = 1'b0;
       vif.test_mode = 1'b0;
       vif.scan_in = '0;
@@ -1707,7 +1764,7 @@ package uqm_bench_pkg;
 
     task run_test(string name);
       case (name)
-        "workload", "random", "fill": watchdog = 120000;
+        "workload", "random", "fill", "short65": watchdog = 120000;
         "bist": watchdog = 200000;
         default: watchdog = 40000;
       endcase

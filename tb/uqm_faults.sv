@@ -13,6 +13,11 @@ package uqm_fault_pkg;
 
   memory_fault_t memory_faults[$];
 
+  // Clock edges that the macro models saw at their pins while the bench watched, with the last instance
+  bit clocks_watched = 1'b0;
+  int clock_edges = 0;
+  string clock_path = "";
+
   function automatic bit path_contains(string path, string part);
     if (part.len() == 0)
       return 1'b0;

@@ -102,6 +102,14 @@ module RM_IHPSG13_2P_512x16_c2_bm_bist (
     if (b_read)
       b_read_addr <= B_BIST_EN ? B_BIST_ADDR : B_ADDR;
 
+  // CLOCK WATCH
+  // The macros must be idle in shift, so the bench watches every clock pin there.
+  always @(posedge A_CLK or posedge B_CLK or posedge A_BIST_CLK or posedge B_BIST_CLK)
+    if (uqm_fault_pkg::clocks_watched) begin
+      uqm_fault_pkg::clock_edges++;
+      uqm_fault_pkg::clock_path = path;
+    end
+
   // STUCK CELLS
   assign A_DOUT = uqm_fault_pkg::memory_faults.size() == 0 ? core_a_dout
                 : 16'(uqm_fault_pkg::faulty_read(path, int'(a_read_addr), 32'(core_a_dout)));
