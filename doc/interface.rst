@@ -282,8 +282,38 @@ and that has no ``in_sop`` is discarded without a count. This covers the tail of
 The source must not send ``in_sop`` inside an open packet, and the bench does not.
 
 ``in_ready`` is high in normal operation. It falls only while the core is in reset, while the free list initialises
-(after a reset and after BIST), while BIST runs, and for a few cycles when a bank's write staging queue is full. With a
-beat offered every cycle and packets of 64 to 2,048 bytes, one beat moves every cycle.
+(after a reset and after BIST), while BIST runs, for a few cycles when a bank's write staging queue is full, and
+between packets of one beat. With a beat offered every cycle and packets of 64 to 2,048 bytes, one beat moves every
+cycle.
+
+Packets of one beat (1 to 16 bytes) offered back to back move in about every other cycle, with ``in_ready`` low for
+one or two cycles at a time. Each of them needs two writes into the link memory, which takes one write per cycle (the
+end flag of its segment and the tail link that its append writes), and the queue of packets waiting for their append
+passes two packets in four cycles. Packets of two beats lose a cycle now and then, and longer ones move every
+cycle. The bench run of the sign-off command on commit efb0e8b measured these rates (run short65, beats moved per
+1,000 cycles with a beat offered in every cycle, all packets for one T-CONT):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Packet length
+     - No grant running
+     - Back-to-back grants of 256 words
+   * - 16 bytes (1 beat)
+     - 500
+     - 484
+   * - 32 bytes (2 beats)
+     - 1000
+     - 999
+   * - 48 bytes (3 beats)
+     - 1000
+     - 1000
+   * - 64 bytes (4 beats)
+     - 1000
+     - 1000
+   * - 65 bytes (5 beats)
+     - 1000
+     - 1000
 
 Admission
 ---------

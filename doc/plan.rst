@@ -125,10 +125,59 @@ A packet is appended (``app_valid`` to ``uqm_qstate``) only when every one of it
 it, so the dequeue never reads a word that is still in a staging queue. Without a bank conflict the append comes
 6 cycles after the packet's last beat moved on the port. The ingress exports ``enq_pending`` per T-CONT for the flush.
 
-The enqueue stalls (``in_ready`` low) only when a staging queue is full. Every packet starts in bank 0 and its beats
-rotate through the banks, so each bank sees at most one write every four cycles. A quick model of 64 to 2,048-byte
-traffic never needed more than two staging entries, and four leave room. The depth actually reached is not measured,
-but no offered beat waited in the workload and short65 windows.
+The enqueue stalls (``in_ready`` low) when a staging queue is full, and between packets of one beat. Every packet
+starts in bank 0 and its beats rotate through the banks, so banks 1 to 3 see at most one write every four cycles.
+The walk takes the words of a packet in order, one or two a cycle, so it reads those banks in at most two consecutive
+cycles, the second one only when a burst starts right behind another. A word staged in bank 1, 2 or 3 is therefore
+written within two cycles, before the next word for that bank arrives, and their staging queues hold at most one word.
+Bank 0 takes the first word of every packet and has no such bound. With probes on the banks (a diagnostic build,
+outside the bench), the twelve bench runs read bank 0 in up to four consecutive cycles and staged at most two words
+there and one in banks 1 to 3. The third and fourth entries were never used.
+
+Packets of one beat move in about every other cycle. Each takes two writes of the link memory's write port, its end
+flag and the tail link of its append, and the port takes one write per cycle. The two-entry append queue, which holds
+a packet until its word and link entry are written, also passes no more than two packets in four cycles, and the
+stall shows there as ``append_ok`` low. The bench run of the sign-off command on commit efb0e8b measured the rates
+below (run short65, one T-CONT, a beat offered in every cycle, grants of 256 words back to back).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Packet length
+     - Ingress, no grant
+     - Ingress with grants
+     - Egress data beats
+     - Egress data share
+   * - 16 bytes (1 beat)
+     - 500
+     - 484
+     - 937
+     - 702
+   * - 32 bytes (2 beats)
+     - 1000
+     - 999
+     - 1000
+     - 1000
+   * - 48 bytes (3 beats)
+     - 1000
+     - 1000
+     - 1000
+     - 992
+   * - 64 bytes (4 beats)
+     - 1000
+     - 1000
+     - 1000
+     - 994
+   * - 65 bytes (5 beats)
+     - 1000
+     - 1000
+     - 1000
+     - 997
+
+All figures are per 1,000 cycles. The egress of one-beat packets is held by the walk, which needs a link hop of two
+cycles for every segment, so it starts a new packet at most every other cycle. The plan states the throughput target
+from 64 bytes, because the first word of every packet goes to bank 0, which then also serves most reads. The
+requirement names no length, so every rate below 1000 in the table is listed as a miss in the README.
 
 Buffer and memories
 -------------------
@@ -886,15 +935,17 @@ names the run that covers each finding.
      - Random packets, grants, sizes and DBRu flags on all T-CONTs, one configuration change mid-traffic
    * - resume
      - A 1,500-byte packet cut after 392 bytes, resumes at all 16 offset classes of a segment and through the last word
-       of each segment, first-word latency of resumed bursts
+       of each segment, first-word latency of resumed bursts, and short cut bursts of two T-CONTs back to back
    * - fill
      - Allocation sizes of every residue mod 4 on empty and backlogged T-CONTs, unknown Alloc-IDs, idle frames past
        the 16,380-byte PLI, 4-word grants on a 68-byte packet
    * - short65
-     - 65-byte packets with back-to-back grants, the 65-byte figures
+     - Packets of 16, 32, 48, 64 and 65 bytes for one T-CONT, each length offered back to back, first with no grant
+       and then with back-to-back grants, and the figures of each length
    * - link_race
      - A single-packet T-CONT with an append racing its burst, drain to empty then append, freed segments reused by
-       another T-CONT, one-beat packets offered every cycle while a burst reads one-word packets
+       another T-CONT, one-beat packets offered every cycle while a burst reads one-word packets, and long packets
+       offered every cycle while one-word packets are read
    * - bist
      - BIST refused in the first cycle after reset, during traffic and with a burst running, then accepted with data
        left. Requests during BIST are ignored, and traffic after BIST fills the whole buffer. A stuck-at-1 cell in
@@ -910,7 +961,8 @@ names the run that covers each finding.
    * - resets
      - ``rst_n`` in mid-burst and mid-packet, an SOP and a request in the first cycle after it, ``test_rst_n`` alone
        in mid-traffic. Shift with the staggered sequencer: before stitching, a register read and a DBRu request
-       answered on the edges of groups 3 and 0, and with chains, ones and zeros through every chain
+       answered on the edges of groups 3 and 0, and with chains, ones and zeros through every chain. No clock edge
+       reaches the free-list or link macro in shift
    * - regs
      - Reset values, every field, sticky bits, counters, BufOcc and CRC as a queue grows, a DBRu-only request every
        cycle, threshold drops
