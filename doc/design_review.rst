@@ -260,8 +260,72 @@ Later changes
        underrun frames behind it, so one beat carries no data. ``dequeue_permille`` is 999 against 1000 (cycle 18,275,
        one beat in the two-state and two in the four-state simulator).
      - Serious
-     - None yet. The fault is open, and the workload run fails on it.
-     - workload
+     - A fragment that ends its packet no longer leaves underrun frames behind it (commit cd45f2a).
+     - workload (``dequeue_permille`` 1000 on commit cd45f2a and every bench run since)
+   * - A7
+     - The limits fix the ten supply taps. A tap that missed its strap or its supply pin would feed the drop analysis
+       at a point that the chip cannot reach, and the drop would read low.
+     - Minor
+     - A check holds each point of the limits to a TopMetal1 strap of its own net and to a shape of that net's supply
+       pin in the routed DEF, and writes the only feed points of our drop analysis. All ten passed.
+     - Tap check and its bad input, ``make signoff`` on commit ebc4ee2 (``runs/release.rst``)
+   * - A8
+     - The configuration said that a release run applies the kit's extra DRC rules. A release of over 10,000 cells
+       leaves them out, so a release would have shipped with them never run.
+     - Minor
+     - The comment says so, and ``make drc_full`` runs the drc check alone with the extra rules on a copy of the
+       configuration.
+     - Release run and full-deck DRC run (``runs/release.rst``)
+   * - A9
+     - The RTL check leaves 13 bits of ``u_realign.step_header``, the HEC of the XGEM header, to 20,000 random cycles.
+       Their next state is a BCH and parity function of 31 walk registers, which synthesis builds as a tree of 256 XOR
+       and XNOR gates. The check's SAT step cannot decide that cone within its conflict limit.
+     - Minor
+     - None in the design. The registers keep their names and polarity, so no retimed entry applies, and two such
+       entries did not change the result. The equivalence check of the synthesized netlist passes.
+     - RTL check (0 differences in the random cycles), equivalence check, the HEC check of every bench run
+   * - A10
+     - The timing models extracted their own parasitics without the cut resistances and the corner's capacitance
+       scale. Timed alone by ``checks/model_ports.tcl``, the slow model written before commit e4e1d0c read 0.47 ns
+       more setup slack on ``eg_data[15]`` than sign-off. The abstract blocked every layer over the whole die, pins
+       included.
+     - Serious
+     - Each model reads the ECO stage's SPEF of its corner (0.02 to 0.09 ns optimistic on the paths compared). The
+       abstract cuts each pin out of its layer's blockage with one routing pitch around it.
+     - ``make model_ports``, ``make handoff`` and ``make handoff_bad`` (``runs/release.rst``)
+   * - A11
+     - Two traces of the clock groups matched a cell name as a pattern against the list of patterns, so neither
+       passed a clock buffer or gate. A flop behind one would have been left out of its group.
+     - Minor
+     - Both match the name against each pattern. Every flop of this netlist hangs on its group's mux before the tree,
+       so the placement with the fix is the same byte for byte.
+     - Chain check, scan shift simulation, a placement rebuilt with the fix
+   * - A12
+     - One-beat packets (1 to 16 bytes) offered back to back move in 500 of 1,000 cycles with no grant and 484 with
+       grants, and two-beat packets in 999 with grants. Each packet takes two writes of the link port (its end flag
+       and the tail link of its append), and the two-entry append queue passes two packets in four cycles. One-beat
+       packets fill 702 of 1,000 egress bytes with data, because the walk hops a segment in two cycles.
+     - Serious
+     - None before release, since the RTL is frozen. A functional ECO in ``uqm_enqueue`` (no link entry for a packet's
+       end, four append entries, a prefetch of six) moved one-beat packets every cycle with no grant in a copy of the
+       RTL. The interface specification and the plan state the measured rates, and the README lists each as a miss.
+     - short65 figures of every length (bench check on commit efb0e8b)
+   * - A13
+     - With packets of 1 to 4 or 17 to 24 bytes and grants of 256 words requested back to back, every burst after the
+       first starts one cycle after its predecessor's last beat, against the rule that such a burst follows without a
+       gap.
+     - Serious
+     - None before release, since the RTL is frozen. The interface needs a stated exception or the walk an ECO. The
+       case is kept as a failing run outside the sign-off bench.
+     - A diagnostic case (``runs/bench.rst``, section Burst gaps with very short packets)
+   * - A14
+     - Mutants 21, 24, 90 and 107 survive the bench. 21 (a bank clock inverted) shows only when one bank is read in
+       two consecutive cycles and both words are sent, which the walk never does. 90 needs three words staged in bank
+       3, which takes at most one. 24 and 107 change no port in any case found.
+     - Minor
+     - A shift check of the macro clocks now catches 97. Each attempt on the others is recorded. The proof on 24 did
+       not finish, and the part of 107 that no proof covers rests on reading the walk.
+     - Mutant check on commit efb0e8b (28 of 30, 18 of 20)
 
 Protocol models
 ===============

@@ -35,3 +35,18 @@ With 16 chains the mean is 608 flops and no whole number of chains fits the grou
 and descriptor wrappers (76 + 48 flops) from the west and east groups into the south group gives 4,607 / 2,740 /
 1,486 / 904 flops, which 15 / 9 / 5 / 3 chains hold within 2.4% of the mean of 304.3. The queue state, the dequeue
 and the DBRu generator stay in one group, because the counter loop runs through all three.
+
+The RTL check and the XGEM header
+---------------------------------
+
+The RTL check of the sign-off command proves 32,321 of 32,334 compare points and leaves ``u_realign.step_header[12:0]``,
+the HEC of the XGEM header, to 20,000 random cycles. These registers keep their RTL names and polarity in the
+synthesized netlist and in the layout. Their next state is the BCH and parity function of 31 walk registers
+(``xg_pli``, ``xg_port_id`` and ``xg_last``), which the check pairs and proves. The RTL divides one bit at a time over
+51 steps, and synthesis builds the same function as a tree of 256 XOR and XNOR gates (279 cells, 44 levels against
+the RTL's 94). The check's SAT step gives up on such an XOR cone at its conflict limit. Runs of the check alone
+(``--only rtl`` on commit 24a28e6) with ``[[retimed]]`` entries added for ``u_realign.step_header`` and for
+``u_realign.*`` left the same 13 points to random cycles,
+as expected, since nothing was retimed or merged, so the configuration keeps no such entry. The 13 bits stand on the
+random cycles (0 differences), on the equivalence check of the synthesized netlist, and on the HEC check of every
+frame in every bench run.
