@@ -240,10 +240,10 @@ Port             Check                 Corner  Model arc                  Model 
 ================ ===================== ======= ========================== ========== ==========
 ``eg_data[15]``  output setup, 4.2 ns  slow    4.770 ns clock to output   +1.216 ns  +1.128 ns
 ``eg_data[15]``  output setup, 4.2 ns  typical 2.923 ns clock to output   +2.315 ns  +2.260 ns
-``eg_data[13]``  output setup, 4.2 ns  fast    1.894 ns clock to output   +2.920 ns  +2.880 ns
+``eg_data[13]``  output setup, 4.2 ns  fast    1.894 ns clock to output   +2.919 ns  +2.880 ns
 ``dbru_valid``   output hold, 0 ns     slow    2.927 ns clock to output   +0.773 ns  +0.708 ns
-``dbru_valid``   output hold, 0 ns     fast    1.234 ns clock to output   +0.253 ns  +0.230 ns
-``reg_wdata[3]`` input setup, 4.5 ns   typical -0.515 ns setup            +2.739 ns  +2.662 ns
+``dbru_valid``   output hold, 0 ns     fast    1.234 ns clock to output   +0.254 ns  +0.230 ns
+``reg_wdata[3]`` input setup, 4.5 ns   typical -0.515 ns setup            +2.740 ns  +2.662 ns
 ``reg_wdata[3]`` input setup, 4.5 ns   fast    -0.387 ns setup            +3.037 ns  +2.984 ns
 ``al_size[4]``   input hold, 0 ns      fast    0.739 ns hold              +0.143 ns  +0.098 ns
 ================ ===================== ======= ========================== ========== ==========
@@ -400,20 +400,17 @@ Known limits
 
 The release has these open items, each recorded in the runs:
 
-* With one-beat packets (1 to 16 bytes) back to back, ``in_ready`` falls in about half the cycles (248 low cycles
-  for 250 packets in the bench run link_race). It does so also with no allocation request, and then stayed low for at
-  most two cycles in a row. The interface does not name this case, so the source must tolerate it. Packets of 17 bytes
-  or more never lowered ``in_ready`` in the bench.
+* Packets shorter than three beats miss one word a cycle. One-beat packets (1 to 16 bytes) offered back to back move
+  in 500 of 1,000 cycles with no grant running and 484 with grants, and two-beat packets in 999 with grants, so the
+  source sees ``in_ready`` low for one or two cycles between such packets. One-beat packets fill 702 of 1,000 egress
+  bytes with data. From 48 bytes on both directions move a word every cycle (bench run short65, commit efb0e8b).
+* With packets of 1 to 4 or 17 to 24 bytes and grants of 256 words requested back to back, every burst after the
+  first starts one cycle after its predecessor's last beat.
 * With 5-byte packets queued, a 20-word burst carries one data frame and eight underrun frames and sends 5 of its 50
   committed bytes (bench run resume). The interface allows this, but such grants are mostly wasted.
-* The throughput targets hold from 64 bytes, because every packet starts in bank 0. For lengths of 16k + 1 to
-  16k + 4 bytes the data share has a floor of (16k + 12) / (16k + 16), and the bench measured 997 per 1,000 for
-  65-byte packets against the floor of 950 (bench short65, commit 5e27b90).
-* Five mutants survive sign-off's mutant check (21, 24, 90, 97 and 107), and no port-level test was found for them.
-* DRC in the sign-off run ran without the kit's extra rules and without the density check, and the macros are black
-  boxes in DRC and LVS. The extra rules run in a target of their own (``make drc_full``), with no result on layout
-  run 8 yet.
-* The RTL check leaves 13 bits of ``u_realign.step_header`` to random simulation.
+* Four mutants survive sign-off's mutant check (21, 24, 90 and 107), and no port-level test was found for them.
+* The density rules of DRC were not run, and the macros are black boxes in DRC and LVS.
+* The RTL check leaves 13 bits of ``u_realign.step_header`` (the HEC of the XGEM header) to random simulation.
 * Utilization is 51.43%, under the 52% that the outline was sized for.
 * The Liberty model reads up to 0.09 ns more slack than sign-off on the port paths compared above.
 

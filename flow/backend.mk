@@ -81,7 +81,7 @@ signoff: layout $(BUILD)/synth/$(TOP).v
 	exit $$status
 
 # FULL DRC DECK
-# The extra rules of the kit take over 100 minutes on this die, and a release run of a block this size leaves them
+# The extra rules of the kit take over an hour on this die, and a release run of a block this size leaves them
 # out, so they run here in a check of their own on a copy of the configuration that turns them on.
 drc_full: layout $(BUILD)/synth/$(TOP).v
 	@mkdir -p $(BUILD)/signoff

@@ -146,4 +146,32 @@ sign-off come from the router's own extraction. Area is standard-cell area witho
      - 1,252,800
      - ``layout.rst``
 
+   * - Sign-off of layout 8 against the fixed outline and taps (commit ebc4ee2)
+     - sign-off run, all checks
+     - +0.194
+     - 0
+     - +0.098
+     - 
+     - DRC and LVS clean
+     - 1,252,800
+     - ``release.rst``
+   * - Release bars on the same layout (``--release``)
+     - sign-off run, all checks
+     - +0.194
+     - 0
+     - +0.098
+     - 
+     - DRC and LVS clean
+     - 1,252,800
+     - ``release.rst``
+   * - Full DRC deck on the same layout (``make drc_full``)
+     - drc check with the extra rules
+     - 
+     - 
+     - 
+     - 
+     - 0 markers
+     - 
+     - ``release.rst``
+
 Bench runs are recorded in ``bench.rst``, and the project's own checks on layouts 7 and 8 in ``layout.rst``.

@@ -66,7 +66,7 @@ names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "re
 reason = "no register has a writable field in bits 16 to 30 (the T-CONT enable is bit 31)"
 
 # DECKS
-# The extra rules took over 100 minutes on this die. A release run of over 10,000 cells leaves them out as well, so
+# The extra rules took 72 minutes on this die on four cores. A release run of over 10,000 cells leaves them out, so
 # make drc_full runs them on a copy of this file that turns them on.
 [decks]
 extra_rules = false
