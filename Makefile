@@ -66,7 +66,7 @@ define pnr_stage
 endef
 
 .PHONY: bench model synth floorplan power place timing route_trial early ci check check_plan check_plan_bad images flow clean_flow \
-	release release_signoff FORCE
+	release release_signoff bench_misses FORCE
 
 flow: place timing check equiv
 
@@ -179,6 +179,30 @@ early: $(FLOW)/7_place.odb $(BUILD)/synth/$(TOP).v
 # The bench runs on the RTL in the sign-off command, with its coverage and the mutants drawn from it.
 bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(TOP)_bench -j $(THREADS)
+
+# Runs that fail on the frozen RTL are kept as listed misses, in the four-state simulator and outside CI and sign-off.
+# The target fails while a miss reproduces, and it names the miss only when the run ended on the miss's own errors
+# with its passing part intact, so that a run that breaks for another reason is not taken for the known miss.
+MISSES := $(BUILD)/bench_misses
+bench_misses:
+	$(call need,SIM_RUN)
+	@mkdir -p $(MISSES)
+	@printf '%s\n' +define+FUNCTIONAL $(RTL_FILES) $(foreach model,$(CELL_MODELS) $(MACRO_MODELS),"-v $(model)") \
+	    $$(cat tb/files.f) > $(MISSES)/files.f
+	@echo "$(MISSES)/burst_gap.log"; \
+	$(call SIM_RUN,uqm_tb,$(MISSES)/files.f) +test=burst_gap > $(MISSES)/burst_gap.log 2>&1; code=$$?; \
+	grep -E '^(ERROR|burst_gap:|BENCH)' $(MISSES)/burst_gap.log | sed 's/^/  /'; \
+	gaps=$$(grep -c '^ERROR: .*burst gap: ' $(MISSES)/burst_gap.log); \
+	if [ $$code -ne 0 ] && [ $$gaps -gt 0 ] \
+	    && grep -q '^burst_gap: 64-byte packets, .* none late' $(MISSES)/burst_gap.log \
+	    && grep -q "^BENCH FAIL: $$gaps errors in test burst_gap" $(MISSES)/burst_gap.log; then \
+	    echo "MISS burst_gap reproduced"; \
+	elif [ $$code -eq 0 ] && grep -q '^BENCH PASS' $(MISSES)/burst_gap.log; then \
+	    echo "bench_misses: burst_gap passed, so the miss no longer reproduces"; \
+	else \
+	    echo "bench_misses: run did not complete"; \
+	fi; \
+	exit 1
 
 # Protocol models, outside CI.
 model:

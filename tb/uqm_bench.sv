@@ -992,6 +992,79 @@ package uqm_bench_pkg;
       check_quiet("short65");
     endtask
 
+    // BURST GAPS WITH SHORT PACKETS
+    // Every burst after the first is requested well ahead and must follow its predecessor without a gap. On the
+    // frozen RTL 20 and 24-byte packets miss that, so the run stays out of the configured twelve, and 64-byte packets
+    // show that the same traffic can pass.
+    int gap_lengths[$] = '{20, 24, 64};
+    int gap_checked[$];
+    int gap_late[$];
+    int gap_request[$];
+    longint gap_end[$];
+    longint gap_longest[$];
+
+    task gap_window(int length);
+      for (int i = 0; i < 150; i++)
+        send(0, length, port_of(0, i % 4));
+      settle();
+
+      model.gap_checked = 0;
+      model.gap_late = 0;
+      model.gap_longest = 0;
+      for (int i = 0; i < 200; i++)
+        send(1, 64, port_of(1, i % 4));
+      granting = 1'b1;
+      fork
+        granter();
+      join_none
+      while (model.lists[0].queue.size() > 0)
+        @(negedge vif.clk);
+      granting = 1'b0;
+      wait_egress();
+
+      gap_checked.push_back(model.gap_checked);
+      gap_late.push_back(model.gap_late);
+      gap_request.push_back(model.gap_first_request);
+      gap_end.push_back(model.gap_first_end);
+      gap_longest.push_back(model.gap_longest);
+      drain();
+      check_quiet($sformatf("burst_gap, %0d bytes", length));
+    endtask
+
+    // Passing lengths are listed before the misses, because a simulator may stop at the first $error
+    task test_burst_gap();
+      enable(0);
+      enable(1);
+      feed_tconts.push_back(0);
+      grant_size = 256;
+      grant_depth = 3;
+      model.list_gaps = 1'b1;
+      foreach (gap_lengths[i])
+        gap_window(gap_lengths[i]);
+
+      foreach (gap_lengths[i]) begin
+        if (gap_checked[i] < 2)
+          error($sformatf("burst_gap: %0d-byte packets gave %0d bursts under the rule", gap_lengths[i],
+                          gap_checked[i]));
+        else if (gap_late[i] == 0)
+          $display("burst_gap: %0d-byte packets, %0d bursts followed back to back, none late", gap_lengths[i],
+                   gap_checked[i]);
+      end
+      foreach (gap_lengths[i])
+        if (gap_late[i] > 0) begin
+          request_rec r;
+          string text;
+          r = model.requests[gap_request[i]];
+          text = $sformatf("burst gap: %0d-byte packets, T-CONT %0d, request %0d (cycle %0d) starts in cycle %0d",
+                           gap_lengths[i], r.tcont, gap_request[i], r.cycle, r.first_beat);
+          text = $sformatf("%s against %0d, the cycle after the previous burst's last beat; %0d of %0d bursts late",
+                           text, gap_end[i] + 1, gap_late[i], gap_checked[i]);
+          text = $sformatf("%s, longest gap %0d", text, gap_longest[i]);
+          bench_errors++;
+          $error("%s", text);
+        end
+    endtask
+
     // R4: LINK RACES
     task test_link_race();
       enable(3);
@@ -1774,6 +1847,7 @@ package uqm_bench_pkg;
         "resume": test_resume();
         "fill": test_fill();
         "short65": test_short65();
+        "burst_gap": test_burst_gap();
         "link_race": test_link_race();
         "bist": test_bist();
         "flush": test_flush();

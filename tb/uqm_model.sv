@@ -261,6 +261,14 @@ package uqm_model_pkg;
     longint previous_end;              // last beat of the previous burst
     int previous_beats;
 
+    // burst starts under the back-to-back rule, counted rather than failed when list_gaps is set
+    bit list_gaps;
+    int gap_checked;
+    int gap_late;
+    int gap_first_request;             // first late start
+    longint gap_first_end;             // last beat of the burst before it
+    longint gap_longest;               // idle cycles
+
     // figures
     longint window_start;
     longint window_end;
@@ -676,10 +684,19 @@ package uqm_model_pkg;
         if (!r.contended && cycle - r.cycle + 1 > FIRST_BEAT_BOUND)
           fail($sformatf("first beat of request %0d at latency %0d", i, cycle - r.cycle + 1));
         // requested 7 cycles ahead, a burst of 8 beats or more follows without a gap
-        if (r.fate == ADMIT && r.size > 28 && previous_beats >= 8 && r.cycle <= previous_end - 7 &&
-            cycle != previous_end + 1)
-          fail($sformatf("request %0d (cycle %0d) starts %0d cycles after the previous burst ended in cycle %0d", i,
-                         r.cycle, cycle - previous_end - 1, previous_end));
+        if (r.fate == ADMIT && r.size > 28 && previous_beats >= 8 && r.cycle <= previous_end - 7) begin
+          gap_checked++;
+          if (cycle != previous_end + 1) begin
+            if (gap_late++ == 0) begin
+              gap_first_request = i;
+              gap_first_end = previous_end;
+            end
+            gap_longest = max2(gap_longest, cycle - previous_end - 1);
+            if (!list_gaps)
+              fail($sformatf("request %0d (cycle %0d) starts %0d cycles after the previous burst ended in cycle %0d",
+                             i, r.cycle, cycle - previous_end - 1, previous_end));
+          end
+        end
       end
     endfunction
 
