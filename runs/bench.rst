@@ -1,9 +1,11 @@
 Bench runs
 ==========
 
-The bench has twelve runs, the most that the sign-off command takes, so new sections go into the existing runs. The
-sign-off command builds it in the two-state simulator and runs each once, and the same runs pass in the four-state
-simulator. All twelve together take about 5 s of simulation in the two-state simulator and 6 s in the four-state one.
+The bench has twelve configured runs, the most that the sign-off command takes, so new sections go into the existing
+runs. The sign-off command builds it in the two-state simulator and runs each once, and the same runs pass in the
+four-state simulator. All twelve together take about 5 s of simulation in the two-state simulator and 6 s in the
+four-state one. A thirteenth run, burst_gap, holds a listed miss and stays outside them (see Burst gaps with very short
+packets).
 
 First runs on the integrated RTL
 --------------------------------
@@ -284,8 +286,47 @@ after its predecessor's last beat, against the rule of the interface specificati
 gap. A sweep of lengths 1 to 70 bytes with the same traffic failed for 1 to 4 and 17 to 24 bytes and passed for all
 others, and 24-byte packets failed the same way in a drain of two T-CONTs. Grants of that size carried mostly underrun
 frames (one 24-byte data frame, seven underrun frames and a second data frame in a 32-word grant). The RTL is frozen,
-so the rule needs either a stated exception for packets of one or two words or an ECO in the walk. The bench does not
-carry this case yet, because a failing run stops the mutant check, which needs every run to pass with no mutant on.
+so the rule needs either a stated exception for packets of one or two words or an ECO in the walk.
+
+The case is now the bench run burst_gap, a listed miss that ``make bench_misses`` runs in the four-state simulator,
+outside the twelve configured runs because the mutant check needs every configured run to pass with no mutant on. It
+takes the same traffic for 20, 24 and 64-byte packets and ends with one error for each length whose bursts miss the
+model's rule. On commit 6a08ff8 it failed for 20 and 24 bytes, in every burst after the first that carried data of the backlog
+(all but the last such burst for 24 bytes), and passed for 64 bytes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Length
+     - Bursts under the rule
+     - Late
+     - First late start (cycle)
+     - Due (cycle)
+     - Longest gap (cycles)
+   * - 20 bytes
+     - 8
+     - 6
+     - 970
+     - 969
+     - 1
+   * - 24 bytes
+     - 7
+     - 4
+     - 3564
+     - 3563
+     - 2
+   * - 64 bytes
+     - 12
+     - 0
+     -
+     -
+     - 0
+
+::
+
+    ERROR: tb/uqm_bench.sv:1064: burst gap: 20-byte packets, T-CONT 0, request 1 (cycle 899) starts in cycle 970
+    against 969, the cycle after the previous burst's last beat; 6 of 8 bursts late, longest gap 1
+    MISS burst_gap reproduced
 
 Weaknesses seen
 ---------------

@@ -11,49 +11,96 @@ staggered shift clocks.
 **RTL freeze:** the RTL is frozen at commit 2a8b306, with a core of 3288.48 x 1644.30 um (die 3308.64 x 1666.98 um).
 An RTL change from then on needs a reason from a report, a review or a failing test in its commit message.
 
-**Status: SIGNOFF PASS.** Layout run 8, the frozen RTL routed with an 80 um south strip, passed the whole sign-off
-run in all three modes (`make signoff` on commit 29cc0a9), and the project's own checks passed on it, each also
-failing on its bad input. The records are in `runs/layout.rst`.
+**Release 1.0 candidate.** This commit is the candidate for release 1.0. Its layout, layout run 8 of the frozen RTL,
+passed the whole sign-off run against the fixed outline and taps (`make signoff` on commit ebc4ee2), the release bars
+(`--release`) and the full DRC deck (`make drc_full`), with every project check passing (`runs/release.rst`). The
+release run, `make release` from a clean checkout, is recorded in `runs/release.rst` once it has run. The limits fix
+the die area and the five TopMetal1 supply taps of each rail, and the drop analysis is fed at those taps alone.
 
 ## Targets and results
 
+Figures are from `make signoff` and `make bench` on this layout (commits ebc4ee2 and efb0e8b) unless the row says
+otherwise. Layout 8 rebuilt from committed files is the same layout, byte for byte, as the one first signed off on
+commit 29cc0a9.
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 8.333 ns (120 MHz) | setup +0.194 ns (func and capture, slow) | sign-off of layout run 8, commit 29cc0a9 |
-| Routed setup | slack >= 0 | +0.194 ns func and capture, +1.014 ns shift (slow) | sign-off of layout run 8, commit 29cc0a9 |
-| Routed hold | slack >= 0 in every mode and corner | +0.098 ns worst (func and capture, fast) | sign-off of layout run 8, commit 29cc0a9 |
-| Slew and capacitance | Liberty's limits | no miss in any mode or corner | sign-off of layout run 8, commit 29cc0a9 |
-| DRC and LVS | clean | DRC 3 of 3 items, LVS 12 of 12 items (macros as black boxes) | sign-off of layout run 8, commit 29cc0a9 |
-| Power | recorded | 111.24 mW (workload activity, typical corner) | sign-off of layout run 8, commit 29cc0a9 |
-| Ingress rate `enqueue_permille` | >= 1000 | 1000 | bench workload, commit 5e27b90 |
-| Egress data rate `dequeue_permille` | >= 1000 | 1000 | bench workload, commit 5e27b90 |
-| First egress word | <= 8 cycles | 8 | bench workload and resume, commit 5e27b90 |
-| DBRu word | <= 5 cycles | 5 | bench workload, commit 5e27b90 |
-| 65-byte data share | >= 950 (stated floor) | 997 | bench short65, commit 5e27b90 |
-| RTL coverage | 90% of lines and branches | 99.3% of lines, 98.9% of branches | sign-off coverage check, commit 5e27b90 |
-| Mutants caught | 26 of 30 general, 14 of 20 control | 28 of 30, 17 of 20 | sign-off mutant check, commit 5e27b90 |
-| Cells | about 31,000 (estimate) | 63,706 synthesized at 16 T-CONTs | sign-off of layout run 8, commit 29cc0a9 (RTL of 2a8b306) |
-| Utilization | 52% | 51.43% | project checks of layout run 8, commit b42db07 |
-| Scan chains | balanced within 5% | 32 chains of 297 to 308 flops (2.41%) | project checks of layout run 8, commit b42db07 |
-| Scan shift simulation | every chain | 0 errors on all 32 chains | project checks of layout run 8, commit b42db07 |
-| Clock skew | <= 0.6 ns | 0.363 ns core clock, 0.335 ns worst shift group | project checks of layout run 8, commit b42db07 |
-| Macro clock lead | <= 0.2 ns | 0.076 ns | project checks of layout run 8, commit b42db07 |
-| Hold buffers | < 8% of cell area | 1.14% | project checks of layout run 8, commit b42db07 |
-| Static drop, shift load | <= 2% at 1.25 x load | 1.751% worst (group 1, VDD) | project checks of layout run 8, commit b42db07 |
-| Static drop, functional load | <= 2% at 1.25 x load | sign-off's ir check 0.547% (6.56 mV) with workload activity; our estimate with activity 0.1 on every net 1.894% | sign-off (29cc0a9) and project check (b42db07) of layout run 8 |
+| Core clock | 8.333 ns (120 MHz) | setup +0.194 ns (func and capture, slow) | sign-off, commit ebc4ee2 |
+| Routed setup | slack >= 0 | +0.194 ns func and capture, +1.014 ns shift (slow) | sign-off, commit ebc4ee2 |
+| Routed hold | slack >= 0 in every mode and corner | +0.098 ns worst (func and capture, fast), +0.101 ns shift | sign-off, commit ebc4ee2 |
+| Slew and capacitance | Liberty's limits | no miss in any mode or corner | sign-off, commit ebc4ee2 |
+| DRC and LVS | clean | DRC 3 of 3 items, LVS 12 of 12 items (macros as black boxes) | sign-off, commit ebc4ee2 |
+| DRC, kit's extra rules | clean | 0 markers in every part of the deck (3 of 3 items, 4,289 s) | `make drc_full` on commit ebc4ee2 (same layout) |
+| Die area | 5,515,000 to 5,516,000 um2 | 5,515,437 um2 | sign-off goals, commit ebc4ee2 |
+| Supply taps | five per rail on TopMetal1, as the limits give | all ten on their strap and supply pin | tap check, commit ebc4ee2 |
+| Power | recorded | 111.24 mW (workload activity, typical corner) | sign-off, commit ebc4ee2 |
+| Static drop, functional load | <= 2% at 1.25 x load | sign-off's ir check 0.547% (6.56 mV) at the load with workload activity; our estimate with activity 0.1 on every net 1.894% at 1.25 x | sign-off and project checks, commit ebc4ee2 |
+| Static drop, shift load | <= 2% at 1.25 x load | 1.751% worst (group 1, VDD) | project checks, commit ebc4ee2 |
+| Ingress rate `enqueue_permille` | >= 1000 | 1000 (64 to 2,048 bytes) | bench workload, commit efb0e8b |
+| Egress data rate `dequeue_permille` | >= 1000 | 1000 | bench workload, commit efb0e8b |
+| **Ingress, 16-byte packets (1 beat)** | one word a cycle (1000) | **miss: 500 with no grant, 484 with grants** | bench short65, commit efb0e8b |
+| **Ingress, 32-byte packets (2 beats)** | one word a cycle (1000) | **miss: 999 with grants** (1000 with no grant) | bench short65, commit efb0e8b |
+| **Egress, 16-byte packets** | one word a cycle (1000) | **miss: 937 data beats, data share 702** | bench short65, commit efb0e8b |
+| Ingress and egress, 48 and 64 bytes | one word a cycle (1000) | 1000 and 1000, data share 992 and 994 | bench short65, commit efb0e8b |
+| 65-byte data share | >= 950 (stated floor) | 997 | bench short65, commit efb0e8b |
+| First egress word | <= 8 cycles | 8 | bench workload and resume, commit efb0e8b |
+| DBRu word | <= 5 cycles | 5 | bench workload, commit efb0e8b |
+| RTL coverage | 90% of lines and branches | 99.3% of lines, 98.9% of branches | sign-off coverage check, commit efb0e8b |
+| Mutants caught | 26 of 30 general, 14 of 20 control | 28 of 30, 18 of 20 | sign-off mutant check, commit efb0e8b |
+| Cells | about 31,000 (estimate) | 63,706 synthesized at 16 T-CONTs | sign-off, commit ebc4ee2 |
+| Utilization | 52% | 51.43% | project checks, commit ebc4ee2 |
+| Scan chains | balanced within 5% | 32 chains of 297 to 308 flops (2.41%) | project checks, commit ebc4ee2 |
+| Scan shift simulation | every chain, staggered sequencer, final netlist | 0 errors on all 32 chains (9,739 flops) | project checks, commit ebc4ee2 |
+| Memory BIST | all 11 macros, final netlist | BIST_FAIL 0 on all 11, then 0x300 with a stuck cell in the free list and one in the link memory | sign-off gate simulation (run bist), commit ebc4ee2 |
+| Clock skew | <= 0.6 ns | 0.363 ns core clock, 0.335 ns worst shift group | project checks, commit ebc4ee2 |
+| Macro clock lead | <= 0.2 ns | 0.076 ns | project checks, commit ebc4ee2 |
+| Hold buffers | < 8% of cell area | 1.14% | project checks, commit ebc4ee2 |
 
-Open items, each recorded in `runs/`:
+The three rows in bold are misses. The requirement asks for one word a cycle each way with no length named, and the
+plan states the target from 64 bytes. One-beat packets take two writes of the link port each (their end flag and the
+tail link of their append), and the append queue passes two packets in four cycles. On the egress the walk hops a
+segment in two cycles. The fix is an RTL change after freeze, so it waits for a functional ECO after release
+(`runs/bench.rst`, section Short packets).
 
-- Five mutants survive (21, 24, 90, 97 and 107), with no port-level test found for them (`runs/bench.rst`).
-- `in_ready` falls in about half the cycles with back-to-back one-beat packets and no read, a case that the
-  interface does not name, and 5-byte packets fill most of a grant with underrun frames (`runs/bench.rst`).
-- DRC runs without the kit's extra rules and without density, with the macros as black boxes, and the RTL check
-  leaves 13 `u_realign.step_header` bits to random simulation (`runs/layout.rst`).
+### Closed in this release
+
+- The ten supply taps of the limits are checked on their straps and supply pins, and feed the drop analysis alone.
+- The release bars pass (`--release`). The extra DRC rules, which a release of this size leaves out, run in
+  `make drc_full`.
+- Mutant 97 (a macro clock gate open in shift) is caught by a check of the macro clocks in shift.
+- The protocol models were rerun with rumur (state counts in `doc/plan.rst`, section Protocol models).
+- The hand-off views and the integration notes (`doc/integration.rst`).
+
+### Open
+
+- The short-packet misses above, and bursts that start one cycle late with packets of 1 to 4 or 17 to 24 bytes and
+  back-to-back grants (`runs/bench.rst`, section Burst gaps with very short packets). The failing case is kept as run
+  `burst_gap`, outside the sign-off bench (`make bench_misses`). Both wait for a functional ECO.
+- With 5-byte packets queued, a 20-word burst sends 5 of its 50 committed bytes and fills the rest with underrun
+  frames, which the interface allows.
+- Mutants 21, 24, 90 and 107 survive, each with its attempt and reason in `runs/bench.rst`.
+- The RTL check leaves 13 `u_realign.step_header` bits (the XGEM header's HEC) to random cycles, because its SAT step
+  cannot decide that XOR cone. No setting changes that (`runs/synthesis.rst`).
+- The density rules did not run, and the macros are black boxes in DRC and LVS.
 - Utilization is 51.43%, under the 52% that the outline was sized for.
-- The protocol models (`make model`) were not rerun on this machine, which lacks rumur.
+- The functional drop map of the hand-off uses activity 0.1 on every net; sign-off's drop with the workload's
+  activity has no map.
 
 Figures name the run in `runs/`, where each run has its record. Layout figures before sign-off come from our own
 extraction with sign-off's rules, and are not sign-off figures.
+
+## Hand-off views
+
+`make handoff` builds them into `build/handoff/`, with a `MANIFEST` of SHA-256 sums, from the routed database. The
+list, the script of each view and what integration must provide are in `doc/integration.rst`.
+
+- `uqm.gds` with the kit's cell and macro layouts merged, `uqm.def`, `uqm.png`
+- `uqm.lef`, the abstract with the pins by edge and the five taps per rail, and `uqm_pins.csv`
+- `uqm_slow.lib`, `uqm_typ.lib`, `uqm_fast.lib`, timing models from the routed design and its parasitics
+- `uqm.v` without and `uqm_physical.v` with physical-only cells, `uqm_{slow,nominal,fast}.spef`,
+  `uqm_{func,shift,capture}.sdc`
+- `scan/uqm_scan_chains.tsv` and `scan/uqm_scan_summary.txt`, the chain map traced in the routed database
+- `drop/`, drop maps and per-rail tables for the functional load and each shift group
 
 ## Building and testing
 
@@ -64,7 +111,7 @@ The test command, which CI runs (`.ci/run`), is:
 It runs the sign-off command's lock, design, bench and mutants checks on the RTL, the flow through detailed placement
 (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected
 supply), the equivalence check of the placed netlist against the RTL, the early sign-off on the placed design, and
-the floorplan and scan target check with its bad input. On a clean clone of commit 7b1c5ab it took 6 min 23 s with two
+the floorplan and scan target check with its bad input. On a clean clone of commit d7b4323 it took 6 min 16 s with two
 steps of 4 threads side by side.
 
 Other targets:
@@ -76,8 +123,12 @@ Other targets:
 | `make handoff` | the views for chip integration in `build/handoff/`, with a `MANIFEST` of their SHA-256 sums, built after the layout and its drop maps. It stops when the chains traced in the routed database differ from the stitching map, or when the abstract misses a pin or a tap |
 | `make handoff_bad` | the hand-off checks on their bad inputs (swapped and open chain hops, a lost supply tap), each of which must fail |
 | `make signoff` | the layout if it is not built, the whole sign-off run on it, then the project's own checks and their bad inputs (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
-| `make checks` | the project's own checks: scan shift simulation, reset X check, skew, hold share, utilization, chains, shift drop |
+| `make checks` | the project's own checks: scan shift simulation, reset X check, skew, hold share, utilization, chains, supply taps, shift and functional drop (`make checks_bad` runs their bad inputs) |
+| `make drc_full` | the drc check alone with the kit's extra rules, which a release of this size leaves out (over an hour) |
+| `make model_ports` | the Liberty models timed alone on the paths of sign-off's worst port items |
+| `make bench_misses` | the bench's failing run `burst_gap`, kept as a listed miss; it fails while the miss stands |
 | `make model` | the Murphi protocol models (outside CI) |
+| `make release` | the release run: CI, `make signoff` with `--record`, the sign-off command with `--release`, the hand-off and its bad inputs, the models |
 
 Every result is rebuilt from committed files into `build/`, which is never committed. A stage runs again only
 when the content of its inputs changes.
@@ -86,13 +137,15 @@ when the content of its inputs changes.
 
 The project needs the `signoff` command, which is the project's sign-off: only SIGNOFF PASS is signed off. The
 synthesis, layout, simulation and equivalence tools, their versions and the step each runs are listed in
-`tools/README.rst`. OpenROAD draws the pictures and KLayout merges the GDS. The protocol models need rumur (Debian package
-`rumur`) and a C compiler. The IHP SG13G2 kit is read from `$PDK_ROOT`.
+`tools/README.rst`. OpenROAD draws the pictures and KLayout merges the GDS, and OpenSTA times the Liberty models in
+`make model_ports`. The protocol models need rumur and a C compiler, which CI does not use; install them with
+`apt-get install rumur gcc`. The IHP SG13G2 kit is read from `$PDK_ROOT`.
 
 ## Documents
 
 - `doc/plan.rst`: the specification, with the floorplan, clocking, scan and the derived sizes and margins
 - `doc/interface.rst`: ports, registers and every outcome that the testbench checks
 - `doc/design_review.rst`: the review findings, their fixes and the runs that cover them
+- `doc/integration.rst`: notes for chip integration, with the hand-off views
 - `flow/README.rst`: the flow's stages and settings
 - `runs/README.rst`: the table of runs and their records
