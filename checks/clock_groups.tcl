@@ -119,7 +119,7 @@ proc shift_branch {block group} {
     return [list $outputs $flops]
 }
 
-proc is_buffer {name} {
+proc is_buffer_master {name} {
     foreach pattern $::buffer_masters {
         if {[string match $pattern $name]} {
             return 1
@@ -134,7 +134,7 @@ proc from_scan_enable {net} {
             return 1
         }
         set driver [driver_of $net]
-        if {$driver eq "" || ![is_buffer [[$driver getMaster] getName]]} {
+        if {$driver eq "" || ![is_buffer_master [[$driver getMaster] getName]]} {
             return 0
         }
         set net [[lindex [signal_pins $driver INPUT] 0] getNet]
