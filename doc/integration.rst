@@ -9,10 +9,10 @@ clocks, the resets and the test pins sit on the south edge. The ports and regist
 its ports*, and the floorplan, clocking and scan in *Yarmouth-UQM plan*. These notes cover what the chip must
 provide and what it can expect.
 
-Unless a table says otherwise, its figures come from layout run 8. Sign-off figures are those of the whole sign-off
-run on that layout (``make signoff`` on commit 29cc0a9, recorded in commit 853d450), and figures of our own checks are
-those of ``make checks`` on the same layout (commit b42db07). The hand-off views named below are those that
-``make handoff`` built from the same database (commit e4e1d0c).
+Unless a table says otherwise, its figures come from the release 1.0 run, ``make release`` from a clean checkout of
+commit 6b27a70, on layout run 8 of the frozen RTL (``runs/release.rst``). Sign-off figures are those of its whole
+sign-off run, figures of our own checks those of its ``make checks``, and the hand-off views those of its
+``make handoff``. They equal the figures of the first sign-off of layout run 8 (commit 29cc0a9).
 
 Outline and pins
 ================
@@ -34,7 +34,7 @@ every port meets a buffer before any logic (sign-off's port_buffers item).
 West and east pins are Metal3 shapes of 0.72 x 0.20 um, south pins Metal2 shapes of 0.20 x 0.72 um. The pin placer
 put each bus near the logic it serves, so the pins stand in clusters at the tightest pitch of their layer (0.84 um on
 the side edges, 0.96 um on the south edge) and are not spread along the edge. The table gives each group's span along
-its edge in die coordinates, from the DEF of layout run 8. The hand-off lists every pin and tap with its edge, layer
+its edge in die coordinates, from the DEF of the release run. The hand-off lists every pin and tap with its edge, layer
 and shape in ``uqm_pins.csv``.
 
 .. list-table::
@@ -252,7 +252,8 @@ On every path compared the model reads between 0.02 and 0.09 ns more slack than 
 the difference path by path. The chip's timing with the model should therefore keep 0.1 ns in hand on the port
 paths, above all on input hold at the fast corner, where the block's tightest port check lies (``al_size[4]``,
 +0.098 ns in sign-off). Where that is too little, the netlist and SPEF of the hand-off let the chip time the block
-flat. The model column is our own run, and the sign-off column is the sign-off run of layout run 8.
+flat. The model column is ``make model_ports`` on the release run's views, and the sign-off column is the release
+run's sign-off.
 
 Test
 ====
@@ -361,7 +362,7 @@ A run is started and read over the register port:
 A run takes 20,996 cycles, or 175 us at 120 MHz. It clears every T-CONT's queue state and counts, so all queued data
 is lost, and ``in_ready`` stays low and allocation requests are ignored throughout. The testbench's bist run places a
 stuck cell in the free list and one in the link memory. It passed in sign-off's gate simulation on the final netlist
-of layout run 8, where it set exactly BIST_FAIL bits 9 and 8.
+of the release run, where it set exactly BIST_FAIL bits 9 and 8.
 
 Power
 =====

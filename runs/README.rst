@@ -174,4 +174,14 @@ sign-off come from the router's own extraction. Area is standard-cell area witho
      - 
      - ``release.rst``
 
+   * - Release 1.0 (``make release`` on commit 6b27a70)
+     - sign-off with ``--release``, hand-off
+     - +0.194
+     - 0
+     - +0.098
+     - 65 edges (free tracks)
+     - DRC and LVS clean
+     - 1,252,756
+     - ``release.rst``
+
 Bench runs are recorded in ``bench.rst``, and the project's own checks on layouts 7 and 8 in ``layout.rst``.

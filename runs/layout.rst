@@ -343,7 +343,7 @@ Slack by mode and corner, with 5% derates and the specified uncertainty:
      - +0.176
      - +0.098
 
-Sign-off's drop check, static with the workload's activity and the five taps per rail as sources, read 6.56 mV
+Sign-off's drop check, static with the workload's activity and no sources in the configuration, read 6.56 mV
 (0.547%). The RTL check proves 32,321 of 32,334 compare points and leaves 13 ``u_realign.step_header`` bits to
 20,000 random cycles. DRC ran without the kit's extra rules (``[decks] extra_rules = false``), no density check ran,
 and the macros are black boxes in DRC and LVS. The mutant check left survivors 21, 24, 90, 97 and 107 of this draw

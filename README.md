@@ -11,50 +11,51 @@ staggered shift clocks.
 **RTL freeze:** the RTL is frozen at commit 2a8b306, with a core of 3288.48 x 1644.30 um (die 3308.64 x 1666.98 um).
 An RTL change from then on needs a reason from a report, a review or a failing test in its commit message.
 
-**Release 1.0 candidate.** This commit is the candidate for release 1.0. Its layout, layout run 8 of the frozen RTL,
-passed the whole sign-off run against the fixed outline and taps (`make signoff` on commit ebc4ee2), the release bars
-(`--release`) and the full DRC deck (`make drc_full`), with every project check passing (`runs/release.rst`). The
-release run, `make release` from a clean checkout, is recorded in `runs/release.rst` once it has run. The limits fix
-the die area and the five TopMetal1 supply taps of each rail, and the drop analysis is fed at those taps alone.
+**Release 1.0: commit 6b27a70, SIGNOFF PASS.** A clean checkout of that commit ran `make release` in 69 min: CI,
+the whole sign-off run with the project's checks and their bad inputs, the sign-off command with `--release` (30
+checks, the figures held to `runs/signoff.csv`), the hand-off views and their bad inputs, and the protocol models.
+Every step passed. The layout is layout run 8 of the frozen RTL. The limits fix the die area and the five TopMetal1
+supply taps of each rail, and the drop analysis is fed at those taps alone. The release record, with the exit
+criteria and the run that shows each, is `runs/release.rst`.
 
 ## Targets and results
 
-Figures are from `make signoff` and `make bench` on this layout (commits ebc4ee2 and efb0e8b) unless the row says
-otherwise. Layout 8 rebuilt from committed files is the same layout, byte for byte, as the one first signed off on
-commit 29cc0a9.
+Figures are from the release run of commit 6b27a70 unless the row says otherwise. They equal those of the runs on
+commits ebc4ee2 (sign-off) and efb0e8b (bench). Both builds of layout 8 from committed files gave the same DEF,
+database and netlist, and the same sign-off figures as its first sign-off on commit 29cc0a9.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 8.333 ns (120 MHz) | setup +0.194 ns (func and capture, slow) | sign-off, commit ebc4ee2 |
-| Routed setup | slack >= 0 | +0.194 ns func and capture, +1.014 ns shift (slow) | sign-off, commit ebc4ee2 |
-| Routed hold | slack >= 0 in every mode and corner | +0.098 ns worst (func and capture, fast), +0.101 ns shift | sign-off, commit ebc4ee2 |
-| Slew and capacitance | Liberty's limits | no miss in any mode or corner | sign-off, commit ebc4ee2 |
-| DRC and LVS | clean | DRC 3 of 3 items, LVS 12 of 12 items (macros as black boxes) | sign-off, commit ebc4ee2 |
+| Core clock | 8.333 ns (120 MHz) | setup +0.194 ns (func and capture, slow) | sign-off, release run |
+| Routed setup | slack >= 0 | +0.194 ns func and capture, +1.014 ns shift (slow) | sign-off, release run |
+| Routed hold | slack >= 0 in every mode and corner | +0.098 ns worst (func and capture, fast), +0.101 ns shift | sign-off, release run |
+| Slew and capacitance | Liberty's limits | no miss in any mode or corner | sign-off, release run |
+| DRC and LVS | clean | DRC 3 of 3 items, LVS 12 of 12 items (macros as black boxes) | sign-off, release run |
 | DRC, kit's extra rules | clean | 0 markers in every part of the deck (3 of 3 items, 4,289 s) | `make drc_full` on commit ebc4ee2 (same layout) |
-| Die area | 5,515,000 to 5,516,000 um2 | 5,515,437 um2 | sign-off goals, commit ebc4ee2 |
-| Supply taps | five per rail on TopMetal1, as the limits give | all ten on their strap and supply pin | tap check, commit ebc4ee2 |
-| Power | recorded | 111.24 mW (workload activity, typical corner) | sign-off, commit ebc4ee2 |
-| Static drop, functional load | <= 2% at 1.25 x load | sign-off's ir check 0.547% (6.56 mV) at the load with workload activity; our estimate with activity 0.1 on every net 1.894% at 1.25 x | sign-off and project checks, commit ebc4ee2 |
-| Static drop, shift load | <= 2% at 1.25 x load | 1.751% worst (group 1, VDD) | project checks, commit ebc4ee2 |
-| Ingress rate `enqueue_permille` | >= 1000 | 1000 (64 to 2,048 bytes) | bench workload, commit efb0e8b |
-| Egress data rate `dequeue_permille` | >= 1000 | 1000 | bench workload, commit efb0e8b |
-| **Ingress, 16-byte packets (1 beat)** | one word a cycle (1000) | **miss: 500 with no grant, 484 with grants** | bench short65, commit efb0e8b |
-| **Ingress, 32-byte packets (2 beats)** | one word a cycle (1000) | **miss: 999 with grants** (1000 with no grant) | bench short65, commit efb0e8b |
-| **Egress, 16-byte packets** | one word a cycle (1000) | **miss: 937 data beats, data share 702** | bench short65, commit efb0e8b |
-| Ingress and egress, 48 and 64 bytes | one word a cycle (1000) | 1000 and 1000, data share 992 and 994 | bench short65, commit efb0e8b |
-| 65-byte data share | >= 950 (stated floor) | 997 | bench short65, commit efb0e8b |
-| First egress word | <= 8 cycles | 8 | bench workload and resume, commit efb0e8b |
-| DBRu word | <= 5 cycles | 5 | bench workload, commit efb0e8b |
-| RTL coverage | 90% of lines and branches | 99.3% of lines, 98.9% of branches | sign-off coverage check, commit efb0e8b |
-| Mutants caught | 26 of 30 general, 14 of 20 control | 28 of 30, 18 of 20 | sign-off mutant check, commit efb0e8b |
-| Cells | about 31,000 (estimate) | 63,706 synthesized at 16 T-CONTs | sign-off, commit ebc4ee2 |
-| Utilization | 52% | 51.43% | project checks, commit ebc4ee2 |
-| Scan chains | balanced within 5% | 32 chains of 297 to 308 flops (2.41%) | project checks, commit ebc4ee2 |
-| Scan shift simulation | every chain, staggered sequencer, final netlist | 0 errors on all 32 chains (9,739 flops) | project checks, commit ebc4ee2 |
-| Memory BIST | all 11 macros, final netlist | BIST_FAIL 0 on all 11, then 0x300 with a stuck cell in the free list and one in the link memory | sign-off gate simulation (run bist), commit ebc4ee2 |
-| Clock skew | <= 0.6 ns | 0.363 ns core clock, 0.335 ns worst shift group | project checks, commit ebc4ee2 |
-| Macro clock lead | <= 0.2 ns | 0.076 ns | project checks, commit ebc4ee2 |
-| Hold buffers | < 8% of cell area | 1.14% | project checks, commit ebc4ee2 |
+| Die area | 5,515,000 to 5,516,000 um2 | 5,515,437 um2 | sign-off goals, release run |
+| Supply taps | five per rail on TopMetal1, as the limits give | all ten on their strap and supply pin | tap check, release run |
+| Power | recorded | 111.24 mW (workload activity, typical corner) | sign-off, release run |
+| Static drop, functional load | <= 2% at 1.25 x load | sign-off's ir check 0.547% (6.56 mV) at the load with workload activity; our estimate with activity 0.1 on every net 1.894% at 1.25 x | sign-off and project checks, release run |
+| Static drop, shift load | <= 2% at 1.25 x load | 1.751% worst (group 1, VDD) | project checks, release run |
+| Ingress rate `enqueue_permille` | >= 1000 | 1000 (64 to 2,048 bytes) | bench workload, release run |
+| Egress data rate `dequeue_permille` | >= 1000 | 1000 | bench workload, release run |
+| **Ingress, 16-byte packets (1 beat)** | one word a cycle (1000) | **miss: 500 with no grant, 484 with grants** | bench short65, release run |
+| **Ingress, 32-byte packets (2 beats)** | one word a cycle (1000) | **miss: 999 with grants** (1000 with no grant) | bench short65, release run |
+| **Egress, 16-byte packets** | one word a cycle (1000) | **miss: 937 data beats, data share 702** | bench short65, release run |
+| Ingress and egress, 48 and 64 bytes | one word a cycle (1000) | 1000 and 1000, data share 992 and 994 | bench short65, release run |
+| 65-byte data share | >= 950 (stated floor) | 997 | bench short65, release run |
+| First egress word | <= 8 cycles | 8 | bench workload and resume, release run |
+| DBRu word | <= 5 cycles | 5 | bench workload, release run |
+| RTL coverage | 90% of lines and branches | 99.3% of lines, 98.9% of branches | sign-off coverage check, release run |
+| Mutants caught | 26 of 30 general, 14 of 20 control | 28 of 30, 18 of 20 | sign-off mutant check, release run |
+| Cells | about 31,000 (estimate) | 63,706 synthesized at 16 T-CONTs | sign-off, release run |
+| Utilization | 52% | 51.43% | project checks, release run |
+| Scan chains | balanced within 5% | 32 chains of 297 to 308 flops (2.41%) | project checks, release run |
+| Scan shift simulation | every chain, staggered sequencer, final netlist | 0 errors on all 32 chains (9,739 flops) | project checks, release run |
+| Memory BIST | all 11 macros, final netlist | BIST_FAIL 0 on all 11, then 0x300 with a stuck cell in the free list and one in the link memory | sign-off gate simulation (run bist), release run |
+| Clock skew | <= 0.6 ns | 0.363 ns core clock, 0.335 ns worst shift group | project checks, release run |
+| Macro clock lead | <= 0.2 ns | 0.076 ns | project checks, release run |
+| Hold buffers | < 8% of cell area | 1.14% | project checks, release run |
 
 The three rows in bold are misses. The requirement asks for one word a cycle each way with no length named, and the
 plan states the target from 64 bytes. One-beat packets take two writes of the link port each (their end flag and the
@@ -66,7 +67,7 @@ segment in two cycles. The fix is an RTL change after freeze, so it waits for a 
 
 - The ten supply taps of the limits are checked on their straps and supply pins, and feed the drop analysis alone.
 - The release bars pass (`--release`). The extra DRC rules, which a release of this size leaves out, run in
-  `make drc_full`.
+  `make drc_full` and found no marker.
 - Mutant 97 (a macro clock gate open in shift) is caught by a check of the macro clocks in shift.
 - The protocol models were rerun with rumur (state counts in `doc/plan.rst`, section Protocol models).
 - The hand-off views and the integration notes (`doc/integration.rst`).
