@@ -134,11 +134,12 @@ Bank 0 takes the first word of every packet and has no such bound. With probes o
 outside the bench), the twelve bench runs read bank 0 in up to four consecutive cycles and staged at most two words
 there and one in banks 1 to 3. The third and fourth entries were never used.
 
-Packets of one beat move in about every other cycle. Each takes two writes of the link memory's write port, its end
-flag and the tail link of its append, and the port takes one write per cycle. The two-entry append queue, which holds
-a packet until its word and link entry are written, also passes no more than two packets in four cycles, and the
-stall shows there as ``append_ok`` low. The bench run of the sign-off command on commit efb0e8b measured the rates
-below (run short65, one T-CONT, a beat offered in every cycle, grants of 256 words back to back).
+In release 1.0 packets of one beat move in about every other cycle. Each takes two writes of the link memory's write
+port, its end flag and the tail link of its append, and the port takes one write per cycle. The two-entry append
+queue, which holds a packet until its word and link entry are written, also passes no more than two packets in four
+cycles, and the stall shows there as ``append_ok`` low. The bench run of the sign-off command on commit efb0e8b
+measured the rates below (run short65, one T-CONT, a beat offered in every cycle, grants of 256 words back to back).
+Release 1.1 changes the enqueue and the walk for short packets, as described in Short packets.
 
 .. list-table::
    :header-rows: 1
@@ -177,7 +178,8 @@ below (run short65, one T-CONT, a beat offered in every cycle, grants of 256 wor
 All figures are per 1,000 cycles. The egress of one-beat packets is held by the walk, which needs a link hop of two
 cycles for every segment, so it starts a new packet at most every other cycle. The plan states the throughput target
 from 64 bytes, because the first word of every packet goes to bank 0, which then also serves most reads. The
-requirement names no length, so every rate below 1000 in the table is listed as a miss in the README.
+requirement names no length, so every rate below 1000 in the table is listed as a miss in the README. Short packets
+derives what the architecture allows for each length.
 
 Buffer and memories
 -------------------
@@ -374,6 +376,144 @@ Cycle 2 holds the deepest logic of the design. In placement run 3 the path from 
 ``u_dequeue.u_walk.bank_rd_addr`` had about 35 levels and met timing only after repair. If the routed design cannot
 close it, the job fields read through ``plan_ptr`` must be registered first, and that costs the cycle that the
 first-word bound has left.
+
+Short packets
+-------------
+
+The throughput target of one word each way per cycle names no packet length, and release 1.0 misses it below 64
+bytes. This section derives what the architecture allows for each length, and how release 1.1 changes the enqueue
+and the walk to reach it. The figures are per 1,000 cycles, as the bench counts them: ingress beats accepted, the
+share of egress bytes that belong to data frames (headers included), and bank words read by the walk.
+
+Bounds
+~~~~~~
+
+A packet of L bytes fills b = ceil(L / 16) beats and s = ceil(L / 64) segments, and it leaves as one frame of
+8 + c bytes, where c is L rounded up to a multiple of 4. Four resources bound the rates.
+
+* Bank ports. Word n of a segment is in bank n, and a bank serves one access per cycle, the read first. Every packet
+  starts in bank 0.
+* Link write port. It takes one write per cycle. A packet needs s - 1 inner links and the tail link of its append,
+  so s writes, once the enqueue writes no entry for the last segment. The free-list pop, the descriptor write and the
+  append each have a port of their own.
+* Link hop. The walk finds a segment only from the link entry of the one before it. The entry arrives in the link
+  capture register, and the follow select takes it to the read address, which the macro latches one cycle later. A
+  hop therefore takes two cycles, and the walk reaches a new segment at most every other cycle.
+* Egress port, 16 bytes per cycle.
+
+**Ingress alone** needs at most one access per cycle of each resource, so it reaches 1000 for every length. One-beat
+packets at one per cycle take exactly one link write per cycle, their tail links. In release 1.0 the end-flag entry
+added a second write per packet, which held one-beat packets to 500 and left two-beat packets with no spare cycle on
+the port (999 with grants).
+
+**Egress alone** sends f frames per cycle, f = min(16 / (8 + c), 1 / (2 s)). The data share is f (8 + c) / 16 and the
+reads are f b. For one-segment packets the hop is the tighter limit up to 24 bytes, and one frame per two cycles fills
+8 + c of the 32 egress bytes. The share is then at most 375 for 1 to 4 bytes, 500 for 5 to 8, 625 for 9 to 12, 750 for
+13 to 16 and 875 for 17 to 20. From 21 bytes it is 1000, and from 21 to 24 bytes only if no hop loses a cycle.
+
+**Both directions** add the writes and reads of each bank. With one-beat packets bank 0 takes every write and every
+read, so writes and reads together stay at or below 1000, and with the reads at their hop bound of 500 the ingress
+gets 500. Two-beat packets give banks 0 and 1 0.5 writes and 0.4 reads per cycle each (0.5 reads for 17 to 24 bytes,
+which leaves no spare cycle), and longer packets less. Those lengths reach 1000 both ways.
+
+.. list-table:: Bounds per 1,000 cycles, a beat offered every cycle, one T-CONT backlogged, grants back to back
+   :header-rows: 1
+
+   * - Length
+     - Beats, segments
+     - Frame bytes
+     - Ingress alone
+     - Egress alone (frames, share, reads)
+     - Both (ingress, share, reads)
+     - Busiest bank, both
+   * - 16 bytes
+     - 1, 1
+     - 24
+     - 1000
+     - 500, 750, 500
+     - 500, 750, 500
+     - bank 0, 1.0
+   * - 32 bytes
+     - 2, 1
+     - 40
+     - 1000
+     - 400, 1000, 800
+     - 1000, 1000, 800
+     - banks 0 and 1, 0.9
+   * - 48 bytes
+     - 3, 1
+     - 56
+     - 1000
+     - 286, 1000, 857
+     - 1000, 1000, 857
+     - banks 0 to 2, 0.62
+   * - 64 bytes
+     - 4, 1
+     - 72
+     - 1000
+     - 222, 1000, 889
+     - 1000, 1000, 889
+     - banks 0 to 3, 0.47
+   * - 65 bytes
+     - 5, 2
+     - 76
+     - 1000
+     - 211, 1000, 1053
+     - 1000, 1000, 1053
+     - bank 0, 0.82
+
+The fill at the end of each burst is left out, so the measured shares lie a little below these. Where a bound is
+below 1000 it is the target of release 1.1, and the gap to the requirement stays a listed miss with this derivation
+as its cause: one-beat packets (1 to 16 bytes) both ways, and the egress share of packets up to 20 bytes.
+
+A 5-byte packet leaves as one 16-byte frame. At one frame per two cycles, back-to-back 20-word grants (5 beats each)
+carry 2.5 frames each on average, 12 or 13 of the 50 bytes that ten queued packets let them commit.
+
+Enqueue change
+~~~~~~~~~~~~~~
+
+* The enqueue writes no link entry for a packet's last segment. The tail link of the next append of that T-CONT
+  writes the entry, with the end flag set, before the walk may read it, because the walk never asks for the link of
+  its T-CONT's tail (see Queue state). The flush stops at the tail as well. The link queue keeps two entries and
+  takes at most one inner link per beat.
+* The append queue has four entries, shifted like the staging queues, so that a one-beat packet can wait three
+  cycles for its word to retire while the next ones arrive.
+* The segment prefetch holds six segments (``PREFETCH``). Four covered the pop latency of four cycles but not the
+  cycle in which ``reserved`` is updated, so it gave four segments in five cycles.
+
+The enqueue gains two prefetch entries and two append entries (about 150 flops) and loses the end-flag path of its
+link queue. No port changes.
+
+Walk change
+~~~~~~~~~~~
+
+* **Chain kept across bursts.** When the next job is of the same T-CONT, starts in the cycle that ends the wrap-up,
+  and its head segment is the reader's segment, the start keeps the chain with its descriptors and the link and
+  descriptor reads in flight (the generation bit does not change), asks for no link of its own, and follows the
+  chain in that cycle. The first bank read is still made from the head. In release 1.0 every start cleared the chain
+  and read the link of the head again, which lost about four cycles per burst: 468 reads against 500 for 16-byte
+  packets with 256-word grants.
+* **Wrap-up during the fill.** The late burst starts have their cause in the walk. The wrap-up (unspent commit, head
+  write-back, deferred free) took a cycle of its own after the last step of a burst, so one cycle between two bursts
+  planned no lanes. With long packets the walk runs up to 20 lanes ahead of the egress and hides that cycle. With
+  packets of 1 to 4 and 17 to 24 bytes the walk is held by its reads, its lead at the end of a burst is under one
+  beat, and the egress ran dry for a cycle. Fill steps move neither the head nor the commit, so in release 1.1 the
+  wrap-up runs during the fill, and the next job starts in the cycle of the last fill step.
+* **Short grants.** With the chain kept, back-to-back short grants of one T-CONT find the next packets already read
+  ahead, so a 20-word grant on 5-byte packets carries more than its first frame.
+
+Latency and ports
+~~~~~~~~~~~~~~~~~
+
+A job that starts without contention starts from an idle walk, as in release 1.0, so the first-word table above
+holds (8 cycles). The DBRu path is not touched (5 cycles). No port changes, so the port budgets stand.
+
+Every macro input keeps its source. The bank read addresses come from ``bank_rd_addr`` through the dequeue-first
+select, and the link and descriptor read addresses from their address registers or the link capture register through
+the follow select. The kept chain adds a compare of the head segment with ``reader_seg`` to the enables of the chain
+registers and of the link request, as deep as the compare of the head's next segment with its tail that the start
+already makes. The early start adds the registered fill state to the start condition. Neither reaches a macro pin in
+the start cycle.
 
 DBRu
 ----
