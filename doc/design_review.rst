@@ -365,6 +365,80 @@ other findings. No bench run replays either of them yet.
        descriptor that arrives in the same cycle.
      - Pipeline model (seeded fault 8). link_race, random
 
+Short packets (release 1.1)
+===========================
+
+The change of *Yarmouth-UQM plan*, section Short packets, was reviewed like the plan: a reviewer with no part in it
+got the requirements and the plan with the change, and worked the cases below through it. E1 to E3 are serious. The
+plan and the patch of release 1.1 carry every fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - The walk keeps its chain for a start whose head segment equals the reader's segment. T-CONT 1's only packet P
+       sits in segment 40, a grant sends it and the wrap-up frees 40. Segment 40 is popped again for packet Q of the
+       same T-CONT, whose append sets the head to 40. The next request keeps P's chain, so Q leaves with P's length
+       and port ID, or the walk never reads the link of 40 and stops.
+     - Serious
+     - A chain is kept only while ``chain_live`` is set. A start with reads and every word read set it. A start
+       without reads, and the free of the reader's segment, clear it. An append to an empty T-CONT always finds it
+       clear.
+     - link_race, stale chain case
+   * - E2
+     - The flush of a disabled T-CONT starts in the cycle after the last append and reads the link of the old tail
+       while the queue state writes it. With no end entry from the enqueue, the entry is left from the segment's
+       earlier life, so the flush frees a segment of another list.
+     - Serious
+     - None needed. ``enq_pending`` stays high in the cycle after ``app_valid``, when the tail link reaches the
+       macro, and the flush's first link address reaches the macro four cycles later at the earliest. Release 1.0
+       has the same timing. The plan now states it.
+     - flush, flush command swept round the last beat of a late packet
+   * - E3
+     - About 150 added flops in the enqueue put group 2 at 327 flops a chain against a mean of 309, 5.9% over.
+     - Serious
+     - A three-entry append queue whose ``append_ok`` counts the entry that leaves in the same cycle, and a five-entry
+       prefetch: 74 flops more in the enqueue and 2 in the walk. Group 2 comes to 312 a chain, 1.7% over the mean.
+     - Chain check on the ECO database
+   * - E4
+     - The Enqueue section still says that the enqueue stalls between packets of one beat, which gives 500.
+     - Minor
+     - The section lists the causes of ``in_ready`` low in release 1.1.
+     - short65, one-beat ingress alone
+   * - E5
+     - The wrap-up and start cycles are not defined for a burst with no fill, and two rules name different cycles
+       for a fill of several steps.
+     - Minor
+     - The plan gives the wrap-up and start cycle for a burst with no fill, with a fill, held by a transfer, and
+       where the keep test is made. The RTL already did this.
+     - fill and resume, bursts back to back in each shape; short65, burst gaps from 1 to 70 bytes
+   * - E6
+     - The 5-byte figure said 12 or 13 bytes a grant. A 20-word grant at one frame per two cycles carries 2 or 3
+       frames, 10 or 15 bytes.
+     - Minor
+     - Figure corrected, with how the 50 committed bytes pass to the next requests.
+     - short65, 5-byte grants
+   * - E7
+     - The bounds text gave 1000 both ways for 17 to 20 bytes, whose share is bounded at 875, and 0.4 frames a
+       cycle where 25 to 28 bytes give 0.44. The assumptions were not stated.
+     - Minor
+     - Bounds per length range, with the assumptions listed.
+     - short65 and the burst-gap sweep
+   * - E8
+     - With one-beat packets admission is tested in consecutive cycles. It was not stated whether the test counts
+       the packet admitted in the cycle before, nor how far a T-CONT can pass its threshold.
+     - Minor
+     - The test counts packet t's segment once, through the output register and ``reserved``. The threshold flag
+       lags by 7 cycles, so a T-CONT can pass its threshold by up to 112 bytes with one-beat packets, as
+       *Yarmouth-UQM at its ports* now states.
+     - oversize, one-beat packet then a long one at the admission limit; regs, threshold with one-beat packets
+
 Checked and found to close
 ==========================
 

@@ -61,7 +61,7 @@ Units
    * - ``uqm_enqueue``
      - 2
      - Takes segments, writes word n of a segment to bank n, writes links and the descriptor, appends the packet
-     - 4-entry free-segment prefetch, the packet's segment list (up to 32)
+     - Free-segment prefetch (4 entries, 5 from release 1.1), the packet's segment list (up to 32)
    * - ``uqm_bank`` (4)
      - 1
      - Two 512x64 macros, write staging queue, dequeue-first arbitration, read capture registers
@@ -125,14 +125,15 @@ A packet is appended (``app_valid`` to ``uqm_qstate``) only when every one of it
 it, so the dequeue never reads a word that is still in a staging queue. Without a bank conflict the append comes
 6 cycles after the packet's last beat moved on the port. The ingress exports ``enq_pending`` per T-CONT for the flush.
 
-The enqueue stalls (``in_ready`` low) when a staging queue is full, and between packets of one beat. Every packet
-starts in bank 0 and its beats rotate through the banks, so banks 1 to 3 see at most one write every four cycles.
-The walk takes the words of a packet in order, one or two a cycle, so it reads those banks in at most two consecutive
-cycles, the second one only when a burst starts right behind another. A word staged in bank 1, 2 or 3 is therefore
-written within two cycles, before the next word for that bank arrives, and their staging queues hold at most one word.
-Bank 0 takes the first word of every packet and has no such bound. With probes on the banks (a diagnostic build,
-outside the bench), the twelve bench runs read bank 0 in up to four consecutive cycles and staged at most two words
-there and one in banks 1 to 3. The third and fourth entries were never used.
+The enqueue stalls (``in_ready`` low) when a staging queue is full, when the prefetch has no segment for a beat that
+starts one, when both link-queue entries wait, and when the append queue is full at a packet's last beat (see Enqueue
+change in Short packets). Every packet starts in bank 0 and its beats rotate through the banks, so banks 1 to 3 see at
+most one write every four cycles. The walk takes the words of a packet in order, one or two a cycle, so it reads those
+banks in at most two consecutive cycles, the second one only when a burst starts right behind another. A word staged
+in bank 1, 2 or 3 is therefore written within two cycles, before the next word for that bank arrives, and their
+staging queues hold at most one word. Bank 0 takes the first word of every packet and has no such bound. With probes
+on the banks (a diagnostic build, outside the bench), the twelve bench runs read bank 0 in up to four consecutive
+cycles and staged at most two words there and one in banks 1 to 3. The third and fourth entries were never used.
 
 In release 1.0 packets of one beat move in about every other cycle. Each takes two writes of the link memory's write
 port, its end flag and the tail link of its append, and the port takes one write per cycle. The two-entry append
@@ -274,7 +275,8 @@ it plans in a register of its own, because a new request may take the FIFO slot 
 
 The walk plans one job at a time from the T-CONT's head. It owns the head, so the next burst of the same T-CONT starts
 where this one left off. It starts the next job in the cycle that ends the wrap-up of the previous one, and the next
-request of the same T-CONT takes its share of the unspent-commit transfer in that cycle.
+request of the same T-CONT takes its share of the unspent-commit transfer in that cycle. From release 1.1 the
+wrap-up runs during the fill steps, and a job of the same T-CONT keeps the chain (see Short packets).
 
 Each cycle the walk plans one step of at most three pieces: the words read in the cycle before with their frame
 header, underrun frames, or fill. The realigner merges the pieces into 4-byte lanes and queues whole beats in its
@@ -401,22 +403,120 @@ A packet of L bytes fills b = ceil(L / 16) beats and s = ceil(L / 64) segments, 
   hop therefore takes two cycles, and the walk reaches a new segment at most every other cycle.
 * Egress port, 16 bytes per cycle.
 
+The bounds below assume one backlogged T-CONT, one frame and so one 8-byte header per packet, no underrun frames and
+a chain that is kept at every burst boundary, so that no hop is lost between bursts. They leave out the fill at the
+end of each burst and the second header of a packet cut at a burst end, which adds 8 bytes per grant (under 1% with
+the bench's grants of 256 words).
+
 **Ingress alone** needs at most one access per cycle of each resource, so it reaches 1000 for every length. One-beat
 packets at one per cycle take exactly one link write per cycle, their tail links. In release 1.0 the end-flag entry
 added a second write per packet, which held one-beat packets to 500 and left two-beat packets with no spare cycle on
 the port (999 with grants).
 
-**Egress alone** sends f frames per cycle, f = min(16 / (8 + c), 1 / (2 s)). The data share is f (8 + c) / 16 and the
-reads are f b. For one-segment packets the hop is the tighter limit up to 24 bytes, and one frame per two cycles fills
-8 + c of the 32 egress bytes. The share is then at most 375 for 1 to 4 bytes, 500 for 5 to 8, 625 for 9 to 12, 750 for
-13 to 16 and 875 for 17 to 20. From 21 bytes it is 1000, and from 21 to 24 bytes only if no hop loses a cycle.
+**Egress alone** sends f frames per cycle, f = min(16 / (8 + c), 1 / (2 s)). The data share is f (8 + c) / 16 and
+the reads are f b. For one-segment packets the hop is the tighter limit up to 24 bytes.
 
-**Both directions** add the writes and reads of each bank. With one-beat packets bank 0 takes every write and every
-read, so writes and reads together stay at or below 1000, and with the reads at their hop bound of 500 the ingress
-gets 500. Two-beat packets give banks 0 and 1 0.5 writes and 0.4 reads per cycle each (0.5 reads for 17 to 24 bytes,
-which leaves no spare cycle), and longer packets less. Those lengths reach 1000 both ways.
+**Both directions** load each bank with the writes of the ingress and the reads of the egress. With the ingress at
+one beat per cycle, a one-segment packet of b beats gives banks 0 to b - 1 each 1 / b writes and f reads per cycle.
+One-beat packets would need 1.5 accesses per cycle in bank 0, so writes and reads there share 1000, and with the reads
+at their hop bound of 500 the ingress gets 500. From 17 bytes the sum fits in one access per cycle.
 
-.. list-table:: Bounds per 1,000 cycles, a beat offered every cycle, one T-CONT backlogged, grants back to back
+.. list-table:: Bounds per 1,000 cycles by length, a beat offered every cycle
+   :header-rows: 1
+
+   * - Length (bytes)
+     - Frames alone
+     - Share alone
+     - Reads alone
+     - Ingress both ways
+     - Share both ways
+     - Busiest bank, both ways
+   * - 1 to 4
+     - 500
+     - 375
+     - 500
+     - 500
+     - 375
+     - 1.0
+   * - 5 to 8
+     - 500
+     - 500
+     - 500
+     - 500
+     - 500
+     - 1.0
+   * - 9 to 12
+     - 500
+     - 625
+     - 500
+     - 500
+     - 625
+     - 1.0
+   * - 13 to 16
+     - 500
+     - 750
+     - 500
+     - 500
+     - 750
+     - 1.0
+   * - 17 to 20
+     - 500
+     - 875
+     - 1000
+     - 1000
+     - 875
+     - 1.0
+   * - 21 to 24
+     - 500
+     - 1000
+     - 1000
+     - 1000
+     - 1000
+     - 1.0
+   * - 25 to 28
+     - 444 to 500
+     - 1000
+     - 889 to 1000
+     - 1000
+     - 1000
+     - 0.94 to 1.0
+   * - 29 to 32
+     - 400 to 444
+     - 1000
+     - 800 to 889
+     - 1000
+     - 1000
+     - 0.9 to 0.94
+   * - 33 to 48
+     - 286 to 364
+     - 1000
+     - 857 to 1091
+     - 1000
+     - 1000
+     - 0.62 to 0.7
+   * - 49 to 64
+     - 222 to 267
+     - 1000
+     - 889 to 1067
+     - 1000
+     - 1000
+     - 0.47 to 0.52
+   * - 65
+     - 211
+     - 1000
+     - 1053
+     - 1000
+     - 1000
+     - 0.82 (bank 0)
+
+The ranges give the figure at each end of the range. From 25 bytes the egress port is the limit, and a range's first
+lengths carry the higher frame and read rates. Lengths of 17 to 24 bytes load banks 0 and 1 fully when both directions
+run at their bounds, so any cycle lost in those banks costs throughput. Lengths of 17 to 20 bytes reach 1000 at the
+ingress but only 875 at the egress, because the hop holds them to one frame per two cycles.
+
+The bench's lengths fall in this table as follows.
+
+.. list-table:: Bounds of the bench's lengths per 1,000 cycles, one T-CONT backlogged, grants back to back
    :header-rows: 1
 
    * - Length
@@ -462,12 +562,16 @@ which leaves no spare cycle), and longer packets less. Those lengths reach 1000 
      - 1000, 1000, 1053
      - bank 0, 0.82
 
-The fill at the end of each burst is left out, so the measured shares lie a little below these. Where a bound is
-below 1000 it is the target of release 1.1, and the gap to the requirement stays a listed miss with this derivation
-as its cause: one-beat packets (1 to 16 bytes) both ways, and the egress share of packets up to 20 bytes.
+The measured shares lie a little below these, because of the fill. Where a bound is below 1000 it is the target of
+release 1.1, and the gap to the requirement stays a listed miss with this derivation as its cause: one-beat packets
+(1 to 16 bytes) both ways, and the egress share of packets up to 20 bytes.
 
-A 5-byte packet leaves as one 16-byte frame. At one frame per two cycles, back-to-back 20-word grants (5 beats each)
-carry 2.5 frames each on average, 12 or 13 of the 50 bytes that ten queued packets let them commit.
+A 5-byte packet leaves as one 16-byte frame. A 20-word grant (80 bytes, 5 beats) at one frame per two cycles carries
+2 or 3 frames, that is 10 or 15 payload bytes and 12.5 on average. With ten such packets queued, the first request
+commits all 50 bytes, because its limit is 4 S - 8 = 72 bytes, and the requests behind it in the FIFO commit nothing.
+The first burst leaves 35 or 40 bytes unspent, which pass to the next waiting request of the T-CONT, and so on, so
+that back-to-back grants carry the 50 bytes in about four bursts. Unspent bytes that find no waiting request go back
+to the queue state and are committed again by the next request.
 
 Enqueue change
 ~~~~~~~~~~~~~~
@@ -476,31 +580,134 @@ Enqueue change
   writes the entry, with the end flag set, before the walk may read it, because the walk never asks for the link of
   its T-CONT's tail (see Queue state). The flush stops at the tail as well. The link queue keeps two entries and
   takes at most one inner link per beat.
-* The append queue has four entries, shifted like the staging queues, so that a one-beat packet can wait three
-  cycles for its word to retire while the next ones arrive.
-* The segment prefetch holds six segments (``PREFETCH``). Four covered the pop latency of four cycles but not the
+* The append queue has three entries, shifted like the staging queues. A one-beat packet stays in it for three
+  cycles (its word is staged, written and then reported by ``wr_retired``), so three entries let one packet in every
+  cycle. The full test (``append_ok``) lets a packet in when the oldest entry leaves in the same cycle.
+* The segment prefetch holds five segments (``PREFETCH``). Four covered the pop latency of four cycles but not the
   cycle in which ``reserved`` is updated, so it gave four segments in five cycles.
 
-The enqueue gains two prefetch entries and two append entries (about 150 flops) and loses the end-flag path of its
-link queue. No port changes.
+No port changes. The enqueue refuses a beat, which stops the ingress and then lowers ``in_ready``, in four cases:
+
+* the staging queue of the beat's bank is full
+* the beat starts a segment and the prefetch holds none
+* the beat takes an inner link while both link-queue entries still wait for the write port
+* the beat ends a packet while all three append entries are taken and none leaves in that cycle.
+
+Between packets of one beat there is no stall from release 1.1.
+
+**Flush against the last append.** The flush reads no link that the last append may still be writing. Take T-CONT 1
+with one packet in segment 7, packet Q in segment 9 admitted, the T-CONT disabled and a flush asked for. Q's
+``app_valid`` is high in cycle c. The queue state drives the tail-link write of segment 7 from registers in c + 1,
+and the macro latches it at the end of c + 1. ``enq_pending`` holds Q's append as late as c + 1, because it is
+registered from ``app_valid``. The flush therefore leaves its wait state in c + 2 at the earliest, frees segment 7 in
+c + 3 and asks for its link in c + 4, and the dequeue registers that address, which the macro latches at the end of
+c + 5. The read comes four cycles after the write. A head cut into its last segment follows the same timing. Release
+1.0 had the same stages, so it had no such race either.
+
+**Admission of packets in consecutive cycles.** One-beat packets can reach the SOP test in every cycle. The test at
+t + 1 counts the segment of the packet admitted at t exactly once. That packet's beat is still in the ingress output
+register, and ``free_ready`` subtracts a segment-starting beat found there. Its segment is then taken from the
+prefetch, whose count (``reserved``, part of ``enq_spare``) drops one cycle later, and the free count drops with the
+pop that refills the prefetch in the same edge that raises ``reserved``. In the case of a free count at the limit, a
+one-beat packet at t and a 2,048-byte packet at t + 1, the long packet is admitted only if 32 segments remain besides
+the short packet's, so it cannot run short of segments.
+
+The threshold flag lags further. A one-beat packet admitted in cycle a is appended in a + 5 at the earliest and seen
+by the flag in a + 7. While it waits for its word, at most two packets stand behind it in the append queue and one in
+the output register, and once it leaves, three more SOP tests pass before the flag changes. With one-beat packets a
+T-CONT can therefore pass its threshold by the packet that crosses it and six more, up to 112 bytes. This replaces the
+bound of two packets stated at the ports, which held while one-beat packets moved every other cycle.
+
+**Flops.** Every register is kept by synthesis, so the scan groups grow by the bits that the RTL adds. Counted from
+the declarations, and confirmed by synthesis of the whole block (76 more registers), the enqueue gains 74
+flops (one prefetch entry of 10 bits and one append entry of 66 bits, less 2 bits of link data) and the walk gains 2
+(``opened`` and ``chain_live``). The scan check keeps every chain within 5% of the mean length.
+
+.. list-table:: Scan groups with release 1.1, 32 chains, mean 306.7 (304.3 before)
+   :header-rows: 1
+
+   * - Group
+     - Flops
+     - Chains
+     - Chain lengths
+     - From the mean
+   * - 0 (walk)
+     - 4,611
+     - 15
+     - 307 to 308
+     - +0.4%
+   * - 1
+     - 2,740
+     - 9
+     - 304 to 305
+     - -0.6%
+   * - 2 (ingress and enqueue)
+     - 1,560
+     - 5
+     - 312
+     - +1.7%
+   * - 3
+     - 904
+     - 3
+     - 301 to 302
+     - -1.8%
+
+Group 2 would pass +5% at about 133 added flops. A four-entry append queue with a six-segment prefetch (150 flops)
+would exceed that, and the pop term in ``append_ok`` gives three entries the same rates.
 
 Walk change
 ~~~~~~~~~~~
 
-* **Chain kept across bursts.** When the next job is of the same T-CONT, starts in the cycle that ends the wrap-up,
-  and its head segment is the reader's segment, the start keeps the chain with its descriptors and the link and
-  descriptor reads in flight (the generation bit does not change), asks for no link of its own, and follows the
-  chain in that cycle. The first bank read is still made from the head. In release 1.0 every start cleared the chain
-  and read the link of the head again, which lost about four cycles per burst: 468 reads against 500 for 16-byte
-  packets with 256-word grants.
+* **Chain kept across bursts.** When the next job is of the same T-CONT and the start leaves the reader in the
+  segment where the old reader stands (``reader_seg``), the start keeps the chain with its descriptors and the link
+  and descriptor reads in flight (the generation bit does not change). It asks for no link of its own and follows
+  the chain in that cycle. The first bank read is still made from the head. In release 1.0 every start cleared the
+  chain and read the link of the head again, which lost about four cycles per burst: 468 reads against 500 for
+  16-byte packets with 256-word grants.
+* **Validity of a kept chain.** A matching segment number alone does not prove that the chain still belongs to the
+  list. Take T-CONT 1 whose last packet P sits in segment 40. A burst sends P and segment 40 is freed, but the head
+  and ``reader_seg`` still say 40. A zero-commit burst of T-CONT 1 follows, and during it packet Q is written into
+  segment 40 and appended to the empty T-CONT, so the head is (40, word 0) again. A burst that keeps the chain now
+  would send Q with P's length and port ID, or never ask for the link of 40. A flag (``chain_live``) therefore allows
+  the keep. A start that reads the list sets it, and so does every word read, because a segment with a word just
+  read is still unsent. It drops at every start without reads (an empty T-CONT or an unknown job) and when the walk
+  frees ``reader_seg``. A start of another T-CONT rebuilds the chain from its own head. A T-CONT can become empty only
+  after the walk has freed its tail, which is then ``reader_seg``, or by a flush, which waits until the walk is no
+  longer busy with that T-CONT, so an append to an empty T-CONT always finds the flag low or a new start ahead of it.
+  In the case above the flag drops when segment 40 is freed and again at the zero-commit start, and Q's burst reads
+  the link of 40 from the head.
+* **Descriptors for every chain entry.** A link result that enters the chain during the fill or the wrap-up, when
+  the chain is not wanted, now gets its descriptor read too, because a kept chain must not hold a packet start
+  without one. Without it the first prototype waited for ever in the wrap-up of the burst_gap run.
 * **Wrap-up during the fill.** The late burst starts have their cause in the walk. The wrap-up (unspent commit, head
-  write-back, deferred free) took a cycle of its own after the last step of a burst, so one cycle between two bursts
-  planned no lanes. With long packets the walk runs up to 20 lanes ahead of the egress and hides that cycle. With
-  packets of 1 to 4 and 17 to 24 bytes the walk is held by its reads, its lead at the end of a burst is under one
-  beat, and the egress ran dry for a cycle. Fill steps move neither the head nor the commit, so in release 1.1 the
-  wrap-up runs during the fill, and the next job starts in the cycle of the last fill step.
-* **Short grants.** With the chain kept, back-to-back short grants of one T-CONT find the next packets already read
-  ahead, so a 20-word grant on 5-byte packets carries more than its first frame.
+  write-back, deferred free) took a cycle of its own (mode ``WRAP``) after the last step of a burst, and the next
+  job started in that cycle at the earliest, so one cycle between two bursts planned no lanes. With long packets the
+  walk runs up to 20 lanes ahead of the egress and hides that cycle. With packets of 1 to 4 and 17 to 24 bytes the
+  walk is held by its reads, its lead at the end of a burst is under one beat, and the egress ran dry for a cycle.
+  Fill steps move neither the head nor the commit, so the wrap-up now runs during the fill.
+* **Underrun frames that open a burst.** A burst that ends on a data word still wraps up in a cycle of its own.
+  When a job of 32 words or more starts in that cycle and the lead is under one beat, the start cycle plans one or
+  two underrun frames of the new burst (``open_step``), so the egress gets its beat. Such a start always follows
+  another burst, so the rule that an uncontended burst opens with data is not touched. It costs 8 or 16 bytes of the
+  new burst.
+
+The wrap-up and the next start fall in these cycles.
+
+* A burst without fill ends with a data step that sets ``step_last``. The wrap-up takes the next cycle (mode
+  ``WRAP``), and the next job starts in that cycle when the wrap-up completes in it (``wrap_done``).
+* In a burst with fill, each wrap-up action (``job_done``, the head write-back and the deferred free) is made in the
+  first fill step in which its condition holds, usually the first fill step. The last fill step is the one that
+  plans exactly the room that is left (``fill_last``, from registers). The next job starts in it when the wrap-up
+  is complete by then. It waits for the following cycle (mode ``WRAP``) when that step leaves two full beats and a
+  partial one, because the realigner writes the partial beat in the next cycle and needs it free of pieces.
+* An action that is still held (``transfer_busy``, a head without its next segment) keeps the walk in ``WRAP`` until
+  it completes, and the next job starts in the cycle that completes it.
+* The keep test is made in the start cycle, whichever it is, and needs ``chain_live``, the same T-CONT, reads in the
+  new job and the head in the reader's segment.
+
+The walk gains two flops, ``opened`` (which keeps the first real step from marking the burst start again) and
+``chain_live``. The other changes alter the next-state logic of existing registers: the chain, the generation tags,
+the mode and wrap-up flags, and the step registers toward the realigner.
 
 Latency and ports
 ~~~~~~~~~~~~~~~~~
@@ -510,10 +717,108 @@ holds (8 cycles). The DBRu path is not touched (5 cycles). No port changes, so t
 
 Every macro input keeps its source. The bank read addresses come from ``bank_rd_addr`` through the dequeue-first
 select, and the link and descriptor read addresses from their address registers or the link capture register through
-the follow select. The kept chain adds a compare of the head segment with ``reader_seg`` to the enables of the chain
-registers and of the link request, as deep as the compare of the head's next segment with its tail that the start
-already makes. The early start adds the registered fill state to the start condition. Neither reaches a macro pin in
-the start cycle.
+the follow select. Four paths are new in cycle 2.
+
+* ``start_keep`` compares the head segment (through the queue state's head select) with ``reader_seg`` and steers
+  the chain registers, the link request (``link_rd_valid`` and ``link_rd_addr`` in the dequeue) and the follow
+  request. That is as deep as the compare of the head's next segment with its tail that the start request already
+  made. ``chain_live`` adds one register input to it. It does not reach ``bank_rd_addr``, whose chain input
+  (``chain_result``) stays a function of registers.
+* ``fill_start`` is a function of registers (mode, room, fill zeros, lead) and adds one term to the start condition.
+* ``open_step`` feeds the step registers (``rl_*``) from ``start``, which already fed the job registers.
+* In the enqueue, ``append_ok`` now takes ``append_pop``, a few gates on registers (the head entry's counts and
+  ``wr_retired``), into the beat's ready.
+
+``chain_live`` is loaded from ``start``, ``read_word`` and four compares of ``reader_seg`` with segment registers
+(``tag_seg``, the second word's segment, ``head_seg`` and ``finish_seg``), each gated by its free decision. The
+compares are made before the free decisions, because those come late in the step, and none of these paths reaches a
+macro pin.
+
+Synthesis of the patched RTL with the project's script at the slow corner gives 65,236 cells and 9,819 registers
+(release 1.0: 63,717 and 9,743). Its estimate of the layout meets the clock with 0.06 ns to spare (release 1.0:
+0.007 ns). The latest path now runs from ``first_step`` to ``desc_busy[0]`` in the walk, where release 1.0 had
+``plan_ptr`` to ``link_rd_addr``. The placed design has not been timed with these changes. They should be timed at
+placement before the layout ECO takes them.
+
+Results
+~~~~~~~
+
+The sign-off command's bench check on the worktree of release 1.0 with both changes applied passed all twelve runs
+(``signoff run signoff/uqm.toml --only design,bench -j 4``). Figures per 1,000 cycles, run short65:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Length
+     - Ingress alone
+     - Ingress with grants
+     - Egress data beats
+     - Data share
+     - Reads
+     - Bound (ingress both ways, share)
+   * - 16 bytes, release 1.0
+     - 500
+     - 484
+     - 937
+     - 702
+     - 468
+     -
+   * - 16 bytes, release 1.1
+     - 1000
+     - 485
+     - 985
+     - 750
+     - 500
+     - 500, 750
+   * - 32 bytes
+     - 1000 (1.0: 1000)
+     - 1000 (999)
+     - 1000 (1000)
+     - 1000 (1000)
+     - 796 (796)
+     - 1000, 1000
+   * - 48 bytes
+     - 1000 (1000)
+     - 1000 (1000)
+     - 1000 (1000)
+     - 992 (992)
+     - 861 (861)
+     - 1000, 1000
+   * - 64 bytes
+     - 1000 (1000)
+     - 1000 (1000)
+     - 1000 (1000)
+     - 1000 (994)
+     - 892 (889)
+     - 1000, 1000
+   * - 65 bytes
+     - 1000 (1000)
+     - 1000 (1000)
+     - 1000 (1000)
+     - 999 (997)
+     - 1054 (1047)
+     - 1000, 1000
+
+The workload figures did not change (enqueue and dequeue 1000, first word 8 cycles, DBRu 5 cycles, resumed first
+word 8 cycles). One-beat packets now reach the egress bound. Their ingress with grants stays at 485 against the bound
+of 500. With a probe on bank 0 (a diagnostic build, outside the bench), bank 0 is busy in every cycle of the window
+with 516 reads and 484 writes, while the bench counts 500 words read. The 16 extra reads are one per burst (a grant of
+256 words lasts 64 cycles). At the end of a burst the reader has already read the next packet's word, which the burst
+has no room for, and the next burst's first read takes that word again from the head. Keeping the word across the
+burst boundary would need a 128-bit register and another source for the realigner, so the case stays a listed miss.
+
+The burst_gap run (``make bench_misses``, four-state simulator) passes for 20 and 64-byte packets. For 24-byte
+packets one burst of seven still starts one cycle late (release 1.0: four of seven, up to two cycles). There the
+wrap-up waits for ``transfer_busy``. The unspent commit of the burst before is returned to the queue state only in a
+cycle without a counter update of the walk, and 24-byte frames update the counters in every cycle of the burst, each
+update with a packet end. The walk cannot make room for it alone. Merging two updates would need two packet ends in
+one update, and holding a step back costs the same egress cycle. A fix needs a second counter path for the returned
+commit in the dequeue and the queue state, so the case stays a listed miss.
+
+The isolated 20-word grants on 5-byte packets of the resume run still carry one frame each. Such a burst starts from
+an idle walk with a head whose next segment is not known, so the second packet's descriptor arrives five cycles after
+the start, after the burst's last step. Back-to-back 20-word grants of the same run carry 52 frames in 26 bursts
+(release 1.0: 39).
 
 DBRu
 ----
