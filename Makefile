@@ -66,7 +66,7 @@ define pnr_stage
 endef
 
 .PHONY: bench model synth floorplan power place timing route_trial early ci check check_plan check_plan_bad images flow clean_flow \
-	release release_signoff bench_misses FORCE
+	release release_signoff bench_misses eco_sources FORCE
 
 flow: place timing check equiv
 
@@ -203,6 +203,23 @@ bench_misses:
 	    echo "bench_misses: run did not complete"; \
 	fi; \
 	exit 1
+
+# ECO SOURCES
+# Release 1.1 is release 1.0 with a functional ECO. Its RTL and bench are the 1.0 files with the patches in eco/
+# applied to a copy, so that rtl/ and tb/ keep building the 1.0 database.
+ECO := $(BUILD)/eco
+ECO_SRC := $(ECO)/src
+ECO_PATCHES := $(wildcard eco/*.patch)
+ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+
+$(ECO_SRC)/patched: $(RTL_FILES) $(wildcard tb/*) $(ECO_PATCHES)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; done
+	@touch $@
+
+eco_sources: $(ECO_SRC)/patched
 
 # Protocol models, outside CI.
 model:
