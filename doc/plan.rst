@@ -664,6 +664,13 @@ Walk change
   the chain in that cycle. The first bank read is still made from the head. In release 1.0 every start cleared the
   chain and read the link of the head again, which lost about four cycles per burst: 468 reads against 500 for
   16-byte packets with 256-word grants.
+* **Chain kept behind a finished packet.** When the old reader has read all of its packet and the head is word 0
+  of chain entry 0, which starts the next packet, the start also keeps the chain (``start_pop``). It reads the
+  head's words as usual and pops entry 0, so the link and descriptor reads behind that entry go on. This is the
+  usual case of one-segment packets, where the reader never stands in the head's segment at a start. In the first
+  version such a start read the head's link again, and the next packet's descriptor came after the burst's last
+  step, so a 20-word grant on 5-byte packets carried one frame. The test needs no ``chain_live``, because entry 0
+  has not been read by the walk and is the head.
 * **Validity of a kept chain.** A matching segment number alone does not prove that the chain still belongs to the
   list. Take T-CONT 1 whose last packet P sits in segment 40. A burst sends P and segment 40 is freed, but the head
   and ``reader_seg`` still say 40. A zero-commit burst of T-CONT 1 follows, and during it packet Q is written into
@@ -686,10 +693,19 @@ Walk change
   walk is held by its reads, its lead at the end of a burst is under one beat, and the egress ran dry for a cycle.
   Fill steps move neither the head nor the commit, so the wrap-up now runs during the fill.
 * **Underrun frames that open a burst.** A burst that ends on a data word still wraps up in a cycle of its own.
-  When a job of 32 words or more starts in that cycle and the lead is under one beat, the start cycle plans one or
-  two underrun frames of the new burst (``open_step``), so the egress gets its beat. Such a start always follows
-  another burst, so the rule that an uncontended burst opens with data is not touched. It costs 8 or 16 bytes of the
-  new burst.
+  When a job of 29 words or more (the shortest burst under the gap rule) starts in that cycle and the lead is under
+  one beat, the start cycle plans one or two underrun frames of the new burst (``open_step``), so the egress gets
+  its beat. Such a start always follows another burst, so the rule that an uncontended burst opens with data is not
+  touched. It costs 8 or 16 bytes of the new burst. The first version of the change took jobs of 32 words or
+  more, and 29-word grants behind a burst that ended on data started one cycle late.
+* **Old head released when it is found.** While the old head waits for the chain at a packet end
+  (``wrap_chain``), the head port keeps the old T-CONT, because the chain requests compare with its tail, and a job
+  of another T-CONT cannot start. The first version kept that wait until the next packet was known through
+  ``head_next_packet_ok``, which only the tag sets. A head found in the same cycle, from the tag
+  (``head_capture``) or from the chain front with its descriptor (``chain_head_ready``), and a head already written
+  back now end the wait, and the chain is no longer wanted from then on. With packets of 65 to 70 bytes and most
+  lengths up to 16 bytes, and grants that change T-CONT, the next job waited one or two cycles for it, and the walk
+  went idle before it started.
 
 The wrap-up and the next start fall in these cycles.
 
@@ -726,6 +742,12 @@ the follow select. Four paths are new in cycle 2.
   (``chain_result``) stays a function of registers.
 * ``fill_start`` is a function of registers (mode, room, fill zeros, lead) and adds one term to the start condition.
 * ``open_step`` feeds the step registers (``rl_*``) from ``start``, which already fed the job registers.
+* ``start_pop`` compares the head segment with ``chain_seg[0]``, as deep as the compare with ``reader_seg``, and
+  adds a term to ``chain_pop``, so it reaches the chain registers and the link request in the same way.
+* ``wrap_chain`` selects the head port's T-CONT and so reaches the queue state's head select and the start. It
+  now also takes ``head_written``, the tag's parity against ``head_parity`` and ``chain_head_ready``, whose deepest
+  term is the compare of ``desc_seg[2]`` with ``chain_seg[0]``. The head write-back already reached the same head
+  select through ``hw_valid``, from the same compare.
 * In the enqueue, ``append_ok`` now takes ``append_pop``, a few gates on registers (the head entry's counts and
   ``wr_retired``), into the beat's ready.
 
@@ -734,17 +756,19 @@ the follow select. Four paths are new in cycle 2.
 compares are made before the free decisions, because those come late in the step, and none of these paths reaches a
 macro pin.
 
-Synthesis of the patched RTL with the project's script at the slow corner gives 65,236 cells and 9,819 registers
-(release 1.0: 63,717 and 9,743). Its estimate of the layout meets the clock with 0.06 ns to spare (release 1.0:
-0.007 ns). The latest path now runs from ``first_step`` to ``desc_busy[0]`` in the walk, where release 1.0 had
-``plan_ptr`` to ``link_rd_addr``. The placed design has not been timed with these changes. They should be timed at
-placement before the layout ECO takes them.
+Synthesis of the patched RTL with the project's script at the slow corner gives 64,787 cells and 9,819 registers
+(release 1.0: 63,717 and 9,743). Its estimate of the layout meets the clock with 0.001 ns to spare (release 1.0:
+0.007 ns, first version of the change: 0.056 ns). The latest path runs from ``first_step`` to ``chain_start[0]`` in
+the walk, through the read decision and the chain pop. Release 1.0 had ``plan_ptr`` to ``link_rd_addr``. Builds that
+differ only in small terms of the walk moved this estimate by up to 0.12 ns. The placed design has not been timed
+with these changes. They should be timed at placement before the layout ECO takes them.
 
 Results
 ~~~~~~~
 
-The sign-off command's bench check on the worktree of release 1.0 with both changes applied passed all twelve runs
-(``signoff run signoff/uqm.toml --only design,bench -j 4``). Figures per 1,000 cycles, run short65:
+The sign-off command's bench check ran on the worktree of release 1.0 with both changes and the bench that sweeps
+burst gaps in link_race (``signoff run signoff/uqm.toml --only design,bench -j 4``). Eleven runs passed, and
+link_race failed only on the late starts of the sweep that are listed below. Figures per 1,000 cycles, run short65:
 
 .. list-table::
    :header-rows: 1
@@ -807,18 +831,39 @@ with 516 reads and 484 writes, while the bench counts 500 words read. The 16 ext
 has no room for, and the next burst's first read takes that word again from the head. Keeping the word across the
 burst boundary would need a 128-bit register and another source for the realigner, so the case stays a listed miss.
 
-The burst_gap run (``make bench_misses``, four-state simulator) passes for 20 and 64-byte packets. For 24-byte
-packets one burst of seven still starts one cycle late (release 1.0: four of seven, up to two cycles). There the
-wrap-up waits for ``transfer_busy``. The unspent commit of the burst before is returned to the queue state only in a
-cycle without a counter update of the walk, and 24-byte frames update the counters in every cycle of the burst, each
-update with a packet end. The walk cannot make room for it alone. Merging two updates would need two packet ends in
-one update, and holding a step back costs the same egress cycle. A fix needs a second counter path for the returned
-commit in the dequeue and the queue state, so the case stays a listed miss.
+The burst-gap sweep of link_race (lengths 1 to 70 bytes, grants of 29, 32, 33, 34 and 64 words in turn) gave these
+late starts:
 
-The isolated 20-word grants on 5-byte packets of the resume run still carry one frame each. Such a burst starts from
-an idle walk with a head whose next segment is not known, so the second packet's descriptor arrives five cycles after
-the start, after the burst's last step. Back-to-back 20-word grants of the same run carry 52 frames in 26 bursts
-(release 1.0: 39).
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Release 1.0
+     - First version of the change
+     - Release 1.1
+   * - T-CONT 0 alone
+     - 1 to 28, 66
+     - 17 to 21, 23, 24, 27
+     - 22 to 24
+   * - T-CONTs 0 and 1 alternating
+     - 1 to 28, 31, 33, 35
+     - 1 to 24, 29, 32, 34 to 36, 65 to 70
+     - 21, 24
+
+Each remaining length has one late burst, one cycle late. In every one of them the wrap-up waits two cycles for
+``transfer_busy`` and the next job starts with its underrun frames, one cycle after the burst's last beat. The
+unspent commit of the burst before is returned to the queue state only in a cycle without a counter update of the
+walk, and 24-byte frames update the counters in every cycle of the burst, each update with a packet end. The walk
+cannot make room for it alone. Merging two updates would need two packet ends in one update, and holding a step back
+costs the same egress cycle. A fix needs a second counter path for the returned commit in the dequeue and the queue
+state, so the case stays a listed miss. Which lengths it hits depends on where the bursts end, and keeping the
+chain behind a finished packet added 22 bytes to the first pass.
+
+Forty back-to-back 20-word grants on 5-byte packets (run short65) carry 98 data frames and 204 underrun frames
+(release 1.0 and the first version: 40 and 320). The hop bound of one frame per two cycles allows about 100. The
+isolated 20-word grants still carry one frame each (20 frames and 160 underrun frames in 20 grants). Such a burst
+starts from an idle walk with a head whose next segment is not known, so the second packet's descriptor arrives
+five cycles after the start, after the burst's last step.
 
 DBRu
 ----

@@ -244,10 +244,10 @@ index a2c9d45..374569f 100644
        end
        enq_idle <= ~|ingress_pending & ~packet_open & ~|append_valid & ~app_valid & ~|wr_valid & ~|link_valid
 diff --git a/rtl/uqm_walk.sv b/rtl/uqm_walk.sv
-index 9da2b31..0475391 100644
+index 9da2b31..d06b914 100644
 --- a/rtl/uqm_walk.sv
 +++ b/rtl/uqm_walk.sv
-@@ -239,11 +239,23 @@ module uqm_walk #(
+@@ -239,26 +239,51 @@ module uqm_walk #(
  
    // JOB START
    // The next job also starts in the cycle that ends the wrap-up, so that short bursts follow each other without
@@ -271,12 +271,18 @@ index 9da2b31..0475391 100644
 +  logic [2:0] open_lanes;
    logic start_reads;
 +  logic start_keep;                              // the start keeps the chain of the job before it
++  logic start_pop;                               // and takes its first entry from the head
    logic start_early;
    logic wrap_chain;                              // the old head waits for the chain at a packet end
++  logic chain_head_ready;                        // the chain front gives the next packet's head
    logic same_tcont;
-@@ -251,14 +263,22 @@ module uqm_walk #(
+   logic [9:0] start_packets;
  
-   assign wrap_chain = (head_kind == HEAD_PACKET_END) && !head_next_packet_ok;
+-  assign wrap_chain = (head_kind == HEAD_PACKET_END) && !head_next_packet_ok;
++  // The old head stops waiting once it is written, and also in the cycle that writes it from the tag or from
++  // the chain front, so the next T-CONT's head may then be shown at once.
++  assign wrap_chain = (head_kind == HEAD_PACKET_END) && !head_next_packet_ok && !head_written
++                      && !(tag_valid && (tag_parity == head_parity)) && !chain_head_ready;
    assign same_tcont = (job_tcont == job_tcont_q);
 -  assign start_early = (mode == WRAP) && wrap_done && (!wrap_chain || same_tcont)
 +  assign wrapping = (mode == WRAP) || (mode == FILL);
@@ -288,7 +294,7 @@ index 9da2b31..0475391 100644
 +  // has less than a beat in hand. This keeps bursts of 8 beats or more back to back while short packets hold
 +  // the walk at its reads. Such a start always follows a burst, so the first-beat rule for bursts without
 +  // contention is not touched.
-+  assign open_step = start && (mode == WRAP) && (lead < 16'd4) && (job_size >= 14'd32);
++  assign open_step = start && (mode == WRAP) && (lead < 16'd4) && (job_size >= 14'd29);
 +  assign open_two = (lead < 16'd2);
 +  assign open_lanes = !open_step ? 3'd0 : open_two ? 3'd4 : 3'd2;
    assign start_packets = hd_packets - 10'(dq_valid && dq_packet_dec && same_tcont);
@@ -299,7 +305,7 @@ index 9da2b31..0475391 100644
    assign walk_busy = (mode != IDLE);
    assign walk_tcont = job_tcont_q;
  
-@@ -281,6 +301,18 @@ module uqm_walk #(
+@@ -281,6 +306,22 @@ module uqm_walk #(
    assign start_seed_start = (start_seg_remain <= 12'd64);
    assign start_second_seg = start_cross ? hd_next : hd_seg;
  
@@ -312,23 +318,28 @@ index 9da2b31..0475391 100644
 +  logic chain_live;                              // reader_seg and the chain are still in the list of job_tcont_q
 +  logic reader_freed;
 +
-+  assign start_keep = start_reads && (mode != IDLE) && fetching && same_tcont && chain_live
-+                      && ((start_two && start_cross) ? (hd_next == reader_seg) : (hd_seg == reader_seg));
++  // A head at word 0 of chain entry 0 is the next packet that the old reader had not yet entered. The start
++  // reads it from the head and pops that entry, so the link and descriptor reads behind it go on.
++  assign start_pop = start_reads && (mode != IDLE) && fetching && same_tcont && reader_packet_read
++                     && (chain_count != 3'd0) && chain_start[0] && (hd_seg == chain_seg[0]) && (hd_offset == 4'd0);
++  assign start_keep = start_pop || (start_reads && (mode != IDLE) && fetching && same_tcont && chain_live
++                                    && ((start_two && start_cross) ? (hd_next == reader_seg) : (hd_seg == reader_seg)));
 +
    // READ POSITION
    logic        use_entry;                        // the read takes word 0 of chain entry 0
    logic        lead_enough;
-@@ -373,7 +405,8 @@ module uqm_walk #(
+@@ -373,16 +414,16 @@ module uqm_walk #(
  
    // CHAIN REQUESTS
    assign chain_result = link_result && link_chain[2];
 -  assign chain_wanted = (mode == PLAN) || ((mode != IDLE) && (head_kind == HEAD_PACKET_END) && !head_next_packet_ok);
-+  assign chain_wanted = (mode == PLAN) || ((mode != IDLE) && (head_kind == HEAD_PACKET_END) && !head_next_packet_ok)
-+                        || start_keep;
++  assign chain_wanted = (mode == PLAN) || ((mode != IDLE) && wrap_chain) || start_keep;
    assign result_start = link_rd_data[9];
-   assign chain_pop = read_word && (use_entry || (read_two && second_cross));
+-  assign chain_pop = read_word && (use_entry || (read_two && second_cross));
++  assign chain_pop = (read_word && (use_entry || (read_two && second_cross))) || start_pop;
    assign chain_count_after = chain_count + 3'(chain_result) - 3'(chain_pop);
-@@ -382,7 +415,7 @@ module uqm_walk #(
+ 
+   always_comb begin
      request_chain = 1'b0;
      request_desc = 1'b0;
      request_seg = front_seg;
@@ -337,7 +348,7 @@ index 9da2b31..0475391 100644
        request_seg = start_seed ? hd_next : hd_seg;
        request_chain = (request_seg != hd_tail);
        request_desc = start_seed && start_seed_start;
-@@ -390,6 +423,11 @@ module uqm_walk #(
+@@ -390,6 +431,11 @@ module uqm_walk #(
        request_seg = link_rd_data[8:0];
        request_desc = result_start && !desc_rd_follow;
        request_chain = (link_rd_data[8:0] != hd_tail) && (chain_count_after < 3'(CHAIN)) && !follow_keep;
@@ -349,7 +360,7 @@ index 9da2b31..0475391 100644
      end else if (fetching && !chain_pending && chain_wanted) begin
        request_chain = (front_seg != hd_tail) && (chain_count_after < 3'(CHAIN));
      end
-@@ -400,17 +438,18 @@ module uqm_walk #(
+@@ -400,17 +446,18 @@ module uqm_walk #(
    // the capture register holds. The read is asked for one cycle ahead and is dropped from the chain when that
    // segment turns out to be unwanted. It is also dropped when the segment was the tail in the previous cycle,
    // because the queue state may write its link in this one, and is then asked for again the usual way.
@@ -372,7 +383,7 @@ index 9da2b31..0475391 100644
    assign desc_follow_drop = desc_rd_follow && !desc_follow_keep;
  
    // The finisher's single read goes first; a chain read that loses is asked again in the next cycle.
-@@ -442,14 +481,14 @@ module uqm_walk #(
+@@ -442,14 +489,14 @@ module uqm_walk #(
        desc_rd_follow <= 1'b0;
      end else begin
        link_busy <= {link_busy[1], link_busy[0] && !follow_drop, (chain_granted || follow_request) && link_grant};
@@ -390,7 +401,7 @@ index 9da2b31..0475391 100644
          generation <= !generation;
        end
  
-@@ -459,19 +498,27 @@ module uqm_walk #(
+@@ -459,19 +506,27 @@ module uqm_walk #(
          reader_advance <= 1'b0;
          reader_packet_read <= 1'b0;
          reader_last_ok <= 1'b0;
@@ -425,7 +436,7 @@ index 9da2b31..0475391 100644
            end else if (hd_offset[3:2] == 2'd2) begin
              reader_advance <= 1'b1;
            end
-@@ -495,9 +542,14 @@ module uqm_walk #(
+@@ -495,9 +550,14 @@ module uqm_walk #(
            end
          end
  
@@ -441,7 +452,7 @@ index 9da2b31..0475391 100644
            for (int i = 0; i < CHAIN - 1; i++) begin
              chain_start[i] <= chain_start[i + 1];
              chain_desc_ok[i] <= chain_desc_ok[i + 1];
-@@ -532,8 +584,10 @@ module uqm_walk #(
+@@ -532,8 +592,10 @@ module uqm_walk #(
        reader_lane <= 2'd0;
        reader_remain <= hd_remain - start_bytes_first - 12'd16;
        reader_port_id <= hd_port_id;
@@ -454,7 +465,7 @@ index 9da2b31..0475391 100644
        if (!start_two) begin
          reader_remain <= hd_remain;
          reader_word <= hd_offset[3:2];
-@@ -562,6 +616,11 @@ module uqm_walk #(
+@@ -562,6 +624,11 @@ module uqm_walk #(
        end
        if (chain_pop) begin
          reader_last_seg <= reader_seg;
@@ -466,7 +477,7 @@ index 9da2b31..0475391 100644
          for (int i = 0; i < CHAIN - 1; i++) begin
            chain_seg[i] <= chain_seg[i + 1];
            chain_length[i] <= chain_length[i + 1];
-@@ -1030,7 +1089,21 @@ module uqm_walk #(
+@@ -1030,7 +1097,21 @@ module uqm_walk #(
  
    assign head_capture = (mode != IDLE) && (head_kind == HEAD_PACKET_END) && !head_next_packet_ok && tag_valid
                          && (tag_parity == head_parity) && !head_set;
@@ -489,7 +500,7 @@ index 9da2b31..0475391 100644
  
    always_comb begin
      logic [1:0]  planned;
-@@ -1071,7 +1144,7 @@ module uqm_walk #(
+@@ -1071,7 +1152,7 @@ module uqm_walk #(
        done_sent <= 1'b0;
      end else begin
        lead_base <= lead;
@@ -498,7 +509,7 @@ index 9da2b31..0475391 100644
        step_last_q <= step_last;
        carry <= step_last_q ? 2'd0 : carry + lanes_last[1:0];
        case (mode)
-@@ -1102,33 +1175,33 @@ module uqm_walk #(
+@@ -1102,33 +1183,33 @@ module uqm_walk #(
            end
          end
          default: begin
@@ -554,7 +565,27 @@ index 9da2b31..0475391 100644
  
        // next packet of a head left at a packet end
        if (head_capture) begin
-@@ -1250,10 +1323,10 @@ module uqm_walk #(
+@@ -1180,6 +1261,9 @@ module uqm_walk #(
+   // The head goes back to the queue state once the planner knows where the next burst of this T-CONT resumes.
+   // A burst that sent no data leaves the head as it was.
+ 
++  assign chain_head_ready = reader_packet_read && (chain_count != 3'd0) && chain_start[0]
++                            && (chain_desc_ok[0] || entry_desc_now);
++
+   assign head_done = head_written || !head_dirty || (head_kind == HEAD_EMPTY);
+ 
+   assign head_need_next = (head_kind == HEAD_ADVANCE)
+@@ -1240,8 +1324,7 @@ module uqm_walk #(
+           head_write_next = (chain_count > 3'd1) ? chain_seg[1] : chain_seg[0];
+           head_write_remain = entry_desc_now ? desc_rd_data[11:0] : chain_length[0];
+           head_write_port_id = entry_desc_now ? desc_rd_data[31:16] : chain_port_id[0];
+-          head_ready = reader_packet_read && (chain_count != 3'd0) && chain_start[0]
+-                       && (chain_desc_ok[0] || entry_desc_now);
++          head_ready = chain_head_ready;
+         end
+       end
+       default: begin
+@@ -1250,10 +1333,10 @@ module uqm_walk #(
      endcase
    end
  
@@ -568,7 +599,7 @@ index 9da2b31..0475391 100644
    assign job_unspent = commit_left;
    assign wrap_done = (done_sent || job_done) && (head_done || head_write || finish_handover)
                       && (!head_free_deferred || head_free_push || finish_handover);
-@@ -1320,13 +1393,16 @@ module uqm_walk #(
+@@ -1320,13 +1403,16 @@ module uqm_walk #(
      if (!rst_n) begin
        rl_valid <= 3'd0;
        rl_first <= 1'b0;
@@ -587,7 +618,7 @@ index 9da2b31..0475391 100644
        rl_last <= step_last;
        dq_valid <= update_valid;
      end
-@@ -1334,10 +1410,10 @@ module uqm_walk #(
+@@ -1334,10 +1420,10 @@ module uqm_walk #(
  
    always_ff @(posedge clk) begin
      for (int p = 0; p < 3; p++) begin
@@ -600,7 +631,7 @@ index 9da2b31..0475391 100644
        rl_bytes[p*2 +: 2] <= piece_bytes[p];
      end
      xg_pli <= header_pli;
-@@ -1350,6 +1426,27 @@ module uqm_walk #(
+@@ -1350,6 +1436,27 @@ module uqm_walk #(
      dq_packet_dec <= update_packet;
    end
  
@@ -628,7 +659,7 @@ index 9da2b31..0475391 100644
    // FREE QUEUE
  
    assign free_almost_full = (free_count > 3'd1);
-@@ -1393,6 +1490,7 @@ module uqm_walk #(
+@@ -1393,6 +1500,7 @@ module uqm_walk #(
    end
  
    // CHECKS
