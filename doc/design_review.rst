@@ -439,6 +439,97 @@ plan and the patch of release 1.1 carry every fix.
        *Yarmouth-UQM at its ports* now states.
      - oversize, one-beat packet then a long one at the admission limit; regs, threshold with one-beat packets
 
+A second review, of the plan as fixed for E1 to E8 and with the walk change rewritten (``start_pop``, underrun
+frames that open a burst, the wrap-up rules), found E9 to E20. Its E9 to E12 did not stand against the RTL, and the
+plan now shows each with its case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E9
+     - A burst cuts packet P of T-CONT 1, the T-CONT is disabled and flushed, and the flush frees the reader's
+       segment without clearing ``chain_live``. The segment returns as the head of a new packet of T-CONT 1, and the
+       next request keeps the stale chain.
+     - Serious
+     - None needed. A start keeps the chain only while the walk is busy with the same T-CONT, and the flush leaves
+       its wait state only when neither the walk nor the finisher is on that T-CONT, so the next start builds the
+       chain from the head. The plan states that the closure rests on that flush condition.
+     - flush, cut and flush at several offsets with the segments reused
+   * - E10
+     - A kept chain survives the end of BIST, which clears the queue state and initialises the free list.
+     - Serious
+     - None needed. BIST starts only with the datapath idle, and no request is taken during BIST or the free-list
+       initialisation, so the first start after it comes from an idle walk.
+     - bist
+   * - E11
+     - A burst cuts the tail packet, the walk asks for no link of the tail, a packet is appended while the walk is
+       idle, and the next request keeps the chain. Nothing asks for the tail's link and the walk waits for ever.
+     - Serious
+     - None needed. While planning, and in a keep cycle, the walk asks for the link of the chain front whenever the
+       front is not the tail (a register) and no chain read is pending, so the request comes in the cycle after
+       ``app_valid`` and the macro reads one cycle after the write.
+     - link_race, stale chain case; burst_gap
+   * - E12
+     - Free count 33, one-beat packets at t and t + 1, a 2,048-byte packet at t + 2: the test at t + 2 counts the
+       segment of the packet at t neither way and admits the long packet.
+     - Serious
+     - None needed. ``reserved`` drops at the edge that ends the accept cycle, when the beat leaves the output
+       register, so the long packet is tested against 31 and refused. The plan states the edge.
+     - oversize, admission at 33 and 32 free segments
+   * - E13
+     - With 17 to 24 bytes both ways, banks 0 and 1 are loaded exactly to one access per cycle, and the head word
+       read again at each burst start makes the bound unreachable. The Enqueue section said banks 1 to 3 see at
+       most one write in four cycles, which is false for two and three-beat packets.
+     - Minor
+     - 17 to 24 bytes both ways listed as a miss with its cause. The bank statement corrected.
+     - short65, 20, 24 and 28 bytes
+   * - E14
+     - The bounds for 25 to 28 and 29 to 32 bytes gave ranges where each range has one value, and lengths whose
+       frame is shorter than their ingress footprint were given shares that hold only while a backlog drains.
+     - Minor
+     - Tables rebuilt with the sustained values and the bench's windows stated.
+     - short65
+   * - E15
+     - Several measured figures had no cause (985 data beats for 16 bytes, the frames of ten 5-byte packets) or a
+       cause that the plan contradicts (the 24-byte late start, the isolated 5-byte grant).
+     - Minor
+     - Each cause given or corrected.
+     - short65, burst_gap
+   * - E16
+     - The threshold overshoot of 112 bytes holds only for one-beat packets: five of them and a 2,048-byte sixth are
+       all admitted on the stale flag.
+     - Minor
+     - The overshoot is stated in packets, the crossing packet and up to six more.
+     - regs, threshold with one-beat packets
+   * - E17
+     - A first frame of one lane is followed by its underrun frame, which would pass the end of a 3-word grant on a
+       resumed 4-byte fragment.
+     - Minor
+     - The RTL sends no underrun frame with less than 8 bytes of room. The plan now says so.
+     - fill
+   * - E18
+     - The scan table's counts came from another synthesis than release 1.0's stitching map.
+     - Minor
+     - Table redone against release 1.0's map and the patched synthesis.
+     - Chain check on the ECO database
+   * - E19
+     - An isolated 20-word grant on 5-byte packets carries one frame, and the plan gave no bound for it.
+     - Minor
+     - Bound of two frames derived and the gap listed as a miss: the next packet's descriptor arrives in cycle s + 5
+       of a burst whose last beat is planned by then.
+     - short65, 5-byte grants
+   * - E20
+     - The protocol models had not been run on the change.
+     - Minor
+     - ``pipeline_eco.m`` models the change (see Protocol models).
+     - make model
+
 Checked and found to close
 ==========================
 

@@ -127,13 +127,14 @@ it, so the dequeue never reads a word that is still in a staging queue. Without 
 
 The enqueue stalls (``in_ready`` low) when a staging queue is full, when the prefetch has no segment for a beat that
 starts one, when both link-queue entries wait, and when the append queue is full at a packet's last beat (see Enqueue
-change in Short packets). Every packet starts in bank 0 and its beats rotate through the banks, so banks 1 to 3 see at
-most one write every four cycles. The walk takes the words of a packet in order, one or two a cycle, so it reads those
-banks in at most two consecutive cycles, the second one only when a burst starts right behind another. A word staged
-in bank 1, 2 or 3 is therefore written within two cycles, before the next word for that bank arrives, and their
-staging queues hold at most one word. Bank 0 takes the first word of every packet and has no such bound. With probes
-on the banks (a diagnostic build, outside the bench), the twelve bench runs read bank 0 in up to four consecutive
-cycles and staged at most two words there and one in banks 1 to 3. The third and fourth entries were never used.
+change in Short packets). Every packet starts in bank 0 and its beats rotate through the banks. With packets of four
+beats or more, banks 1 to 3 see at most one write every four cycles. Shorter packets write them more often: with
+two-beat packets back to back bank 1 takes a write every other cycle, and with three-beat packets banks 1 and 2 take
+one every third cycle. Bank 0 takes the first word of every packet and has no such bound. A staged word waits while
+the walk reads its bank, and each staging queue holds at most four words (``outstanding``), so a read-heavy bank
+stalls the ingress instead of losing a word. In release 1.0, with probes on the banks (a diagnostic build, outside
+the bench), the twelve bench runs read bank 0 in up to four consecutive cycles and staged at most two words there and
+one in banks 1 to 3.
 
 In release 1.0 packets of one beat move in about every other cycle. Each takes two writes of the link memory's write
 port, its end flag and the tail link of its append, and the port takes one write per cycle. The two-entry append
@@ -298,8 +299,11 @@ The frame and fill rules are given in *Yarmouth-UQM at its ports*, section Burst
 * data frames come first and carry at most the commit, and a fragment that does not end its packet is a multiple of
   4 bytes, so every resume offset is a multiple of 4
 * an 8-byte underrun frame is inserted when the walk has no word ready and the egress would otherwise run dry, and its
-  8 bytes are counted against the room before the next frame's length is fixed. A first frame of one lane is
-  followed by its underrun frame in the same step, never preceded by it
+  8 bytes are counted against the room before the next frame's length is fixed. A burst's first frame of one lane
+  is never preceded by one. In its own step it is followed by an underrun frame when at least 8 bytes of room remain
+  behind it and either exactly 8 remain or the walk leads the egress by less than 5 lanes, by the short idle when 4
+  bytes remain, and by nothing when it fills the room. A 3-word grant on a resumed 4-byte fragment is such a frame
+  of 12 bytes
 * the room left after the data is closed by a short idle of 4 bytes or by idle frames, with PLI at most 16,380
 * the unspent commit of a burst passes to the next waiting requests of the T-CONT.
 
@@ -421,7 +425,11 @@ one beat per cycle, a one-segment packet of b beats gives banks 0 to b - 1 each 
 One-beat packets would need 1.5 accesses per cycle in bank 0, so writes and reads there share 1000, and with the reads
 at their hop bound of 500 the ingress gets 500. From 17 bytes the sum fits in one access per cycle.
 
-.. list-table:: Bounds per 1,000 cycles by length, a beat offered every cycle
+Sustained over a long window, the egress can carry no more than arrives. Where a frame is shorter than the ingress
+footprint of its packet (8 + c < 16 b), the share both ways is therefore (8 + c) / (16 b) and the reads are 1000,
+below the egress bound. The table gives the sustained figures both ways.
+
+.. list-table:: Bounds per 1,000 cycles by length, a beat offered every cycle, sustained
    :header-rows: 1
 
    * - Length (bytes)
@@ -430,6 +438,7 @@ at their hop bound of 500 the ingress gets 500. From 17 bytes the sum fits in on
      - Reads alone
      - Ingress both ways
      - Share both ways
+     - Reads both ways
      - Busiest bank, both ways
    * - 1 to 4
      - 500
@@ -437,8 +446,10 @@ at their hop bound of 500 the ingress gets 500. From 17 bytes the sum fits in on
      - 500
      - 500
      - 375
+     - 500
      - 1.0
    * - 5 to 8
+     - 500
      - 500
      - 500
      - 500
@@ -451,6 +462,7 @@ at their hop bound of 500 the ingress gets 500. From 17 bytes the sum fits in on
      - 500
      - 500
      - 625
+     - 500
      - 1.0
    * - 13 to 16
      - 500
@@ -458,6 +470,7 @@ at their hop bound of 500 the ingress gets 500. From 17 bytes the sum fits in on
      - 500
      - 500
      - 750
+     - 500
      - 1.0
    * - 17 to 20
      - 500
@@ -465,6 +478,7 @@ at their hop bound of 500 the ingress gets 500. From 17 bytes the sum fits in on
      - 1000
      - 1000
      - 875
+     - 1000
      - 1.0
    * - 21 to 24
      - 500
@@ -472,51 +486,96 @@ at their hop bound of 500 the ingress gets 500. From 17 bytes the sum fits in on
      - 1000
      - 1000
      - 1000
+     - 1000
      - 1.0
    * - 25 to 28
-     - 444 to 500
+     - 444
      - 1000
-     - 889 to 1000
+     - 889
      - 1000
      - 1000
-     - 0.94 to 1.0
+     - 889
+     - 0.94
    * - 29 to 32
-     - 400 to 444
+     - 400
      - 1000
-     - 800 to 889
-     - 1000
-     - 1000
-     - 0.9 to 0.94
-   * - 33 to 48
-     - 286 to 364
-     - 1000
-     - 857 to 1091
+     - 800
      - 1000
      - 1000
-     - 0.62 to 0.7
-   * - 49 to 64
-     - 222 to 267
+     - 800
+     - 0.90
+   * - 33 to 36
+     - 364
      - 1000
-     - 889 to 1067
+     - 1091
+     - 1000
+     - 917
+     - 1000
+     - 0.67
+   * - 37 to 40
+     - 333
      - 1000
      - 1000
-     - 0.47 to 0.52
+     - 1000
+     - 1000
+     - 1000
+     - 0.67
+   * - 41 to 48
+     - 308 to 286
+     - 1000
+     - 923 to 857
+     - 1000
+     - 1000
+     - 923 to 857
+     - 0.64 to 0.62
+   * - 49 to 52
+     - 267
+     - 1000
+     - 1067
+     - 1000
+     - 938
+     - 1000
+     - 0.50
+   * - 53 to 56
+     - 250
+     - 1000
+     - 1000
+     - 1000
+     - 1000
+     - 1000
+     - 0.50
+   * - 57 to 64
+     - 235 to 222
+     - 1000
+     - 941 to 889
+     - 1000
+     - 1000
+     - 941 to 889
+     - 0.49 to 0.47
    * - 65
      - 211
      - 1000
      - 1053
      - 1000
+     - 950
      - 1000
-     - 0.82 (bank 0)
+     - 0.80 (bank 0)
 
-The ranges give the figure at each end of the range. From 25 bytes the egress port is the limit, and a range's first
-lengths carry the higher frame and read rates. Lengths of 17 to 24 bytes load banks 0 and 1 fully when both directions
-run at their bounds, so any cycle lost in those banks costs throughput. Lengths of 17 to 20 bytes reach 1000 at the
-ingress but only 875 at the egress, because the hop holds them to one frame per two cycles.
+Every length within a row has the same c, except in the rows 41 to 48 and 57 to 64, which give the figures at both
+ends. From 25 bytes the egress port is the limit. The busiest bank is bank 0 for one-beat packets and for 65 bytes,
+and banks 0 to b - 1 equally otherwise. Lengths of 17 to 24 bytes load banks 0 and 1 fully when both directions run
+at their bounds, and lengths of 17 to 20 bytes reach only 875 at the egress, because the hop holds them to one frame
+per two cycles.
+
+The bench measures both ways over a window of 1,000 cycles (2,000 for 65 bytes) that opens 200 cycles after the
+grants and the ingress start, behind a backlog of 200 packets (150 for 65 bytes). While the backlog lasts the egress
+can run at its own bound, so the window can show up to the egress-alone figures. For 65 bytes the bench measured
+1054 reads both ways, against 1000 sustained. The egress alone is measured over 320 cycles of back-to-back grants on
+a backlog.
 
 The bench's lengths fall in this table as follows.
 
-.. list-table:: Bounds of the bench's lengths per 1,000 cycles, one T-CONT backlogged, grants back to back
+.. list-table:: Bounds of the bench's lengths per 1,000 cycles, one T-CONT, grants back to back, sustained
    :header-rows: 1
 
    * - Length
@@ -533,13 +592,34 @@ The bench's lengths fall in this table as follows.
      - 500, 750, 500
      - 500, 750, 500
      - bank 0, 1.0
+   * - 20 bytes
+     - 2, 1
+     - 28
+     - 1000
+     - 500, 875, 1000
+     - 1000, 875, 1000
+     - banks 0 and 1, 1.0
+   * - 24 bytes
+     - 2, 1
+     - 32
+     - 1000
+     - 500, 1000, 1000
+     - 1000, 1000, 1000
+     - banks 0 and 1, 1.0
+   * - 28 bytes
+     - 2, 1
+     - 36
+     - 1000
+     - 444, 1000, 889
+     - 1000, 1000, 889
+     - banks 0 and 1, 0.94
    * - 32 bytes
      - 2, 1
      - 40
      - 1000
      - 400, 1000, 800
      - 1000, 1000, 800
-     - banks 0 and 1, 0.9
+     - banks 0 and 1, 0.90
    * - 48 bytes
      - 3, 1
      - 56
@@ -559,19 +639,27 @@ The bench's lengths fall in this table as follows.
      - 76
      - 1000
      - 211, 1000, 1053
-     - 1000, 1000, 1053
-     - bank 0, 0.82
+     - 1000, 950, 1000
+     - bank 0, 0.80
 
 The measured shares lie a little below these, because of the fill. Where a bound is below 1000 it is the target of
 release 1.1, and the gap to the requirement stays a listed miss with this derivation as its cause: one-beat packets
-(1 to 16 bytes) both ways, and the egress share of packets up to 20 bytes.
+(1 to 16 bytes) both ways, and the egress share of packets up to 20 bytes. A sustained share below 1000 at 33 to 36,
+49 to 52 and 65 bytes is no miss, because the reads there are one word per cycle and the egress carries every byte
+that arrives.
+
+Lengths of 17 to 24 bytes are listed as a miss both ways as well. Banks 0 and 1 carry exactly one access per cycle
+at the bounds' rates, and every burst reads one word again that the burst before had read ahead, usually the first
+word of a packet, which lies in bank 0 (see Results). That costs one bank-0 cycle per burst, about 16 per 1,000 cycles with the bench's 256-word grants, so 1000 both ways
+cannot be reached. The measured figures are in Results.
 
 A 5-byte packet leaves as one 16-byte frame. A 20-word grant (80 bytes, 5 beats) at one frame per two cycles carries
 2 or 3 frames, that is 10 or 15 payload bytes and 12.5 on average. With ten such packets queued, the first request
 commits all 50 bytes, because its limit is 4 S - 8 = 72 bytes, and the requests behind it in the FIFO commit nothing.
-The first burst leaves 35 or 40 bytes unspent, which pass to the next waiting request of the T-CONT, and so on, so
-that back-to-back grants carry the 50 bytes in about four bursts. Unspent bytes that find no waiting request go back
-to the queue state and are committed again by the next request.
+The unspent bytes of each burst pass to the next waiting request of the T-CONT. The first burst starts from an idle
+walk and carries one frame (see Results), and the bursts behind it carry 2 or 3, so back-to-back grants carry the
+50 bytes in five bursts. The bench measured 1, 2, 3, 2 and 2 frames. Unspent bytes that find no waiting request go
+back to the queue state and are committed again by the next request.
 
 Enqueue change
 ~~~~~~~~~~~~~~
@@ -604,56 +692,80 @@ c + 3 and asks for its link in c + 4, and the dequeue registers that address, wh
 c + 5. The read comes four cycles after the write. A head cut into its last segment follows the same timing. Release
 1.0 had the same stages, so it had no such race either.
 
-**Admission of packets in consecutive cycles.** One-beat packets can reach the SOP test in every cycle. The test at
-t + 1 counts the segment of the packet admitted at t exactly once. That packet's beat is still in the ingress output
-register, and ``free_ready`` subtracts a segment-starting beat found there. Its segment is then taken from the
-prefetch, whose count (``reserved``, part of ``enq_spare``) drops one cycle later, and the free count drops with the
-pop that refills the prefetch in the same edge that raises ``reserved``. In the case of a free count at the limit, a
-one-beat packet at t and a 2,048-byte packet at t + 1, the long packet is admitted only if 32 segments remain besides
-the short packet's, so it cannot run short of segments.
+**Admission of packets in consecutive cycles.** One-beat packets can reach the SOP test in every cycle. The test
+compares the free count plus ``enq_spare`` with 32, less one for a segment-starting beat in the ingress output
+register. The enqueue takes that beat's segment in the cycle in which it accepts the beat, and ``reserved`` (or the
+spare count of the segment list) drops at the clock edge that ends that cycle, the same edge at which the beat leaves
+the output register. A pop that refills the prefetch lowers the free count and raises ``reserved`` at one edge as
+well. Every test therefore counts each taken segment exactly once. Take a free count plus ``enq_spare`` of 33 and
+one-beat packets A and B tested at t and t + 1, then a 2,048-byte packet C at t + 2.
+
+* At t, A is admitted against 33.
+* At t + 1, A is in the output register and B is admitted against 33 - 1 = 32. A is accepted in this cycle, or B
+  could not move to the output register at its end.
+* At t + 2, ``reserved`` has dropped for A and B is in the output register, so C is tested against 32 - 1 = 31 and
+  refused.
 
 The threshold flag lags further. A one-beat packet admitted in cycle a is appended in a + 5 at the earliest and seen
 by the flag in a + 7. While it waits for its word, at most two packets stand behind it in the append queue and one in
-the output register, and once it leaves, three more SOP tests pass before the flag changes. With one-beat packets a
-T-CONT can therefore pass its threshold by the packet that crosses it and six more, up to 112 bytes. This replaces the
-bound of two packets stated at the ports, which held while one-beat packets moved every other cycle.
+the output register, and once it leaves, three more SOP tests pass before the flag changes. A T-CONT can therefore
+pass its threshold by the packet that crosses it and up to six more packets. Only the SOP beat is tested, so the
+last of them can have any length, while a longer packet earlier in the row holds the later SOP beats back until the
+flag has changed. Five one-beat packets and a 2,048-byte sixth are all admitted on the stale flag, up to 2,128 bytes
+over the crossing packet. This replaces the bound of two packets stated at the ports, which held while one-beat
+packets moved every other cycle. The checker rule at the ports still holds, because the five short packets count in
+its recent payload P.
 
-**Flops.** Every register is kept by synthesis, so the scan groups grow by the bits that the RTL adds. Counted from
-the declarations, and confirmed by synthesis of the whole block (76 more registers), the enqueue gains 74
-flops (one prefetch entry of 10 bits and one append entry of 66 bits, less 2 bits of link data) and the walk gains 2
-(``opened`` and ``chain_live``). The scan check keeps every chain within 5% of the mean length.
+**Flops.** Every register is kept by synthesis, so the scan groups grow by the bits that the RTL adds. The enqueue
+gains 74 flops (one prefetch entry of 10 bits and one append entry of 66 bits, less 2 bits of link data) and the walk
+gains 2 (``opened`` and ``chain_live``). Synthesis of the whole block with the project's script confirms this: 9,819
+registers against 9,743 for release 1.0, of which 4 (reset synchronizer and sequencer) belong to no group. The
+release 1.0 counts below are those of its stitching map, which differ from the synthesis of 07:50 in the Scan section
+by two flops in group 0. The scan check keeps every chain within 5% of the mean length.
 
-.. list-table:: Scan groups with release 1.1, 32 chains, mean 306.7 (304.3 before)
+.. list-table:: Scan groups with release 1.1, 32 chains
    :header-rows: 1
 
    * - Group
-     - Flops
+     - Flops, release 1.0
+     - Flops, release 1.1
      - Chains
      - Chain lengths
      - From the mean
    * - 0 (walk)
+     - 4,609
      - 4,611
      - 15
      - 307 to 308
-     - +0.4%
+     - +0.1% to +0.4%
    * - 1
+     - 2,740
      - 2,740
      - 9
      - 304 to 305
-     - -0.6%
+     - -0.9% to -0.6%
    * - 2 (ingress and enqueue)
+     - 1,486
      - 1,560
      - 5
      - 312
      - +1.7%
    * - 3
      - 904
+     - 904
      - 3
      - 301 to 302
-     - -1.8%
+     - -1.9% to -1.5%
+   * - All
+     - 9,739 (mean 304.3)
+     - 9,815 (mean 306.7)
+     - 32
+     -
+     -
 
-Group 2 would pass +5% at about 133 added flops. A four-entry append queue with a six-segment prefetch (150 flops)
-would exceed that, and the pop term in ``append_ok`` gives three entries the same rates.
+Group 2 now passes +5% at about 60 more flops, because x flops added there lengthen its chains by x / 5 and the
+mean by only x / 32. A four-entry append queue with a six-segment prefetch (150 flops against release 1.0) would exceed
+that, and the pop term in ``append_ok`` gives three entries the same rates.
 
 Walk change
 ~~~~~~~~~~~
@@ -683,6 +795,27 @@ Walk change
   longer busy with that T-CONT, so an append to an empty T-CONT always finds the flag low or a new start ahead of it.
   In the case above the flag drops when segment 40 is freed and again at the zero-commit start, and Q's burst reads
   the link of 40 from the head.
+* **No kept chain across a flush or BIST.** A start keeps the chain only while the walk is busy with the same T-CONT,
+  that is over the wrap-up or in the last fill step of a job of that T-CONT. The flush leaves its wait state only
+  when the walk is not busy with the flushed T-CONT (``walk_busy``, ``walk_tcont``) and the finisher does not hold
+  it, so the walk is then idle, and its next start rebuilds the chain from the head, or busy with another T-CONT.
+  Take T-CONT 1 with P (48 bytes, segment 40) and one-segment packets in 41 to 72, and an 8-word grant that cuts P
+  after 24 bytes (``reader_seg`` 40, ``chain_live`` high). A flush of T-CONT 1 frees 40, 41 and the rest, and 40,
+  41 and 42 come back for Q of T-CONT 1, a packet of T-CONT 2 and R of T-CONT 1. The next request of T-CONT 1
+  starts from an idle walk or behind a job of T-CONT 2, reads the link of 40 from the head and finds 42. BIST starts
+  only with the datapath idle (``dq_idle`` covers the walk and the finisher), and the allocation port takes no
+  request while BIST runs or the free list initialises, so the first start after BIST also comes from an idle walk.
+  ``chain_live`` therefore needs no clear from either.
+* **Reader on a skipped tail.** The walk never asks for the link of its T-CONT's tail, so a kept chain can be empty
+  with the reader on a segment whose link it skipped. The walk asks for the link of the chain front (``front_seg``,
+  the reader's segment when the chain is empty) in every planning cycle and in the keep cycle in which no chain read
+  is pending and ``front_seg`` differs from ``hd_tail``. ``hd_tail`` is the queue state's register, which takes the
+  new tail at the edge that ends the ``app_valid`` cycle c, and the tail-link write follows in c + 1. The skipped
+  link is asked for in c + 1 at the earliest, never in the ``app_valid`` cycle, and the macro reads it at the end of
+  c + 2, one cycle after the write. Take T-CONT 1 with only P (48 bytes, segment 40, the tail), cut after 24 bytes
+  by an 8-word grant, then Q appended in segment 41 while a 32-word grant starts over the first one's wrap-up and
+  keeps the chain. Its steps ask for the link of 40 once ``hd_tail`` shows 41, and the reader takes Q from the
+  result. A start from an idle walk reads the link of the head, as in release 1.0.
 * **Descriptors for every chain entry.** A link result that enters the chain during the fill or the wrap-up, when
   the chain is not wanted, now gets its descriptor read too, because a kept chain must not hold a packet start
   without one. Without it the first prototype waited for ever in the wrap-up of the burst_gap run.
@@ -831,6 +964,54 @@ with 516 reads and 484 writes, while the bench counts 500 words read. The 16 ext
 has no room for, and the next burst's first read takes that word again from the head. Keeping the word across the
 burst boundary would need a 128-bit register and another source for the realigner, so the case stays a listed miss.
 
+The egress carries bytes of a data frame in 985 of 1,000 beats with 16-byte packets. The other 15 are the last beat
+of each burst (15 bursts in the window). The first step of a burst plans its first frame with the lead at 0, so the
+next step adds two underrun frames instead of one, which shifts the pattern of one 24-byte frame and one underrun
+frame per two cycles by 8 bytes. The burst then ends with 16 bytes of room, which no 24-byte frame fits, and they
+leave as two underrun frames. No burst in that window opened with underrun frames.
+
+The bench version that adds 20, 24 and 28 bytes to run short65 measured these figures on the same RTL, per 1,000
+cycles (egress alone over 320 cycles, both ways over the window given in Bounds):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Length
+     - Share alone
+     - Reads alone
+     - Ingress both ways
+     - Share both ways
+     - Reads both ways
+     - Bound (share, reads)
+   * - 20 bytes
+     - 696
+     - 796
+     - 1000
+     - 696
+     - 799
+     - 875, 1000
+   * - 24 bytes
+     - 978
+     - 975
+     - 1000
+     - 976
+     - 970
+     - 1000, 1000
+   * - 28 bytes
+     - 998
+     - 893
+     - 1000
+     - 999
+     - 892
+     - 1000, 889
+
+At 20 bytes the walk reads 0.4 packets per cycle against the hop bound of 0.5, which fits two data frames and three
+underrun frames in every five cycles (share 700). A 28-byte frame leaves 4 bytes of each two-cycle egress slot
+empty, and an underrun frame needs 8, so the bound needs one underrun frame per two data frames. The walk plans
+underrun frames from the lead alone and inserts more. This was not traced cycle by cycle and stays a listed miss. At
+24 bytes the shortfall is about one word per burst, as with 16 bytes. The ingress holds 1000 in both cases, because
+the egress falls short first.
+
 The burst-gap sweep of link_race (lengths 1 to 70 bytes, grants of 29, 32, 33, 34 and 64 words in turn) gave these
 late starts:
 
@@ -853,17 +1034,28 @@ late starts:
 Each remaining length has one late burst, one cycle late. In every one of them the wrap-up waits two cycles for
 ``transfer_busy`` and the next job starts with its underrun frames, one cycle after the burst's last beat. The
 unspent commit of the burst before is returned to the queue state only in a cycle without a counter update of the
-walk, and 24-byte frames update the counters in every cycle of the burst, each update with a packet end. The walk
-cannot make room for it alone. Merging two updates would need two packet ends in one update, and holding a step back
-costs the same egress cycle. A fix needs a second counter path for the returned commit in the dequeue and the queue
+walk. A frame of 17 to 24 bytes spans two steps and makes two updates, its bytes in the step that opens it and its
+packet count in the step that ends it, so at the hop bound of one frame per two cycles the walk updates the counters
+in every cycle of the burst. The walk cannot make room for the return alone. Merging the two updates of a frame would
+need its bytes and its packet end in one step, which the two-cycle hop does not allow, and holding a step back costs
+the same egress cycle. A fix needs a second counter path for the returned commit in the dequeue and the queue
 state, so the case stays a listed miss. Which lengths it hits depends on where the bursts end, and keeping the
 chain behind a finished packet added 22 bytes to the first pass.
 
 Forty back-to-back 20-word grants on 5-byte packets (run short65) carry 98 data frames and 204 underrun frames
-(release 1.0 and the first version: 40 and 320). The hop bound of one frame per two cycles allows about 100. The
-isolated 20-word grants still carry one frame each (20 frames and 160 underrun frames in 20 grants). Such a burst
-starts from an idle walk with a head whose next segment is not known, so the second packet's descriptor arrives
-five cycles after the start, after the burst's last step.
+(release 1.0 and the first version: 40 and 320). The hop bound of one frame per two cycles allows about 100. Each
+burst starts in the cycle after the last step of the one before, keeps the chain and plans its first frame in the
+step after the start, and it carries 2 or 3 frames as the two-cycle hop falls against its five steps.
+
+The isolated 20-word grants still carry one frame each (20 frames and 160 underrun frames in 20 grants), which is
+listed as a miss. Such a burst starts from an idle walk in cycle s. The head was written back by the burst before
+while the chain held only the head's segment, so its next segment is not known. The start asks for the link of the
+head's segment, which returns in s + 3, and the descriptor read that follows it returns in s + 5. The five beats of
+the burst must all be planned by s + 5, and a word read in s + 5 is planned in s + 6, so the second packet
+misses the burst. The walk plans the first frame in s + 1 and fills the rest with underrun frames, three at a time
+while the lead is 0. A head written back with its next segment would let the start ask for that segment's
+descriptor at once (back in s + 3), so two frames is the bound of an isolated grant, and three would need a second
+descriptor by s + 4.
 
 DBRu
 ----
