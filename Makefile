@@ -66,7 +66,7 @@ define pnr_stage
 endef
 
 .PHONY: bench model synth floorplan power place timing route_trial early ci check check_plan check_plan_bad images flow clean_flow \
-	release release_signoff bench_misses eco_sources FORCE
+	release release_signoff bench_misses eco_sources eco_bench eco_bench_misses FORCE
 
 flow: place timing check equiv
 
@@ -221,6 +221,34 @@ $(ECO_SRC)/patched: $(RTL_FILES) $(wildcard tb/*) $(ECO_PATCHES)
 
 eco_sources: $(ECO_SRC)/patched
 
+# ECO BENCH
+# The patched bench on the patched RTL, with coverage and mutants, under the ECO's sign-off configuration.
+eco_bench: $(ECO_SRC)/patched
+	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(TOP)_eco_bench \
+		-j $(THREADS)
+
+# The patched bench keeps two runs outside the configured twelve as listed misses: the burst-gap sweep and the
+# return of the unspent commit. The target fails while either still fails, and says which.
+ECO_MISSES := $(ECO)/bench_misses
+ECO_MISS_RUNS := burst_gap unspent_return
+eco_bench_misses: $(ECO_SRC)/patched
+	$(call need,SIM_RUN)
+	@mkdir -p $(ECO_MISSES)
+	@printf '%s\n' +define+FUNCTIONAL $(ECO_RTL_FILES) $(foreach model,$(CELL_MODELS) $(MACRO_MODELS),"-v $(model)") \
+	    $(addprefix $(ECO_SRC)/,$(shell cat tb/files.f)) > $(ECO_MISSES)/files.f
+	@status=0; for run in $(ECO_MISS_RUNS); do \
+	    echo "$(ECO_MISSES)/$$run.log"; \
+	    $(call SIM_RUN,uqm_tb,$(ECO_MISSES)/files.f) +test=$$run > $(ECO_MISSES)/$$run.log 2>&1; \
+	    grep -E '^(ERROR|burst gaps|BENCH)' $(ECO_MISSES)/$$run.log | head -20 | sed 's/^/  /'; \
+	    if grep -q '^BENCH PASS' $(ECO_MISSES)/$$run.log && ! grep -q '^BENCH FAIL' $(ECO_MISSES)/$$run.log; then \
+	        echo "eco_bench_misses: $$run passed, so the miss no longer reproduces"; \
+	    elif grep -q '^BENCH FAIL' $(ECO_MISSES)/$$run.log && ! grep -q 'unknown test' $(ECO_MISSES)/$$run.log; then \
+	        echo "MISS $$run reproduced"; status=1; \
+	    else \
+	        echo "eco_bench_misses: $$run did not complete"; status=1; \
+	    fi; \
+	done; exit $$status
+
 # Protocol models, outside CI.
 model:
 	$(MAKE) -C model
@@ -228,7 +256,7 @@ model:
 # CI
 # Two steps run side by side, so that CI stays within 8 threads. -k lets every step that does not depend on a failed
 # one still run, so that one landing shows all its faults.
-CI_STEPS := bench place timing check equiv equiv_bad early
+CI_STEPS := bench eco_bench place timing check equiv equiv_bad early
 ci:
 	$(MAKE) -k -j 2 $(CI_STEPS)
 

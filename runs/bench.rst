@@ -335,3 +335,335 @@ Weaknesses seen
   it sends 5 of its 50 committed bytes (resume run, requests 54 to 73). The specification allows underrun frames
   anywhere in the data part, so the bench accepts it, but the egress wastes most of such a grant.
 - One-beat packets back to back: see Short packets above. The interface specification now states the rates.
+
+Bench of the functional ECO
+---------------------------
+
+The ECO of ``uqm_enqueue`` and ``uqm_walk`` comes with a bench change, kept as ``eco/tb.patch`` and applied to a copy
+of ``tb/`` beside the RTL patch. The configured runs are still the twelve of release 1.0, and all twelve pass on the
+ECO's RTL. Two runs stay outside them as listed misses: burst_gap, the sweep of burst gaps over every length, and
+unspent_return. link_race runs the sweep as well when given ``+gaps=1``, so the sweep can join the configured runs
+once it passes. The design review cases of the ECO (*Yarmouth-UQM design review*, E1 to E8) are folded into the
+existing runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 15 75
+
+   * - Case
+     - Run
+     - What the run does
+   * - E1
+     - link_race
+     - T-CONT 1's only packet P (16 bytes) leaves in grant A and frees its segment s. Packet Q (80 bytes) of T-CONT 1
+       lands in s, and request R, right behind, must send Q with its own length and port ID. Q arrives during the
+       fill of a zero-commit request Z behind A, or during the long fill of A itself. T-CONT 2 holds the buffer at
+       the admission limit and is never granted, and a flush of T-CONT 4 returns segments meanwhile, so that s comes
+       round to the front of the free list during the fill. Q's place in a stream of one-beat packets is swept over
+       26 steps in each variant
+   * - E2
+     - flush
+     - T-CONT 5 holds one packet (48 bytes, or 100 bytes with a head cut into its last segment) and a 304-byte packet
+       arrives. The T-CONT is disabled once that packet has started and the flush command lands 4 cycles before to 4
+       cycles after its last beat. Every step must end the flush and leave ``FREE_COUNT`` at 512
+   * - E5
+     - fill
+     - Back-to-back grants of T-CONT 0 with three requests waiting, on 120-byte packets with grants of 32 words (no
+       fill), 34 words (one fill step) and 35 to 50 words (the last fill step ending at every lane), and on 5-byte
+       packets, whose unspent commit is passed on while the next burst starts. Every burst must follow the previous
+       one without a gap
+   * - E6
+     - short65
+     - Exactly ten 5-byte packets and twelve back-to-back 20-word grants, with the frames and bytes of each grant
+   * - E7
+     - short65
+     - The three windows of short65 also at 20, 24 and 28 bytes
+   * - E8
+     - oversize, regs
+     - With 33 free segments, a one-beat packet and a 2,048-byte packet reach the SOP test in consecutive cycles, and
+       both must be queued. With 32 the long one must be dropped. In regs, one-beat packets in every cycle meet
+       thresholds of 1,000 to 1,015 bytes, and queued bytes must stay at or below the threshold - 1 + 112
+   * - Link queue
+     - link_race
+     - A burst reads one-beat packets of T-CONT 0 from bank 0 and runs out of data, while four one-beat packets of
+       T-CONT 1 (not empty) are followed at once by a packet of 192 to 256 bytes. The start is swept over 80 cycles
+       from the request. The case aims at the second entry of the enqueue's link queue
+
+The short65 windows at 20, 24 and 28 bytes have no floor of their own, but the gap rule between bursts still holds in
+them. Their figures are named like the others (``short65_bytes20_enqueue_permille`` and so on). E6 adds three
+figures and E8 one:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Definition
+   * - ``five_byte_ten_bytes``
+     - Payload bytes sent by the twelve grants. Must be 50
+   * - ``five_byte_ten_carrying_grants``
+     - Grants of the twelve that carried data
+   * - ``five_byte_ten_committed_after``
+     - Committed bytes of the T-CONT once the grants have ended. Must be 0
+   * - ``threshold_overshoot_bytes``
+     - Largest amount by which queued bytes passed the threshold in the one-beat threshold case of regs
+
+Short-packet figures
+~~~~~~~~~~~~~~~~~~~~
+
+short65 takes packets of 16, 32, 48, 64 and 65 bytes for T-CONT 0, and now 20, 24 and 28 bytes, one length at a time,
+in three windows. A ``permille`` figure is a count per 1,000 cycles of its window. The prefix names the length,
+``short65_beats1_`` to ``short65_beats4_`` for 16 to 64 bytes, ``short65_bytes20_`` to ``short65_bytes28_`` for 20 to
+28 bytes and ``short65_`` for 65 bytes, so the sign-off figure is ``bench_short65_beats1_enqueue_permille`` and so on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Figure
+     - Definition
+   * - ``enqueue_alone_permille``
+     - Ingress beats accepted in a 160-cycle window while a backlog (400 packets, 300 at 28 bytes, 250 at 32 bytes,
+       200 at 48 and 64 bytes, 150 at 65 bytes) is offered back to back and no grant runs
+   * - ``dequeue_alone_permille``
+     - Egress beats that carry bytes of a data frame, in a 320-cycle window that opens 32 cycles after the first of
+       the back-to-back grants of 256 words (three outstanding) on that backlog. Nothing arrives, and the run fails if
+       the backlog runs dry before the last granted burst
+   * - ``data_share_alone_permille``
+     - Bytes of data frames (header, payload and padding) per 16,000 egress bytes, same window
+   * - ``read_alone_permille``
+     - Buffer words that the payload of the data frames touches, same window. The ports do not show bank reads, so
+       they are derived from the frames
+   * - ``enqueue_permille``
+     - Ingress beats accepted with a beat offered in every cycle and grants of 256 words back to back, in a window of
+       1,000 cycles (2,000 for 65 bytes) after a backlog of 200 packets (150 for 65 bytes)
+   * - ``dequeue_permille``, ``data_share_permille``, ``read_permille``
+     - As the egress figures above, in the window of ``enqueue_permille``
+   * - ``five_byte_alone_data_frames``, ``five_byte_alone_underrun_frames``
+     - Data frames and 8-byte idle frames in twenty isolated 20-word grants to a T-CONT that holds ten 5-byte packets
+       or more
+   * - ``five_byte_data_frames``, ``five_byte_underrun_frames``
+     - The same in forty back-to-back 20-word grants (three outstanding), with at least ten packets left at the end
+
+A 20-word grant has room for five 16-byte frames of 5-byte packets, and its commit (50 bytes) never limits them. Every
+8-byte idle frame in these grants therefore stands where data could have gone. The figures give the frames of all
+twenty or forty grants, not an average.
+
+The run fails below these floors, which release 1.0 meets. Every other short-packet figure is only recorded, and its
+goal belongs in the sign-off configuration of the ECO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Length
+     - ``enqueue_alone``
+     - ``enqueue``
+     - ``dequeue`` and ``dequeue_alone``
+     - ``data_share`` and ``data_share_alone``
+   * - 16, 20, 24 and 28 bytes
+     - none
+     - none
+     - none
+     - none
+   * - 32 bytes
+     - 1000
+     - none
+     - 1000
+     - none
+   * - 48 and 64 bytes
+     - 1000
+     - 1000
+     - 1000
+     - none
+   * - 65 bytes
+     - 1000
+     - 1000
+     - 1000
+     - 950
+
+Burst gaps
+~~~~~~~~~~
+
+The sweep checks the rule of *Yarmouth-UQM at its ports* (section Latency and throughput) that a burst requested in
+cycle e - 7 or earlier follows the previous one without a gap when both have 8 beats or more. For every length from 1
+to 70 bytes a backlog of 40 packets leaves through back-to-back grants while 40 packets of 64 bytes arrive for T-CONT
+2. The grants take the sizes 29, 32, 33, 34 and 64 words in turn, so that the bursts end at many offsets of the
+packets, and they ask for no DBRu. The first pass grants T-CONT 0 alone. The second splits the backlog over T-CONTs 0
+and 1, so the granted T-CONT changes at almost every burst. Each length must give two bursts under the rule or more,
+and one late start fails it. The run prints the late lengths of each pass.
+
+Unspent commit behind short bursts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The run unspent_return repeats the first pass of the sweep with grants of 29, 64 and 256 words in turn, each asking
+for a DBRu. Short packets leave most of a grant's commit unspent. A request in the cycle after a burst's last beat
+must see that commit returned (*Yarmouth-UQM at its ports*, section DBRu), but the returned commit arrives a few
+cycles later, after the transfer has visited the waiting requests of the T-CONT. The DBRu then reports 0, and the
+request can start with too small a commit. The transfer is in ``uqm_alloc``, which the ECO does not change.
+
+Results
+~~~~~~~
+
+The sign-off command ran on commit d8a7522 with the worktree's ``tb/`` (the state of ``eco/tb.patch``, SHA-256
+4bc6196e), once on the RTL of release 1.0 and once on the ECO's RTL, release 1.0 with ``eco/rtl.patch`` at SHA-256
+44065eed. The ECO run used a copy of ``signoff/uqm.toml`` that takes ``eco/design.json``::
+
+    signoff run signoff/uqm.toml --only design,bench --out build/signoff/b10v3 -j 4 -v
+    signoff run ECO_COPY --only design,bench,coverage,mutants --out build/signoff/mut44b -j 4 -v
+
+burst_gap and unspent_return ran by hand in a two-state build with the same sources, and so did every run on the
+earlier patch (SHA-256 2c6da6e0), where the twelve pass as well. The differences of that patch are noted below.
+
+.. list-table:: Runs and the RTL they fail on
+   :header-rows: 1
+
+   * - Run
+     - Release 1.0
+     - ECO (44065eed)
+   * - The configured twelve
+     - short65 fails, all others pass
+     - Pass, 8.8 s of simulation
+   * - burst_gap
+     - Fails, late at 1 to 28 and 66 bytes (T-CONT 0), 1 to 28, 31, 33 and 35 bytes (T-CONTs 0 and 1)
+     - Fails, late at 22 to 24 bytes (T-CONT 0), 21 and 24 bytes (T-CONTs 0 and 1)
+   * - unspent_return
+     - Fails, DBRu of 0 after short bursts
+     - Fails, DBRu of 0 and one commit fault
+
+short65 fails on release 1.0 only in its new windows at 20 and 24 bytes, where bursts start one cycle late. That is
+the late-burst miss of release 1.0, which the ECO removes for the 256-word grants of short65. The ECO's burst_gap
+and unspent_return end with:
+
+::
+
+    burst gaps, T-CONT 0: 1 to 70 bytes, late at: 22 23 24
+    burst gaps, T-CONTs 0 and 1: 1 to 70 bytes, late at: 21 24
+    ERROR cycle 23296: request 245 (T-CONT 0, 256 words): payload 68 needs commit 68..71, model has 84..260
+
+With 2c6da6e0, burst_gap was late at 17 to 21, 23, 24 and 27 bytes in the first pass and at 1 to 24, 29, 32, 34 to
+36 and 65 to 70 bytes in the second, and showed the commit fault of unspent_return as well.
+
+.. list-table:: Short-packet figures per 1,000 cycles (48, 64 and 65 bytes gave 1000 ingress and egress on both)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - ECO
+     - Bound of *Yarmouth-UQM plan*
+   * - ``short65_beats1_enqueue_alone_permille``
+     - 500
+     - 1000
+     - 1000
+   * - ``short65_beats1_data_share_alone_permille``, ``read_alone``
+     - 703, 468
+     - 750, 500
+     - 750, 500
+   * - ``short65_beats1_enqueue_permille``
+     - 484
+     - 485
+     - 500
+   * - ``short65_beats1_data_share_permille``, ``read``
+     - 702, 468
+     - 750, 500
+     - 750, 500
+   * - ``short65_bytes20_data_share_alone_permille``, ``read_alone``
+     - 676, 775
+     - 696, 796
+     - 875, 1000
+   * - ``short65_bytes20_enqueue_permille``, ``data_share``
+     - failed
+     - 1000, 696
+     - 1000, 875
+   * - ``short65_bytes24_data_share_alone_permille``, ``read_alone``
+     - failed
+     - 978, 975
+     - 1000, 1000
+   * - ``short65_bytes24_enqueue_permille``, ``data_share``
+     - failed
+     - 1000, 976
+     - 1000, 1000
+   * - ``short65_bytes28_data_share_alone_permille``, ``read_alone``
+     - failed
+     - 998, 893
+     - 1000, 889 to 1000
+   * - ``short65_bytes28_enqueue_permille``, ``data_share``
+     - failed
+     - 1000, 999
+     - 1000, 1000
+   * - ``five_byte_data_frames``, ``five_byte_underrun_frames`` (40 grants)
+     - 40, 320
+     - 98, 204
+     -
+   * - ``five_byte_alone_data_frames``, ``five_byte_alone_underrun_frames``
+     - 20, 160
+     - 20, 160
+     -
+   * - ``five_byte_ten_bytes``, ``five_byte_ten_carrying_grants``
+     - failed
+     - 50, 5
+     - 50, about 4
+   * - ``threshold_overshoot_bytes``
+     - 72
+     - 111
+     - 111
+   * - ``first_word_latency_cycles``, ``resume_first_word_latency_cycles``, ``dbru_latency_cycles``
+     - 8, 8, 5
+     - 8, 8, 5
+     - 8, 8, 5
+   * - ``enqueue_permille``, ``dequeue_permille`` (workload)
+     - 1000, 1000
+     - 1000, 1000
+     - 1000, 1000
+
+On release 1.0 short65 stops after 20 errors in the 20-byte window with both directions, so the figures after it are
+missing. The sign-off command records no figure of a failed run, so the release 1.0 column of short65 is taken from
+the same sources in a two-state build by hand. The ten
+5-byte packets left the ECO as 1, 2, 3, 2 and 2 frames in the first five grants, and the T-CONT ended with 0
+committed. With 2c6da6e0 every grant carried one frame, so ten grants were needed, and the forty back-to-back grants
+carried 40 frames.
+
+The figures at 20 bytes are well under the plan's bounds (share 696 against 875, reads 796 against 1000), and those at
+24 bytes a little under. One-beat ingress with grants stays at 485 against 500, as before. The threshold case reaches
+the new bound of 112 bytes over the threshold exactly (111 bytes above a threshold of T, that is T - 1 + 112).
+
+What the new cases reach
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ports do not show which segment a packet takes, so we checked the swept cases once with probes on the RTL in a
+diagnostic build, outside the bench:
+
+* E1. Q landed in P's old segment in 5 of the 26 steps of each variant, and in those 5 steps of the second variant
+  the start of R met every keep condition but ``chain_live``. An RTL with ``chain_live`` forced to 1 still passed
+  link_race, so the case does not show what a wrong keep would send. We did not find out why. In the first variant
+  the zero-commit start clears ``fetching``, so R cannot keep the chain there with or without ``chain_live``.
+* E2. The command landed at every offset from -4 to +4 cycles in both forms, and every step ended with 512 free
+  segments.
+* E5. The fill run planned 3 more last fill steps that leave two full beats and a partial one (14 against 11 without
+  the case), and 2 more cycles in which ``transfer_busy`` held the wrap-up.
+* E8. With the subtraction of the beat in the ingress output register taken out of ``free_ready``, oversize failed
+  in the admission case (``in_ready`` low for over 64 cycles).
+* Link queue. The second entry of the link queue (``uqm_enqueue``, lines 280 to 283 with the ECO) is never pushed,
+  and the longest wait of the first entry was 2 cycles.
+
+We believe the second entry cannot be reached. Entry 0 waits only while ``app_valid`` is high, because the queue
+state writes a tail link only in the cycle after ``app_valid`` and ``link_we`` is held low in that cycle. A second
+inner link comes 4 beats after the first at the earliest, so 4 appends would have to leave in the 4 cycles that start
+with the first link. No append enters the queue during the long packet's beats, and the queue holds 3. No proof was
+run.
+
+Mutants and coverage on the ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Coverage was 99.11% of lines and 98.82% of branches. The uncovered lines include lines 280 to 283 of
+``uqm_enqueue`` (the second link-queue entry above). The draw on the ECO's RTL differs from the earlier one, so the
+numbers changed. 28 of 30 general and 18 of 20 control mutants were caught, and one more was proved equivalent. The
+survivors are:
+
+* 21, 24 and 90, as in release 1.0, with the reasons given above
+* 103, the former 102: in ``uqm_walk`` the condition ``!start || start_keep`` stuck at 1 in the logic of
+  ``chain_port_id``. We take it as unobservable. A start that drops the chain clears ``chain_desc_ok``, and
+  ``chain_port_id`` is read only for an entry whose ``chain_desc_ok`` is set, which happens only in the cycle that
+  writes its port ID again. No proof was run.
+
+The former survivor 110, ``link_done`` stuck at 0 in the data select of the first link-queue entry, is not in this
+draw. Built by hand into the ECO's RTL it passed all twelve runs, as it must if the second entry is never used.
