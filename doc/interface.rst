@@ -282,36 +282,54 @@ and that has no ``in_sop`` is discarded without a count. This covers the tail of
 The source must not send ``in_sop`` inside an open packet, and the bench does not.
 
 ``in_ready`` is high in normal operation. It falls only while the core is in reset, while the free list initialises
-(after a reset and after BIST), while BIST runs, for a few cycles when a bank's write staging queue is full, and
-between packets of one beat. With a beat offered every cycle and packets of 64 to 2,048 bytes, one beat moves every
-cycle.
+(after a reset and after BIST), while BIST runs, and for a few cycles when the enqueue cannot take a beat: the write
+staging queue of the beat's bank is full, the segment prefetch is empty, both entries of the link queue wait for the
+link memory, or a packet ends while the append queue is full. With a beat offered every cycle and packets of 64 to
+2,048 bytes, one beat moves every cycle.
 
-Packets of one beat (1 to 16 bytes) offered back to back move in about every other cycle, with ``in_ready`` low for
-one or two cycles at a time. Each of them needs two writes into the link memory, which takes one write per cycle (the
-end flag of its segment and the tail link that its append writes), and the queue of packets waiting for their append
-passes two packets in four cycles. Packets of two beats lose a cycle now and then, and longer ones move every
-cycle. The bench run of the sign-off command on commit efb0e8b measured these rates (run short65, beats moved per
-1,000 cycles with a beat offered in every cycle, all packets for one T-CONT):
+In release 1.1 packets of every length move one beat per cycle while no grant runs. With grants running, one-beat
+packets share bank 0 with the reads of the egress, which always go first, so the two together stay at or below one
+access per cycle (see *Yarmouth-UQM plan*, section Short packets). Release 1.0 moved one-beat packets in about every
+other cycle even with no grant running, because each took two writes of the link memory. The bench runs of the
+sign-off command measured these rates (run short65, beats moved per 1,000 cycles with a beat offered in every cycle,
+all packets for one T-CONT; release 1.0 on commit efb0e8b, release 1.1 on commit dda04bc):
 
 .. list-table::
    :header-rows: 1
 
    * - Packet length
-     - No grant running
-     - Back-to-back grants of 256 words
+     - No grant running, 1.0
+     - Back-to-back grants of 256 words, 1.0
+     - No grant running, 1.1
+     - Back-to-back grants of 256 words, 1.1
    * - 16 bytes (1 beat)
      - 500
      - 484
+     - 1000
+     - 485
+   * - 20 to 28 bytes (2 beats)
+     - not measured
+     - not measured
+     - 1000
+     - 1000
    * - 32 bytes (2 beats)
      - 1000
      - 999
+     - 1000
+     - 1000
    * - 48 bytes (3 beats)
+     - 1000
+     - 1000
      - 1000
      - 1000
    * - 64 bytes (4 beats)
      - 1000
      - 1000
+     - 1000
+     - 1000
    * - 65 bytes (5 beats)
+     - 1000
+     - 1000
      - 1000
      - 1000
 
@@ -331,7 +349,8 @@ dropped packet still move and are discarded, and DROP_COUNT rises by one for eve
 of up to 2,048 bytes never runs out of segments and is always queued.
 
 The threshold test sees only packets that are already queued (appended), and it uses a registered flag, so a T-CONT
-can pass its threshold by up to two packets. For a checker, let A be the payload bytes of the T-CONT's admitted packets
+can pass its threshold by up to two packets in release 1.0. In release 1.1, where one-beat packets can be admitted in
+consecutive cycles, it can pass it by the packet that crosses it and up to six more. For a checker, let A be the payload bytes of the T-CONT's admitted packets
 whose last beat has moved, less the payload bytes of that T-CONT that have left on the egress, both counted at the SOP
 beat, and let P be the payload of the T-CONT's packets whose last beat moved in the 40 cycles before it. When
 ``in_ready`` has stayed high since the SOP beat, the threshold test passes for A < threshold - 64 and fails for
@@ -603,7 +622,10 @@ carries the first data frame's header and the start of its payload when the comm
 following beats come one per cycle.
 
 A burst follows the previous one without a gap when its request comes in cycle e - 7 or earlier, where e is the cycle
-of the previous burst's last beat, and both bursts have 8 beats or more.
+of the previous burst's last beat, and both bursts have 8 beats or more. In release 1.1 such a burst may open with one or two
+underrun frames when it is of 29 words or more. Two exceptions are known and listed as misses: with packets of 21 to
+24 bytes a burst can start one cycle late while the unspent commit of the burst before is still being returned, and
+release 1.0 started late with packets of 1 to 28 bytes as well.
 
 .. list-table::
    :header-rows: 1
@@ -621,6 +643,9 @@ of the previous burst's last beat, and both bursts have 8 beats or more.
    * - Data share, lengths 16k + 1 to 16k + 4 bytes
      - At least (16k + 12) / (16k + 16)
      - A long run of such packets, so at least 950 per 1,000 for 65 bytes
+   * - Data share, packets of one segment (1 to 64 bytes), release 1.1
+     - At most (8 + c) / 32, and 1 from 21 bytes, where c is the length rounded up to a multiple of 4
+     - One T-CONT, since the walk reaches a new segment at most every other cycle: 750 per 1,000 for 16 bytes
 
 Register port
 =============
