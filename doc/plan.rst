@@ -1815,6 +1815,36 @@ pipeline 4 segments, 2 banks, staging depth 2, packets    461,115   17,406,320  
          1 waiting request
 ======== ================================================ ========= =========== ===== ========
 
+``pipeline_eco.m`` is the pipeline model with the change of release 1.1 (see Short packets). The enqueue writes no
+entry for a packet's last segment, and the append queue holds three entries and takes a packet while its oldest entry
+leaves. The walk keeps its chain at a start of the same T-CONT while it is busy, either behind a finished packet
+whose head is chain entry 0 (``start_pop``) or with the head in ``reader_seg`` and ``chain_live`` set. A start with
+reads and every word read set ``chain_live``, and a start without reads and the free of ``reader_seg`` clear it. The
+flush frees a T-CONT's list in one step once the T-CONT is idle. Besides the checks of the pipeline model, it checks
+that no link entry is taken before it is written and that the read-ahead chain follows the list. The walk may wait
+at most five cycles in a row (a tail-link write, the link, the descriptor it names), and a written packet is appended
+within three cycles, because a bank can now be read in two consecutive cycles. Both bounds fail at one less. Four new
+seeded faults take out the ``chain_live`` condition (the case of review finding E1), the drop of an idle walk's chain
+(a flush, E9), the link request for ``reader_seg`` in a kept chain (E11) and the head compare of ``start_pop``; each
+ends in an error.
+
+============ ============================================ ========= =========== ===== ========
+model        sizes                                        states    rules fired time  result
+============ ============================================ ========= =========== ===== ========
+pipeline_eco 4 segments, 2 banks, staging depth 2, append 691,536   25,302,674  136 s no error
+             queue 3, chain 3, packets of 1 to 3 words,
+             commits of 1 or 2 words, 1 waiting request,
+             flush as one step
+============ ============================================ ========= =========== ===== ========
+
+``make model THREADS=3`` ran all three models and 31 seeded faults in 23 min 8 s with no error and every fault caught
+(segments 62 s, pipeline 81 s, on a checkout of commit d8a7522 with the model added). Besides the cuts listed at the
+top of the file, it leaves out BIST and the free-list initialisation, and at four segments the append queue never
+fills, so its pop term is not checked. Two seeded faults were dropped because no error came within 300 s: the head
+compare of a kept chain, which ``start_pop`` and ``chain_live`` make redundant at this size, and that pop term. The
+segment model still writes release 1.0's end entry and has no kept chain, so it does not cover release 1.1. The
+state counts of the pipeline model's faults differ from run to run of the multi-threaded verifier.
+
 The figures are from ``make model THREADS=2`` on commit 6bca7bb, with rumur 2025.02.02 from the
 Debian package. The state counts equal those of the first runs, which took 60 s and 70 s on more
 threads. That run also caught all 18 seeded faults (10 in the segment model, 8 in the pipeline

@@ -7,9 +7,10 @@ BUILD ?= ../build/model
 RUMUR_FLAGS := --deadlock-detection off --pack-state off
 CFLAGS := -O2 -mcx16
 
-MODELS := segments pipeline
+MODELS := segments pipeline pipeline_eco
 SEGMENTS_FAULTS := 1 2 3 4 5 6 7 8 9 10
 PIPELINE_FAULTS := 1 2 3 4 5 6 7 8
+PIPELINE_ECO_FAULTS := 1 4 5 9 10 11 13 14 15 16 17 18 19
 
 .PHONY: all check faults clean
 .SECONDARY:
@@ -46,13 +47,18 @@ $(BUILD)/%.pass: $(BUILD)/%
 # SEEDED FAULTS
 # Every seeded fault must end in an error, or the checks prove nothing.
 
-faults: $(SEGMENTS_FAULTS:%=$(BUILD)/segments-fault%.caught) $(PIPELINE_FAULTS:%=$(BUILD)/pipeline-fault%.caught)
+faults: $(SEGMENTS_FAULTS:%=$(BUILD)/segments-fault%.caught) $(PIPELINE_FAULTS:%=$(BUILD)/pipeline-fault%.caught) \
+        $(PIPELINE_ECO_FAULTS:%=$(BUILD)/pipeline_eco-fault%.caught)
 
 $(BUILD)/segments-fault%.m: segments.m | $(BUILD)
 	sed 's/^  FAULT: 0;/  FAULT: $*;/' $< > $@
 	grep -q "^  FAULT: $*;" $@
 
 $(BUILD)/pipeline-fault%.m: pipeline.m | $(BUILD)
+	sed 's/^  FAULT: 0;/  FAULT: $*;/' $< > $@
+	grep -q "^  FAULT: $*;" $@
+
+$(BUILD)/pipeline_eco-fault%.m: pipeline_eco.m | $(BUILD)
 	sed 's/^  FAULT: 0;/  FAULT: $*;/' $< > $@
 	grep -q "^  FAULT: $*;" $@
 
