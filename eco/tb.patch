@@ -1,5 +1,5 @@
 diff --git a/tb/uqm_bench.sv b/tb/uqm_bench.sv
-index 2bce339..d59196e 100644
+index 2bce339..9af6e1a 100644
 --- a/tb/uqm_bench.sv
 +++ b/tb/uqm_bench.sv
 @@ -612,6 +612,8 @@ package uqm_bench_pkg;
@@ -133,15 +133,15 @@ index 2bce339..d59196e 100644
 +      if (count * 1000 < longint'(floor) * cycles)
 +        error($sformatf("%s %0d per 1,000 cycles, below %0d", figure, permille(count, cycles), floor));
 +    endfunction
- 
--      // the backlog arrives with no grant, so no bank is read
++
 +    task short_window(short_case_t c);
 +      int together_cycles;
 +      string prefix;
 +      prefix = c.prefix;
 +      for (int i = 0; i < c.backlog; i++)
 +        send(0, c.length, port_of(0, i % 4));
-+
+ 
+-      // the backlog arrives with no grant, so no bank is read
 +      // ingress alone: the backlog arrives with no grant, so no bank is read
        repeat (4) @(negedge vif.clk);
 -      model.window_start = vif.cycle + 1;
@@ -184,7 +184,7 @@ index 2bce339..d59196e 100644
        feeding = 1'b1;
        granting = 1'b1;
        fork
-@@ -967,102 +1066,297 @@ package uqm_bench_pkg;
+@@ -967,102 +1066,357 @@ package uqm_bench_pkg;
          granter();
        join_none
        repeat (200) @(negedge vif.clk);
@@ -424,19 +424,7 @@ index 2bce339..d59196e 100644
 +          gap_missed = " none";
 +        $display("burst gaps, %s: %0d to %0d bytes, late at:%s", gap_passes[pass], GAP_SHORTEST, GAP_LONGEST,
 +                 gap_missed);
-       end
--      foreach (gap_lengths[i])
--        if (gap_late[i] > 0) begin
--          request_rec r;
--          string text;
--          r = model.requests[gap_request[i]];
--          text = $sformatf("burst gap: %0d-byte packets, T-CONT %0d, request %0d (cycle %0d) starts in cycle %0d",
--                           gap_lengths[i], r.tcont, gap_request[i], r.cycle, r.first_beat);
--          text = $sformatf("%s against %0d, the cycle after the previous burst's last beat; %0d of %0d bursts late",
--                           text, gap_end[i] + 1, gap_late[i], gap_checked[i]);
--          text = $sformatf("%s, longest gap %0d", text, gap_longest[i]);
--          bench_errors++;
--          $error("%s", text);
++      end
 +    endtask
 +
 +    // UNSPENT COMMIT BEHIND SHORT BURSTS
@@ -478,15 +466,78 @@ index 2bce339..d59196e 100644
 +        send(1, 192 + 16 * (offset % 5), port_of(1, 1));
 +        wait_ingress();
 +        drain();
-+      end
+       end
+-      foreach (gap_lengths[i])
+-        if (gap_late[i] > 0) begin
+-          request_rec r;
+-          string text;
+-          r = model.requests[gap_request[i]];
+-          text = $sformatf("burst gap: %0d-byte packets, T-CONT %0d, request %0d (cycle %0d) starts in cycle %0d",
+-                           gap_lengths[i], r.tcont, gap_request[i], r.cycle, r.first_beat);
+-          text = $sformatf("%s against %0d, the cycle after the previous burst's last beat; %0d of %0d bursts late",
+-                           text, gap_end[i] + 1, gap_late[i], gap_checked[i]);
+-          text = $sformatf("%s, longest gap %0d", text, gap_longest[i]);
+-          bench_errors++;
+-          $error("%s", text);
 +      check_quiet("second link-queue entry");
++    endtask
++
++    // KEPT CHAIN AT ONE-WORD PACKETS
++    // Cases from the pipeline model's traces, at the RTL's sizes. Two one-word packets wait and two grants of one
++    // frame each follow, the second 0 to 24 cycles after the first, so that it arrives before, over and after the
++    // first one's wrap-up. Then one-word packet P waits, grant A of two frames is asked for with grant B in the
++    // next cycle, and one-word packet Q arrives from 8 cycles before A to 8 after it. Last, a three-word P and a
++    // one-word Q wait, and grant A of 3 to 14 words ends inside P or Q after the walk has read ahead, with B of two
++    // frames in the next cycle. Every frame is checked against the model, and every segment must be back at the end.
++    task kept_chain_traces();
++      enable(1);
++      for (int delay = 0; delay <= 24; delay++) begin
++        longint start;
++        send(1, 16, port_of(1, 0));
++        send(1, 16, port_of(1, 1));
++        settle();
++        start = vif.cycle;
++        grant(id_of(1), 6);
++        grant(id_of(1), 6, 1'b0, start + delay);
++        drain();
++      end
++      for (int delay = -8; delay <= 8; delay++) begin
++        longint start;
++        packet_item_t item;
++        send(1, 16, port_of(1, 2));
++        settle();
++        start = vif.cycle + 10;
++        grant(id_of(1), 12, 1'b0, start);
++        grant(id_of(1), 12, 1'b0, start + 1);
++        item.tcont = 1;
++        item.port = port_of(1, 3);
++        item.length = 16;
++        item.gap = 0;
++        item.at = start + delay;
++        item.bubble_percent = 0;
++        item.first_beat = 0;
++        ingress_queue.push_back(item);
++        drain();
++      end
++      for (int size = 3; size <= 14; size++) begin
++        send(1, 48, port_of(1, 0));
++        send(1, 16, port_of(1, 1));
++        settle();
++        grant(id_of(1), size);
++        grant(id_of(1), 12);
++        drain();
++      end
++      check_quiet("kept chain at one-word packets");
++      reg_expect(FREE_COUNT, SEGMENTS);
 +    endtask
 +
 +    // E1: STALE KEPT CHAIN
 +    // T-CONT 1's only packet P leaves in grant A, which frees its segment s. Packet Q of T-CONT 1 then lands in s,
 +    // so that the head is (s, word 0) again while the walk still stands in s, and request R must send Q with its
 +    // own length and port ID. Q arrives during the fill of a zero-commit request Z right behind A, or in the second
-+    // variant during the long fill of A itself, with R right behind A. The buffer is held at the admission limit by
++    // variant during the long fill of A itself, with R right behind A. The third variant is the second with a
++    // one-word Q, as in the pipeline model's trace, and R is asked for 0 to 20 cycles before A's last beat, so that
++    // R starts in A's wrap-up or from an idle walk. The buffer is held at the admission limit by
 +    // T-CONT 2, which is never granted here, and T-CONT 4 is flushed meanwhile, so that its freed segments bring s
 +    // round to the front of the free list during the fill. The offset of Q in a stream of one-beat packets is
 +    // swept, because the ports do not show which segment Q takes.
@@ -508,12 +559,14 @@ index 2bce339..d59196e 100644
 +        send(2, 2048, port_of(2, i % 4));
 +      for (int i = 0; i < 8; i++)
 +        send(2, 64, port_of(2, i % 4));
-+      for (int step = 0; step < 2 * (STALE_LAST - STALE_FIRST + 1); step++) begin
++      for (int step = 0; step < 3 * (STALE_LAST - STALE_FIRST + 1); step++) begin
 +        int offset;
++        int variant;
 +        bit zero_commit;
 +        longint start;
 +        offset = STALE_FIRST + step % (STALE_LAST - STALE_FIRST + 1);
-+        zero_commit = step <= STALE_LAST - STALE_FIRST;
++        variant = step / (STALE_LAST - STALE_FIRST + 1);
++        zero_commit = variant == 0;
 +        enable(4);
 +        for (int i = 0; i < 80; i++)
 +          send(4, 64, port_of(4, i % 4));
@@ -530,11 +583,18 @@ index 2bce339..d59196e 100644
 +        end else begin
 +          grant(id_of(1), 1600);
 +        end
-+        grant(id_of(1), 64, 1'b0, start + 380);
++        if (variant < 2)
++          grant(id_of(1), 64, 1'b0, start + 380);
 +        for (int i = 0; i < 200; i++) begin
 +          if (i == offset)
-+            send(1, 80, port_of(1, 1), 6);
++            send(1, variant == 2 ? 16 : 80, port_of(1, 1), 6);
 +          send(3, 1 + i % 16, port_of(3, i % 4));
++        end
++        // A sends 400 beats from its first one
++        if (variant == 2) begin
++          while (!(egress_busy && burst_first > start))
++            @(negedge vif.clk);
++          grant(id_of(1), 64, 1'b0, burst_first + 399 - 4 * (step % 6));
          end
 +        wait_flush();
 +        settle();
@@ -545,11 +605,12 @@ index 2bce339..d59196e 100644
      endtask
  
      // R4: LINK RACES
-@@ -1124,6 +1418,20 @@ package uqm_bench_pkg;
+@@ -1124,6 +1478,21 @@ package uqm_bench_pkg;
        wait_ingress();
        drain();
        check_quiet("one-word packets read under long ones");
 +
++      kept_chain_traces();
 +      link_queue_entries();
 +      stale_chain();
 +
@@ -566,7 +627,7 @@ index 2bce339..d59196e 100644
      endtask
  
      // R5: BIST
-@@ -1270,6 +1578,49 @@ package uqm_bench_pkg;
+@@ -1270,6 +1639,100 @@ package uqm_bench_pkg;
        reg_write(STATUS_CLEAR, 32'h20);
      endtask
  
@@ -613,10 +674,61 @@ index 2bce339..d59196e 100644
 +        $display("flush command against the last beat, cycles:%s", flush_list);
 +    endtask
 +
++    // FLUSH UNDER A KEPT CHAIN
++    // Packet P of T-CONT 1 (80 bytes, two segments) is cut after two words while the walk reads ahead, and T-CONT
++    // 1 is flushed and enabled again. T-CONT 2 holds the buffer at the admission limit, so that the free list is
++    // short, and a stream of one-beat packets of T-CONT 3 runs while a flush of T-CONT 4 returns segments behind
++    // P's. One-word packet Q of T-CONT 1 takes a swept place in that stream, so that it may land in P's first
++    // segment, and grant R is asked for 0 to 15 cycles after Q's beat has been taken, before and after Q's append.
++    // R starts from an idle walk, whose reader may still stand in Q's segment.
++    localparam int REUSE_FIRST = 30;
++    localparam int REUSE_LAST = 45;
++
++    task flush_cut_reuse();
++      enable(1);
++      enable(2);
++      enable(3);
++      for (int i = 0; i < 12; i++)
++        send(2, 2048, port_of(2, i % 4));
++      for (int i = 0; i < 8; i++)
++        send(2, 64, port_of(2, i % 4));
++      for (int offset = REUSE_FIRST; offset <= REUSE_LAST; offset++) begin
++        enable(4);
++        for (int i = 0; i < 80; i++)
++          send(4, 64, port_of(4, i % 4));
++        send(1, 80, port_of(1, 0));
++        settle();
++        grant_alone(id_of(1), (8 + 32) / 4, 1'b0);
++        flush_tcont(1);
++        disable_tcont(4);
++        reg_write(COMMAND, {19'b0, 5'd4, 6'b0, 2'b10});
++        flush_active = 1'b1;
++        for (int i = 0; i < 80; i++) begin
++          if (i == offset)
++            send(1, 16, port_of(1, 1));
++          send(3, 1 + i % 16, port_of(3, i % 4));
++        end
++        while (ingress_queue.size() > 80 - offset)
++          @(negedge vif.clk);
++        repeat (offset % 16) @(negedge vif.clk);
++        grant(id_of(1), 6);
++        wait_flush();
++        settle();
++        // a grant ahead of Q's append leaves Q behind
++        if (model.lists[1].queue.size() > 0)
++          grant_alone(id_of(1), 6, 1'b0);
++        flush_tcont(3);
++      end
++      flush_tcont(2);
++      settle();
++      check_quiet("flush under a kept chain");
++      reg_expect(FREE_COUNT, SEGMENTS);
++    endtask
++
      // R6: DISABLE, FLUSH, MOVE
      task test_flush();
        logic [31:0] status;
-@@ -1325,6 +1676,9 @@ package uqm_bench_pkg;
+@@ -1325,6 +1788,9 @@ package uqm_bench_pkg;
        send(4, 120);
        grant_alone(id_of(4), 60);
  
@@ -626,7 +738,16 @@ index 2bce339..d59196e 100644
        // an Alloc-ID moves mid-traffic; waiting requests keep their T-CONT
        enable(1, 200);
        enable(6, 300);
-@@ -1430,6 +1784,39 @@ package uqm_bench_pkg;
+@@ -1349,6 +1815,8 @@ package uqm_bench_pkg;
+       feeding = 1'b0;
+       drain();
+       check_quiet("moved Alloc-ID");
++
++      flush_cut_reuse();
+     endtask
+ 
+     // R7 AND THE UNSPENT COMMIT
+@@ -1430,6 +1898,39 @@ package uqm_bench_pkg;
        send(1, 2049, -1, 0, 30);
        drain();
        check_quiet("oversize");
@@ -666,7 +787,7 @@ index 2bce339..d59196e 100644
      endtask
  
      // RESETS
-@@ -1823,6 +2210,8 @@ package uqm_bench_pkg;
+@@ -1823,6 +2324,8 @@ package uqm_bench_pkg;
          grant(i % 3 == 2 ? 16'h1234 : id_of(i % 2), 0, 1'b1);
        wait_egress();
  
@@ -675,7 +796,7 @@ index 2bce339..d59196e 100644
        // threshold drops against queued bytes
        reg_write(TCONT_THRESHOLD + 1, 900);
        for (int i = 0; i < 16; i++) begin
-@@ -1835,9 +2224,33 @@ package uqm_bench_pkg;
+@@ -1835,10 +2338,34 @@ package uqm_bench_pkg;
        check_quiet("regs");
      endtask
  
@@ -706,11 +827,13 @@ index 2bce339..d59196e 100644
      task run_test(string name);
        case (name)
 -        "workload", "random", "fill", "short65": watchdog = 120000;
-+        "workload", "random", "fill", "short65", "link_race", "burst_gap", "unspent_return": watchdog = 120000;
-         "bist": watchdog = 200000;
+-        "bist": watchdog = 200000;
++        "workload", "random", "fill", "short65", "burst_gap", "unspent_return": watchdog = 120000;
++        "link_race", "bist": watchdog = 200000;
          default: watchdog = 40000;
        endcase
-@@ -1847,8 +2260,9 @@ package uqm_bench_pkg;
+       case (name)
+@@ -1847,8 +2374,9 @@ package uqm_bench_pkg;
          "resume": test_resume();
          "fill": test_fill();
          "short65": test_short65();

@@ -667,3 +667,105 @@ survivors are:
 
 The former survivor 110, ``link_done`` stuck at 0 in the data select of the first link-queue entry, is not in this
 draw. Built by hand into the ECO's RTL it passed all twelve runs, as it must if the second entry is never used.
+
+Cases from the pipeline model's traces
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Seeded faults 16 to 19 of the pipeline model of release 1.1 end in short counterexamples. We turned each into a bench
+case at the RTL's sizes, where a one-word packet is 16 bytes and a segment holds four words. The model checks every
+frame, length and port ID, and each case ends with ``FREE_COUNT`` at 512 and every grant sent. The RTL's wrap-up
+comes later than the model's, so the request that each fault turns on is swept over a window of cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 78
+
+   * - Fault
+     - Run
+     - Case
+   * - 16
+     - link_race
+     - A third variant of E1 with a one-word Q. Request R is asked for 0 to 20 cycles before A's last beat, timed from
+       A's first beat at the egress, so that R starts in A's wrap-up or from an idle walk
+   * - 17
+     - flush
+     - P of T-CONT 1 (80 bytes) is cut after two words, and T-CONT 1 is flushed near the admission limit. One-word Q
+       takes a swept place in a stream of one-beat packets while a flush of T-CONT 4 returns segments, and R follows
+       Q's beat by 0 to 15 cycles
+   * - 18
+     - link_race
+     - Two one-word packets and two one-frame grants, the second asked for 0 to 24 cycles after the first
+   * - 19
+     - link_race
+     - One-word P, grant A of two frames with grant B in the next cycle, and one-word Q from 8 cycles before A to 8
+       after it. Then a 48-byte P and a one-word Q with A of 3 to 14 words, so that A ends inside them
+
+link_race now takes 137,826 cycles, so its watchdog went from 120,000 to 200,000. All twelve runs pass on the
+ECO's RTL, and every figure is the same as before the change.
+
+We checked the cases against three hand-made copies of the ECO's RTL in a two-state Verilator build like the
+sign-off command's, and in a diagnostic build with probes on the walk, outside the bench:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mutation of ``uqm_walk``
+     - Runs that fail
+   * - ``chain_live`` forced to 1 in ``start_keep``
+     - None
+   * - ``same_tcont`` taken out of the second term of ``start_keep``
+     - None
+   * - ``start_pop`` without ``hd_seg == chain_seg[0]`` and ``hd_offset == 0``
+     - resume, random, fill, short65, link_race (one-beat packets, before the new cases) and flush (moved Alloc-ID, a
+       hang). None of the four new cases fails on it when run alone
+
+The new E1 variant reaches the keep that only ``chain_live`` refuses. Q landed in P's old segment in 5 of its 26 steps,
+and R started in A's wrap-up in 2 of them and from an idle walk in 3. Over the twelve runs such a start came 7 times,
+all in link_race. At every one of them the chain was empty, no link or descriptor read was in flight, ``front_seg``
+equalled ``reader_seg`` and the head carried no next segment. A kept chain then asks for the same link read as a fresh
+start, and the start loads the reader from the head state in both cases, so the copy with ``chain_live`` forced to 1
+sends the same frames. We believe no case can tell them apart. The walk frees the reader's segment only once every
+word of it is planned. The head can return to that segment only after the T-CONT has emptied, and the reader then
+stood at the tail, whose link the chain never asks for. The model fails at this point only because it keeps the
+reader's position across a keep, and the RTL does not. The same holds for ``same_tcont``. While ``chain_live`` is set,
+the reader's segment is an unsent segment of the walk's own T-CONT, so the head of another T-CONT cannot equal it. The
+probes saw no such start. Each of the two conditions therefore covers the other, and only a copy without both could
+fail. No proof of either was run.
+
+The other three cases reach less:
+
+* Fault 17. Q was refused at admission in 13 of the 16 steps, and in the other 3 it took a segment that P had not
+  used. We did not find a stream that brings P's segments to the front of the free list while Q is still admitted.
+  The case stays as a test of a flush after a cut, with R from an idle walk.
+* Faults 18 and 19. No start met the conditions of ``start_pop`` with the head elsewhere (probe count 0), so these
+  cases do not reach the state that the copy without the head compare gets wrong. The runs that catch it do so with
+  longer bursts of one-word packets.
+
+The sign-off command ran on the bench of ``eco/tb.patch`` at SHA-256 cad5463c and ``eco/rtl.patch`` at SHA-256
+44065eed, with the ECO's configuration::
+
+    signoff run signoff/uqm_eco.toml --only design,bench,coverage,mutants --out build/signoff/b3 -j 4 -v
+
+The patch has since changed in one comment only (SHA-256 02cd0e16), and the twelve runs were repeated on it by hand
+with the same results and figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Before
+     - With these cases
+   * - Simulation time of the twelve runs
+     - 8.8 s
+     - 5.9 s
+   * - Line and branch coverage
+     - 99.11%, 98.82%
+     - 99.11%, 98.93%
+   * - Mutants caught, general and control
+     - 28 of 30, 18 of 20 (one equivalent)
+     - 28 of 30, 18 of 20 (one equivalent)
+
+The simulation time fell although link_race grew, so the two times differ mainly by the load on the machine. The
+survivors are 21, 24, 90 and 103, as above. Lines 280 to 283 of ``uqm_enqueue`` (the second link-queue entry) are
+still not reached.
