@@ -15,3 +15,8 @@ GATESIM_RUN = poppy sim --timescale 1ns/1ps -nospecify --top $(1) -f $(2)
 
 # PICTURES
 IMAGE_RUN = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS)
+
+# EQUIVALENCE OF CONES
+# $(call CONE_PROOF_RUN,WORK,OLD,NEW,VERDICTS) compares the outputs of two combinational netlists of the same ports
+# and writes equal, different or undecided for each.
+CONE_PROOF_RUN = tools/cone_proof.sh $(1) $(2) $(3) $(4) $(SLOW_LIBS)
