@@ -71,13 +71,15 @@ endef
 flow: place timing check equiv
 
 # SYNTHESIS
+SYNTH_DONT_USE := sg13g2_sdf* sg13g2_dlygate* sg13g2_dfrbp_2 sg13g2_sighold sg13g2_antennanp
+
 $(FLOW)/1_synth.sums: $(RTL_FILES) $(VIEWS) tools/synth.tcl constraints/uqm_func.sdc $(SDC_COMMON) FORCE
 	$(digest)
 
 $(FLOW)/1_synth.v: $(FLOW)/1_synth.sums
 	@mkdir -p $(FLOW)/synth
 	SYNTH_DIR=$(FLOW)/synth SDC_FILE=constraints/uqm_func.sdc RTL_FILES="$(RTL_FILES)" \
-	SYNTH_LIBS="$(SLOW_LIBS)" DONT_USE="sg13g2_sdf* sg13g2_dlygate* sg13g2_dfrbp_2 sg13g2_sighold sg13g2_antennanp" \
+	SYNTH_LIBS="$(SLOW_LIBS)" DONT_USE="$(SYNTH_DONT_USE)" \
 	$(SYNTH_RUN) > $(LOGS)/1_synth.log 2>&1 || { tail -20 $(LOGS)/1_synth.log; exit 1; }
 	cp $(FLOW)/synth/$(TOP).v $@
 
@@ -213,6 +215,7 @@ ECO_PATCHES := $(wildcard eco/*.patch)
 ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 
 $(ECO_SRC)/patched: $(RTL_FILES) $(wildcard tb/*) $(ECO_PATCHES)
+	$(call inside_build,$(ECO_SRC))
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r rtl tb $(ECO_SRC)/
@@ -282,3 +285,4 @@ FORCE:
 
 include flow/backend.mk
 include flow/handoff.mk
+include flow/eco.mk

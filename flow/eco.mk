@@ -1,0 +1,150 @@
+# FUNCTIONAL ECO ON THE RELEASED LAYOUT
+# The patched RTL is synthesized as release 1.0 was, its changed cones are copied into the released routed database,
+# and the result is placed, routed, repaired and written out beside the release under build/eco.
+ECO_SYNTH := $(ECO)/synth
+ECO_CONES := $(ECO)/cones
+ECO_LAYOUT := $(ECO)/layout
+ECO_FINAL := $(ECO)/final
+ECO_LOGS := $(ECO_LAYOUT)/logs
+ECO_CHECKS := $(ECO)/checks
+ECO_MODULES := u_enqueue u_dequeue.u_walk
+RELEASE_DB := $(BUILD)/layout/10_eco.odb
+RELEASE_NETLIST := $(BUILD)/final/$(TOP).v
+RELEASE_CHAINS := $(BUILD)/layout/scan_chains.tsv
+RELEASE_DEF := $(BUILD)/final/$(TOP).def
+
+# The released layout is an input here and never a target: its rules go by file times, and a checkout newer than
+# the build would start them again from placement.
+need_release = @for file in $(RELEASE_DB) $(RELEASE_NETLIST) $(RELEASE_CHAINS) $(RELEASE_DEF); do \
+	test -f $$file || { echo "$$file of the release is missing"; exit 1; }; done
+
+# A folder that a recipe empties must lie inside the build folder.
+inside_build = @case "$$(realpath -m $(1))" in "$$(realpath -m $(BUILD))"/?*) ;; \
+	*) echo "$(1) is not inside $(BUILD)"; exit 1 ;; esac
+
+# The slow cell library must be the platform's, because the kit's copy is another revision, which would give
+# another netlist and other timing without any warning.
+SLOW_CELL_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+need_slow_library = @test -f $(SLOW_CELL_LIB) || { echo "$(SLOW_CELL_LIB) is missing"; exit 1; }
+
+define eco_stage
+	@mkdir -p $(ECO_LOGS)
+	$(3) ECO_LAYOUT=$(ECO_LAYOUT) ECO_CONES=$(ECO_CONES) RELEASE_DB=$(RELEASE_DB) RELEASE_CHAINS=$(RELEASE_CHAINS) \
+		SDC_FILE=constraints/uqm_func.sdc $(PNR_RUN) $(1) > $(ECO_LOGS)/$(2).log 2>&1 \
+		|| { tail -20 $(ECO_LOGS)/$(2).log; exit 1; }
+endef
+
+.PHONY: eco_synth eco_cones eco_layout eco_views eco_checks eco_report eco_signoff_try
+
+# SYNTHESIS OF THE PATCHED RTL
+$(ECO_SYNTH)/$(TOP).v: $(ECO_SRC)/patched $(VIEWS) tools/synth.tcl constraints/uqm_func.sdc $(SDC_COMMON)
+	$(need_slow_library)
+	@mkdir -p $(ECO_SYNTH)/work
+	SYNTH_DIR=$(ECO_SYNTH)/work SDC_FILE=constraints/uqm_func.sdc RTL_FILES="$(ECO_RTL_FILES)" \
+	SYNTH_LIBS="$(SLOW_LIBS)" DONT_USE="$(SYNTH_DONT_USE)" \
+	$(SYNTH_RUN) > $(ECO_SYNTH)/synth.log 2>&1 || { tail -20 $(ECO_SYNTH)/synth.log; exit 1; }
+	cp $(ECO_SYNTH)/work/$(TOP).v $@
+
+eco_synth: $(ECO_SYNTH)/$(TOP).v
+
+# CHANGED CONES
+# Endpoints whose cones differ in structure are proved as combinational functions of the register, macro and port
+# nets, and only those that differ in function are patched.
+cones = $(PYTHON) flow/eco_cones.py $(1) $(FLOW)/1_synth.v $(ECO_SYNTH)/$(TOP).v $(ECO_CONES) \
+	$(addprefix --lib ,$(SLOW_LIBS)) --modules $(ECO_MODULES)
+
+$(ECO_CONES)/endpoints.tsv: $(FLOW)/1_synth.v $(ECO_SYNTH)/$(TOP).v flow/eco_cones.py
+	@mkdir -p $(ECO_CONES)
+	$(call cones,compare) > $(ECO_CONES)/compare.log 2>&1 || { tail -20 $(ECO_CONES)/compare.log; exit 1; }
+	@cat $(ECO_CONES)/compare.rpt
+
+$(ECO_CONES)/proof.tsv: $(ECO_CONES)/endpoints.tsv tools/cone_proof.sh
+	$(call CONE_PROOF_RUN,$(ECO_CONES)/proof,$(ECO_CONES)/cones_old.v,$(ECO_CONES)/cones_new.v,$@.new)
+	mv $@.new $@
+
+$(ECO_CONES)/plan.tsv: $(ECO_CONES)/proof.tsv flow/eco_cones.py
+	$(need_release)
+	$(call cones,plan) --proof $< --routed $(RELEASE_NETLIST) > $(ECO_CONES)/plan.log 2>&1 \
+		|| { tail -20 $(ECO_CONES)/plan.log; exit 1; }
+	@cat $(ECO_CONES)/plan.rpt
+
+eco_cones: $(ECO_CONES)/plan.tsv
+
+# PATCH, PLACEMENT, CLOCK, SCAN AND ROUTE
+$(ECO_LAYOUT)/1_patch.odb: private THREADS = $(ROUTE_THREADS)
+$(ECO_LAYOUT)/1_patch.odb: $(ECO_CONES)/plan.tsv flow/eco_function.tcl flow/settings/eco_function.tcl \
+		flow/settings/scan.tcl flow/settings/route.tcl flow/settings/cts.tcl
+	$(need_release)
+	$(call eco_stage,flow/eco_function.tcl,1_patch)
+	@grep -hE "^(plan|added|swept|clock|scan|route|step)" $(ECO_LOGS)/1_patch.log
+
+# EXTRACTION, REPAIR OF THE ADDED LOGIC AND FILL
+$(ECO_LAYOUT)/10_eco.odb: private THREADS = $(ROUTE_THREADS)
+$(ECO_LAYOUT)/10_eco.odb: $(ECO_LAYOUT)/1_patch.odb flow/eco_function_repair.tcl flow/settings/eco_function.tcl \
+		flow/settings/eco.tcl flow/settings/cts.tcl $(LAYOUT_SDC)
+	$(need_slow_library)
+	$(call eco_stage,flow/eco_function_repair.tcl,2_repair)
+	@grep -hE "^(extracted|step)" $(ECO_LOGS)/2_repair.log
+
+
+# HAND-OFF VIEWS
+# The release's scripts write the views, with the layout and final folders pointed at the ECO.
+eco_env = LAYOUT=$(ECO_LAYOUT) FINAL=$(ECO_FINAL)
+
+$(ECO_FINAL)/$(TOP).def: $(ECO_LAYOUT)/10_eco.odb flow/finish.tcl $(LAYOUT_SDC)
+	@mkdir -p $(ECO_FINAL)
+	$(call eco_stage,flow/finish.tcl,3_finish,$(eco_env))
+	cp $(ECO_LAYOUT)/scan_chains.tsv $(ECO_FINAL)/scan_chains.tsv
+	for corner in slow fast nominal; do cp $(ECO_LAYOUT)/10_$$corner.spef $(ECO_FINAL)/$(TOP)_$$corner.spef; done
+
+$(ECO_FINAL)/$(TOP).gds: $(ECO_FINAL)/$(TOP).def flow/stream.py $(KIT_GDS)
+	klayout -b -r flow/stream.py -rd def_file=$< -rd gds_file=$@ -rd lef_files="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" \
+		-rd cell_gds_files="$(KIT_GDS)" -rd layer_map=$(LAYER_MAP) > $(ECO_LOGS)/3_stream.log 2>&1 \
+		|| { tail -20 $(ECO_LOGS)/3_stream.log; exit 1; }
+
+$(ECO_FINAL)/$(TOP)_%.lib: $(ECO_LAYOUT)/10_eco.odb flow/timing_model.tcl constraints/uqm_func.sdc
+	$(call eco_stage,flow/timing_model.tcl,3_model_$*,$(eco_env) CORNER=$* \
+		MODEL_SPEF=$(ECO_LAYOUT)/10_$(if $(filter typ,$*),nominal,$*).spef)
+
+$(ECO_FINAL)/$(TOP).png: $(ECO_FINAL)/$(TOP).def flow/image.tcl
+	IMAGE_DEF=$(ECO_FINAL)/$(TOP)_picture.def IMAGE_FILE=$@ IMAGE_RESOLUTION=2 $(IMAGE_RUN) flow/image.tcl \
+		> $(ECO_LOGS)/3_image.log 2>&1
+
+eco_views: $(ECO_FINAL)/$(TOP).gds $(ECO_FINAL)/$(TOP).png $(foreach corner,$(CORNERS),$(ECO_FINAL)/$(TOP)_$(corner).lib)
+
+# REPORT AND FROZEN TABLE
+# The run's figures come from the two final layouts, and the frozen table's list of removed cells from the same
+# comparison, so that it always names exactly the cells that this run took out.
+$(ECO_FINAL)/eco_report.rst $(ECO_FINAL)/frozen.toml: $(ECO_FINAL)/$(TOP).def flow/eco_report.py
+	$(need_release)
+	$(PYTHON) flow/eco_report.py $(RELEASE_DEF) $(ECO_FINAL)/$(TOP).def $(ECO_CONES) $(ECO_LAYOUT) \
+		$(ECO_FINAL)/eco_report.rst $(ECO_FINAL)/frozen.toml
+	@cat $(ECO_FINAL)/eco_report.rst
+
+eco_report: $(ECO_FINAL)/eco_report.rst
+
+eco_layout: eco_views eco_report
+
+# PROJECT CHECKS ON THE ECO
+eco_checks: $(ECO_FINAL)/$(TOP).def
+	$(MAKE) -k checks CHECKS_DIR=$(ECO_CHECKS) CHECK_DB=$(ECO_LAYOUT)/10_eco.odb CHECK_NETLIST=$(ECO_FINAL)/$(TOP).v \
+		SCAN_CHAINS=$(ECO_LAYOUT)/scan_chains.tsv CHECK_SPEF_SLOW=$(ECO_LAYOUT)/10_slow.spef \
+		CHECK_SPEF_FAST=$(ECO_LAYOUT)/10_fast.spef CHECK_SPEF_TYP=$(ECO_LAYOUT)/10_nominal.spef \
+		TAPS_DEF=$(ECO_FINAL)/$(TOP).def RTL_FILES="$(ECO_RTL_FILES)"
+
+# SIGN-OFF CONFIGURATION OF THE ECO
+# A copy of the release's configuration with the patched sources, the ECO's netlist and layout, and the frozen table
+# of this run.
+ECO_SIGNOFF := $(ECO)/signoff
+$(ECO_SIGNOFF)/$(TOP)_eco.toml: signoff/$(TOP).toml design.json $(ECO_FINAL)/frozen.toml $(ECO_SRC)/patched
+	@mkdir -p $(ECO_SIGNOFF)
+	sed -e 's#"rtl/#"$(ECO_SRC)/rtl/#' -e 's#"tb/#"$(ECO_SRC)/tb/#' design.json > $(ECO_SIGNOFF)/design.json
+	sed -e 's#^include = "\(.*\)"#include = ["\1", "$(ECO_FINAL)/frozen.toml"]#' \
+		-e 's#^design = .*#design = "$(ECO_SIGNOFF)/design.json"#' \
+		-e 's#^synth = .*#synth = "$(ECO_SYNTH)/$(TOP).v"#' -e 's#^def = .*#def = "$(ECO_FINAL)/$(TOP).def"#' \
+		-e 's#^gds = .*#gds = "$(ECO_FINAL)/$(TOP).gds"#' -e 's#^\(model = \["\)tb/#\1$(ECO_SRC)/tb/#' \
+		signoff/$(TOP).toml > $@
+	signoff validate $@
+
+eco_signoff_try: $(ECO_SIGNOFF)/$(TOP)_eco.toml $(ECO_FINAL)/$(TOP).gds
+	signoff run $< --only frozen,equiv,structure,placement,routing,slack,electrical --out $(BUILD)/signoff/eco_try -j 8

@@ -1,0 +1,579 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+from collections import defaultdict
+
+# LIBERTY
+# Only what the comparison needs: the direction of each pin, and whether a cell holds state. Flops, latches,
+# clock gates and memories are boundaries of the cones.
+
+
+def read_liberty(paths):
+    cells = {}
+    header = re.compile(r"^\s*(cell|pin|bus|ff|latch|statetable|memory)\s*\(\s*\"?([^\")]*)\"?\s*\)\s*\{")
+    direction = re.compile(r"^\s*direction\s*:\s*\"?(\w+)\"?")
+    for path in paths:
+        cell = None
+        depth = 0
+        cell_depth = 0
+        pin_stack = []
+        with open(path) as file:
+            for line in file:
+                match = header.match(line)
+                if match:
+                    kind, name = match.groups()
+                    if kind == "cell":
+                        cell = cells.setdefault(name, {"pins": {}, "state": False})
+                        cell_depth = depth
+                    elif cell is not None and kind in ("pin", "bus"):
+                        pin_stack.append((depth, re.sub(r"\[.*$", "", name)))
+                    elif cell is not None:
+                        cell["state"] = True
+                elif cell is not None and pin_stack:
+                    found = direction.match(line)
+                    if found and found.group(1) in ("input", "output", "inout"):
+                        cell["pins"][pin_stack[-1][1]] = found.group(1)
+                depth += line.count("{") - line.count("}")
+                while pin_stack and depth <= pin_stack[-1][0]:
+                    pin_stack.pop()
+                if cell is not None and depth <= cell_depth:
+                    cell = None
+    return cells
+
+
+# NETLIST
+# A flat gate netlist as synthesis writes it: one module, named pin connections, buses of macros as
+# concatenations. Escaped names lose their backslash and trailing blank.
+
+
+def plain(name):
+    name = name.strip()
+    return name[1:] if name.startswith("\\") else name
+
+
+def split_items(text):
+    text = text.strip()
+    if text.startswith("{"):
+        return [plain(item) for item in re.findall(r"\\\S+\s|[^,{}\s]+", text[1:-1])]
+    return [plain(text)] if text else []
+
+
+class Netlist:
+    def __init__(self, path, library):
+        self.path = path
+        self.library = library
+        self.inputs = []
+        self.outputs = []
+        self.cells = {}
+        self.driver = {}
+        self.loads = defaultdict(list)
+        self.read(path)
+
+    def read(self, path):
+        with open(path) as file:
+            text = file.read()
+        body = text[text.index(";", text.index("module")) + 1:text.rindex("endmodule")]
+        for kind, width, names in re.findall(r"^\s*(input|output)\s+(\[\d+:\d+\])?\s*([^;]+);", body, re.M):
+            for name in names.split(","):
+                name = plain(name)
+                if width:
+                    high, low = (int(bound) for bound in width[1:-1].split(":"))
+                    bits = [f"{name}[{bit}]" for bit in range(min(high, low), max(high, low) + 1)]
+                else:
+                    bits = [name]
+                (self.inputs if kind == "input" else self.outputs).extend(bits)
+        for port in self.inputs:
+            self.driver[port] = ("port", port)
+        instance = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+\s|[A-Za-z_]\w*)\s*\((.*?)\);", re.M | re.S)
+        connection = re.compile(r"\.(\w+)\s*\(((?:[^()]|\([^()]*\))*)\)", re.S)
+        for master, name, pins in instance.findall(body):
+            if master in ("input", "output", "wire", "assign"):
+                continue
+            name = plain(name)
+            if master not in self.library:
+                sys.exit(f"{path}: cell {master} of {name} is in no library")
+            cell = self.library[master]
+            connections = {}
+            for pin, nets in connection.findall(pins):
+                items = split_items(nets)
+                if len(items) == 1 and not nets.strip().startswith("{"):
+                    connections[pin] = items[0]
+                else:
+                    for index, net in enumerate(items):
+                        connections[f"{pin}[{len(items) - 1 - index}]"] = net
+            self.cells[name] = (master, connections)
+            for pin, net in connections.items():
+                kind = cell["pins"].get(re.sub(r"\[.*$", "", pin))
+                if kind == "output":
+                    if net in self.driver:
+                        sys.exit(f"{path}: net {net} has two drivers")
+                    self.driver[net] = (name, pin)
+                elif kind == "input":
+                    self.loads[net].append((name, pin))
+                else:
+                    sys.exit(f"{path}: pin {pin} of {master} has no direction")
+
+    def master(self, name):
+        return self.cells[name][0]
+
+    def is_boundary(self, name):
+        return self.library[self.master(name)]["state"]
+
+    def pin_kind(self, name, pin):
+        return self.library[self.master(name)]["pins"].get(re.sub(r"\[.*$", "", pin))
+
+    def input_pins(self, name):
+        return {pin: net for pin, net in self.cells[name][1].items() if self.pin_kind(name, pin) == "input"}
+
+
+# STRUCTURAL KEYS
+# A net's key is its driving gate with the keys of the gate's inputs, down to register, clock gate and macro
+# outputs, input ports and undriven nets, which are keyed by name. Both netlists share one table, so equal
+# numbers mean equal structure.
+
+
+class Keys:
+    def __init__(self):
+        self.table = {}
+
+    def number(self, key):
+        return self.table.setdefault(key, len(self.table))
+
+    def of_netlist(self, netlist):
+        numbers = {}
+        for start in list(netlist.driver) + [net for net in netlist.loads if net not in netlist.driver]:
+            if start in numbers:
+                continue
+            stack = [start]
+            while stack:
+                net = stack[-1]
+                if net in numbers:
+                    stack.pop()
+                    continue
+                source = netlist.driver.get(net)
+                if source is None:
+                    numbers[net] = self.number(("open", net))
+                    stack.pop()
+                    continue
+                cell, pin = source
+                if cell == "port":
+                    numbers[net] = self.number(("port", net))
+                    stack.pop()
+                    continue
+                if netlist.is_boundary(cell):
+                    numbers[net] = self.number(("state", cell, pin))
+                    stack.pop()
+                    continue
+                inputs = netlist.input_pins(cell)
+                waiting = [source_net for source_net in inputs.values() if source_net not in numbers]
+                if waiting:
+                    if len(stack) > 200000:
+                        sys.exit(f"{netlist.path}: combinational loop through {cell}")
+                    stack.extend(waiting)
+                    continue
+                key = ("gate", netlist.master(cell), pin,
+                       tuple(sorted((input_pin, numbers[source_net]) for input_pin, source_net in inputs.items())))
+                numbers[net] = self.number(key)
+                stack.pop()
+        return numbers
+
+
+def endpoints(netlist, numbers):
+    found = {}
+    for name, (master, connections) in netlist.cells.items():
+        if not netlist.is_boundary(name):
+            continue
+        for pin, net in netlist.input_pins(name).items():
+            found[(name, pin)] = numbers[net]
+    for port in netlist.outputs:
+        found[("port", port)] = numbers.get(port, -1)
+    return found
+
+
+# Synthesis sizes registers by timing, so only the cell family has to match.
+def family(master):
+    return re.sub(r"_[0-9]+$", "", master)
+
+
+def module_of(endpoint, modules):
+    name, pin = endpoint
+    if name == "port":
+        return "ports"
+    for module in sorted(modules, key=len, reverse=True):
+        if name.startswith(module + "."):
+            return module
+    return name.split(".")[0] if "." in name else "top"
+
+
+def endpoint_name(endpoint):
+    name, pin = endpoint
+    return pin if name == "port" else f"{name}/{pin}"
+
+
+def parse_endpoint(text):
+    if "/" in text:
+        name, pin = text.rsplit("/", 1)
+        return (name, pin)
+    return ("port", text)
+
+
+UNKNOWN = "1'bx"
+
+
+# CONES
+def cone(netlist, nets, stop=None):
+    """Combinational cells behind the nets, and the boundary nets where the walk stopped."""
+    cells = set()
+    leaves = set()
+    seen = set()
+    waiting = list(nets)
+    while waiting:
+        net = waiting.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        source = netlist.driver.get(net)
+        if source is None or source[0] == "port" or netlist.is_boundary(source[0]) \
+                or (stop is not None and stop(net)):
+            leaves.add(net)
+            continue
+        cells.add(source[0])
+        waiting.extend(netlist.input_pins(source[0]).values())
+    return cells, leaves
+
+
+def leaf_key(netlist, net):
+    source = netlist.driver.get(net)
+    if source is None:
+        return ("open", net)
+    if source[0] == "port":
+        return ("port", net)
+    return ("state",) + source
+
+
+# COMPARE
+def compare(arguments):
+    library = read_liberty(arguments.lib)
+    old = Netlist(arguments.old, library)
+    new = Netlist(arguments.new, library)
+    keys = Keys()
+    old_numbers = keys.of_netlist(old)
+    new_numbers = keys.of_netlist(new)
+    old_endpoints = endpoints(old, old_numbers)
+    new_endpoints = endpoints(new, new_numbers)
+
+    old_state = {name for name in old.cells if old.is_boundary(name)}
+    new_state = {name for name in new.cells if new.is_boundary(name)}
+    removed = sorted(old_state - new_state)
+    added = sorted(new_state - old_state)
+    retyped = sorted(name for name in old_state & new_state if family(old.master(name)) != family(new.master(name)))
+
+    changed = sorted(endpoint for endpoint, number in new_endpoints.items()
+                     if endpoint[0] not in added and old_endpoints.get(endpoint) != number)
+
+    # CONES FOR THE PROOF
+    # Each changed endpoint of a cell that both netlists hold is compared as a combinational function of the
+    # boundary nets, which are named alike on both sides.
+    inputs = {}
+    sides = {}
+    for side, netlist, found in (("old", old, old_endpoints), ("new", new, new_endpoints)):
+        roots = {}
+        for index, endpoint in enumerate(changed):
+            if endpoint in found:
+                name, pin = endpoint
+                roots[index] = pin if name == "port" else netlist.cells[name][1].get(pin)
+        cells, leaves = cone(netlist, [net for net in roots.values() if net])
+        for leaf in sorted(leaves):
+            inputs.setdefault(leaf_key(netlist, leaf), f"i{len(inputs)}")
+        sides[side] = (netlist, roots, cells, leaves)
+    with open(f"{arguments.out}/endpoints.tsv", "w") as file:
+        for index, endpoint in enumerate(changed):
+            file.write(f"o{index}\t{endpoint_name(endpoint)}\t{module_of(endpoint, arguments.modules)}\n")
+    for side, (netlist, roots, cells, leaves) in sides.items():
+        write_cones(f"{arguments.out}/cones_{side}.v", netlist, roots, cells, leaves, inputs, len(changed))
+
+    with open(f"{arguments.out}/registers.tsv", "w") as file:
+        for name in removed:
+            file.write(f"removed\t{name}\t{old.master(name)}\t{module_of((name, ''), arguments.modules)}\n")
+        for name in added:
+            file.write(f"added\t{name}\t{new.master(name)}\t{module_of((name, ''), arguments.modules)}\n")
+        for name in retyped:
+            file.write(f"retyped\t{name}\t{old.master(name)} {new.master(name)}\t{module_of((name, ''), arguments.modules)}\n")
+
+    # REPORT
+    by_module = defaultdict(int)
+    for endpoint in changed:
+        by_module[module_of(endpoint, arguments.modules)] += 1
+    with open(f"{arguments.out}/compare.rpt", "w") as file:
+        file.write(f"{len(old_endpoints)} endpoints before, {len(new_endpoints)} after\n")
+        file.write(f"{len(changed)} endpoints of kept cells and ports differ in structure\n")
+        for module, count in sorted(by_module.items()):
+            file.write(f"  {module:32s} {count:6d}\n")
+        file.write(f"{len(removed)} registers removed, {len(added)} added, {len(retyped)} of another cell\n")
+        for kind, names, netlist in (("removed", removed, old), ("added", added, new), ("retyped", retyped, new)):
+            for name in names:
+                file.write(f"  {kind:8s} {name} ({netlist.master(name)})\n")
+    print(open(f"{arguments.out}/compare.rpt").read(), end="")
+
+
+def write_cones(path, netlist, roots, cells, leaves, inputs, count):
+    names = {leaf: inputs[leaf_key(netlist, leaf)] for leaf in leaves}
+    lines = []
+    for index, cell in enumerate(sorted(cells)):
+        master, connections = netlist.cells[cell]
+        for cell_net in connections.values():
+            names.setdefault(cell_net, f"n{len(names)}")
+        pins = ", ".join(f".{pin}({names[cell_net]})" for pin, cell_net in connections.items())
+        lines.append(f"  {master} c{index} ({pins});")
+    for index in range(count):
+        net = roots.get(index)
+        lines.append(f"  assign o{index} = {names[net] if net else UNKNOWN};")
+    wires = [name for name in names.values() if name.startswith("n")]
+    ordered_inputs = sorted(inputs.values(), key=lambda name: int(name[1:]))
+    outputs = [f"o{index}" for index in range(count)]
+    with open(path, "w") as file:
+        file.write(f"module eco_cones({', '.join(ordered_inputs + outputs)});\n")
+        file.writelines(f"  input {name};\n" for name in ordered_inputs)
+        file.writelines(f"  output {name};\n" for name in outputs)
+        file.writelines(f"  wire {name};\n" for name in wires)
+        file.write("\n".join(lines) + "\nendmodule\n")
+
+
+# PLAN
+# The endpoints that the proof did not find equal get the cones of the patched netlist, copied gate for gate down to
+# register, clock gate and macro outputs, input ports and ties. No net inside the released layout is reused by its
+# synthesis name: timing repair rebuffers through inverters, and of 313 nets of release 1.0 whose structure the
+# patched netlist repeats, 25 carried the complement or another function under their old name.
+
+
+def clock_root(netlist, net):
+    """The first clock gate or group clock mux behind a clock pin, and the number of the group."""
+    root = None
+    for _ in range(64):
+        source = netlist.driver.get(net)
+        if source is None or source[0] == "port":
+            return root, None
+        cell = source[0]
+        found = re.fullmatch(r"u_clock_mux(\d+)\.u_cell", cell)
+        if found:
+            return root or cell, int(found.group(1))
+        inputs = netlist.input_pins(cell)
+        if netlist.is_boundary(cell):
+            root = root or cell
+            net = inputs.get("CLK")
+        elif len(inputs) == 1:
+            net = next(iter(inputs.values()))
+        else:
+            return root, None
+        if net is None:
+            return root, None
+    return root, None
+
+
+def routed_removals(routed, changed_pins, removed_registers):
+    """Cells of the routed netlist that only the changed endpoints read, with the removed registers."""
+    def fan_in(roots):
+        cells = set()
+        waiting = list(roots)
+        seen = set()
+        while waiting:
+            net = waiting.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            source = routed.driver.get(net)
+            if source is None or source[0] == "port" or routed.is_boundary(source[0]):
+                continue
+            cells.add(source[0])
+            waiting.extend(routed.input_pins(source[0]).values())
+        return cells
+
+    changed_nets = []
+    kept_nets = []
+    for name, (master, connections) in routed.cells.items():
+        if not routed.is_boundary(name):
+            continue
+        for pin, net in routed.input_pins(name).items():
+            if (name, pin) in changed_pins or (name in removed_registers and pin in ("D", "RESET_B")):
+                changed_nets.append(net)
+            else:
+                kept_nets.append(net)
+    kept_nets.extend(port for port in routed.outputs if ("port", port) not in changed_pins)
+    changed_nets.extend(port for port in routed.outputs if ("port", port) in changed_pins)
+    return sorted(fan_in(changed_nets) - fan_in(kept_nets)), len(changed_nets)
+
+
+def plan(arguments):
+    library = read_liberty(arguments.lib)
+    new = Netlist(arguments.new, library)
+    routed = Netlist(arguments.routed, library)
+
+    outcome = {}
+    with open(arguments.proof) as file:
+        for line in file:
+            output, verdict = line.split()
+            outcome[output] = verdict
+    proved = {}
+    modules = {}
+    with open(f"{arguments.out}/endpoints.tsv") as file:
+        for line in file:
+            output, name, module = line.rstrip("\n").split("\t")
+            if output not in outcome:
+                sys.exit(f"{arguments.proof}: no verdict for {name}")
+            proved[parse_endpoint(name)] = outcome[output]
+            modules[parse_endpoint(name)] = module
+    registers = defaultdict(list)
+    with open(f"{arguments.out}/registers.tsv") as file:
+        for line in file:
+            kind, name, master, module = line.rstrip("\n").split("\t")
+            registers[kind].append(name)
+    if registers["retyped"]:
+        sys.exit(f"registers change their cell, which the patch does not handle: {' '.join(registers['retyped'])}")
+
+    # ENDPOINTS TO PATCH
+    # A clock pin keeps the tree of the released layout, and an added register joins it at a leaf, so a changed
+    # clock cone is an error here. Output ports leave registers or port buffers, and are not patched either.
+    endpoints_to_patch = [endpoint for endpoint, verdict in proved.items() if verdict != "equal"]
+    unsupported = [endpoint for endpoint in endpoints_to_patch
+                   if endpoint[0] == "port" or endpoint[1] == "CLK" or endpoint[0] not in routed.cells]
+    if unsupported:
+        sys.exit("endpoints that the patch cannot take: " + " ".join(endpoint_name(endpoint) for endpoint in unsupported))
+    for name in registers["added"]:
+        for pin in new.input_pins(name):
+            if pin != "CLK":
+                endpoints_to_patch.append((name, pin))
+
+    # Ties are copied with their cone, one for each pin, since a tie cell far away would cost a long wire.
+    # CELLS TO COPY
+    nets = {}
+    copied = {}
+    ties = {"sg13g2_tiehi": "1", "sg13g2_tielo": "0"}
+
+    def reference(net):
+        source = new.driver.get(net)
+        if source is None:
+            sys.exit(f"{arguments.new}: net {net} has no driver")
+        if source[0] == "port":
+            return ["port", net]
+        if new.is_boundary(source[0]):
+            return ["pin", source[0], source[1]]
+        if new.master(source[0]) in ties:
+            return ["tie", ties[new.master(source[0])]]
+        if net not in nets:
+            nets[net] = f"{arguments.prefix}net_{len(nets)}"
+        return ["new", nets[net]]
+
+    waiting = [new.cells[name][1][pin] for name, pin in endpoints_to_patch if new.cells[name][1].get(pin)]
+    while waiting:
+        net = waiting.pop()
+        if reference(net)[0] != "new":
+            continue
+        cell = new.driver[net][0]
+        if cell in copied:
+            continue
+        copied[cell] = f"{arguments.prefix}{len(copied)}"
+        waiting.extend(new.input_pins(cell).values())
+
+    lines = [["net", name] for name in nets.values()]
+    for cell, name in copied.items():
+        master, connections = new.cells[cell]
+        lines.append(["cell", name, master, cell])
+        for pin, net in connections.items():
+            lines.append(["connect", name, pin] + reference(net))
+    for name in registers["added"]:
+        master, connections = new.cells[name]
+        root, group = clock_root(new, connections.get("CLK"))
+        if root is None or group is None:
+            sys.exit(f"{name}: no clock gate or group clock mux found behind its clock")
+        lines.append(["register", name, master, root, str(group)])
+        for pin, net in connections.items():
+            if new.pin_kind(name, pin) == "output":
+                lines.append(["output", name, pin, nets.get(net, "")])
+    for name, pin in endpoints_to_patch:
+        net = new.cells[name][1].get(pin)
+        lines.append(["connect", name, pin] + (reference(net) if net else ["tie", "0"]))
+
+    # CELLS TO REMOVE
+    # The old cones are traced in the routed netlist, which holds the repair's buffers and resized gates, from the
+    # changed endpoints down to registers, ports and macros. A cell that also reaches a kept endpoint stays.
+    changed_pins = {endpoint for endpoint, verdict in proved.items() if verdict != "equal"}
+    removed_registers = set(registers["removed"])
+    missing = sorted(removed_registers - set(routed.cells))
+    if missing:
+        sys.exit(f"{arguments.routed}: removed registers not found: {' '.join(missing)}")
+    removals, changed_count = routed_removals(routed, changed_pins, removed_registers)
+    for name in removals:
+        lines.append(["remove", name, routed.master(name)])
+    for name in sorted(removed_registers):
+        lines.append(["unregister", name, routed.master(name)])
+
+    # The plan is rewritten only when it changes, so that the layout stages after it do not run again for a
+    # new report alone.
+    text = "".join("\t".join(line) + "\n" for line in lines)
+    path = f"{arguments.out}/plan.tsv"
+    try:
+        same = open(path).read() == text
+    except FileNotFoundError:
+        same = False
+    if not same:
+        with open(path, "w") as file:
+            file.write(text)
+
+    # REPORT
+    by_module = defaultdict(lambda: defaultdict(int))
+    for endpoint, verdict in proved.items():
+        by_module[modules[endpoint]][verdict] += 1
+    changed_by_module = defaultdict(int)
+    for endpoint in changed_pins:
+        changed_by_module[modules[endpoint]] += 1
+    outside = sorted(endpoint_name(endpoint) for endpoint in changed_pins if modules[endpoint] not in arguments.modules)
+
+    # An endpoint outside the changed modules is explained when its new cone reads a register of one of them,
+    # through the combinational outputs of that module.
+    prefixes = tuple(module + "." for module in arguments.modules)
+    unexplained = []
+    for name in outside:
+        cell, pin = parse_endpoint(name)
+        _, leaves = cone(new, [new.cells[cell][1][pin]])
+        if not any(new.driver.get(leaf, ("",))[0].startswith(prefixes) for leaf in leaves):
+            unexplained.append(name)
+    with open(f"{arguments.out}/plan.rpt", "w") as file:
+        file.write("endpoints whose structure differs, by module and verdict of the proof\n")
+        for module, verdicts in sorted(by_module.items()):
+            file.write(f"  {module:32s} " + ", ".join(f"{count} {verdict}" for verdict, count in sorted(verdicts.items())) + "\n")
+        file.write(f"{len(changed_pins)} endpoints of kept cells change in function or are undecided\n")
+        for module, count in sorted(changed_by_module.items()):
+            file.write(f"  {module:32s} {count:6d}\n")
+        file.write(f"{len(outside)} of them outside {', '.join(arguments.modules)}, {len(outside) - len(unexplained)} "
+                   f"of which read registers of those modules through their combinational outputs\n")
+        for name in outside:
+            file.write(f"  {name}{'  (reads no register of the changed modules)' if name in unexplained else ''}\n")
+        file.write(f"{len(registers['added'])} registers added, {len(registers['removed'])} removed\n")
+        file.write(f"{len(endpoints_to_patch)} endpoints patched, {len(copied)} gates copied, {len(nets)} nets created\n")
+        file.write(f"{len(removals)} cells of the routed layout removed with the old cones\n")
+    print(open(f"{arguments.out}/plan.rpt").read(), end="")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Compare two synthesized netlists endpoint by endpoint.")
+    parser.add_argument("step", choices=["compare", "plan"])
+    parser.add_argument("old")
+    parser.add_argument("new")
+    parser.add_argument("out")
+    parser.add_argument("--lib", action="append", required=True)
+    parser.add_argument("--modules", nargs="+", default=[])
+    parser.add_argument("--proof", help="verdict of each compared output (plan)")
+    parser.add_argument("--routed", help="netlist of the released layout (plan)")
+    parser.add_argument("--prefix", default="eco_")
+    arguments = parser.parse_args()
+    if arguments.step == "compare":
+        compare(arguments)
+    else:
+        if not arguments.proof or not arguments.routed:
+            sys.exit("plan needs --proof and --routed")
+        plan(arguments)
+
+
+if __name__ == "__main__":
+    main()
