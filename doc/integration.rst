@@ -396,6 +396,24 @@ Capture switches the whole core at the functional rate for two pulses. BIST was 
 functional load, because it runs one bank at a time, but its power was not analysed. Leakage was read only at the
 typical corner.
 
+Release 1.1
+===========
+
+Release 1.1 is to be release 1.0 with a functional ECO of the enqueue and the walk for short packets, built from the
+routed database of release 1.0. Its layout stage keeps the pins, their order, the outline, the supply taps and every
+cell of the 1.0 placement outside the changed logic, so the LEF abstract, the pin table and the taps above stay as
+they are. It has no database yet, so every view and figure in these notes is release 1.0's.
+
+What changes at the ports is specified in *Yarmouth-UQM at its ports* and derived in *Yarmouth-UQM plan*, section
+Short packets:
+
+* ``in_ready`` no longer falls between packets of one beat. Packets of every length move one beat per cycle while
+  no grant runs. With grants running, one-beat packets share bank 0 with the egress reads (485 beats per 1,000
+  cycles measured, 500 at most).
+* The egress sends one-segment packets up to the two-cycle hop bound (a data share of 750 per 1,000 for 16 bytes),
+  and a burst of 29 words or more may open with one or two underrun frames.
+* A T-CONT can pass its threshold by the crossing packet and up to six more, against two in release 1.0.
+
 Known limits
 ============
 

@@ -183,5 +183,14 @@ sign-off come from the router's own extraction. Area is standard-cell area witho
      - DRC and LVS clean
      - 1,252,756
      - ``release.rst``
+   * - Functional ECO on release 1.0, run C (``make eco_layout``)
+     - ECO layout, sign-off try
+     - -5.906
+     - -3,655
+     - met
+     - 
+     - router 0, deck not run
+     - 
+     - ``eco_function.rst``
 
 Bench runs are recorded in ``bench.rst``, and the project's own checks on layouts 7 and 8 in ``layout.rst``.

@@ -1,0 +1,100 @@
+Functional ECO on the released layout
+=====================================
+
+The first functional ECO patches the routed database of release 1.0 (``build/layout/10_eco.odb``) with the RTL
+change to ``uqm_enqueue`` and ``uqm_walk``. The patch was a working copy of the RTL change (SHA-256 ``2c6da6e0``),
+applied with ``ECO_PATCHES``, since the change is not yet in ``eco/``. We ran::
+
+    make eco_layout ECO_PATCHES=<patch> THREADS=4
+    make eco_signoff_try ECO_PATCHES=<patch>
+
+on the uncommitted work tree on top of commit d8a7522, with 8 threads for routing and repair.
+
+Changed logic
+-------------
+
+Of 32,415 endpoints before and 32,643 after, 9,762 of the kept ones differ in structure, spread over every module,
+because flat synthesis restructures the design round a small change. The cone proof found 6,942 of them equal and
+2,820 different, with none undecided, in two rounds and 12 seconds. 1,498 of the different ones lie outside
+``u_enqueue`` and ``u_dequeue.u_walk``: 1,497 read registers of those modules through their combinational outputs
+(``u_qstate`` head and tail updates, the ingress beat registers, the allocation commits, the dequeue link reads),
+and the last is ``u_link.u_macro/A_DIN[9]``, which the change ties low. Two registers go
+(``u_enqueue.link_entry_data[0..1][9]``) and 78 come in, 76 in clock group 2 and 2 in group 0.
+
+======================================  =========
+Patch                                   Count
+======================================  =========
+Endpoints patched                       2,976
+Gates copied from the patched netlist   21,387
+Cells of the old cones removed          14,523
+Leaf clock buffers added                1
+Chains after the patch (flops)          301 to 313 (2.0 % from the mean)
+======================================  =========
+
+What failed on the way
+----------------------
+
+- eqcheck reports one refuted output a round, whatever number of differences the job asks for, so the first proof
+  took 7 seconds for each of about 2,800 differing endpoints. A sweep with ``search: points`` lists them all at once.
+- The router reads pin directions from the Liberty views. Without them, a whole route of the released database, or
+  of the 8_cts database, started with 5.1 million shorts on Metal2 and the router gave up after one pass. With the
+  slow Liberty loaded the same route started at 7,599.
+- Routed incrementally, the 21,000 added cells left 6,928 tracks of overflow and the detailed router was still at
+  12,400 violations after ten passes. Every net is now routed again, which takes 2 minutes and ends clean.
+- An earlier plan reused 313 nets of the released layout whose synthesis structure the patched netlist repeated.
+  The sign-off equivalence check then found 1,849 registers whose next state differed. 25 of the 313 nets carry
+  another function in the released layout than their synthesis name had, because repair rebuffered through inverters
+  (``_002804_`` is the inverse of ``u_dequeue.u_walk.room[11]`` after synthesis and equal to it in the layout). The
+  plan now copies every cone down to registers, ports, macros and ties.
+- With released cells locked only around detailed placement, repair pushed 169 of them aside by one site. They are
+  now locked through the whole repair round.
+- Setup repair with buffering added 4,392 buffers on paths that run through held cells, and global routing failed
+  at 152 % of capacity near (2505, 835) um. It now only sizes the added cells.
+- An earlier version of the RTL change put 152 new flops into group 2. No split of the 32 chains over groups of
+  4,609, 2,740, 1,638 and 904 flops stays within 5 % (the best, 15/9/5/3, is 6.0 % off), so the chain balance limit
+  cannot hold for such a change without more chains.
+
+Results
+-------
+
+Three layouts were built from the same plan. Run A copied the cones as they are. Run B put the added loads of each
+released net behind a buffer placed with the added logic, and run C places that buffer beside the released driver.
+The figures are from the repair stage's extraction, and from ``make eco_signoff_try`` (setup and
+hold at the slow corner in func, slew and capacitance pins over the limit at the slow corner in func).
+
+==================================  ==========  ==========  ==========  ==========
+Figure                              Release     Run A       Run B       Run C
+==================================  ==========  ==========  ==========  ==========
+Cells added by the patch                        21,542      25,960      25,960
+Cells added by the repair                       1,223       1,151       1,316
+Cells removed                                   14,525      14,525      14,525
+Released cells resized or moved                 0           0           0
+Setup, func slow, extracted (ns)                -10.027     -6.693      -6.024
+Hold, func fast, extracted (ns)                 +0.056      +0.084      +0.015
+Limit violations, extracted                     126         219         183
+Setup, func slow, sign-off (ns)     +0.194      -9.887      -6.553      -5.906
+Setup, func typical, sign-off (ns)  +2.260      -2.210      -0.620      -0.250
+Hold, all scenes, sign-off          +0.098      met         met         met
+Slew pins over, sign-off            0           101         170         152
+Capacitance pins over, sign-off     0           25          47          34
+Routing violations                  0           0           0           0
+==================================  ==========  ==========  ==========  ==========
+
+In all three sign-off tries placement, structure, routing and frozen passed, and equiv proved 9,829 of 9,830 registers,
+every output and every macro input, but left ``u_realign.step_header[5]`` undecided. That register is outside the
+change, its cone in the layout is the released one, the cone proof found its function equal in the two synthesized
+netlists, and release 1.0 proved the layout equal to its own netlist. Sign-off counts an undecided point as a fail.
+
+The setup miss is the main open item. The worst path runs inside ``u_dequeue.u_walk``, from ``first_step`` or
+``tag_remain`` to ``mode[0]``. The patched netlist already missed the clock by 2.05 ns at synthesis (release 1.0:
+1.39 ns), and the released layout closed that with sizing, buffering and placement across the whole design, which
+the ECO may not touch. Buffering the added logic cost more routing capacity than the die has round it. The slew and
+capacitance misses sit on released drivers, such as ``u_bank2.u_high.dout[3]`` at 821 fF in run C, whose nets the
+repair may not buffer because it holds their drivers.
+
+Run C took about 18 minutes from the patch to the views on 8 threads: 20 seconds of synthesis, half a minute
+for the comparison, proof and plan, 3.5 minutes for the patch stage (41 s of global and 131 s of detailed routing),
+12.7 minutes for the repair round with its whole route and extraction, and a minute for the views.
+
+Not run: the project checks (``make eco_checks``), the bench and the gate-level simulations on the ECO netlist, the
+rest of sign-off, and the enqueue-only patch.

@@ -18,6 +18,14 @@ Every step passed. The layout is layout run 8 of the frozen RTL. The limits fix 
 supply taps of each rail, and the drop analysis is fed at those taps alone. The release record, with the exit
 criteria and the run that shows each, is `runs/release.rst`.
 
+**Release 1.1, in progress: a functional ECO for short packets.** `rtl/` and `tb/` stay those of release 1.0, and
+`make` still builds the 1.0 database. The ECO's RTL and bench changes are patches in `eco/`, which `make eco_sources`
+applies to a copy in `build/eco/src`. `doc/plan.rst` (section Short packets) derives what the architecture allows at
+each packet length and describes the change, and two design reviews of it are recorded in `doc/design_review.rst`
+(E1 to E20). `signoff/uqm_eco.toml` holds the ECO's sign-off configuration, with goals at one word a cycle or at the
+derived bound. Its bench, coverage and mutants pass (`make eco_bench`, in CI). The layout stage that puts the patch
+into the routed database of release 1.0 is not finished, so there is no 1.1 database or release yet (see Open).
+
 ## Targets and results
 
 Figures are from the release run of commit 6b27a70 unless the row says otherwise. They equal those of the runs on
@@ -63,6 +71,28 @@ tail link of their append), and the append queue passes two packets in four cycl
 segment in two cycles. The fix is an RTL change after freeze, so it waits for a functional ECO after release
 (`runs/bench.rst`, section Short packets).
 
+### Short packets with the ECO
+
+Bench figures of the patched RTL (`make eco_bench` on commit 565ee52), per 1,000 cycles, with a beat offered every
+cycle for one T-CONT. Each stands beside the requirement (one word a cycle, 1000) and the bound that the plan
+derives for its length. The ECO has no layout yet, so none of this is signed off.
+
+| Figure | 1.0 | ECO | Bound | Status |
+|---|---|---|---|---|
+| 16-byte ingress, no grant | 500 | 1000 | 1000 | met |
+| 16-byte ingress with grants | 484 | 485 | 500 (bank 0 shared with the reads) | **miss**: each burst reads its head word again |
+| 16-byte egress data share | 702 | 750 | 750 (two-cycle link hop) | bound met, below one word a cycle |
+| 20-byte egress data share | not measured | 696 | 875 | **miss**, cause not traced |
+| 24-byte egress data share | not measured | 978 | 1000 | **miss** |
+| 32-byte ingress with grants | 999 | 1000 | 1000 | met |
+| 48, 64, 65 bytes both ways | 1000 | 1000 | 1000 | met |
+| 5-byte packets, data frames in 40 back-to-back 20-word grants | 40 | 98 | 100 | **miss** |
+| Burst gaps, 1 to 70 bytes, late lengths | 1 to 28, 31, 33, 35, 66 | 21 to 24 | none | **miss**: the unspent-commit return in the dequeue |
+| Threshold overshoot, one-beat packets | | 111 bytes | 111 bytes | met |
+| First word, DBRu, workload | 8, 5, 1000/1000 | 8, 5, 1000/1000 | 8, 5, 1000 | met |
+
+The misses stand in `signoff/pending` for the ECO's configuration and in `runs/bench.rst` with their runs.
+
 ### Closed in this release
 
 - The ten supply taps of the limits are checked on their straps and supply pins, and feed the drop analysis alone.
@@ -74,18 +104,25 @@ segment in two cycles. The fix is an RTL change after freeze, so it waits for a 
 
 ### Open
 
-- The short-packet misses above, and bursts that start one cycle late with packets of 1 to 4 or 17 to 24 bytes and
-  back-to-back grants (`runs/bench.rst`, section Burst gaps with very short packets). The failing case is kept as run
-  `burst_gap`, outside the sign-off bench (`make bench_misses`). Both wait for a functional ECO.
-- With 5-byte packets queued, a 20-word burst sends 5 of its 50 committed bytes and fills the rest with underrun
-  frames, which the interface allows.
-- Mutants 21, 24, 90 and 107 survive, each with its attempt and reason in `runs/bench.rst`.
+- Release 1.1 has no layout yet. The stage that copies the patched logic into the routed database of release 1.0
+  (`make eco_layout`, `flow/eco.mk`) routes clean and keeps the released placement, but misses setup at the slow
+  corner by 5.9 ns: flat synthesis spreads the change over 2,820 register inputs, 1,498 of them outside the two
+  changed modules, so about 21,000 gates are copied in and may not be placed or sized as a full layout would (`runs/eco_function.rst`, picture `runs/eco_layout.png`).
+- The short-packet misses of both releases (tables above). Release 1.0's late bursts are run `burst_gap`, outside its
+  sign-off bench (`make bench_misses`). The ECO's are runs `burst_gap` and `unspent_return`
+  (`make eco_bench_misses`).
+- A request that arrives in the cycle after a burst's last beat gets a DBRu of 0 and can start with too small a
+  commit, because the allocation unit returns the unspent commit late. It is in both releases and outside the ECO
+  (run `unspent_return`).
+- Mutants 21, 24, 90 and 107 survive in release 1.0, and 21, 24, 90 and 103 on the ECO's RTL, each with its attempt
+  and reason in `runs/bench.rst`. An ECO RTL with `chain_live` forced to 1 passes the bench.
 - The RTL check leaves 13 `u_realign.step_header` bits (the XGEM header's HEC) to random cycles, because its SAT step
   cannot decide that XOR cone. No setting changes that (`runs/synthesis.rst`).
 - The density rules did not run, and the macros are black boxes in DRC and LVS.
 - Utilization is 51.43%, under the 52% that the outline was sized for.
 - The functional drop map of the hand-off uses activity 0.1 on every net; sign-off's drop with the workload's
   activity has no map.
+- The segment protocol model describes release 1.0 only.
 
 Figures name the run in `runs/`, where each run has its record. Layout figures before sign-off come from our own
 extraction with sign-off's rules, and are not sign-off figures.
@@ -109,11 +146,11 @@ The test command, which CI runs (`.ci/run`), is:
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutants checks on the RTL, the flow through detailed placement
-(which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected
-supply), the equivalence check of the placed netlist against the RTL, the early sign-off on the placed design, and
-the floorplan and scan target check with its bad input. On a clean clone of commit d7b4323 it took 6 min 16 s with two
-steps of 4 threads side by side.
+It runs the sign-off command's lock, design, bench and mutants checks on the RTL and on the ECO's patched sources, the
+flow through detailed placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an
+illegal macro or an unconnected supply), the equivalence check of the placed netlist against the RTL, the early
+sign-off on the placed design, and the floorplan and scan target check with its bad input. On a clean clone of commit
+7c82bb4 it took 10 min 35 s with two steps of 4 threads side by side.
 
 Other targets:
 
@@ -128,6 +165,10 @@ Other targets:
 | `make drc_full` | the drc check alone with the kit's extra rules, which a release of this size leaves out (over an hour) |
 | `make model_ports` | the Liberty models timed alone on the paths of sign-off's worst port items |
 | `make bench_misses` | the bench's failing run `burst_gap`, kept as a listed miss; it fails while the miss stands |
+| `make eco_sources` | the ECO's RTL and bench: a copy of `rtl/` and `tb/` in `build/eco/src` with the patches of `eco/` applied |
+| `make eco_bench` | the sign-off command's lock, design, bench, coverage and mutants checks on the ECO's sources (`signoff/uqm_eco.toml`), in CI |
+| `make eco_layout` | the layout stage of the ECO: the patched RTL synthesized, its changed cones copied into the routed database of release 1.0, placed, routed, repaired and written out in `build/eco/final`, with a report and the frozen table |
+| `make eco_bench_misses` | the ECO bench's listed-miss runs `burst_gap` and `unspent_return`; it fails while either fails |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make release` | the release run: CI, `make signoff` with `--record`, the sign-off command with `--release`, the hand-off and its bad inputs, the models |
 
