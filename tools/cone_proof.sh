@@ -70,6 +70,7 @@ else:
     comparison = report.get("comparison", {})
     if comparison.get("difference_kind") == "refuted":
         names = {item["golden"] for item in comparison.get("differences", [])}
+    names |= {item["golden"] for item in report.get("diagnosis", {}).get("failing", []) if "values" in item}
 print(" ".join(sorted(names)))' "$@"
 }
 tools=$OLDPWD/tools
@@ -77,7 +78,7 @@ round=0
 while [ -n "$(outputs)" ] && [ $round -lt ${CONE_PROOF_ROUNDS:-40} ]; do
     round=$((round + 1))
     search=all
-    [ $round -gt 1 ] || search=points
+    [ $round -gt 1 ] || [ "${CONE_PROOF_SWEEP:-yes}" = no ] || search=points
     cat > job_$round.yaml <<JOB
 input_paths: ['in/old.v', 'in/new.v']
 verilog_design1_top: eco_cones

@@ -20,3 +20,7 @@ IMAGE_RUN = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREA
 # $(call CONE_PROOF_RUN,WORK,OLD,NEW,VERDICTS) compares the outputs of two combinational netlists of the same ports
 # and writes equal, different or undecided for each.
 CONE_PROOF_RUN = tools/cone_proof.sh $(1) $(2) $(3) $(4) $(SLOW_LIBS)
+
+# SYNTHESIS OF A FUNCTIONAL ECO
+# The settings of SYNTH_RUN, with the operators and register polarities of an earlier run (LIKE_CHOICES) when given.
+ECO_SYNTH_RUN = gatesyn tools/eco_synth.tcl
