@@ -34,15 +34,32 @@ define eco_stage
 		|| { tail -20 $(ECO_LOGS)/$(2).log; exit 1; }
 endef
 
-.PHONY: eco_synth eco_cones eco_layout eco_views eco_checks eco_report eco_signoff_try
+.PHONY: eco_synth eco_cones eco_verify eco_verify_bad eco_layout eco_views eco_checks eco_report eco_signoff_try
 
 # SYNTHESIS OF THE PATCHED RTL
-$(ECO_SYNTH)/$(TOP).v: $(ECO_SRC)/patched $(VIEWS) tools/synth.tcl constraints/uqm_func.sdc $(SDC_COMMON)
+# The release's sources are built once more to record the operators and polarities of their run, and the run must
+# give the release's netlist again. The patched sources are then built like it, which keeps most operators as the
+# release built them and cut the gates to copy by 3 %.
+ECO_RELEASE_SYNTH := $(ECO)/synth_release
+
+$(ECO_RELEASE_SYNTH)/choices.txt: $(FLOW)/1_synth.v tools/eco_synth.tcl
+	$(need_slow_library)
+	$(call inside_build,$(ECO_RELEASE_SYNTH))
+	rm -rf $(ECO_RELEASE_SYNTH)
+	@mkdir -p $(ECO_RELEASE_SYNTH)/work
+	SYNTH_DIR=$(ECO_RELEASE_SYNTH)/work SDC_FILE=constraints/uqm_func.sdc RTL_FILES="$(RTL_FILES)" \
+	SYNTH_LIBS="$(SLOW_LIBS)" DONT_USE="$(SYNTH_DONT_USE)" LIKE_CHOICES= \
+	$(ECO_SYNTH_RUN) > $(ECO_RELEASE_SYNTH)/synth.log 2>&1 || { tail -20 $(ECO_RELEASE_SYNTH)/synth.log; exit 1; }
+	cmp $(ECO_RELEASE_SYNTH)/work/$(TOP).v $(FLOW)/1_synth.v
+	cp $(ECO_RELEASE_SYNTH)/work/choices.txt $@
+
+$(ECO_SYNTH)/$(TOP).v: $(ECO_SRC)/patched $(VIEWS) tools/eco_synth.tcl constraints/uqm_func.sdc $(SDC_COMMON) \
+		$(ECO_RELEASE_SYNTH)/choices.txt
 	$(need_slow_library)
 	@mkdir -p $(ECO_SYNTH)/work
 	SYNTH_DIR=$(ECO_SYNTH)/work SDC_FILE=constraints/uqm_func.sdc RTL_FILES="$(ECO_RTL_FILES)" \
-	SYNTH_LIBS="$(SLOW_LIBS)" DONT_USE="$(SYNTH_DONT_USE)" \
-	$(SYNTH_RUN) > $(ECO_SYNTH)/synth.log 2>&1 || { tail -20 $(ECO_SYNTH)/synth.log; exit 1; }
+	SYNTH_LIBS="$(SLOW_LIBS)" DONT_USE="$(SYNTH_DONT_USE)" LIKE_CHOICES=$(ECO_RELEASE_SYNTH)/choices.txt \
+	$(ECO_SYNTH_RUN) > $(ECO_SYNTH)/synth.log 2>&1 || { tail -20 $(ECO_SYNTH)/synth.log; exit 1; }
 	cp $(ECO_SYNTH)/work/$(TOP).v $@
 
 eco_synth: $(ECO_SYNTH)/$(TOP).v
@@ -58,11 +75,27 @@ $(ECO_CONES)/endpoints.tsv: $(FLOW)/1_synth.v $(ECO_SYNTH)/$(TOP).v flow/eco_con
 	$(call cones,compare) > $(ECO_CONES)/compare.log 2>&1 || { tail -20 $(ECO_CONES)/compare.log; exit 1; }
 	@cat $(ECO_CONES)/compare.rpt
 
-$(ECO_CONES)/proof.tsv: $(ECO_CONES)/endpoints.tsv tools/cone_proof.sh
+$(ECO_CONES)/proof.tsv: $(ECO_CONES)/endpoints.tsv
 	$(call CONE_PROOF_RUN,$(ECO_CONES)/proof,$(ECO_CONES)/cones_old.v,$(ECO_CONES)/cones_new.v,$@.new)
 	mv $@.new $@
 
-$(ECO_CONES)/plan.tsv: $(ECO_CONES)/proof.tsv flow/eco_cones.py
+# The new cones are matched by simulation against nets of the release, and a match is read again in place of its
+# copy when the proofs hold that the new net equals the synthesized one and that the routed net of that name does.
+$(ECO_CONES)/matches.tsv: $(ECO_CONES)/proof.tsv $(RELEASE_NETLIST) flow/eco_cones.py
+	$(need_release)
+	$(call cones,match) --proof $< --routed $(RELEASE_NETLIST) > $(ECO_CONES)/match.log 2>&1 \
+		|| { tail -20 $(ECO_CONES)/match.log; exit 1; }
+
+$(ECO_CONES)/match_proof.tsv: $(ECO_CONES)/matches.tsv
+	$(call CONE_PROOF_RUN,$(ECO_CONES)/match_proof,$(ECO_CONES)/match_new.v,$(ECO_CONES)/match_old.v,$@.new)
+	mv $@.new $@
+
+$(ECO_CONES)/match_routed_proof.tsv: $(ECO_CONES)/matches.tsv
+	$(call CONE_PROOF_RUN,$(ECO_CONES)/match_routed_proof,$(ECO_CONES)/match_old_release.v,$(ECO_CONES)/match_routed.v,$@.new)
+	mv $@.new $@
+
+$(ECO_CONES)/plan.tsv: $(ECO_CONES)/proof.tsv $(ECO_CONES)/match_proof.tsv $(ECO_CONES)/match_routed_proof.tsv \
+		flow/eco_cones.py
 	$(need_release)
 	$(call cones,plan) --proof $< --routed $(RELEASE_NETLIST) > $(ECO_CONES)/plan.log 2>&1 \
 		|| { tail -20 $(ECO_CONES)/plan.log; exit 1; }
@@ -70,21 +103,57 @@ $(ECO_CONES)/plan.tsv: $(ECO_CONES)/proof.tsv flow/eco_cones.py
 
 eco_cones: $(ECO_CONES)/plan.tsv
 
-# PATCH, PLACEMENT, CLOCK, SCAN AND ROUTE
+# PATCH, PLACEMENT, CLOCK AND SCAN
 $(ECO_LAYOUT)/1_patch.odb: private THREADS = $(ROUTE_THREADS)
-$(ECO_LAYOUT)/1_patch.odb: $(ECO_CONES)/plan.tsv flow/eco_function.tcl flow/settings/eco_function.tcl \
+$(ECO_LAYOUT)/1_patch.odb: $(ECO_CONES)/plan.tsv flow/eco_function.tcl flow/settings/eco_function.tcl constraints/uqm_func.sdc \
 		flow/settings/scan.tcl flow/settings/route.tcl flow/settings/cts.tcl
 	$(need_release)
 	$(call eco_stage,flow/eco_function.tcl,1_patch)
-	@grep -hE "^(plan|added|swept|clock|scan|route|step)" $(ECO_LOGS)/1_patch.log
+	@grep -hE "^(plan|swept|clock|scan|route|step)" $(ECO_LOGS)/1_patch.log
 
-# EXTRACTION, REPAIR OF THE ADDED LOGIC AND FILL
+# PROOF OF THE PATCHED NETLIST
+# Every endpoint of the patched synthesis but the scan outputs is compared with the final netlist of the ECO, down to
+# registers, clock gates, macros and ports, and the target fails unless the proof finds all of them equal.
+$(ECO_CONES)/verify_proof.tsv: $(ECO_FINAL)/$(TOP).def flow/eco_cones.py
+	$(PYTHON) flow/eco_cones.py verify $(ECO_SYNTH)/$(TOP).v $(ECO_FINAL)/$(TOP).v $(ECO_CONES) \
+		$(addprefix --lib ,$(SLOW_LIBS)) --modules $(ECO_MODULES) > $(ECO_CONES)/verify.log 2>&1 \
+		|| { tail -20 $(ECO_CONES)/verify.log; exit 1; }
+	$(call CONE_PROOF_RUN,$(ECO_CONES)/verify_proof,$(ECO_CONES)/verify_synthesis.v,$(ECO_CONES)/verify_layout.v,$@.new)
+	@if grep -qv 'equal$$' $@.new; then grep -cv 'equal$$' $@.new; echo "the patched layout differs from the patched synthesis"; exit 1; fi
+	mv $@.new $@
+
+eco_verify: $(ECO_CONES)/verify_proof.tsv
+
+# The same proof must refute a copy of the final netlist with the gate in front of an output register complemented.
+ECO_VERIFY_BAD := $(ECO_CONES)/verify_bad
+eco_verify_bad: $(ECO_FINAL)/$(TOP).def flow/eco_cones.py
+	$(call inside_build,$(ECO_VERIFY_BAD))
+	rm -rf $(ECO_VERIFY_BAD)
+	@mkdir -p $(ECO_VERIFY_BAD)
+	$(PYTHON) tests/cases/equiv_complement_gate.py $(addprefix --port ,$(EQUIV_BAD_PORTS)) $(ECO_FINAL)/$(TOP).v \
+		$(ECO_VERIFY_BAD)/$(TOP).v
+	$(PYTHON) flow/eco_cones.py verify $(ECO_SYNTH)/$(TOP).v $(ECO_VERIFY_BAD)/$(TOP).v $(ECO_VERIFY_BAD) \
+		$(addprefix --lib ,$(SLOW_LIBS)) --modules $(ECO_MODULES) > $(ECO_VERIFY_BAD)/verify.log 2>&1 \
+		|| { tail -20 $(ECO_VERIFY_BAD)/verify.log; exit 1; }
+	$(call CONE_PROOF_RUN,$(ECO_VERIFY_BAD)/proof,$(ECO_VERIFY_BAD)/verify_synthesis.v,$(ECO_VERIFY_BAD)/verify_layout.v,$(ECO_VERIFY_BAD)/proof.tsv)
+	@if grep -q 'different$$' $(ECO_VERIFY_BAD)/proof.tsv; then echo "eco_verify_bad: the complemented gate was found"; \
+	else echo "eco_verify_bad: the proof missed the complemented gate"; exit 1; fi
+
+# REPAIR OF THE ADDED LOGIC ON GLOBAL ROUTES
+$(ECO_LAYOUT)/2_global.odb: private THREADS = $(ROUTE_THREADS)
+$(ECO_LAYOUT)/2_global.odb: $(ECO_LAYOUT)/1_patch.odb flow/eco_function_global.tcl flow/settings/eco_function.tcl \
+		flow/settings/eco.tcl flow/settings/cts.tcl flow/settings/route.tcl
+	$(need_slow_library)
+	$(call eco_stage,flow/eco_function_global.tcl,2_global)
+	@grep -hE "^(global|step|[0-9]+ released)" $(ECO_LOGS)/2_global.log
+
+# DETAILED ROUTE, EXTRACTION, REPAIR AND FILL
 $(ECO_LAYOUT)/10_eco.odb: private THREADS = $(ROUTE_THREADS)
-$(ECO_LAYOUT)/10_eco.odb: $(ECO_LAYOUT)/1_patch.odb flow/eco_function_repair.tcl flow/settings/eco_function.tcl \
+$(ECO_LAYOUT)/10_eco.odb: $(ECO_LAYOUT)/2_global.odb flow/eco_function_repair.tcl flow/settings/eco_function.tcl \
 		flow/settings/eco.tcl flow/settings/cts.tcl $(LAYOUT_SDC)
 	$(need_slow_library)
-	$(call eco_stage,flow/eco_function_repair.tcl,2_repair)
-	@grep -hE "^(extracted|step)" $(ECO_LOGS)/2_repair.log
+	$(call eco_stage,flow/eco_function_repair.tcl,3_repair)
+	@grep -hE "^(extracted|step)" $(ECO_LOGS)/3_repair.log
 
 
 # HAND-OFF VIEWS
@@ -123,7 +192,7 @@ $(ECO_FINAL)/eco_report.rst $(ECO_FINAL)/frozen.toml: $(ECO_FINAL)/$(TOP).def fl
 
 eco_report: $(ECO_FINAL)/eco_report.rst
 
-eco_layout: eco_views eco_report
+eco_layout: eco_views eco_verify eco_report
 
 # PROJECT CHECKS ON THE ECO
 eco_checks: $(ECO_FINAL)/$(TOP).def

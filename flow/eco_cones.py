@@ -11,8 +11,9 @@ from collections import defaultdict
 
 def read_liberty(paths):
     cells = {}
-    header = re.compile(r"^\s*(cell|pin|bus|ff|latch|statetable|memory)\s*\(\s*\"?([^\")]*)\"?\s*\)\s*\{")
+    header = re.compile(r"^\s*(cell|pin|bus|ff|latch|statetable|memory)\s*\(([^)]*)\)\s*\{")
     direction = re.compile(r"^\s*direction\s*:\s*\"?(\w+)\"?")
+    function = re.compile(r"^\s*function\s*:\s*\"([^\"]*)\"")
     for path in paths:
         cell = None
         depth = 0
@@ -23,6 +24,7 @@ def read_liberty(paths):
                 match = header.match(line)
                 if match:
                     kind, name = match.groups()
+                    name = name.strip().strip('"')
                     if kind == "cell":
                         cell = cells.setdefault(name, {"pins": {}, "state": False})
                         cell_depth = depth
@@ -34,6 +36,9 @@ def read_liberty(paths):
                     found = direction.match(line)
                     if found and found.group(1) in ("input", "output", "inout"):
                         cell["pins"][pin_stack[-1][1]] = found.group(1)
+                    logic = function.match(line)
+                    if logic:
+                        cell.setdefault("functions", {})[pin_stack[-1][1]] = logic.group(1)
                 depth += line.count("{") - line.count("}")
                 while pin_stack and depth <= pin_stack[-1][0]:
                     pin_stack.pop()
@@ -252,16 +257,39 @@ def leaf_key(netlist, net):
     return ("state",) + source
 
 
+def is_combinational(netlist, net):
+    source = netlist.driver.get(net)
+    return source is not None and source[0] != "port" and not netlist.is_boundary(source[0])
+
+
+def write_proof_cones(out, label, sides, compared):
+    """Cones of the compared endpoints on each side, as one module of the same ports."""
+    inputs = {}
+    written = []
+    for side, netlist in sides:
+        roots = {}
+        for index, endpoint in enumerate(compared):
+            name, pin = endpoint
+            if name == "port":
+                roots[index] = pin if pin in netlist.outputs else None
+            elif name in netlist.cells:
+                roots[index] = netlist.cells[name][1].get(pin)
+        cells, leaves = cone(netlist, [net for net in roots.values() if net])
+        for leaf in sorted(leaves):
+            inputs.setdefault(leaf_key(netlist, leaf), f"i{len(inputs)}")
+        written.append((side, netlist, roots, cells, leaves))
+    for side, netlist, roots, cells, leaves in written:
+        write_cones(f"{out}/{label}_{side}.v", netlist, roots, cells, leaves, inputs, len(compared))
+
+
 # COMPARE
 def compare(arguments):
     library = read_liberty(arguments.lib)
     old = Netlist(arguments.old, library)
     new = Netlist(arguments.new, library)
     keys = Keys()
-    old_numbers = keys.of_netlist(old)
-    new_numbers = keys.of_netlist(new)
-    old_endpoints = endpoints(old, old_numbers)
-    new_endpoints = endpoints(new, new_numbers)
+    old_endpoints = endpoints(old, keys.of_netlist(old))
+    new_endpoints = endpoints(new, keys.of_netlist(new))
 
     old_state = {name for name in old.cells if old.is_boundary(name)}
     new_state = {name for name in new.cells if new.is_boundary(name)}
@@ -274,24 +302,11 @@ def compare(arguments):
 
     # CONES FOR THE PROOF
     # Each changed endpoint of a cell that both netlists hold is compared as a combinational function of the
-    # boundary nets, which are named alike on both sides.
-    inputs = {}
-    sides = {}
-    for side, netlist, found in (("old", old, old_endpoints), ("new", new, new_endpoints)):
-        roots = {}
-        for index, endpoint in enumerate(changed):
-            if endpoint in found:
-                name, pin = endpoint
-                roots[index] = pin if name == "port" else netlist.cells[name][1].get(pin)
-        cells, leaves = cone(netlist, [net for net in roots.values() if net])
-        for leaf in sorted(leaves):
-            inputs.setdefault(leaf_key(netlist, leaf), f"i{len(inputs)}")
-        sides[side] = (netlist, roots, cells, leaves)
+    # register, macro and port nets, which are named alike on both sides.
     with open(f"{arguments.out}/endpoints.tsv", "w") as file:
         for index, endpoint in enumerate(changed):
             file.write(f"o{index}\t{endpoint_name(endpoint)}\t{module_of(endpoint, arguments.modules)}\n")
-    for side, (netlist, roots, cells, leaves) in sides.items():
-        write_cones(f"{arguments.out}/cones_{side}.v", netlist, roots, cells, leaves, inputs, len(changed))
+    write_proof_cones(arguments.out, "cones", [("old", old), ("new", new)], changed)
 
     with open(f"{arguments.out}/registers.tsv", "w") as file:
         for name in removed:
@@ -317,6 +332,29 @@ def compare(arguments):
     print(open(f"{arguments.out}/compare.rpt").read(), end="")
 
 
+# VERIFY
+# The patched layout's netlist against the patched synthesis: every endpoint of the synthesized netlist, down to
+# registers, clock gates, macros and ports, is written for the proof, which must find all of them equal. The scan
+# outputs are left out, because only the layout's chains drive them.
+def verify(arguments):
+    library = read_liberty(arguments.lib)
+    reference = Netlist(arguments.old, library)
+    patched = Netlist(arguments.new, library)
+    keys = Keys()
+    reference_endpoints = endpoints(reference, keys.of_netlist(reference))
+    patched_endpoints = endpoints(patched, keys.of_netlist(patched))
+    compared = sorted(endpoint for endpoint in reference_endpoints
+                      if not (endpoint[0] == "port" and re.fullmatch(arguments.scan_outputs, endpoint[1])))
+    missing = [endpoint_name(endpoint) for endpoint in compared if endpoint not in patched_endpoints]
+    if missing:
+        sys.exit(f"{arguments.new}: endpoints missing: {' '.join(missing[:20])}")
+    with open(f"{arguments.out}/verify.tsv", "w") as file:
+        for index, endpoint in enumerate(compared):
+            file.write(f"o{index}\t{endpoint_name(endpoint)}\t{module_of(endpoint, arguments.modules)}\n")
+    write_proof_cones(arguments.out, "verify", [("synthesis", reference), ("layout", patched)], compared)
+    print(f"{len(compared)} endpoints written for the proof")
+
+
 def write_cones(path, netlist, roots, cells, leaves, inputs, count):
     names = {leaf: inputs[leaf_key(netlist, leaf)] for leaf in leaves}
     lines = []
@@ -340,11 +378,166 @@ def write_cones(path, netlist, roots, cells, leaves, inputs, count):
         file.write("\n".join(lines) + "\nendmodule\n")
 
 
+# MATCHES
+# The new cones are simulated beside the release's netlist on the same random register, macro and port values, and
+# a new net whose values a net of the release repeats is a candidate for reuse. Candidates are proved twice: the new
+# net against the release's synthesized net, and that against the routed net of the same name. The copy then stops
+# at every proved net and reads the routed one.
+WIDTH = 4096
+
+
+def compile_function(text):
+    expression = text.replace("!", " ~").replace("*", " & ").replace("+", " | ")
+    expression = re.sub(r"\b([A-Za-z_]\w*)\b", r"v['\1']", expression)
+    expression = re.sub(r"\b([01])\b(?!'\])", r"v['\1']", expression)
+    return compile(expression.strip(), text, "eval")
+
+
+def simulate(netlist, leaf_values):
+    mask = (1 << WIDTH) - 1
+    compiled = {}
+    values = {}
+
+    def evaluate(start):
+        stack = [start]
+        while stack:
+            net = stack[-1]
+            if net in values:
+                stack.pop()
+                continue
+            source = netlist.driver.get(net)
+            if source is None or source[0] == "port" or netlist.is_boundary(source[0]):
+                values[net] = leaf_values(netlist, net)
+                stack.pop()
+                continue
+            cell, pin = source
+            inputs = netlist.input_pins(cell)
+            waiting = [source_net for source_net in inputs.values() if source_net not in values]
+            if waiting:
+                stack.extend(waiting)
+                continue
+            text = netlist.library[netlist.master(cell)].get("functions", {}).get(re.sub(r"\[.*$", "", pin))
+            if text is None:
+                values[net] = leaf_values(netlist, net)
+            else:
+                if text not in compiled:
+                    compiled[text] = compile_function(text)
+                v = {input_pin: values[source_net] for input_pin, source_net in inputs.items()}
+                v.update({"0": 0, "1": mask})
+                values[net] = eval(compiled[text], {}, {"v": v}) & mask
+            stack.pop()
+        return values[start]
+    return evaluate
+
+
+# Wide ANDs and ORs are rarely 1 or 0 under even odds, so a quarter of the patterns draw each leaf at a 1 in 8 chance
+# of 1 and another quarter at 7 in 8.
+def random_leaves(seed):
+    import random
+    drawn = {}
+    quarter = WIDTH // 4
+    low = (1 << quarter) - 1
+
+    def leaf_values(netlist, net):
+        key = repr(leaf_key(netlist, net))
+        if key not in drawn:
+            draw = random.Random(f"{seed}:{key}").getrandbits
+            rare = draw(quarter) & draw(quarter) & draw(quarter)
+            common = draw(quarter) | draw(quarter) | draw(quarter)
+            drawn[key] = draw(2 * quarter) | (rare << 2 * quarter) | (common << 3 * quarter)
+        return drawn[key]
+    return leaf_values
+
+
+def patched_endpoints(arguments, new):
+    verdicts = {}
+    with open(arguments.proof) as file:
+        for line in file:
+            output, verdict = line.split()
+            verdicts[output] = verdict
+    found = []
+    with open(f"{arguments.out}/endpoints.tsv") as file:
+        for line in file:
+            output, name, module = line.rstrip("\n").split("\t")
+            if verdicts.get(output, "undecided") != "equal":
+                found.append(parse_endpoint(name))
+    with open(f"{arguments.out}/registers.tsv") as file:
+        for line in file:
+            kind, name = line.split("\t")[:2]
+            if kind == "added":
+                found.extend((name, pin) for pin in new.input_pins(name) if pin != "CLK")
+    return found
+
+
+def match(arguments):
+    library = read_liberty(arguments.lib)
+    old = Netlist(arguments.old, library)
+    new = Netlist(arguments.new, library)
+    routed = Netlist(arguments.routed, library)
+    roots = [new.cells[name][1][pin] for name, pin in patched_endpoints(arguments, new)
+             if name in new.cells and new.cells[name][1].get(pin)]
+    cells, leaves = cone(new, roots)
+    new_nets = sorted({connections[pin] for cell in cells for pin, connections in [(pin, new.cells[cell][1])
+                       for pin in new.cells[cell][1] if new.pin_kind(cell, pin) == "output"]})
+
+    leaf_values = random_leaves(1)
+    old_values = simulate(old, leaf_values)
+    new_values = simulate(new, leaf_values)
+    mask = (1 << WIDTH) - 1
+    by_value = {}
+    for net in sorted(old.driver):
+        if is_combinational(old, net) and is_combinational(routed, net) and not net.startswith("eco_"):
+            by_value.setdefault(old_values(net), net)
+    pairs = []
+    for net in new_nets:
+        value = new_values(net)
+        if value in (0, mask):
+            continue
+        if value in by_value:
+            pairs.append((net, by_value[value]))
+    with open(f"{arguments.out}/matches.tsv", "w") as file:
+        for index, (net, old_net) in enumerate(pairs):
+            file.write(f"o{index}\t{net}\t{old_net}\n")
+    write_pair_cones(arguments.out, "match_new", "match_old", new, old, [net for net, _ in pairs],
+                     [old_net for _, old_net in pairs])
+    write_pair_cones(arguments.out, "match_old_release", "match_routed", old, routed, [old_net for _, old_net in pairs],
+                     [old_net for _, old_net in pairs])
+    print(f"{len(new_nets)} nets in the new cones, {len(pairs)} of them repeat a net of the release in simulation")
+
+
+def write_pair_cones(out, first_label, second_label, first, second, first_nets, second_nets):
+    inputs = {}
+    written = []
+    for label, netlist, nets in ((first_label, first, first_nets), (second_label, second, second_nets)):
+        cells, leaves = cone(netlist, nets)
+        for leaf in sorted(leaves):
+            inputs.setdefault(leaf_key(netlist, leaf), f"i{len(inputs)}")
+        written.append((label, netlist, dict(enumerate(nets)), cells, leaves))
+    for label, netlist, roots, cells, leaves in written:
+        write_cones(f"{out}/{label}.v", netlist, roots, cells, leaves, inputs, len(first_nets))
+
+
+def read_matches(out):
+    verdicts = {}
+    for name in ("match_proof.tsv", "match_routed_proof.tsv"):
+        with open(f"{out}/{name}") as file:
+            for line in file:
+                output, verdict = line.split()
+                verdicts.setdefault(output, []).append(verdict)
+    found = {}
+    with open(f"{out}/matches.tsv") as file:
+        for line in file:
+            output, net, old_net = line.rstrip("\n").split("\t")
+            if verdicts.get(output) == ["equal", "equal"]:
+                found[net] = old_net
+    return found
+
+
 # PLAN
 # The endpoints that the proof did not find equal get the cones of the patched netlist, copied gate for gate down to
-# register, clock gate and macro outputs, input ports and ties. No net inside the released layout is reused by its
-# synthesis name: timing repair rebuffers through inverters, and of 313 nets of release 1.0 whose structure the
-# patched netlist repeats, 25 carried the complement or another function under their old name.
+# register, clock gate and macro outputs, input ports, ties and the nets that the matches prove. A net of the layout
+# is read again only where both proofs of the match hold: of 9,671 names, 269 carried another function in the
+# routed netlist than in the synthesized one, because timing repair rebuffers through inverters.
 
 
 def clock_root(netlist, net):
@@ -371,7 +564,7 @@ def clock_root(netlist, net):
     return root, None
 
 
-def routed_removals(routed, changed_pins, removed_registers):
+def routed_removals(routed, changed_pins, removed_registers, reused_nets):
     """Cells of the routed netlist that only the changed endpoints read, with the removed registers."""
     def fan_in(roots):
         cells = set()
@@ -400,6 +593,7 @@ def routed_removals(routed, changed_pins, removed_registers):
             else:
                 kept_nets.append(net)
     kept_nets.extend(port for port in routed.outputs if ("port", port) not in changed_pins)
+    kept_nets.extend(reused_nets)
     changed_nets.extend(port for port in routed.outputs if ("port", port) in changed_pins)
     return sorted(fan_in(changed_nets) - fan_in(kept_nets)), len(changed_nets)
 
@@ -450,10 +644,16 @@ def plan(arguments):
     copied = {}
     ties = {"sg13g2_tiehi": "1", "sg13g2_tielo": "0"}
 
+    reuse = read_matches(arguments.out)
+    reused = set()
+
     def reference(net):
         source = new.driver.get(net)
         if source is None:
             sys.exit(f"{arguments.new}: net {net} has no driver")
+        if net in reuse:
+            reused.add(net)
+            return ["reuse", reuse[net]]
         if source[0] == "port":
             return ["port", net]
         if new.is_boundary(source[0]):
@@ -502,7 +702,7 @@ def plan(arguments):
     missing = sorted(removed_registers - set(routed.cells))
     if missing:
         sys.exit(f"{arguments.routed}: removed registers not found: {' '.join(missing)}")
-    removals, changed_count = routed_removals(routed, changed_pins, removed_registers)
+    removals, changed_count = routed_removals(routed, changed_pins, removed_registers, sorted(set(reuse.values())))
     for name in removals:
         lines.append(["remove", name, routed.master(name)])
     for name in sorted(removed_registers):
@@ -550,25 +750,32 @@ def plan(arguments):
         for name in outside:
             file.write(f"  {name}{'  (reads no register of the changed modules)' if name in unexplained else ''}\n")
         file.write(f"{len(registers['added'])} registers added, {len(registers['removed'])} removed\n")
-        file.write(f"{len(endpoints_to_patch)} endpoints patched, {len(copied)} gates copied, {len(nets)} nets created\n")
+        file.write(f"{len(endpoints_to_patch)} endpoints patched, {len(copied)} gates copied, {len(nets)} nets created, "
+                   f"{len(reused)} nets of the layout read again in place of their copies\n")
         file.write(f"{len(removals)} cells of the routed layout removed with the old cones\n")
     print(open(f"{arguments.out}/plan.rpt").read(), end="")
 
 
 def main():
     parser = argparse.ArgumentParser(description="Compare two synthesized netlists endpoint by endpoint.")
-    parser.add_argument("step", choices=["compare", "plan"])
+    parser.add_argument("step", choices=["compare", "match", "plan", "verify"])
     parser.add_argument("old")
     parser.add_argument("new")
     parser.add_argument("out")
     parser.add_argument("--lib", action="append", required=True)
     parser.add_argument("--modules", nargs="+", default=[])
     parser.add_argument("--proof", help="verdict of each compared output (plan)")
-    parser.add_argument("--routed", help="netlist of the released layout (plan)")
+    parser.add_argument("--routed", help="netlist of the released layout (match, plan)")
     parser.add_argument("--prefix", default="eco_")
+    parser.add_argument("--scan-outputs", default=r"scan_out\[\d+\]",
+                        help="output ports that the layout's scan chains drive, left out of the proof (verify)")
     arguments = parser.parse_args()
     if arguments.step == "compare":
         compare(arguments)
+    elif arguments.step == "match":
+        match(arguments)
+    elif arguments.step == "verify":
+        verify(arguments)
     else:
         if not arguments.proof or not arguments.routed:
             sys.exit("plan needs --proof and --routed")

@@ -10,6 +10,8 @@ foreach lib $::env(SLOW_LIBS) {
     read_liberty $lib
 }
 read_db $::env(RELEASE_DB)
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjustments {
@@ -26,9 +28,6 @@ proc step_done {name} {
 }
 
 remove_fillers
-if {$eco_route eq "incremental"} {
-    global_route -start_incremental
-}
 
 # LOOK-UPS
 proc find_inst {name} {
@@ -44,6 +43,17 @@ proc find_inst {name} {
 
 proc plain_name {object} {
     return [string map {\\ {}} [$object getName]]
+}
+
+proc find_net {name} {
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} {
+        set net [$::block findNet [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$net eq "NULL"} {
+        error "net $name is not in the layout"
+    }
+    return $net
 }
 
 proc find_master {name} {
@@ -114,15 +124,6 @@ proc signal_inputs {inst} {
     return $pins
 }
 
-proc net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
-        }
-    }
-    return NULL
-}
-
 # An input port is taken behind its port buffer, which stays the only load of the port.
 proc port_net {name} {
     set port [$::block findBTerm $name]
@@ -154,6 +155,7 @@ proc resolve {reference} {
         pin {return [output_net [find_inst [lindex $rest 0]] [lindex $rest 1]]}
         port {return [port_net [lindex $rest 0]]}
         tie {return [tie_net [lindex $rest 0]]}
+        reuse {return [find_net [lindex $rest 0]]}
     }
     error "unknown reference $reference"
 }
@@ -270,7 +272,7 @@ foreach connection $connections {
     lassign $connection name pin kind source
     set net [resolve [lrange $connection 2 end]]
     connect_pin [find_inst $name] $pin $net
-    if {$kind in {pin port} && ![dict exists $registers $source]} {
+    if {$kind in {pin port reuse} && ![dict exists $registers $source]} {
         dict lappend new_loads [$net getId] [list $net $name $pin]
     }
 }
@@ -279,11 +281,9 @@ foreach connection $connections {
 # The added loads of a net that a released cell drives go behind a buffer of their own, because the repair holds the
 # released driver and cannot size it for them. Without these buffers, released drivers in u_dequeue.u_walk reached
 # 865 fF and 6.1 ns of slew.
-set load_buffers {}
 dict for {id loads} $new_loads {
     set buffer [odb::dbInst_create $block [find_master $load_buffer] "${eco_prefix}load_[incr load_count]"]
     lappend added $buffer
-    lappend load_buffers $buffer
     set buffered [new_net "${eco_prefix}load_net_$load_count"]
     [lindex [signal_inputs $buffer] 0] connect [lindex $loads 0 0]
     [lindex [signal_outputs $buffer] 0] connect $buffered
@@ -421,12 +421,18 @@ for {set round 0} {$round < $seed_rounds} {incr round} {
     }
 }
 
-# The cells of the released layout are locked while the added ones are spread and legalized round them.
+# The cells of the released layout are fixed and untouchable while the added ones are spread and legalized round
+# them. Placement is timing driven, but it resizes and buffers nothing.
+set released_placed {}
+foreach inst [$block getInsts] {
+    if {![dict exists $new_ids [$inst getId]] && [$inst getPlacementStatus] eq "PLACED"} {
+        lappend released_placed $inst
+    }
+}
 proc lock_released {status} {
-    foreach inst [$::block getInsts] {
-        if {![dict exists $::new_ids [$inst getId]] && [$inst getPlacementStatus] in {PLACED LOCKED}} {
-            $inst setPlacementStatus $status
-        }
+    foreach inst $::released_placed {
+        $inst setPlacementStatus $status
+        $inst setDoNotTouch [expr {$status ne "PLACED"}]
     }
 }
 foreach inst $added {
@@ -434,17 +440,10 @@ foreach inst $added {
     $inst setLocation [expr {round($x)}] [expr {round($y)}]
     $inst setPlacementStatus PLACED
 }
+lock_released FIRM
+global_placement -incremental -timing_driven -routability_driven -density $place_density \
+    -keep_resize_below_overflow 0 -random_seed $random_seed
 lock_released LOCKED
-global_placement -incremental -routability_driven -density $place_density -keep_resize_below_overflow 0
-
-# A buffer in front of added loads stands beside its released driver, so that the held driver sees a short wire and
-# the buffer, which the repair may size, drives the long one.
-foreach buffer $load_buffers {
-    set driver [net_driver [[lindex [signal_inputs $buffer] 0] getNet]]
-    if {$driver ne "NULL" && [$driver getPlacementStatus] ne "NONE"} {
-        $buffer setLocation {*}[$driver getLocation]
-    }
-}
 detailed_placement -max_displacement $eco_max_displacement
 lock_released PLACED
 step_done place
@@ -475,6 +474,15 @@ proc branch_leaves {root} {
         }
     }
     return $leaves
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
 }
 
 proc distance {first second} {
@@ -605,40 +613,9 @@ foreach name [concat $unregistered $removals] {
 }
 close $report
 global_connect
-write_db $layout/1_patch_placed.odb
-
-# ROUTE
-# The nets whose pins changed lose their wires and are routed again with the new ones, or every net is routed again
-# when the settings ask for it.
-dict for {id net} $touched {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-if {$eco_route eq "incremental"} {
-    puts "route: [dict size $touched] nets to route"
-    global_route -end_incremental -congestion_report_file $layout/1_patch_congestion.rpt
-} else {
-    set count 0
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        incr count
-    }
-    puts "route: all $count nets to route, [dict size $touched] of them touched by the patch"
-    global_route -congestion_iterations $congestion_iterations -congestion_report_file $layout/1_patch_congestion.rpt
-    repair_antennas $antenna_diode -ratio_margin $antenna_margin
-    check_placement
-}
-step_done global_route
-detailed_route -output_drc $layout/1_patch_drc.rpt -droute_end_iter $route_end_iteration \
-    -droute_time_limit $route_time_limit -verbose 1
-step_done detailed_route
 set report [open $layout/1_patch_nets.txt w]
 dict for {id net} $touched {
     puts $report [plain_name $net]
 }
 close $report
-
 write_db $layout/1_patch.odb

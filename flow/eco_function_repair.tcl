@@ -7,7 +7,7 @@ foreach lib [concat $::env(SLOW_LIBS) $::env(FAST_LIBS)] {
     read_liberty $lib
 }
 set layout $::env(ECO_LAYOUT)
-read_db $layout/1_patch.odb
+read_db $layout/2_global.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjustments {
@@ -122,11 +122,22 @@ proc report_extracted {label} {
             append line " $scene setup [scene_slack $scene max] hold [scene_slack $scene min],"
         }
     }
+    report_checks -scenes func_slow -path_delay max -group_path_count 1 -fields {capacitance slew fanout} -digits 3 \
+        > $::layout/3_paths_$label.rpt
     set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
     set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
     puts [format "%s worst setup %.3f ns, hold %.3f ns, %d limit violations" $line $setup $hold $count]
     return [expr {$setup < 0 || $hold < 0 || $count > 0}]
 }
+
+# DETAILED ROUTE
+global_route -congestion_iterations $congestion_iterations -allow_congestion \
+    -congestion_report_file $layout/3_route_congestion.rpt
+step_done global_route
+detailed_route -output_drc $layout/3_route_drc.rpt -droute_end_iter $route_end_iteration \
+    -droute_time_limit $route_time_limit -verbose 1
+step_done detailed_route
+write_db $layout/3_routed.odb
 
 extract_corners
 set misses [report_extracted patched]
@@ -137,9 +148,6 @@ step_done extract
 # otherwise push released neighbours aside by a site. The limits are repaired again after the timing repair, whose
 # buffers and sizes can break them.
 for {set round 1} {$misses && $round <= $eco_rounds} {incr round} {
-    if {$eco_route eq "incremental"} {
-        global_route -start_incremental
-    }
     lock_released LOCKED
     with_controls_free {
         repair_design -slew_margin $slew_margin -cap_margin $cap_margin
@@ -151,20 +159,16 @@ for {set round 1} {$misses && $round <= $eco_rounds} {incr round} {
     }
     detailed_placement
     lock_released PLACED
-    if {$eco_route eq "incremental"} {
-        global_route -end_incremental
-    } else {
-        foreach net [$block getNets] {
-            if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
         }
-        # A few gcell edges round the added logic can stay over capacity after the repair. The detailed router is
-        # left to clear them, and the extraction below stops the stage on any wire that it could not.
-        global_route -congestion_iterations $congestion_iterations -allow_congestion \
-            -congestion_report_file $layout/2_repair_congestion.rpt
-        repair_antennas $antenna_diode -ratio_margin $antenna_margin
     }
+    # A few gcell edges round the added logic can stay over capacity after the repair. The detailed router is
+    # left to clear them, and the extraction below stops the stage on any wire that it could not.
+    global_route -congestion_iterations $congestion_iterations -allow_congestion \
+        -congestion_report_file $layout/2_repair_congestion.rpt
+    repair_antennas $antenna_diode -ratio_margin $antenna_margin
     detailed_route -output_drc $layout/2_repair_drc.rpt -droute_end_iter $route_end_iteration \
         -droute_time_limit $route_time_limit -verbose 1
     extract_corners

@@ -84,10 +84,11 @@ def main():
     nets_gone = [name for name in before_nets if name not in after_nets]
 
     # TIMING AND TIME
-    extracted = log_lines(f"{arguments.layout}/logs/2_repair.log", r"^extracted ")
-    steps = log_lines(f"{arguments.layout}/logs/1_patch.log", r"^step ") \
-        + log_lines(f"{arguments.layout}/logs/2_repair.log", r"^step ")
-    patch = log_lines(f"{arguments.layout}/logs/1_patch.log", r"^(plan|added|swept|clock|scan|route)")
+    extracted = log_lines(f"{arguments.layout}/logs/3_repair.log", r"^extracted ")
+    global_routed = log_lines(f"{arguments.layout}/logs/2_global.log", r"^global ")
+    steps = [f"{stage} {line}" for stage in ("1_patch", "2_global", "3_repair")
+             for line in log_lines(f"{arguments.layout}/logs/{stage}.log", r"^step ")]
+    patch = log_lines(f"{arguments.layout}/logs/1_patch.log", r"^(plan|swept|clock|scan|route):")
     plan = log_lines(f"{arguments.cones}/plan.rpt", r"^\d")
 
     slack_rows = []
@@ -121,12 +122,17 @@ def main():
             file.write("============  ========  ========\n\n")
         else:
             file.write("No extracted timing was found in the repair log.\n\n")
+        if global_routed:
+            file.write("Worst slack on global routes, before the detailed route:\n\n")
+            for line in global_routed:
+                file.write(f"- {line}\n")
+            file.write("\n")
         file.write("Changed logic and patch:\n\n")
         for line in plan + patch:
             file.write(f"- {line}\n")
         file.write("\nTime per step:\n\n")
         for line in steps:
-            file.write(f"- {line[len('step '):]}\n")
+            file.write(f"- {line.replace(' step ', ' ')}\n")
         if resized or moved:
             file.write("\nReleased cells resized or moved (first 20):\n\n")
             for name in (resized + moved)[:20]:
