@@ -192,5 +192,14 @@ sign-off come from the router's own extraction. Area is standard-cell area witho
      - router 0, deck not run
      - 
      - ``eco_function.rst``
+   * - Functional ECO, run D (second version of the stage)
+     - ECO layout, sign-off try
+     - -2.034
+     - -729.8
+     - -0.086 (fast)
+     - 
+     - router 0, deck not run
+     - 1,371,498
+     - ``eco_function.rst``
 
 Bench runs are recorded in ``bench.rst``, and the project's own checks on layouts 7 and 8 in ``layout.rst``.

@@ -98,3 +98,53 @@ for the comparison, proof and plan, 3.5 minutes for the patch stage (41 s of glo
 
 Not run: the project checks (``make eco_checks``), the bench and the gate-level simulations on the ECO netlist, the
 rest of sign-off, and the enqueue-only patch.
+
+Run D, the second version
+-------------------------
+
+The second version of the stage (``make eco_layout`` on commit e907344, with ``eco/rtl.patch`` of SHA-256
+``44065eed``) changes three things. The patched RTL is built with the operator choices of the release's run, which
+rebuilds ``1_synth.v`` byte for byte from the release's sources and cut the gates to copy by 3%. Every net of the
+new cones is simulated beside the release netlist, and the copy stops at 1,838 nets that the proof finds equal in
+both the synthesized and the routed release netlist (269 routed nets of a matching name carry the complement and
+are not used). The added cells are placed by timing-driven incremental global placement with the released cells
+fixed, and repaired on global routes before the detailed route.
+
+Synthesis keeps hierarchical names on register outputs only, so no named net inside the changed cones can serve as
+a cut, and the 2,820 changed endpoints stay, 1,498 of them outside the two modules.
+
+==================================  ==========  ==========  ==========
+Figure                              Release     Run C       Run D
+==================================  ==========  ==========  ==========
+Gates copied from the patch                     21,387      13,532
+Cells of the old cones removed                  14,525      11,514
+Cells added, sign-off frozen check              25,960      21,635
+Released cells resized or moved                 0           0
+Nets rerouted, sign-off frozen check                        82,393
+Setup, func slow, global route (ns)                         -3.086
+Setup, func slow, extracted (ns)                -6.024      -2.132
+Hold, func fast, extracted (ns)                 +0.015      -0.087
+Setup, func slow, sign-off (ns)     +0.194      -5.906      -2.034
+Setup, func typical, sign-off (ns)  +2.260      -0.250      +1.565
+Hold, func fast, sign-off (ns)      +0.098      met         -0.086
+Hold, shift fast, sign-off (ns)     +0.101      met         -0.019
+Slew pins over, sign-off            0           152         101
+Capacitance pins over, sign-off     0           34          42
+Utilization (sign-off)              51.43%                  53.63%
+Routing violations                  0           0           0
+==================================  ==========  ==========  ==========
+
+The sign-off try (``--only frozen,equiv,structure,placement,routing,slack,electrical``) passed placement, structure,
+frozen and routing. Slack failed on 973 endpoints (TNS -729.8 ns), electrical on released ``rebuffer`` nets after
+the full reroute, and equiv ended in the same undecided register as run C. ``make eco_verify`` proved all 32,656
+endpoints of the patched synthesis equal in the final netlist, and ``make eco_verify_bad`` saw the proof refute a
+complemented gate.
+
+The worst path is ``u_dequeue.u_walk.head_next[3]`` to ``first_lead_low``: 46 stages and 9.68 ns of data, of which
+about 1.8 ns carry ``head_next[3]`` to the new walk logic, which sits away from the walk's registers, and two long
+wires of 0.78 and 0.59 pF. The repair on global routes reached -1.918 ns and then took itself back because it cost
+hold slack (a tool message), and repairing hold first or loosening the hold margin gave the same result. Only one
+extracted repair round ran. The stage took about 11 minutes on 8 threads after synthesis and the proofs.
+
+Not run on run D: the project checks, the bench and gate-level simulations on the ECO netlist, and the rest of
+sign-off. No layout of the ECO closes timing yet, so there is no release 1.1.

@@ -105,10 +105,11 @@ The misses stand in `signoff/pending` for the ECO's configuration and in `runs/b
 ### Open
 
 - Release 1.1 has no layout yet. The stage that copies the patched logic into the routed database of release 1.0
-  (`make eco_layout`, `flow/eco.mk`) routes clean and keeps the released placement, but misses setup at the slow
-  corner by 5.9 ns: flat synthesis spreads the change over 2,820 register inputs, 1,498 of them outside the two
-  changed modules, so about 21,000 gates are copied in and may not be placed or sized as a full layout would
-  (`runs/eco_function.rst`, picture `runs/eco_layout.png`).
+  (`make eco_layout`, `flow/eco.mk`) routes clean, keeps the released placement and is proved equal to the patched
+  synthesis, but its best run misses setup at the slow corner by 2.03 ns and hold at the fast corner by 0.086 ns,
+  with slew and capacitance misses on released nets. Flat synthesis spreads the change over 2,820 register inputs,
+  1,498 of them outside the two changed modules, so 13,532 gates are copied in and may not be placed or sized as a
+  full layout would (`runs/eco_function.rst`, picture `runs/eco_layout.png`).
 - The short-packet misses of both releases (tables above). Release 1.0's late bursts are run `burst_gap`, outside its
   sign-off bench (`make bench_misses`). The ECO's are runs `burst_gap` and `unspent_return`
   (`make eco_bench_misses`).
