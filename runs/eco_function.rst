@@ -148,3 +148,25 @@ extracted repair round ran. The stage took about 11 minutes on 8 threads after s
 
 Not run on run D: the project checks, the bench and gate-level simulations on the ECO netlist, and the rest of
 sign-off. No layout of the ECO closes timing yet, so there is no release 1.1.
+
+The project's checks ran on run D's database and netlist (``make checks`` with the check variables pointed at a
+copy of ``build/eco/layout`` and ``build/eco/final``, and the reset X check on the patched RTL), and all passed:
+
+==================================  ==========  ==========
+Check                               Release     Run D
+==================================  ==========  ==========
+Scan shift simulation               9,739 flops 9,815 flops in 32 chains, 0 errors
+Chain balance                       2.41%       2.05% (301 to 313 flops)
+Core clock skew, slow / fast (ns)   0.363       0.556 / 0.365 (limit 0.6)
+Worst shift-group skew, slow (ns)   0.335       0.503 (group 0)
+Macro clock lead, slow (ns)         0.076       0.115 (limit 0.2)
+Hold buffer share                   1.14%       1.06%
+Utilization                         51.43%      53.63%
+Supply taps                         10 of 10    10 of 10
+Shift drop at 1.25 x load, worst    1.751%      1.774% (group 1, VDD)
+Functional drop estimate, 0.1       1.894%      1.972% (VSS)
+Reset X check, RTL and netlist      pass        pass
+==================================  ==========  ==========
+
+The added flops joined the tree at leaves of their branches, and the core clock's skew rose to 0.556 ns, near its
+limit, so a layout that closes timing must also watch the tree.
