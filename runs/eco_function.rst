@@ -170,3 +170,34 @@ Reset X check, RTL and netlist      pass        pass
 
 The added flops joined the tree at leaves of their branches, and the core clock's skew rose to 0.556 ns, near its
 limit, so a layout that closes timing must also watch the tree.
+
+Run E, more repair rounds, and the cause of the remaining misses
+----------------------------------------------------------------
+
+Run E repeated run D's repair stage with up to three extracted rounds, rerouting only the nets that touch patch
+cells, repair buffers or diodes, from a trial copy of ``flow/eco_function_repair.tcl`` (8 threads). It was stopped
+after round 2, which took 17 minutes, so it left no final layout, and the committed stage stays at run D's.
+
+==================================  ==================  ==================  ==================
+Figure, extracted                   Run D round 1       Run E round 1       Run E round 2
+==================================  ==================  ==================  ==================
+Setup, func slow (ns)               -2.132              -2.794              -2.752
+Hold, func fast (ns)                -0.087              +0.067              +0.063
+Limit violations                    136                 362                 365
+Nets routed again                   all                 29,525              29,546
+Time                                303 s               326 s               1,031 s
+==================================  ==================  ==================  ==================
+
+A second round gained 0.04 ns. The worst path of run E runs through released cells only
+(``u_bank3.u_low.dout[60]`` to ``u_realign.fifo_data[7][60]``, 21 levels, a 0.859 pF load with 1.95 ns of slew on
+the flop's output), a path that release 1.0 met. The cause is in the global stage: it destroys the wires of every
+net before the first route, released nets included, and the new routes of released nets run a median 2.4 times
+their release length (``_003702_`` from 21.7 to 840 um). 106 of the 109 nets over their limits in run E round 1
+have no pin of the patch, so neither a load buffer nor the repair of the added logic can reach them. The recovery
+miss (``u_reset_sync`` to ``u_realign``) comes from a 0.6 ns delay cell that the global stage's hold repair put on
+the released reset net ``_007327_``, which also feeds the patch's reset branch.
+
+Two fixes follow and were not run: keep the release's wires on every net that touches no added cell, and route
+only the touched nets; and let the repair buffer no net that runs from a released driver to released loads. The
+first changes the starting point of every later figure, so the setup miss of the added walk logic itself is not
+known yet.

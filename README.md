@@ -108,8 +108,9 @@ The misses stand in `signoff/pending` for the ECO's configuration and in `runs/b
   (`make eco_layout`, `flow/eco.mk`) routes clean, keeps the released placement and is proved equal to the patched
   synthesis, but its best run misses setup at the slow corner by 2.03 ns and hold at the fast corner by 0.086 ns,
   with slew and capacitance misses on released nets. Flat synthesis spreads the change over 2,820 register inputs,
-  1,498 of them outside the two changed modules, so 13,532 gates are copied in and may not be placed or sized as a
-  full layout would (`runs/eco_function.rst`, picture `runs/eco_layout.png`).
+  1,498 of them outside the two changed modules, so 13,532 gates are copied in. The stage also routes every
+  released net again, a median 2.4 times longer than in release 1.0, and most of the misses sit on such nets; the
+  fix, keeping the released wires, is not run yet (`runs/eco_function.rst`, picture `runs/eco_layout.png`).
 - The short-packet misses of both releases (tables above). Release 1.0's late bursts are run `burst_gap`, outside its
   sign-off bench (`make bench_misses`). The ECO's are runs `burst_gap` and `unspent_return`
   (`make eco_bench_misses`).
@@ -152,7 +153,7 @@ It runs the sign-off command's lock, design, bench and mutants checks on the RTL
 flow through detailed placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an
 illegal macro or an unconnected supply), the equivalence check of the placed netlist against the RTL, the early
 sign-off on the placed design, and the floorplan and scan target check with its bad input. On a clean clone of commit
-7c82bb4 it took 10 min 35 s with two steps of 4 threads side by side.
+8111a13 it took 11 min 25 s with two steps of 4 threads side by side.
 
 Other targets:
 
