@@ -201,3 +201,28 @@ Two fixes follow and were not run: keep the release's wires on every net that to
 only the touched nets; and let the repair buffer no net that runs from a released driver to released loads. The
 first changes the starting point of every later figure, so the setup miss of the added walk logic itself is not
 known yet.
+
+Sign-off try on run D
+---------------------
+
+``signoff run`` with the ECO configuration and run D's layout, ``--only frozen,equiv,structure,placement,routing,slack,electrical``
+(``-j 8``), verdict FAIL. Excerpt of its report:
+
+::
+
+    equiv       error  1 of 9830 registers' next states are undecided: u_realign.step_header[5]
+    structure   pass
+    frozen      pass   placement: frozen.except allows 11514 changes
+    placement   pass
+    routing     pass
+    slack       fail   setup/func/slow_1p08V_125C -2.0336 ns, u_dequeue.u_walk.head_next[3]$_DFFE_PP_/Q to
+                       u_dequeue.u_walk.first_lead_low$_DFFE_PN0P_/D; 973 of 21035 endpoints miss, by 729.8 ns in all
+                       hold/func/fast_1p32V_m40C -0.085997 ns, u_bank1.stage_data[0][78]$_DFFE_PP_/Q to
+                       u_bank1.u_high.u_macro/A_DIN[14]; 9 of 21034 endpoints miss
+                       recovery/func/slow_1p08V_125C -0.025678 ns, u_reset_sync.q$_DFF_PN0_/Q to
+                       u_realign.read_ptr[1]$_DFFE_PN0P_/RESET_B; 3 of 1813 endpoints miss
+    electrical  fail   slew/func/slow_1p08V_125C 101 pins over; worst rebuffer1312/A 5.494 ns (at most 2.507)
+                       capacitance/func/slow_1p08V_125C 42 pins over; worst rebuffer29748/Y 602.5 fF (at most 300)
+
+The other checks of the ECO configuration (gate simulation, rtl, power, ir, drc, lvs, antenna and the rest) were not
+run on the ECO's layout. The three failing checks stand in ``signoff/pending`` with these figures.
