@@ -110,7 +110,9 @@ The misses stand in `signoff/pending` for the ECO's configuration and in `runs/b
   with slew and capacitance misses on released nets. Flat synthesis spreads the change over 2,820 register inputs,
   1,498 of them outside the two changed modules, so 13,532 gates are copied in. The stage also routes every
   released net again, a median 2.4 times longer than in release 1.0, and most of the misses sit on such nets; the
-  fix, keeping the released wires, is not run yet (`runs/eco_function.rst`, picture `runs/eco_layout.png`).
+  fix, keeping the released wires, is not run yet (`runs/eco_function.rst`, picture `runs/eco_layout.png`). The
+  failing sign-off checks of that run (slack, electrical, equiv) stand in `signoff/pending`; the other checks of
+  the ECO's configuration were not run on its layout.
 - The short-packet misses of both releases (tables above). Release 1.0's late bursts are run `burst_gap`, outside its
   sign-off bench (`make bench_misses`). The ECO's are runs `burst_gap` and `unspent_return`
   (`make eco_bench_misses`).
