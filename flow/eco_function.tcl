@@ -79,6 +79,8 @@ proc new_net {name} {
     return $net
 }
 
+# A net that loses a pin of a cell that stays has a wire that ends on another net's pin, so it is routed again. Nets
+# that only lose pins of removed cells keep their released wires.
 proc connect_pin {inst pin net} {
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL"} {
@@ -86,6 +88,7 @@ proc connect_pin {inst pin net} {
     }
     if {[$iterm getNet] ne "NULL"} {
         touch [$iterm getNet]
+        dict set ::moved [plain_name [$iterm getNet]] 1
         $iterm disconnect
     }
     $iterm connect $net
@@ -162,6 +165,7 @@ proc resolve {reference} {
 
 # PLAN
 set touched {}
+set moved {}
 set added {}
 set cells {}
 set created_nets {}
@@ -218,6 +222,7 @@ foreach name $unregistered {
         } else {
             set port [$block findBTerm [lindex [dict get $chain_ports $chain] 1]]
             touch [$port getNet]
+            dict set ::moved [plain_name [$port getNet]] 1
             $port disconnect
             $port connect $scan_net
         }
@@ -261,7 +266,9 @@ dict for {name properties} $registers {
     if {![dict exists $scan_equivalents $master]} {
         error "register $name is a $master, which has no scan twin"
     }
-    set flop [odb::dbInst_create $block [find_master [dict get $scan_equivalents $master]] $name]
+    # Brackets are escaped as in the released names. Unescaped, the DEF gave them as bus bits, and sign-off's
+    # extraction found every net of the added flops partial.
+    set flop [odb::dbInst_create $block [find_master [dict get $scan_equivalents $master]] [string map {[ \\[ ] \\]} $name]]
     if {$flop eq "NULL"} {
         error "register $name exists already"
     }
@@ -616,6 +623,13 @@ global_connect
 set report [open $layout/1_patch_nets.txt w]
 dict for {id net} $touched {
     puts $report [plain_name $net]
+}
+close $report
+set report [open $layout/1_patch_moved.txt w]
+foreach name [lsort [dict keys $moved]] {
+    if {![catch {find_net $name}]} {
+        puts $report $name
+    }
 }
 close $report
 write_db $layout/1_patch.odb

@@ -50,25 +50,38 @@ foreach line [split [read $file] \n] {
 }
 close $file
 set released {}
+set released_ids {}
 foreach inst [$block getInsts] {
     if {![dict exists $added [string map {\\ {}} [$inst getName]]] && ![[$inst getMaster] isBlock]} {
         lappend released $inst
+        dict set released_ids [$inst getId] 1
         $inst setDoNotTouch 1
     }
 }
+# A net is the patch's when a pin of it lies on a cell that is neither released nor a macro: an added cell, or a
+# buffer of the repair below. Only those nets, and the nets that lost a pin of a cell that stays, are routed again;
+# nets that lost only pins of removed cells keep their wires, since routed again they ran up to 4.5 times longer.
+proc is_patch_net {net} {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![dict exists $::released_ids [$inst getId]] && ![[$inst getMaster] isBlock]} {
+            return 1
+        }
+    }
+    return 0
+}
+set rewired {}
+set file [open $layout/1_patch_moved.txt]
+foreach name [split [string trim [read $file]] \n] {
+    dict set rewired $name 1
+}
+close $file
 set held_nets 0
 foreach net [$block getNets] {
     if {[$net getSigType] ni {SIGNAL CLOCK}} {
         continue
     }
-    set free 0
-    foreach iterm [$net getITerms] {
-        if {[dict exists $added [string map {\\ {}} [[$iterm getInst] getName]]]} {
-            set free 1
-            break
-        }
-    }
-    if {!$free} {
+    if {![is_patch_net $net]} {
         $net setDoNotTouch 1
         incr held_nets
     }
@@ -124,12 +137,20 @@ proc report_global {label} {
     report_tns >> $::layout/2_global_$label.rpt
 }
 
+# The released nets keep the wires of the release. Routed again, they ran a median 2.4 times their released length
+# round the added logic, and broke slew and capacitance limits on released drivers that the repair may not mend.
 proc route_globally {label} {
+    set destroyed 0
     foreach net [$::block getNets] {
-        if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+        if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} {
+            continue
+        }
+        if {[is_patch_net $net] || [dict exists $::rewired [string map {\\ {}} [$net getName]]]} {
             odb::dbWire_destroy [$net getWire]
+            incr destroyed
         }
     }
+    puts "global $label: wires of $destroyed patch nets taken out, the released nets keep theirs"
     global_route -congestion_iterations $::congestion_iterations -allow_congestion \
         -congestion_report_file $::layout/2_global_${label}_congestion.rpt
 }
@@ -160,4 +181,13 @@ step_done global_route
 report_global repaired
 step_done timing
 
+# The repair's buffers and the diodes are the patch's too, for the stages that follow.
+set report [open $layout/2_global_cells.txt w]
+foreach inst [$block getInsts] {
+    if {![dict exists $released_ids [$inst getId]] && ![[$inst getMaster] isBlock]
+            && ![dict exists $added [string map {\\ {}} [$inst getName]]]} {
+        puts $report "added\t[string map {\\ {}} [$inst getName]]\t[[$inst getMaster] getName]"
+    }
+}
+close $report
 write_db $layout/2_global.odb

@@ -37,32 +37,130 @@ proc step_done {name} {
     set ::started [clock seconds]
 }
 
-# RELEASED CELLS
-# Only the patch's own cells may be resized or moved. The repair may still put buffers in front of the new loads.
+# RELEASED CELLS AND NETS
+# Only the patch's own cells, the global stage's buffers and diodes among them, may be resized or moved, and only the
+# nets that reach them may be buffered or routed again. The released nets keep the release's wires.
 set added {}
-set file [open $layout/1_patch_cells.txt]
-foreach line [split [read $file] \n] {
-    lassign [split $line \t] kind name
-    if {$kind eq "added"} {
-        dict set added $name 1
+foreach list {1_patch_cells.txt 2_global_cells.txt} {
+    set file [open $layout/$list]
+    foreach line [split [read $file] \n] {
+        lassign [split $line \t] kind name
+        if {$kind eq "added"} {
+            dict set added $name 1
+        }
     }
+    close $file
 }
-close $file
 set released {}
+set released_ids {}
 foreach inst [$block getInsts] {
     if {![dict exists $added [string map {\\ {}} [$inst getName]]] && ![[$inst getMaster] isBlock]} {
         lappend released $inst
+        dict set released_ids [$inst getId] 1
     }
 }
 foreach inst $released {
     $inst setDoNotTouch 1
 }
+proc is_patch_net {net} {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![dict exists $::released_ids [$inst getId]] && ![[$inst getMaster] isBlock]} {
+            return 1
+        }
+    }
+    return 0
+}
+set rewired {}
+set file [open $layout/1_patch_moved.txt]
+foreach name [split [string trim [read $file]] \n] {
+    dict set rewired $name 1
+}
+close $file
+set held_nets 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && ![is_patch_net $net]} {
+        $net setDoNotTouch 1
+        incr held_nets
+    }
+}
+
 proc lock_released {status} {
     foreach inst $::released {
         $inst setPlacementStatus $status
     }
 }
-puts "[llength $released] released cells held, [dict size $added] added cells free"
+
+# A net is routed again when a pin of it is new, or lies on a cell that the round resized or moved, or when the
+# round gave it other pins, as removing a buffer does.
+proc patch_cell_states {} {
+    set states {}
+    foreach inst [$::block getInsts] {
+        if {![dict exists $::released_ids [$inst getId]]} {
+            dict set states [$inst getId] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        }
+    }
+    return $states
+}
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [$iterm getId]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins b[$bterm getId]
+    }
+    return [lsort $pins]
+}
+proc net_states {} {
+    set states {}
+    foreach net [$::block getNets] {
+        if {[$net getSigType] in {SIGNAL CLOCK} && ![$net isDoNotTouch]} {
+            dict set states [$net getId] [net_pins $net]
+        }
+    }
+    return $states
+}
+proc destroy_wires {nets label} {
+    set count 0
+    dict for {id net} $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr count
+        }
+    }
+    puts "$label: wires of $count nets taken out"
+}
+proc changed_nets {before before_nets} {
+    set nets {}
+    foreach net [$::block getNets] {
+        if {[$net getSigType] ni {SIGNAL CLOCK} || [$net isDoNotTouch]} {
+            continue
+        }
+        set id [$net getId]
+        if {![dict exists $before_nets $id] || [dict get $before_nets $id] ne [net_pins $net]} {
+            dict set nets $id $net
+        }
+    }
+    foreach inst [$::block getInsts] {
+        set id [$inst getId]
+        if {[dict exists $::released_ids $id]} {
+            continue
+        }
+        set state [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        if {[dict exists $before $id] && [dict get $before $id] eq $state} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+                dict set nets [$net getId] $net
+            }
+        }
+    }
+    return $nets
+}
+puts "[llength $released] released cells and $held_nets nets held, [dict size $added] added cells free"
 
 # TEST CONTROLS
 proc with_controls_free {script} {
@@ -107,8 +205,32 @@ proc scene_slack {scene delay} {
     return [expr {$worst eq "" ? "none" : $worst}]
 }
 
+# A released net over its slew or capacitance limit may take a buffer, though its cells stay as they are. Such nets
+# lost a load to the patch or run beside new wires. Freeing every released signal net for the limit repair instead
+# had it buffer 2,748 nets with its margins, whose new routes left shorts.
+proc free_violating_nets {limits} {
+    set file [open $limits]
+    set text [read $file]
+    close $file
+    set freed 0
+    foreach {match pin} [regexp -all -inline -line {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
+        set index [string last / $pin]
+        set inst [$::block findInst [string range $pin 0 [expr {$index - 1}]]]
+        if {$inst eq "NULL"} {
+            continue
+        }
+        set iterm [$inst findITerm [string range $pin [expr {$index + 1}] end]]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] isDoNotTouch]} {
+            [$iterm getNet] setDoNotTouch 0
+            incr freed
+        }
+    }
+    puts "$freed released nets over their limits freed for buffering"
+}
+
 proc report_extracted {label} {
-    set limits $::layout/2_limits_$label.rpt
+    set ::limits_report $::layout/2_limits_$label.rpt
+    set limits $::limits_report
     with_controls_free {
         report_check_types -max_slew -max_capacitance -max_fanout -violators > $limits
     }
@@ -131,11 +253,31 @@ proc report_extracted {label} {
 }
 
 # DETAILED ROUTE
+# A route that ends with violations is taken up again from its wires, which closed the last shorts of a repair
+# round's reroute. The extraction stops the stage on any that remain.
+proc route_detailed {drc} {
+    for {set call 1} {$call <= $::route_calls} {incr call} {
+        detailed_route -output_drc $drc -droute_end_iter $::route_end_iteration \
+            -droute_time_limit $::route_time_limit -verbose 1
+        if {[file size $drc] == 0} {
+            return
+        }
+        puts "detailed route call $call left violations in $drc"
+    }
+}
+
+set first {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK}
+            && ([is_patch_net $net] || [dict exists $rewired [string map {\\ {}} [$net getName]]])} {
+        dict set first [$net getId] $net
+    }
+}
+destroy_wires $first "patched"
 global_route -congestion_iterations $congestion_iterations -allow_congestion \
     -congestion_report_file $layout/3_route_congestion.rpt
 step_done global_route
-detailed_route -output_drc $layout/3_route_drc.rpt -droute_end_iter $route_end_iteration \
-    -droute_time_limit $route_time_limit -verbose 1
+route_detailed $layout/3_route_drc.rpt
 step_done detailed_route
 write_db $layout/3_routed.odb
 
@@ -148,6 +290,10 @@ step_done extract
 # otherwise push released neighbours aside by a site. The limits are repaired again after the timing repair, whose
 # buffers and sizes can break them.
 for {set round 1} {$misses && $round <= $eco_rounds} {incr round} {
+    free_violating_nets $limits_report
+    set before [patch_cell_states]
+    set before_nets [net_states]
+    global_route -start_incremental
     lock_released LOCKED
     with_controls_free {
         repair_design -slew_margin $slew_margin -cap_margin $cap_margin
@@ -159,18 +305,12 @@ for {set round 1} {$misses && $round <= $eco_rounds} {incr round} {
     }
     detailed_placement
     lock_released PLACED
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
+    destroy_wires [changed_nets $before $before_nets] "round $round"
     # A few gcell edges round the added logic can stay over capacity after the repair. The detailed router is
     # left to clear them, and the extraction below stops the stage on any wire that it could not.
-    global_route -congestion_iterations $congestion_iterations -allow_congestion \
-        -congestion_report_file $layout/2_repair_congestion.rpt
+    global_route -end_incremental -allow_congestion -congestion_report_file $layout/2_repair_congestion.rpt
     repair_antennas $antenna_diode -ratio_margin $antenna_margin
-    detailed_route -output_drc $layout/2_repair_drc.rpt -droute_end_iter $route_end_iteration \
-        -droute_time_limit $route_time_limit -verbose 1
+    route_detailed $layout/2_repair_drc.rpt
     extract_corners
     set misses [report_extracted round$round]
     step_done round$round

@@ -26,4 +26,5 @@ set chain_slack 1                    ;# flops over the shortest chain of the gro
 set eco_setup_margin 0.3
 set eco_setup_options {-skip_gate_cloning}
 set eco_hold_margin 0.05
-set eco_rounds 1
+set eco_rounds 4
+set route_calls 3                    ;# detailed routes of one round, while violations remain
