@@ -15,7 +15,7 @@ RELEASE_DEF := $(BUILD)/final/$(TOP).def
 
 # The released layout is an input here and never a target: its rules go by file times, and a checkout newer than
 # the build would start them again from placement.
-need_release = @for file in $(RELEASE_DB) $(RELEASE_NETLIST) $(RELEASE_CHAINS) $(RELEASE_DEF); do \
+need_release = @for file in $(RELEASE_DB) $(RELEASE_NETLIST) $(RELEASE_CHAINS) $(RELEASE_DEF) $(RELEASE_SPEF); do \
 	test -f $$file || { echo "$$file of the release is missing"; exit 1; }; done
 
 # A folder that a recipe empties must lie inside the build folder.
@@ -34,7 +34,8 @@ define eco_stage
 		|| { tail -20 $(ECO_LOGS)/$(2).log; exit 1; }
 endef
 
-.PHONY: eco_synth eco_cones eco_verify eco_verify_bad eco_layout eco_views eco_checks eco_report eco_signoff_try
+.PHONY: eco_synth eco_cones eco_verify eco_verify_bad eco_layout eco_views eco_checks eco_report eco_signoff_try \
+	eco_signoff eco_release_signoff eco_handoff eco_composed_bad
 
 # SYNTHESIS OF THE PATCHED RTL
 # The release's sources are built once more to record the operators and polarities of their run, and the run must
@@ -94,14 +95,62 @@ $(ECO_CONES)/match_routed_proof.tsv: $(ECO_CONES)/matches.tsv
 	$(call CONE_PROOF_RUN,$(ECO_CONES)/match_routed_proof,$(ECO_CONES)/match_old_release.v,$(ECO_CONES)/match_routed.v,$@.new)
 	mv $@.new $@
 
-$(ECO_CONES)/plan.tsv: $(ECO_CONES)/proof.tsv $(ECO_CONES)/match_proof.tsv $(ECO_CONES)/match_routed_proof.tsv \
-		flow/eco_cones.py
+# A matched net is read again only where it settles early in the released timing. Late ones are copied with their
+# cones: read again, nets that settled 6 ns after the clock's edge left 2 ns for the new walk logic behind them, and
+# the released cells before them may not be resized, so run F missed setup by 1.49 ns on 657 endpoints after four
+# repair rounds. Copying the cones of nets later than 5 ns added 660 cells to run G's plan.
+ECO_REUSE_BEFORE := 5.0
+RELEASE_SPEF := $(BUILD)/layout/10_slow.spef
+
+$(ECO_CONES)/arrivals.tsv: $(ECO_CONES)/matches.tsv flow/eco_arrivals.tcl constraints/uqm_func.sdc
 	$(need_release)
-	$(call cones,plan) --proof $< --routed $(RELEASE_NETLIST) > $(ECO_CONES)/plan.log 2>&1 \
+	RELEASE_DB=$(RELEASE_DB) RELEASE_SPEF=$(RELEASE_SPEF) MATCHES=$< ARRIVALS=$@ $(PNR_RUN) flow/eco_arrivals.tcl \
+		> $(ECO_CONES)/arrivals.log 2>&1 || { tail -20 $(ECO_CONES)/arrivals.log; exit 1; }
+	@grep -h "^arrivals:" $(ECO_CONES)/arrivals.log
+
+$(ECO_CONES)/plan.tsv: $(ECO_CONES)/proof.tsv $(ECO_CONES)/match_proof.tsv $(ECO_CONES)/match_routed_proof.tsv \
+		$(ECO_CONES)/arrivals.tsv flow/eco_cones.py
+	$(need_release)
+	$(call cones,plan) --proof $< --routed $(RELEASE_NETLIST) --arrivals $(ECO_CONES)/arrivals.tsv \
+		--reuse-before $(ECO_REUSE_BEFORE) --whole-modules --composed $(ECO_CONES)/composed.v > $(ECO_CONES)/plan.log 2>&1 \
 		|| { tail -20 $(ECO_CONES)/plan.log; exit 1; }
-	@cat $(ECO_CONES)/plan.rpt
+	@tail -3 $(ECO_CONES)/plan.rpt
 
 eco_cones: $(ECO_CONES)/plan.tsv
+
+# PATCHED SYNTHESIS NETLIST FOR SIGN-OFF
+# The plan applied to the release's synthesized netlist is the patched RTL's netlist that sign-off compares the
+# layout with. Its unchanged logic keeps the release's structure, which the sign-off proof of the layout pairs with
+# ease; against the patched synthesis, whose flat run rebuilt the logic round the change everywhere, that proof left
+# the unchanged register u_realign.step_header[5] undecided. The target fails unless every endpoint of the patched
+# synthesis is proved equal in it.
+ECO_COMPOSED_PROOF := $(ECO_CONES)/composed_proof
+$(ECO_SYNTH)/$(TOP)_eco.v: $(ECO_CONES)/plan.tsv flow/eco_cones.py
+	$(call inside_build,$(ECO_COMPOSED_PROOF))
+	rm -rf $(ECO_COMPOSED_PROOF)
+	@mkdir -p $(ECO_COMPOSED_PROOF)
+	$(PYTHON) flow/eco_cones.py verify $(ECO_SYNTH)/$(TOP).v $(ECO_CONES)/composed.v $(ECO_COMPOSED_PROOF) \
+		$(addprefix --lib ,$(SLOW_LIBS)) --modules $(ECO_MODULES) > $(ECO_COMPOSED_PROOF)/verify.log 2>&1 \
+		|| { tail -20 $(ECO_COMPOSED_PROOF)/verify.log; exit 1; }
+	$(call CONE_PROOF_RUN,$(ECO_COMPOSED_PROOF)/proof,$(ECO_COMPOSED_PROOF)/verify_synthesis.v,$(ECO_COMPOSED_PROOF)/verify_layout.v,$(ECO_COMPOSED_PROOF)/proof.tsv)
+	@if grep -qv 'equal$$' $(ECO_COMPOSED_PROOF)/proof.tsv; then grep -cv 'equal$$' $(ECO_COMPOSED_PROOF)/proof.tsv; \
+		echo "the composed netlist differs from the patched synthesis"; exit 1; fi
+	@echo "composed netlist: $$(wc -l < $(ECO_COMPOSED_PROOF)/proof.tsv) endpoints of the patched synthesis proved equal"
+	cp $(ECO_CONES)/composed.v $@
+
+# The same proof must refute a copy of the composed netlist with the gate in front of an output register complemented.
+ECO_COMPOSED_BAD := $(ECO_CONES)/composed_bad
+eco_composed_bad: $(ECO_SYNTH)/$(TOP)_eco.v
+	$(call inside_build,$(ECO_COMPOSED_BAD))
+	rm -rf $(ECO_COMPOSED_BAD)
+	@mkdir -p $(ECO_COMPOSED_BAD)
+	$(PYTHON) tests/cases/equiv_complement_gate.py $(addprefix --port ,$(EQUIV_BAD_PORTS)) $< $(ECO_COMPOSED_BAD)/$(TOP).v
+	$(PYTHON) flow/eco_cones.py verify $(ECO_SYNTH)/$(TOP).v $(ECO_COMPOSED_BAD)/$(TOP).v $(ECO_COMPOSED_BAD) \
+		$(addprefix --lib ,$(SLOW_LIBS)) --modules $(ECO_MODULES) > $(ECO_COMPOSED_BAD)/verify.log 2>&1 \
+		|| { tail -20 $(ECO_COMPOSED_BAD)/verify.log; exit 1; }
+	$(call CONE_PROOF_RUN,$(ECO_COMPOSED_BAD)/proof,$(ECO_COMPOSED_BAD)/verify_synthesis.v,$(ECO_COMPOSED_BAD)/verify_layout.v,$(ECO_COMPOSED_BAD)/proof.tsv)
+	@if grep -q 'different$$' $(ECO_COMPOSED_BAD)/proof.tsv; then echo "eco_composed_bad: the complemented gate was found"; \
+	else echo "eco_composed_bad: the proof missed the complemented gate"; exit 1; fi
 
 # PATCH, PLACEMENT, CLOCK AND SCAN
 $(ECO_LAYOUT)/1_patch.odb: private THREADS = $(ROUTE_THREADS)
@@ -183,7 +232,9 @@ eco_views: $(ECO_FINAL)/$(TOP).gds $(ECO_FINAL)/$(TOP).png $(foreach corner,$(CO
 
 # REPORT AND FROZEN TABLE
 # The run's figures come from the two final layouts, and the frozen table's list of removed cells from the same
-# comparison, so that it always names exactly the cells that this run took out.
+# comparison, so that it always names exactly the cells that this run took out. The sign-off configuration includes
+# the committed copy, signoff/$(TOP)_eco_frozen.toml, which must be this run's table.
+ECO_FROZEN := signoff/$(TOP)_eco_frozen.toml
 $(ECO_FINAL)/eco_report.rst $(ECO_FINAL)/frozen.toml: $(ECO_FINAL)/$(TOP).def flow/eco_report.py
 	$(need_release)
 	$(PYTHON) flow/eco_report.py $(RELEASE_DEF) $(ECO_FINAL)/$(TOP).def $(ECO_CONES) $(ECO_LAYOUT) \
@@ -191,29 +242,44 @@ $(ECO_FINAL)/eco_report.rst $(ECO_FINAL)/frozen.toml: $(ECO_FINAL)/$(TOP).def fl
 	@cat $(ECO_FINAL)/eco_report.rst
 
 eco_report: $(ECO_FINAL)/eco_report.rst
+	@cmp -s $(ECO_FINAL)/frozen.toml $(ECO_FROZEN) || { diff $(ECO_FINAL)/frozen.toml $(ECO_FROZEN) | head -20; \
+		echo "$(ECO_FROZEN) is not the frozen table of this run ($(ECO_FINAL)/frozen.toml)"; exit 1; }
 
-eco_layout: eco_views eco_verify eco_report
+eco_layout: eco_views eco_verify eco_verify_bad $(ECO_SYNTH)/$(TOP)_eco.v eco_composed_bad eco_report
 
 # PROJECT CHECKS ON THE ECO
+# The release's checks, pointed at the ECO's database, netlist, parasitics and patched RTL.
+eco_check_vars = CHECKS_DIR=$(ECO_CHECKS) CHECK_DB=$(ECO_LAYOUT)/10_eco.odb CHECK_NETLIST=$(ECO_FINAL)/$(TOP).v \
+	SCAN_CHAINS=$(ECO_LAYOUT)/scan_chains.tsv CHECK_SPEF_SLOW=$(ECO_LAYOUT)/10_slow.spef \
+	CHECK_SPEF_FAST=$(ECO_LAYOUT)/10_fast.spef CHECK_SPEF_TYP=$(ECO_LAYOUT)/10_nominal.spef \
+	TAPS_DEF=$(ECO_FINAL)/$(TOP).def RTL_FILES="$(ECO_RTL_FILES)"
+
 eco_checks: $(ECO_FINAL)/$(TOP).def
-	$(MAKE) -k checks CHECKS_DIR=$(ECO_CHECKS) CHECK_DB=$(ECO_LAYOUT)/10_eco.odb CHECK_NETLIST=$(ECO_FINAL)/$(TOP).v \
-		SCAN_CHAINS=$(ECO_LAYOUT)/scan_chains.tsv CHECK_SPEF_SLOW=$(ECO_LAYOUT)/10_slow.spef \
-		CHECK_SPEF_FAST=$(ECO_LAYOUT)/10_fast.spef CHECK_SPEF_TYP=$(ECO_LAYOUT)/10_nominal.spef \
-		TAPS_DEF=$(ECO_FINAL)/$(TOP).def RTL_FILES="$(ECO_RTL_FILES)"
+	$(MAKE) -k checks $(eco_check_vars)
 
-# SIGN-OFF CONFIGURATION OF THE ECO
-# A copy of the release's configuration with the patched sources, the ECO's netlist and layout, and the frozen table
-# of this run.
-ECO_SIGNOFF := $(ECO)/signoff
-$(ECO_SIGNOFF)/$(TOP)_eco.toml: signoff/$(TOP).toml design.json $(ECO_FINAL)/frozen.toml $(ECO_SRC)/patched
-	@mkdir -p $(ECO_SIGNOFF)
-	sed -e 's#"rtl/#"$(ECO_SRC)/rtl/#' -e 's#"tb/#"$(ECO_SRC)/tb/#' design.json > $(ECO_SIGNOFF)/design.json
-	sed -e 's#^include = "\(.*\)"#include = ["\1", "$(ECO_FINAL)/frozen.toml"]#' \
-		-e 's#^design = .*#design = "$(ECO_SIGNOFF)/design.json"#' \
-		-e 's#^synth = .*#synth = "$(ECO_SYNTH)/$(TOP).v"#' -e 's#^def = .*#def = "$(ECO_FINAL)/$(TOP).def"#' \
-		-e 's#^gds = .*#gds = "$(ECO_FINAL)/$(TOP).gds"#' -e 's#^\(model = \["\)tb/#\1$(ECO_SRC)/tb/#' \
-		signoff/$(TOP).toml > $@
-	signoff validate $@
+# SIGN-OFF OF THE ECO
+# signoff/$(TOP)_eco.toml judges the patched RTL and bench, the patched synthesis and the ECO's layout, and its
+# frozen table compares that layout with the released one.
+ECO_SIGNOFF_INPUTS := $(ECO_FINAL)/$(TOP).gds $(ECO_SYNTH)/$(TOP)_eco.v eco_report
 
-eco_signoff_try: $(ECO_SIGNOFF)/$(TOP)_eco.toml $(ECO_FINAL)/$(TOP).gds
-	signoff run $< --only frozen,equiv,structure,placement,routing,slack,electrical --out $(BUILD)/signoff/eco_try -j 8
+eco_signoff_try: $(ECO_SIGNOFF_INPUTS)
+	signoff run signoff/$(TOP)_eco.toml --only frozen,equiv,structure,placement,routing,slack,electrical \
+		--out $(BUILD)/signoff/$(TOP)_eco_try -j 8
+
+eco_signoff: $(ECO_SIGNOFF_INPUTS)
+	@status=0; \
+	signoff run signoff/$(TOP)_eco.toml --out $(BUILD)/signoff/$(TOP)_eco -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k eco_checks || status=1; \
+	exit $$status
+
+eco_release_signoff: $(ECO_SIGNOFF_INPUTS)
+	signoff run signoff/$(TOP)_eco.toml --release --out $(BUILD)/signoff/$(TOP)_eco_release -j 8
+
+# HAND-OFF VIEWS OF THE ECO
+# The release's hand-off rules, pointed at the ECO's layout and final folders; the ECO's layout is never rebuilt here.
+ECO_HANDOFF := $(ECO)/handoff
+eco_handoff: $(ECO_FINAL)/$(TOP).gds eco_views
+	$(MAKE) --no-print-directory handoff handoff_bad HANDOFF=$(ECO_HANDOFF) LAYOUT=$(ECO_LAYOUT) FINAL=$(ECO_FINAL) \
+		ROUTED_DB=$(ECO_LAYOUT)/10_eco.odb $(eco_check_vars) \
+		$(addprefix -o ,$(ECO_LAYOUT)/10_eco.odb $(ECO_FINAL)/$(TOP).def $(ECO_FINAL)/$(TOP).gds \
+		$(ECO_FINAL)/$(TOP).png $(foreach corner,$(CORNERS),$(ECO_FINAL)/$(TOP)_$(corner).lib))

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import re
 import sys
 from collections import defaultdict
@@ -628,6 +629,23 @@ def plan(arguments):
     # ENDPOINTS TO PATCH
     # A clock pin keeps the tree of the released layout, and an added register joins it at a leaf, so a changed
     # clock cone is an error here. Output ports leave registers or port buffers, and are not patched either.
+    # WHOLE MODULES
+    # Every register input of the changed modules is patched, not only those whose function changes: the new cones
+    # then replace the old ones whole and take the room that these leave. Patching the changed endpoints alone
+    # left released logic of 4 to 6 ns in front of the new walk logic, which the ECO may not resize, and added
+    # 2,683 cells; whole modules add about 600, since the old cones go with the repair's buffers in them.
+    whole = 0
+    if arguments.whole_modules:
+        prefixes = tuple(module + "." for module in arguments.modules)
+        for name in sorted(new.cells):
+            if not (name.startswith(prefixes) and new.is_boundary(name) and name in routed.cells):
+                continue
+            for pin in sorted(new.input_pins(name)):
+                if pin != "CLK" and proved.get((name, pin), "equal") == "equal":
+                    proved[(name, pin)] = "whole"
+                    modules[(name, pin)] = next(module for module in sorted(arguments.modules, key=len, reverse=True)
+                                                if name.startswith(module + "."))
+                    whole += 1
     endpoints_to_patch = [endpoint for endpoint, verdict in proved.items() if verdict != "equal"]
     unsupported = [endpoint for endpoint in endpoints_to_patch
                    if endpoint[0] == "port" or endpoint[1] == "CLK" or endpoint[0] not in routed.cells]
@@ -645,6 +663,22 @@ def plan(arguments):
     ties = {"sg13g2_tiehi": "1", "sg13g2_tielo": "0"}
 
     reuse = read_matches(arguments.out)
+    # A net of the layout is read again only where it settles early enough in the released timing to leave the new
+    # logic behind it its share of the cycle. Late ones are copied with their cones, which the repair may then size
+    # for the new paths; the released cells stay as they are for their own loads.
+    late = set()
+    if arguments.arrivals:
+        arrivals = {}
+        with open(arguments.arrivals) as file:
+            for line in file:
+                name, value = line.rstrip("\n").split("\t")
+                arrivals[name] = float(value) if value != "none" else None
+        for net, old_net in reuse.items():
+            if old_net not in arrivals:
+                sys.exit(f"{arguments.arrivals}: no arrival for {old_net}")
+            if arrivals[old_net] is None or arrivals[old_net] > arguments.reuse_before:
+                late.add(net)
+        reuse = {net: old_net for net, old_net in reuse.items() if net not in late}
     reused = set()
 
     def reference(net):
@@ -720,6 +754,9 @@ def plan(arguments):
         with open(path, "w") as file:
             file.write(text)
 
+    if arguments.composed:
+        compose(arguments, library, new, lines, changed_pins, removed_registers, sorted(set(reuse.values())))
+
     # REPORT
     by_module = defaultdict(lambda: defaultdict(int))
     for endpoint, verdict in proved.items():
@@ -742,7 +779,8 @@ def plan(arguments):
         file.write("endpoints whose structure differs, by module and verdict of the proof\n")
         for module, verdicts in sorted(by_module.items()):
             file.write(f"  {module:32s} " + ", ".join(f"{count} {verdict}" for verdict, count in sorted(verdicts.items())) + "\n")
-        file.write(f"{len(changed_pins)} endpoints of kept cells change in function or are undecided\n")
+        file.write(f"{len(changed_pins) - whole} endpoints of kept cells change in function or are undecided, and "
+                   f"{whole} more of the changed modules are patched with them\n")
         for module, count in sorted(changed_by_module.items()):
             file.write(f"  {module:32s} {count:6d}\n")
         file.write(f"{len(outside)} of them outside {', '.join(arguments.modules)}, {len(outside) - len(unexplained)} "
@@ -751,9 +789,146 @@ def plan(arguments):
             file.write(f"  {name}{'  (reads no register of the changed modules)' if name in unexplained else ''}\n")
         file.write(f"{len(registers['added'])} registers added, {len(registers['removed'])} removed\n")
         file.write(f"{len(endpoints_to_patch)} endpoints patched, {len(copied)} gates copied, {len(nets)} nets created, "
-                   f"{len(reused)} nets of the layout read again in place of their copies\n")
+                   f"{len(reused)} nets of the layout read again in place of their copies, "
+                   f"{len(late)} candidates left out as late\n")
         file.write(f"{len(removals)} cells of the routed layout removed with the old cones\n")
     print(open(f"{arguments.out}/plan.rpt").read(), end="")
+
+
+# PATCHED SYNTHESIS NETLIST
+# The plan applied to the release's synthesized netlist: the same cones come out, counted again in that netlist, and
+# the same copies of the patched synthesis go in. Logic that the change leaves alone thus keeps the structure that
+# the released layout has, and the netlist is proved equal to the patched synthesis at every endpoint.
+
+def verilog_name(name, ports):
+    if name in ports or re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", name):
+        return name
+    return "\\" + name + " "
+
+
+def compose(arguments, library, new, lines, changed_pins, removed_registers, reused_nets):
+    old = Netlist(arguments.old, library)
+    removals, _ = routed_removals(old, changed_pins, removed_registers, reused_nets)
+    cells = {name: (master, dict(connections)) for name, (master, connections) in old.cells.items()
+             if name not in set(removals) and name not in removed_registers}
+    ties = {"0": "sg13g2_tielo", "1": "sg13g2_tiehi"}
+    counter = [0]
+
+    def fresh(kind):
+        counter[0] += 1
+        return f"{arguments.prefix}{kind}_{counter[0]}"
+
+    def output_pin(master):
+        return next(pin for pin, kind in library[master]["pins"].items() if kind == "output")
+
+    added_outputs = {}
+    for line in lines:
+        if line[0] == "output":
+            added_outputs[(line[1], line[2])] = line[3]
+
+    def resolve(reference):
+        kind = reference[0]
+        if kind in ("reuse", "port", "new"):
+            return reference[1]
+        if kind == "tie":
+            net = fresh("tie")
+            master = ties[reference[1]]
+            cells[fresh("tie_cell")] = (master, {output_pin(master): net})
+            return net
+        if kind == "pin":
+            cell, pin = reference[1], reference[2]
+            if (cell, pin) in added_outputs and added_outputs[(cell, pin)]:
+                net = added_outputs[(cell, pin)]
+            elif cell in cells and pin in cells[cell][1]:
+                return cells[cell][1][pin]
+            else:
+                net = fresh("pin")
+                added_outputs[(cell, pin)] = net
+            if cell in cells:
+                cells[cell][1][pin] = net
+            return net
+        sys.exit(f"plan: unknown reference {reference}")
+
+    # Added registers first, so that references to their outputs find them; their clocks come from the clock
+    # gate or group mux that drives them in the patched synthesis.
+    for line in lines:
+        if line[0] == "register":
+            name, master = line[1], line[2]
+            connections = {}
+            clock = new.cells[name][1].get("CLK")
+            if clock is not None:
+                source = new.driver.get(clock)
+                if source is None or source[0] not in old.cells or source[1] not in old.cells[source[0]][1]:
+                    sys.exit(f"{name}: the driver of its clock is not in {arguments.old}")
+                connections["CLK"] = old.cells[source[0]][1][source[1]]
+            cells[name] = (master, connections)
+    for line in lines:
+        if line[0] == "output" and line[3]:
+            cells[line[1]][1][line[2]] = line[3]
+    for line in lines:
+        if line[0] == "cell":
+            cells[line[1]] = (line[2], {})
+    for line in lines:
+        if line[0] == "connect":
+            name, pin = line[1], line[2]
+            if name not in cells:
+                sys.exit(f"plan: {name} is not in the composed netlist")
+            cells[name][1][pin] = resolve(line[3:])
+
+    # Cells whose loads the patch took away are swept, as the layout stage sweeps them.
+    while True:
+        loads = defaultdict(int)
+        for name, (master, connections) in cells.items():
+            for pin, net in connections.items():
+                if library[master]["pins"].get(re.sub(r"\[.*$", "", pin)) == "input":
+                    loads[net] += 1
+        outputs = set(old.outputs)
+        dead = [name for name, (master, connections) in cells.items()
+                if not library[master]["state"] and connections
+                and all(library[master]["pins"].get(re.sub(r"\[.*$", "", pin)) != "output"
+                        or (loads[net] == 0 and net not in outputs) for pin, net in connections.items())]
+        if not dead:
+            break
+        for name in dead:
+            del cells[name]
+
+    ports = set(old.inputs) | set(old.outputs)
+    with open(arguments.old) as file:
+        text = file.read()
+    module = text.index("module")
+    header_end = text.index(";", module) + 1
+    declarations = re.findall(r"^\s*(?:input|output)\b[^;]*;", text[header_end:], re.M)
+    nets = set()
+    for master, connections in cells.values():
+        nets.update(connections.values())
+    body = [text[:header_end]] + declarations
+    body += [f"  wire {verilog_name(net, ports)};" for net in sorted(nets - ports)]
+    for name in sorted(cells):
+        master, connections = cells[name]
+        groups = defaultdict(dict)
+        for pin, net in connections.items():
+            found = re.fullmatch(r"(\w+)\[(\d+)\]", pin)
+            if found:
+                groups[found.group(1)][int(found.group(2))] = net
+            else:
+                groups[pin][None] = net
+        items = []
+        for pin in sorted(groups):
+            bits = groups[pin]
+            if None in bits:
+                items.append(f".{pin}({verilog_name(bits[None], ports)})")
+            else:
+                width = max(bits) + 1
+                nets_text = ", ".join(verilog_name(bits[index], ports) if index in bits else "1'b0"
+                                      for index in range(width - 1, -1, -1))
+                items.append(f".{pin}({{{nets_text}}})")
+        body.append(f"  {master} {verilog_name(name, set())} (" + ", ".join(items) + ");")
+    body.append("endmodule")
+    with open(arguments.composed + ".new", "w") as file:
+        file.write("// Written by flow/eco_cones.py: the release's synthesized netlist with the functional ECO's plan\n")
+        file.write("\n".join(body) + "\n")
+    os.replace(arguments.composed + ".new", arguments.composed)
+    print(f"composed: {len(removals)} cells of the synthesized release removed, {len(cells)} cells written")
 
 
 def main():
@@ -767,6 +942,12 @@ def main():
     parser.add_argument("--proof", help="verdict of each compared output (plan)")
     parser.add_argument("--routed", help="netlist of the released layout (match, plan)")
     parser.add_argument("--prefix", default="eco_")
+    parser.add_argument("--composed", help="writes the plan applied to the old netlist here (plan)")
+    parser.add_argument("--whole-modules", action="store_true",
+                        help="patches every register input of the changed modules (plan)")
+    parser.add_argument("--arrivals", help="latest arrival of each net of the released layout, in ns (plan)")
+    parser.add_argument("--reuse-before", type=float, default=0.0,
+                        help="latest released arrival, in ns, of a net that the plan reads again (plan)")
     parser.add_argument("--scan-outputs", default=r"scan_out\[\d+\]",
                         help="output ports that the layout's scan chains drive, left out of the proof (verify)")
     arguments = parser.parse_args()
