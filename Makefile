@@ -265,7 +265,7 @@ ci:
 
 # RELEASE
 # The release run, from a clean checkout: every step runs and the target fails if any one did.
-RELEASE_STEPS := ci signoff release_signoff handoff handoff_bad model
+RELEASE_STEPS := ci signoff release_signoff handoff handoff_bad eco_release_signoff eco_handoff model
 release:
 	@status=0; for step in $(RELEASE_STEPS); do \
 	    echo "== $$step"; $(MAKE) --no-print-directory $$step SIGNOFF_FLAGS=--record || { status=1; echo "== $$step failed"; }; \

@@ -1,8 +1,12 @@
-include = "signoff/uqm.limits.toml"
+include = ["signoff/uqm.limits.toml", "signoff/uqm_eco_frozen.toml"]
 design = "eco/design.json"
 
+# The patched RTL's netlist is the plan of the functional ECO applied to the release's synthesized netlist
+# (make eco_layout proves it equal to the patched synthesis at every endpoint), so that logic the change leaves alone
+# keeps the structure that the released layout has. The frozen table compares the layout with release 1.0's; it is
+# written by the ECO stage from its run and committed beside this file.
 [files]
-synth = "build/eco/synth/uqm.v"
+synth = "build/eco/synth/uqm_eco.v"
 def = "build/eco/final/uqm.def"
 gds = "build/eco/final/uqm.gds"
 
