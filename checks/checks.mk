@@ -10,6 +10,7 @@ POWER_TAPS ?= $(CHECKS_DIR)/power_taps.toml
 PYTHON ?= python3
 KIT_REF ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
 RTL_FILES ?= rtl/uqm_pkg.sv $(filter-out rtl/uqm_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+XCHECK_RTL_FILES ?= $(RTL_FILES)
 CELL_MODELS ?= $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 MACRO_MODELS ?= $(foreach macro,1P_512x64 2P_512x16 2P_512x32,$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_$(macro)_c2_bm_bist.v) \
     $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
@@ -77,7 +78,7 @@ checks_bad: check_xcheck_bad check_scan_shift_bad check_skew_bad check_hold_shar
 check_xcheck:
 	$(call need,SIM_RUN)
 	@mkdir -p $(CHECKS_DIR)/xcheck
-	@printf '%s\n' +define+FUNCTIONAL $(RTL_FILES) $(foreach model,$(CELL_MODELS) $(MACRO_MODELS),"-v $(model)") \
+	@printf '%s\n' +define+FUNCTIONAL $(XCHECK_RTL_FILES) $(foreach model,$(CELL_MODELS) $(MACRO_MODELS),"-v $(model)") \
 	    checks/xcheck_tb.sv > $(CHECKS_DIR)/xcheck/rtl.f
 	@$(call logged,$(CHECKS_DIR)/xcheck/rtl.log,$(call SIM_RUN,uqm_xcheck_tb,$(CHECKS_DIR)/xcheck/rtl.f)) \
 	    && grep -q '^XCHECK PASS' $(CHECKS_DIR)/xcheck/rtl.log

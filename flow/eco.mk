@@ -248,11 +248,14 @@ eco_report: $(ECO_FINAL)/eco_report.rst
 eco_layout: eco_views eco_verify eco_verify_bad $(ECO_SYNTH)/$(TOP)_eco.v eco_composed_bad eco_report
 
 # PROJECT CHECKS ON THE ECO
-# The release's checks, pointed at the ECO's database, netlist, parasitics and patched RTL.
+# The release's checks, pointed at the ECO's database, netlist, parasitics and patched RTL. The sub-make may rebuild
+# neither layout: given as RTL_FILES, the patched sources once started release 1.0's synthesis again through the
+# tap check's DEF, so they go to the X check alone, and the ECO's database and DEF are held as they are.
 eco_check_vars = CHECKS_DIR=$(ECO_CHECKS) CHECK_DB=$(ECO_LAYOUT)/10_eco.odb CHECK_NETLIST=$(ECO_FINAL)/$(TOP).v \
 	SCAN_CHAINS=$(ECO_LAYOUT)/scan_chains.tsv CHECK_SPEF_SLOW=$(ECO_LAYOUT)/10_slow.spef \
 	CHECK_SPEF_FAST=$(ECO_LAYOUT)/10_fast.spef CHECK_SPEF_TYP=$(ECO_LAYOUT)/10_nominal.spef \
-	TAPS_DEF=$(ECO_FINAL)/$(TOP).def RTL_FILES="$(ECO_RTL_FILES)"
+	TAPS_DEF=$(ECO_FINAL)/$(TOP).def XCHECK_RTL_FILES="$(ECO_RTL_FILES)" \
+	-o $(ECO_LAYOUT)/10_eco.odb -o $(ECO_FINAL)/$(TOP).def
 
 eco_checks: $(ECO_FINAL)/$(TOP).def
 	$(MAKE) -k checks $(eco_check_vars)
@@ -277,8 +280,11 @@ eco_release_signoff: $(ECO_SIGNOFF_INPUTS)
 
 # HAND-OFF VIEWS OF THE ECO
 # The release's hand-off rules, pointed at the ECO's layout and final folders; the ECO's layout is never rebuilt here.
+# The drop maps come from the ECO's checks just before: the hand-off's own rule for them runs a make of its own,
+# which gets no -o and would take the ECO's final folder for release 1.0's and build a layout into it.
 ECO_HANDOFF := $(ECO)/handoff
-eco_handoff: $(ECO_FINAL)/$(TOP).gds eco_views
+eco_handoff: eco_checks eco_views
+	touch $(ECO_CHECKS)/drop/maps.done
 	$(MAKE) --no-print-directory handoff handoff_bad HANDOFF=$(ECO_HANDOFF) LAYOUT=$(ECO_LAYOUT) FINAL=$(ECO_FINAL) \
 		ROUTED_DB=$(ECO_LAYOUT)/10_eco.odb $(eco_check_vars) \
 		$(addprefix -o ,$(ECO_LAYOUT)/10_eco.odb $(ECO_FINAL)/$(TOP).def $(ECO_FINAL)/$(TOP).gds \

@@ -323,5 +323,13 @@ global_connect
 check_placement
 step_done fill
 
+# The hold on the released cells and nets is the stage's own, and the hand-off's scan checks edit copies of the
+# database that must not carry it.
+foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+    $net setDoNotTouch 0
+}
 write_db $layout/10_eco.odb
 write_def $layout/10_eco.def
