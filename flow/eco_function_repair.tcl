@@ -206,8 +206,9 @@ proc scene_slack {scene delay} {
 }
 
 # A released net over its slew or capacitance limit may take a buffer, though its cells stay as they are. Such nets
-# lost a load to the patch or run beside new wires. Freeing every released signal net for the limit repair instead
-# had it buffer 2,748 nets with its margins, whose new routes left shorts.
+# lost a load to the patch or run beside new wires. A slew within the repair's margin of the limit counts too: a
+# released reset net read 2.19 ns here and 2.72 ns in sign-off, against 2.51. Freeing every released signal net for
+# the limit repair instead had it buffer 2,748 nets, whose new routes left shorts.
 proc free_violating_nets {limits} {
     set file [open $limits]
     set text [read $file]
@@ -225,7 +226,24 @@ proc free_violating_nets {limits} {
             incr freed
         }
     }
-    puts "$freed released nets over their limits freed for buffering"
+    set near [expr {$::library_max_slew * (1.0 - $::slew_margin / 100.0)}]
+    foreach net [$::block getNets] {
+        if {[$net getSigType] ne "SIGNAL" || ![$net isDoNotTouch]} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [get_property [get_pins [iterm_name $iterm]] slew_max] > $near} {
+                $net setDoNotTouch 0
+                incr freed
+                break
+            }
+        }
+    }
+    puts "$freed released nets over their limits or within the slew margin freed for buffering"
+}
+
+proc iterm_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
 proc report_extracted {label} {
