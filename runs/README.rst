@@ -201,5 +201,41 @@ sign-off come from the router's own extraction. Area is standard-cell area witho
      - router 0, deck not run
      - 1,371,498
      - ``eco_function.rst``
+   * - Functional ECO, run F (released wires kept)
+     - ECO layout, extracted
+     - -1.492
+     - 
+     - +0.101 (fast)
+     - 
+     - 
+     - 
+     - ``eco_function.rst``
+   * - Functional ECO, run J (modules whole, late nets copied)
+     - ECO layout, whole sign-off run
+     - -0.605
+     - -87.24
+     - +0.101 (fast)
+     - 
+     - router 0, DRC and LVS clean
+     - 1,378,519
+     - ``eco_function.rst``
+   * - Functional ECO, run N (released nets near their slew limit buffered)
+     - ECO layout, whole sign-off run
+     - -0.605
+     - -111.9
+     - +0.101 (fast)
+     - 
+     - router 0, DRC and LVS clean
+     - 1,379,120
+     - ``eco_function.rst``
+   * - Patched RTL through release 1.0's flow (reference, not a release)
+     - layout, extracted
+     - +0.195
+     - 
+     - +0.106
+     - 
+     - 
+     - 
+     - ``eco_function.rst``
 
 Bench runs are recorded in ``bench.rst``, and the project's own checks on layouts 7 and 8 in ``layout.rst``.

@@ -626,6 +626,34 @@ The figures at 20 bytes are well under the plan's bounds (share 696 against 875,
 24 bytes a little under. One-beat ingress with grants stays at 485 against 500, as before. The threshold case reaches
 the new bound of 112 bytes over the threshold exactly (111 bytes above a threshold of T, that is T - 1 + 112).
 
+Causes of the three misses
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We traced each miss to the cycle with prints from the simulator on the run that gives the figure, on the ECO's RTL
+as committed. Two changes of the walk were measured with ``make eco_bench`` on a copy and are not in ``eco/``.
+
+* One-beat ingress with grants, 485 against 500. At the end of each 256-word burst (the first at cycle 2499 of
+  short65) the last step is a stalled step with 4 lanes of room, which plans two underrun frames and ends the burst.
+  The read rule counts that step's lanes as ``room``, so the reader still reads word 0 of the next packet from bank
+  0, which is never planned, and the next burst's start reads it again. Bank 0 saw 515 reads and 485 writes. With
+  such a step counting 0 lanes the figure was 500, bank 0 saw 500 of each, every other figure stayed, and the bench,
+  coverage and mutants passed with the same survivors. The ECO layout of that RTL (run K in
+  ``eco_function.rst``) met congestion at the queue heads and was not kept, so the change waits.
+* 20-byte share with egress alone, 696 against 875. A frame takes 7 lanes, 6 in its first step and 1 in its second.
+  Where the lead would fall to 0 (cycle 1464: lead 3, one lane) the read of the next packet is refused, and the next
+  cycle stalls at lead 0 with three underrun frames: 2 data and 3 underrun frames every 5 cycles. Adding one
+  underrun frame to a step that ends a frame inside its word when the lead and the step's least lanes are under 5
+  raised the figure to 851 (in-burst 2 frames and 1 underrun frame every 4 cycles), with one new surviving mutant in
+  that logic (bit 11 of ``frame_left + 12'd11``, which is 0 wherever the sum is used) and the ``burst_gap`` misses
+  moved to other lengths. The remaining 24 bytes of each 256-word grant go at the burst ends: the wrap-up cycle after
+  a burst that ends on data plans nothing at lead 0, so the next start opens with two underrun frames, and the packet
+  cut at the burst end needs a second header. The plan's bound leaves these out.
+* 5-byte packets, 98 data frames against 100. The first grant starts from an idle walk that does not know the head's
+  next segment: the link read takes 3 cycles and the descriptor 2 more, so the first burst carries one frame. The
+  other 39 bursts run at the hop bound (2, 3, 2, 3 frames), which gives 97, so 98 in all. The plan's 100 (40 x 2.5)
+  leaves out the start from an idle walk. Keeping the head's next segment at write-back might allow 99; this was not
+  simulated.
+
 What the new cases reach
 ~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -226,3 +226,143 @@ Sign-off try on run D
 
 The other checks of the ECO configuration (gate simulation, rtl, power, ir, drc, lvs, antenna and the rest) were not
 run on the ECO's layout. The three failing checks stand in ``signoff/pending`` with these figures.
+
+Runs F to N, released wires kept and the changed modules replaced whole
+-----------------------------------------------------------------------
+
+Each run changed the stage for the cause that the run before it showed, on the same patched RTL (``eco/rtl.patch``
+of SHA-256 ``44065eed``) and 8 threads. Figures are from the stage's own extraction with sign-off's rules, after the
+last repair round, unless marked as sign-off. The committed stage (commits c75a461 and 41fec7e) built run J again
+from the patch with the same figures, and run N is the stage of commit 12d1d77. Both runs' frozen tables equal
+``signoff/uqm_eco_frozen.toml``.
+
+- Run F keeps the release's wires on every net that has no pin of the patch and routes only the patch's nets, in the
+  global stage and in each repair round (run E's first fix). The worst path then starts 6 ns after the clock in
+  released walk logic (``tag_remain``, ``room_limit``) and ends in the new walk logic. The released cells before the
+  new logic may not be resized, and their nets had settled late in release 1.0 because they fed nothing more.
+- Run G reads a released net again only where it settles by 5.0 ns at the slow corner in release 1.0
+  (``flow/eco_arrivals.tcl``, ``ECO_REUSE_BEFORE``). 1,704 later nets are copied with their cones. The plan grew by
+  660 cells and utilization reached 53.87%, near the 54% bound, because the released cones of the changed endpoints
+  mostly stayed for the other loads.
+- Run H patches every register input of ``u_enqueue`` and ``u_dequeue.u_walk``, not only those whose function
+  changes (``--whole-modules``), as the plan allows for a change of this size. The old cones then go whole, with the
+  repair buffers in them: 17,240 gates copied against 16,659 cells removed, where run G copied 16,458 and removed
+  13,775.
+- Run I keeps the wires of released nets that only lost pins of removed cells. Routed again, such nets ran up to 4.5
+  times their released length (``_025114_`` from 74 to 335 um) and held 0.9 ns of the worst path. Only nets that lost
+  a pin of a cell that stays are routed again.
+- Run J names the added registers with escaped brackets, as the released netlist names its registers. Without them
+  the DEF listed ``u_enqueue.append_words[2][1][0]$_DFF_P_`` as a bus bit, and sign-off's extraction found 354 nets,
+  every net of the 78 added flops, with partial parasitics (run G's sign-off try; run G had the same names). It also
+  frees a released net over its slew or capacitance limit for the limit repair.
+- Run N also frees the released nets whose slew lies within the repair's 20% margin of the limit: 16 in the first
+  round and 3 in the second. Run J's sign-off had read 2.72 ns on a released reset net (``net33053``, 800 um from
+  ``max_cap33299`` to two ``bist_zeros`` registers) that the stage's extraction read at 2.19 ns, against 2.51 ns.
+
+======================================  ========  ========  ========  ========  ========  ========
+Figure                                  Run F     Run G     Run H     Run I     Run J     Run N
+======================================  ========  ========  ========  ========  ========  ========
+Gates copied from the patch             13,532    16,458    17,240    17,240    17,240    17,240
+Cells of the old cones removed          11,510    13,775    16,659    16,659    16,659    16,659
+Setup, func slow, global route (ns)     -2.337    -3.436    -0.948    -0.831    -0.831    -0.831
+Setup, func slow, extracted (ns)        -1.492    -1.385    -0.828    -0.788    -0.725    -0.704
+Hold, func fast, extracted (ns)         +0.101    +0.101    +0.101    +0.101    +0.101    +0.101
+Limit violations, extracted             7         14        9         1         0         0
+Utilization                                       53.87%    53.76%    53.76%    53.76%    53.77%
+======================================  ========  ========  ========  ========  ========  ========
+
+Tried on these databases and not kept (trial copies of the repair stage, 6 to 8 threads): a higher price of area in
+the setup repair, a higher effort, the router's own repair-and-route loop, an annealing of the added cells after
+placement, and letting the placer size and buffer the added cells (which left destroyed cells in the patch's
+lists). Each gained under 0.1 ns or lost time; ``tools/README.rst`` names the settings. Freeing every released
+signal net for the setup repair reached an estimated -0.61 ns in one round with 2,059 buffers and 0.8% more cell
+area, which the 54% utilization bound does not leave, so only the limit repair may buffer released nets.
+
+Three runs beside run J were not kept:
+
+- Freeing every released signal net for the limit repair in the repair rounds, with its 20% margins, buffered 2,748
+  nets in the first round, and their new routes left 5 shorts after 18 passes (``DRT-9910``), so the extraction
+  stopped (``RCX-0577``). Only nets over their limits, or within the slew margin (run N), are freed now, and a route
+  that ends with violations is called again.
+- Run K took a one-line change of the walk that meets the one-beat bound in the bench (``runs/bench.rst``, Causes
+  of the three misses). Its plan changed little (17,067 gates copied), but placement crowded the new cones of the
+  queue heads near the die's lower edge (up to 233% of the routing capacity near (1742, 245) um), and an added
+  gate drove 0.68 pF to a ``u_qstate.head_port_id`` register 250 um away: -12.4 ns on global routes. Placing with
+  density 0.75 gave -2.2 ns, legalizing from the seeds alone -12.5 ns, and seeding each cell on the site of a
+  removed cell -6.2 ns. The change stays out of ``eco/`` until its layout is understood.
+- Run M read released nets again only where they settle by 4.0 ns, in a separate build: 19,083 gates copied and
+  17,645 cells removed, -3.46 ns on global routes and -0.846 ns after four rounds, against run J's -0.725 ns.
+
+The patched RTL itself meets the clock in a full layout. Release 1.0's flow, run from synthesis on the patched RTL
+in a separate build (``make layout RTL_FILES=<patched sources>``, not a release), ended its fourth extracted round
+at +0.195 ns with no limit violation, against +0.085 ns for release 1.0 at the same step. The ECO's remaining miss
+is therefore the cost of keeping the released layout: the released logic in front of the new walk logic, about
+2 ns of it, keeps its sizes and places, and the new cones fill the room that the old ones left.
+
+Sign-off on run J
+-----------------
+
+The whole sign-off run of ``signoff/uqm_eco.toml`` on run J (``-j 8``, 28 minutes) passed design, size, bench,
+coverage, mutants, gatesim (24 of 24), rtl, structure, crossings, frozen, placement, macros, grid, routing,
+antenna, parasitics, corners, clocks, constrained, sdc, exceptions, power, ir and drc (3 of 3) and lvs (12 of 12).
+equiv proved every register, output and macro input, and failed only on run D's pending row for the undecided
+register, which it asked to remove. These stayed open or failed::
+
+    OPEN  slack        setup/func/slow_1p08V_125C: -0.60543 ns, u_dequeue.u_walk.tag_remain[0]$_DFFE_PP_/Q to
+                       u_dequeue.u_walk.chain_start[0]$_DFFE_PN0P_/D; 366 of 21035 endpoints miss, by 87.24 ns in all
+    OPEN  electrical   slew/func/slow_1p08V_125C: 2 pins over; worst u_bank2.bist_zeros[1]$_DFF_P_/RESET_B 2.722 ns
+                       (at most 2.507), u_bank3.bist_zeros[1]$_DFF_P_/RESET_B 2.719 ns (at most 2.507)
+    OPEN  goals        the three short-packet misses of the bench
+    ERROR record       runs/signoff.csv has no row for uqm_eco: run once with --record, and commit it
+
+Its frozen check against release 1.0's DEF kept pins, pin order, outline and placement, with 27,840 cells added,
+16,662 removed (all listed under ``except``), none resized or moved, and 56,454 nets rerouted. Hold was met by
+0.101 ns, utilization was 53.76%, power 114.34 mW (release 1.0: 111.24 mW) and the drop 0.56%.
+
+Sign-off on run N
+-----------------
+
+The whole sign-off run of ``signoff/uqm_eco.toml`` on run N (``-j 8``, 26 minutes) passed every check that run J
+passed and electrical as well. It ended ``SIGNOFF FAIL`` only because ``signoff/pending`` still held run J's
+electrical row, which it asked to remove. That row is now gone, so every failure left has a pending row; the run was
+not repeated with the new list. Excerpt::
+
+    PASS  equiv        6 of 6 items passed
+    PASS  parasitics   3 of 3 items passed
+    FAIL  electrical   28 of 29 items passed
+            fail pending/*: nothing fails under the pending row uqm_eco:electrical: remove the row
+    OPEN  slack        setup/func/slow_1p08V_125C: -0.60541 ns, u_dequeue.u_walk.first_step$_DFFE_PN0P_/Q to
+                       u_dequeue.link_rd_addr[6]$_DFF_P_/D; 397 of 21035 endpoints miss, by 111.9 ns in all
+    PASS  gatesim      24 of 24 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  frozen       5 of 5 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  lvs          12 of 12 items passed
+    PASS  drc          3 of 3 items passed
+    OPEN  goals        25 of 28 items passed
+    OPEN  record       0 of 1 items passed
+    SIGNOFF FAIL uqm_eco (not signed off): 26 passed; failed: electrical; open: slack, goals, record
+
+Its frozen figures: 27,861 cells added, 16,662 removed, none resized or moved, 56,579 nets rerouted. Hold was met
+by 0.101 ns, utilization was 53.77%, power 114.33 mW and the drop 0.56%. The worst setup slack equals run J's to
+the picosecond on another path, and 31 more endpoints miss.
+
+The project's checks on the databases and netlists of runs J and N (``make checks`` with the ECO's check variables,
+as ``make eco_checks`` gives them, and the reset X check on the patched RTL) all passed. On run J's database the
+hand-off rules also wrote every view into ``build/eco/handoff``, with their bad inputs failing as they must:
+
+==================================  ==========  ==========  ==========  ==========
+Check                               Release     Run D       Run J       Run N
+==================================  ==========  ==========  ==========  ==========
+Scan shift simulation, 32 chains    9,739 flops 9,815       9,815       9,815 flops, 0 errors
+Chain balance                       2.41%       2.05%       2.05%       2.05% (301 to 313 flops)
+Core clock skew, slow / fast (ns)   0.363       0.556       0.396       0.412 / 0.271 (limit 0.6)
+Worst shift-group skew, slow (ns)   0.335       0.503       0.340       0.354 (group 0)
+Macro clock lead, slow (ns)         0.076       0.115       0.095       0.093 (limit 0.2)
+Hold buffer share                   1.14%       1.06%       1.04%       1.04%
+Utilization                         51.43%      53.63%      53.76%      53.77%
+Supply taps                         10 of 10    10 of 10    10 of 10    10 of 10
+Shift drop at 1.25 x load, worst    1.751%      1.774%      1.759%      1.770% (shift1, VDD)
+Functional drop estimate, 0.1       1.894%      1.972%      1.965%      1.965% (VSS)
+Reset X check, RTL and netlist      pass        pass        pass        pass
+==================================  ==========  ==========  ==========  ==========

@@ -23,8 +23,10 @@ criteria and the run that shows each, is `runs/release.rst`.
 applies to a copy in `build/eco/src`. `doc/plan.rst` (section Short packets) derives what the architecture allows at
 each packet length and describes the change, and two design reviews of it are recorded in `doc/design_review.rst`
 (E1 to E20). `signoff/uqm_eco.toml` holds the ECO's sign-off configuration, with goals at one word a cycle or at the
-derived bound. Its bench, coverage and mutants pass (`make eco_bench`, in CI). The layout stage that puts the patch
-into the routed database of release 1.0 is not finished, so there is no 1.1 database or release yet (see Open).
+derived bound. Its bench, coverage and mutants pass (`make eco_bench`, in CI). `make eco_layout` puts the patch into
+the routed database of release 1.0 with the released placement frozen, and its layout (ECO run N,
+`runs/eco_function.rst`, picture `runs/eco_layout.png`) passes every check of the whole sign-off run but slack and
+the short-packet goals: setup misses by 0.605 ns at the slow corner. So there is no release 1.1 yet (see Open).
 
 ## Targets and results
 
@@ -75,18 +77,18 @@ segment in two cycles. The fix is an RTL change after freeze, so it waits for a 
 
 Bench figures of the patched RTL (`make eco_bench` on commit 565ee52), per 1,000 cycles, with a beat offered every
 cycle for one T-CONT. Each stands beside the requirement (one word a cycle, 1000) and the bound that the plan
-derives for its length. The ECO has no layout yet, so none of this is signed off.
+derives for its length. The ECO's layout misses setup, so none of this is signed off.
 
 | Figure | 1.0 | ECO | Bound | Status |
 |---|---|---|---|---|
 | 16-byte ingress, no grant | 500 | 1000 | 1000 | met |
-| 16-byte ingress with grants | 484 | 485 | 500 (bank 0 shared with the reads) | **miss**: each burst reads its head word again |
+| 16-byte ingress with grants | 484 | 485 | 500 (bank 0 shared with the reads) | **miss**: each burst reads its head word again (a fix reaches 500 in the bench, not yet laid out) |
 | 16-byte egress data share | 702 | 750 | 750 (two-cycle link hop) | bound met, below one word a cycle |
-| 20-byte egress data share | not measured | 696 | 875 | **miss**, cause not traced |
+| 20-byte egress data share | not measured | 696 | 875 | **miss**: a refused read leaves a stalled cycle with three underrun frames |
 | 24-byte egress data share | not measured | 978 | 1000 | **miss** |
 | 32-byte ingress with grants | 999 | 1000 | 1000 | met |
 | 48, 64, 65 bytes both ways | 1000 | 1000 | 1000 | met |
-| 5-byte packets, data frames in 40 back-to-back 20-word grants | 40 | 98 | 100 | **miss** |
+| 5-byte packets, data frames in 40 back-to-back 20-word grants | 40 | 98 | 100 | **miss**: the first grant starts from an idle walk, which the bound leaves out |
 | Burst gaps, 1 to 70 bytes, late lengths | 1 to 28, 31, 33, 35, 66 | 21 to 24 | none | **miss**: the unspent-commit return in the dequeue |
 | Threshold overshoot, one-beat packets | | 111 bytes | 111 bytes | met |
 | First word, DBRu, workload | 8, 5, 1000/1000 | 8, 5, 1000/1000 | 8, 5, 1000 | met |
@@ -104,15 +106,13 @@ The misses stand in `signoff/pending` for the ECO's configuration and in `runs/b
 
 ### Open
 
-- Release 1.1 has no layout yet. The stage that copies the patched logic into the routed database of release 1.0
-  (`make eco_layout`, `flow/eco.mk`) routes clean, keeps the released placement and is proved equal to the patched
-  synthesis, but its best run misses setup at the slow corner by 2.03 ns and hold at the fast corner by 0.086 ns,
-  with slew and capacitance misses on released nets. Flat synthesis spreads the change over 2,820 register inputs,
-  1,498 of them outside the two changed modules, so 13,532 gates are copied in. The stage also routes every
-  released net again, a median 2.4 times longer than in release 1.0, and most of the misses sit on such nets; the
-  fix, keeping the released wires, is not run yet (`runs/eco_function.rst`, picture `runs/eco_layout.png`). The
-  failing sign-off checks of that run (slack, electrical, equiv) stand in `signoff/pending`; the other checks of
-  the ECO's configuration were not run on its layout.
+- Release 1.1 misses setup. ECO run N (`make eco_layout`, `runs/eco_function.rst`) keeps the released placement
+  and wires, replaces the cones of `u_enqueue` and `u_dequeue.u_walk` whole, and passes the whole sign-off run of
+  `signoff/uqm_eco.toml` but for slack (setup -0.605 ns at the slow corner, 397 endpoints from the walk's
+  `first_step`, `tag_remain` and `room_limit` into its new logic), the goals and the record of a sign-off run. The
+  released logic in front of the new walk logic keeps its sizes and places, and a full layout of the patched RTL by
+  release 1.0's flow meets the clock (+0.195 ns), so the miss is the cost of the frozen layout. The project's
+  checks on run N's database all pass (`runs/eco_function.rst`). These rows stand in `signoff/pending`.
 - The short-packet misses of both releases (tables above). Release 1.0's late bursts are run `burst_gap`, outside its
   sign-off bench (`make bench_misses`). The ECO's are runs `burst_gap` and `unspent_return`
   (`make eco_bench_misses`).
@@ -165,17 +165,20 @@ Other targets:
 | `make layout` | clock trees, routing, the ECO stage, fill, GDS, LEF, netlists and timing models |
 | `make handoff` | the views for chip integration in `build/handoff/`, with a `MANIFEST` of their SHA-256 sums, built after the layout and its drop maps. It stops when the chains traced in the routed database differ from the stitching map, or when the abstract misses a pin or a tap |
 | `make handoff_bad` | the hand-off checks on their bad inputs (swapped and open chain hops, a lost supply tap), each of which must fail |
-| `make signoff` | the layout if it is not built, the whole sign-off run on it, then the project's own checks and their bad inputs (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
+| `make signoff` | release 1.0's layout if it is not built, the whole sign-off run on it and the project's own checks and their bad inputs, then the ECO's layout, the whole sign-off run of `signoff/uqm_eco.toml` on it and the project's checks on the ECO's database (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
 | `make checks` | the project's own checks: scan shift simulation, reset X check, skew, hold share, utilization, chains, supply taps, shift and functional drop (`make checks_bad` runs their bad inputs) |
 | `make drc_full` | the drc check alone with the kit's extra rules, which a release of this size leaves out (over an hour) |
 | `make model_ports` | the Liberty models timed alone on the paths of sign-off's worst port items |
 | `make bench_misses` | the bench's failing run `burst_gap`, kept as a listed miss; it fails while the miss stands |
 | `make eco_sources` | the ECO's RTL and bench: a copy of `rtl/` and `tb/` in `build/eco/src` with the patches of `eco/` applied |
 | `make eco_bench` | the sign-off command's lock, design, bench, coverage and mutants checks on the ECO's sources (`signoff/uqm_eco.toml`), in CI |
-| `make eco_layout` | the layout stage of the ECO: the patched RTL synthesized, its changed cones copied into the routed database of release 1.0, placed, routed, repaired and written out in `build/eco/final`, with a report and the frozen table |
+| `make eco_layout` | the layout stage of the ECO: the patched RTL synthesized, the cones of `u_enqueue` and `u_dequeue.u_walk` copied whole into the routed database of release 1.0, placed, routed, repaired and written out in `build/eco/final`, with a report, the frozen table (which must equal `signoff/uqm_eco_frozen.toml`), the patched synthesis netlist for sign-off and the proofs of both netlists with their bad inputs |
+| `make eco_signoff` | the whole sign-off run of `signoff/uqm_eco.toml` on the ECO's layout, then the project's checks on its database (`make eco_checks`) |
+| `make eco_release_signoff` | the sign-off command with `--release` on the ECO's configuration |
+| `make eco_handoff` | the hand-off views of the ECO's database in `build/eco/handoff/`, with their bad inputs |
 | `make eco_bench_misses` | the ECO bench's listed-miss runs `burst_gap` and `unspent_return`; it fails while either fails |
 | `make model` | the Murphi protocol models (outside CI) |
-| `make release` | the release run: CI, `make signoff` with `--record`, the sign-off command with `--release`, the hand-off and its bad inputs, the models |
+| `make release` | the release run: CI, `make signoff` with `--record` (both releases), the sign-off command with `--release` on each configuration, the hand-off of each database and its bad inputs, the models |
 
 Every result is rebuilt from committed files into `build/`, which is never committed. A stage runs again only
 when the content of its inputs changes.
