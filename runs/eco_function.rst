@@ -273,8 +273,8 @@ Utilization                                       53.87%    53.76%    53.76%    
 
 Tried on these databases and not kept (trial copies of the repair stage, 6 to 8 threads): a higher price of area in
 the setup repair, a higher effort, the router's own repair-and-route loop, an annealing of the added cells after
-placement, and letting the placer size and buffer the added cells (which left destroyed cells in the patch's
-lists). Each gained under 0.1 ns or lost time; ``tools/README.rst`` names the settings. Freeing every released
+placement, letting the placer size and buffer the added cells (which left destroyed cells in the patch's lists),
+and gate cloning in the setup repair (run N's figures to the picosecond). Each gained under 0.1 ns or lost time; ``tools/README.rst`` names the settings. Freeing every released
 signal net for the setup repair reached an estimated -0.61 ns in one round with 2,059 buffers and 0.8% more cell
 area, which the 54% utilization bound does not leave, so only the limit repair may buffer released nets.
 
