@@ -24,7 +24,7 @@ applies to a copy in `build/eco/src`. `doc/plan.rst` (section Short packets) der
 each packet length and describes the change, and two design reviews of it are recorded in `doc/design_review.rst`
 (E1 to E20). `signoff/uqm_eco.toml` holds the ECO's sign-off configuration, with goals at one word a cycle or at the
 derived bound. Its bench, coverage and mutants pass (`make eco_bench`, in CI). `make eco_layout` puts the patch into
-the routed database of release 1.0 with the released placement frozen, and its layout (ECO run N,
+the routed database of release 1.0 with the released placement frozen, and its layout (ECO run N, stage of commit 12d1d77,
 `runs/eco_function.rst`, picture `runs/eco_layout.png`) passes every check of the whole sign-off run but slack and
 the short-packet goals: setup misses by 0.605 ns at the slow corner. So there is no release 1.1 yet (see Open).
 
@@ -106,7 +106,7 @@ The misses stand in `signoff/pending` for the ECO's configuration and in `runs/b
 
 ### Open
 
-- Release 1.1 misses setup. ECO run N (`make eco_layout`, `runs/eco_function.rst`) keeps the released placement
+- Release 1.1 misses setup. ECO run N (`make eco_layout` on commit 12d1d77, whole sign-off run, `runs/eco_function.rst`) keeps the released placement
   and wires, replaces the cones of `u_enqueue` and `u_dequeue.u_walk` whole, and passes the whole sign-off run of
   `signoff/uqm_eco.toml` but for slack (setup -0.605 ns at the slow corner, 397 endpoints from the walk's
   `first_step`, `tag_remain` and `room_limit` into its new logic), the goals and the record of a sign-off run. The
