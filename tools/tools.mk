@@ -6,6 +6,8 @@ PNR_RUN = laypnr -exit -no_splash -threads $(THREADS)
 # Runs the script named by PNR_SCRIPT with every name in the constraints that matches nothing as an error. Open
 # endpoints are let pass, because some are open in one mode by design and the flow judges them over all modes.
 PNR_STRICT_RUN = $(PNR_RUN) --no-guess --allow STA-9764 tools/strict.tcl
+# Procedures that give the flow's scripts what OpenROAD's commands lack (PNR_HOOKS, sourced by the ECO's repair).
+PNR_HOOKS = tools/pnr_hooks.tcl
 
 # SIMULATION
 # $(call SIM_RUN,TOP,FILE_LIST) simulates in four states and exits non-zero on $$error; GATESIM_RUN does the same on a
