@@ -30,7 +30,8 @@ need_slow_library = @test -f $(SLOW_CELL_LIB) || { echo "$(SLOW_CELL_LIB) is mis
 define eco_stage
 	@mkdir -p $(ECO_LOGS)
 	$(3) ECO_LAYOUT=$(ECO_LAYOUT) ECO_CONES=$(ECO_CONES) RELEASE_DB=$(RELEASE_DB) RELEASE_CHAINS=$(RELEASE_CHAINS) \
-		SDC_FILE=constraints/uqm_func.sdc $(PNR_RUN) $(1) > $(ECO_LOGS)/$(2).log 2>&1 \
+		PNR_HOOKS=$(PNR_HOOKS) SDC_FILE=constraints/uqm_func.sdc $(PNR_RUN) $(1) \
+		> $(ECO_LOGS)/$(2).log 2>&1 \
 		|| { tail -20 $(ECO_LOGS)/$(2).log; exit 1; }
 endef
 
@@ -198,7 +199,8 @@ $(ECO_LAYOUT)/2_global.odb: $(ECO_LAYOUT)/1_patch.odb flow/eco_function_global.t
 
 # DETAILED ROUTE, EXTRACTION, REPAIR AND FILL
 $(ECO_LAYOUT)/10_eco.odb: private THREADS = $(ROUTE_THREADS)
-$(ECO_LAYOUT)/10_eco.odb: $(ECO_LAYOUT)/2_global.odb flow/eco_function_repair.tcl flow/settings/eco_function.tcl \
+$(ECO_LAYOUT)/10_eco.odb: $(ECO_LAYOUT)/2_global.odb flow/eco_function_repair.tcl flow/eco_sizes.tcl $(PNR_HOOKS) \
+		flow/settings/eco_function.tcl \
 		flow/settings/eco.tcl flow/settings/cts.tcl $(LAYOUT_SDC)
 	$(need_slow_library)
 	$(call eco_stage,flow/eco_function_repair.tcl,3_repair)

@@ -175,7 +175,6 @@ set unregistered {}
 set connections {}
 set net_count 0
 set tie_count 0
-set load_count 0
 set file [open $::env(ECO_CONES)/plan.tsv]
 foreach line [split [read $file] \n] {
     set fields [split $line \t]
@@ -274,32 +273,22 @@ dict for {name properties} $registers {
     }
     lappend added $flop
 }
-set new_loads {}
+# NEW LOADS ON RELEASED NETS
+# An added load of a net that a released cell drives joins that net. The net then has a pin of the patch, so the global
+# stage routes it again and the limit repair may buffer it where the added loads break a limit, although its driver
+# keeps its size. Run N put the added loads of each such net behind a buffer of their own instead: 4,824 buffers of
+# 12.3 um2, a stage more on every new path out of the released logic and room taken from the new cones. Without them
+# (run O) the worst setup slack on extracted wires rose from -0.704 to -0.556 ns.
+set joined {}
 foreach connection $connections {
     lassign $connection name pin kind source
     set net [resolve [lrange $connection 2 end]]
     connect_pin [find_inst $name] $pin $net
     if {$kind in {pin port reuse} && ![dict exists $registers $source]} {
-        dict lappend new_loads [$net getId] [list $net $name $pin]
+        dict set joined [$net getId] 1
     }
 }
-
-# NEW LOADS ON RELEASED NETS
-# The added loads of a net that a released cell drives go behind a buffer of their own, because the repair holds the
-# released driver and cannot size it for them. Without these buffers, released drivers in u_dequeue.u_walk reached
-# 865 fF and 6.1 ns of slew.
-dict for {id loads} $new_loads {
-    set buffer [odb::dbInst_create $block [find_master $load_buffer] "${eco_prefix}load_[incr load_count]"]
-    lappend added $buffer
-    set buffered [new_net "${eco_prefix}load_net_$load_count"]
-    [lindex [signal_inputs $buffer] 0] connect [lindex $loads 0 0]
-    [lindex [signal_outputs $buffer] 0] connect $buffered
-    foreach load $loads {
-        lassign $load net name pin
-        connect_pin [find_inst $name] $pin $buffered
-    }
-}
-puts "added loads: [dict size $new_loads] released nets take them behind a buffer"
+puts "added loads: [dict size $joined] released nets take them"
 step_done add
 
 # DEAD LOGIC

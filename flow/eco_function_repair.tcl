@@ -266,7 +266,9 @@ proc report_extracted {label} {
         > $::layout/3_paths_$label.rpt
     set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
     set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
     puts [format "%s worst setup %.3f ns, hold %.3f ns, %d limit violations" $line $setup $hold $count]
+    set ::extracted [list [expr {$hold < 0 || $count > 0}] $setup $tns]
     return [expr {$setup < 0 || $hold < 0 || $count > 0}]
 }
 
@@ -283,6 +285,10 @@ proc route_detailed {drc} {
         puts "detailed route call $call left violations in $drc"
     }
 }
+
+source flow/eco_sizes.tcl
+source $::env(PNR_HOOKS)
+price_setup_repair $eco_area_price
 
 set first {}
 foreach net [$block getNets] {
@@ -303,12 +309,30 @@ extract_corners
 set misses [report_extracted patched]
 step_done extract
 
+# The rounds below route the nets that they change again, and on the crowded rows round the queue heads a round can
+# end later than the one before it (run P: -0.645, -1.100, -0.594, then -0.628 ns). The best round is kept: no hold
+# or limit violation first, then the largest worst setup slack, then the total.
+proc better_round {candidate best} {
+    lassign $candidate failing setup tns
+    lassign $best best_failing best_setup best_tns
+    if {$failing != $best_failing} {
+        return [expr {$failing < $best_failing}]
+    }
+    if {abs($setup - $best_setup) > 0.0005} {
+        return [expr {$setup > $best_setup}]
+    }
+    return [expr {$tns > $best_tns}]
+}
+keep_design best_round
+set best_round [list patched $extracted]
+
 # REPAIR ROUNDS
 # The released cells stay locked through the whole round, because the repair legalizes its own buffers and would
 # otherwise push released neighbours aside by a site. The limits are repaired again after the timing repair, whose
 # buffers and sizes can break them.
 for {set round 1} {$misses && $round <= $eco_rounds} {incr round} {
     free_violating_nets $limits_report
+    set resized [size_released_in_place $released_sizing_paths]
     set before [patch_cell_states]
     set before_nets [net_states]
     global_route -start_incremental
@@ -323,7 +347,17 @@ for {set round 1} {$misses && $round <= $eco_rounds} {incr round} {
     }
     detailed_placement
     lock_released PLACED
-    destroy_wires [changed_nets $before $before_nets] "round $round"
+    # A released cell sized in place has new pin shapes, so its nets are routed again too.
+    set rerouted [changed_nets $before $before_nets]
+    dict for {id sizes} $resized {
+        foreach iterm [[odb::dbInst_getInst $block $id] getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+                dict set rerouted [$net getId] $net
+            }
+        }
+    }
+    destroy_wires $rerouted "round $round"
     # A few gcell edges round the added logic can stay over capacity after the repair. The detailed router is
     # left to clear them, and the extraction below stops the stage on any wire that it could not.
     global_route -end_incremental -allow_congestion -congestion_report_file $layout/2_repair_congestion.rpt
@@ -331,8 +365,20 @@ for {set round 1} {$misses && $round <= $eco_rounds} {incr round} {
     route_detailed $layout/2_repair_drc.rpt
     extract_corners
     set misses [report_extracted round$round]
+    if {[better_round $extracted [lindex $best_round 1]]} {
+        keep_design best_round
+        set best_round [list round$round $extracted]
+    }
     step_done round$round
 }
+set last [expr {$round > 1 ? "round[expr {$round - 1}]" : "patched"}]
+if {[lindex $best_round 0] ne $last} {
+    puts "$last ended later than [lindex $best_round 0], which is kept"
+    restore_design best_round
+    extract_corners
+    report_extracted kept
+}
+puts "kept: [lindex $best_round 0]"
 check_antennas -report_file $layout/2_antennas.rpt
 
 # FILL

@@ -3,9 +3,6 @@
 # their RTL names.
 set eco_prefix eco_
 
-# BUFFERS IN FRONT OF ADDED LOADS
-set load_buffer sg13g2_buf_4
-
 # PLACEMENT OF ADDED CELLS
 set seed_rounds 40                   ;# averaging rounds that pull each added cell towards its connections
 set seed_net_limit 24                ;# pins above which a net does not pull
@@ -27,4 +24,12 @@ set eco_setup_margin 0.3
 set eco_setup_options {-skip_gate_cloning}
 set eco_hold_margin 0.05
 set eco_rounds 4
+# On extracted wires the setup repair stopped where a step cost more cell area than it gained, at a price near 1.2 %
+# of the area for 1 % of the period. The rounds may pay this many percent of the area for 1 % of the period.
+set eco_area_price 20
 set route_calls 3                    ;# detailed routes of one round, while violations remain
+
+# RELEASED CELLS SIZED IN PLACE
+# Each repair round offers the released gates on the worst path of this many late ends a stronger cell of their
+# function, where the sites to their right are free (flow/eco_sizes.tcl).
+set released_sizing_paths 400
