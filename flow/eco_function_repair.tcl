@@ -242,6 +242,26 @@ proc free_violating_nets {limits} {
     puts "$freed released nets over their limits or within the slew margin freed for buffering"
 }
 
+# A released net whose load misses the hold margin may take a hold buffer too. With the added loads joined to the
+# released nets, the patch wired u_dequeue.u_walk.link_seg[1][6] straight to link_seg[2][6], two released flops whose
+# clocks lie 0.24 ns apart at the fast corner, and sign-off read -0.001 ns of hold on that held net (run S).
+proc free_hold_nets {} {
+    set freed 0
+    foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
+            -slack_max $::eco_hold_margin] {
+        set net [get_nets -quiet -of_objects [get_property $path endpoint]]
+        if {$net eq ""} {
+            continue
+        }
+        set db_net [sta::sta_to_db_net $net]
+        if {$db_net ne "NULL" && [$db_net isDoNotTouch] && [$db_net getSigType] eq "SIGNAL"} {
+            $db_net setDoNotTouch 0
+            incr freed
+        }
+    }
+    puts "$freed released nets into ends under the hold margin freed for hold buffers"
+}
+
 proc iterm_name {iterm} {
     return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
@@ -332,6 +352,7 @@ set best_round [list patched $extracted]
 # buffers and sizes can break them.
 for {set round 1} {$misses && $round <= $eco_rounds} {incr round} {
     free_violating_nets $limits_report
+    free_hold_nets
     set resized [size_released_in_place $released_sizing_paths]
     set before [patch_cell_states]
     set before_nets [net_states]
