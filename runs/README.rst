@@ -228,6 +228,33 @@ sign-off come from the router's own extraction. Area is standard-cell area witho
      - router 0, DRC and LVS clean
      - 1,379,120
      - ``eco_function.rst``
+   * - Functional ECO, run S (added loads join the released nets, sizes in place, best round kept)
+     - ECO layout, whole sign-off run
+     - -0.392
+     - -62.6
+     - -0.001 (fast)
+     - 
+     - router 0, DRC and LVS clean
+     - 
+     - ``eco_function.rst``
+   * - Functional ECO, run T (released nets into ends under the hold margin freed)
+     - ECO layout, whole sign-off run
+     - -0.356
+     - -60.65
+     - met
+     - 
+     - router 0, DRC and LVS clean
+     - 1,304,470
+     - ``eco_function.rst``
+   * - Functional ECO, run U (run S's stage, walk change for one-beat packets)
+     - ECO layout, extracted
+     - -1.683
+     - 
+     - +0.009 (fast)
+     - 
+     - 
+     - 
+     - ``eco_function.rst``
    * - Patched RTL through release 1.0's flow (reference, not a release)
      - layout, extracted
      - +0.195

@@ -638,7 +638,9 @@ as committed. Two changes of the walk were measured with ``make eco_bench`` on a
   0, which is never planned, and the next burst's start reads it again. Bank 0 saw 515 reads and 485 writes. With
   such a step counting 0 lanes the figure was 500, bank 0 saw 500 of each, every other figure stayed, and the bench,
   coverage and mutants passed with the same survivors. The ECO layout of that RTL (run K in
-  ``eco_function.rst``) met congestion at the queue heads and was not kept, so the change waits.
+  ``eco_function.rst``) met congestion at the queue heads and was not kept. Laid out again by the stage of run S
+  (run U), it missed setup by 1.683 ns on the stage's extraction, against 0.486 ns without the change, so the change
+  waits.
 * 20-byte share with egress alone, 696 against 875. A frame takes 7 lanes, 6 in its first step and 1 in its second.
   Where the lead would fall to 0 (cycle 1464: lead 3, one lane) the read of the next packet is refused, and the next
   cycle stalls at lead 0 with three underrun frames: 2 data and 3 underrun frames every 5 cycles. Adding one

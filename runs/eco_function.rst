@@ -113,26 +113,26 @@ fixed, and repaired on global routes before the detailed route.
 Synthesis keeps hierarchical names on register outputs only, so no named net inside the changed cones can serve as
 a cut, and the 2,820 changed endpoints stay, 1,498 of them outside the two modules.
 
-==================================  ==========  ==========  ==========
-Figure                              Release     Run C       Run D
-==================================  ==========  ==========  ==========
-Gates copied from the patch                     21,387      13,532
-Cells of the old cones removed                  14,525      11,514
-Cells added, sign-off frozen check              25,960      21,635
-Released cells resized or moved                 0           0
-Nets rerouted, sign-off frozen check                        82,393
-Setup, func slow, global route (ns)                         -3.086
-Setup, func slow, extracted (ns)                -6.024      -2.132
-Hold, func fast, extracted (ns)                 +0.015      -0.087
-Setup, func slow, sign-off (ns)     +0.194      -5.906      -2.034
-Setup, func typical, sign-off (ns)  +2.260      -0.250      +1.565
-Hold, func fast, sign-off (ns)      +0.098      met         -0.086
-Hold, shift fast, sign-off (ns)     +0.101      met         -0.019
-Slew pins over, sign-off            0           152         101
-Capacitance pins over, sign-off     0           34          42
-Utilization (sign-off)              51.43%                  53.63%
-Routing violations                  0           0           0
-==================================  ==========  ==========  ==========
+====================================  ==========  ==========  ==========
+Figure                                Release     Run C       Run D
+====================================  ==========  ==========  ==========
+Gates copied from the patch                       21,387      13,532
+Cells of the old cones removed                    14,525      11,514
+Cells added, sign-off frozen check                25,960      21,635
+Released cells resized or moved                   0           0
+Nets rerouted, sign-off frozen check                          82,393
+Setup, func slow, global route (ns)                           -3.086
+Setup, func slow, extracted (ns)                  -6.024      -2.132
+Hold, func fast, extracted (ns)                   +0.015      -0.087
+Setup, func slow, sign-off (ns)       +0.194      -5.906      -2.034
+Setup, func typical, sign-off (ns)    +2.260      -0.250      +1.565
+Hold, func fast, sign-off (ns)        +0.098      met         -0.086
+Hold, shift fast, sign-off (ns)       +0.101      met         -0.019
+Slew pins over, sign-off              0           152         101
+Capacitance pins over, sign-off       0           34          42
+Utilization (sign-off)                51.43%                  53.63%
+Routing violations                    0           0           0
+====================================  ==========  ==========  ==========
 
 The sign-off try (``--only frozen,equiv,structure,placement,routing,slack,electrical``) passed placement, structure,
 frozen and routing. Slack failed on 973 endpoints (TNS -729.8 ns), electrical on released ``rebuffer`` nets after
@@ -152,21 +152,21 @@ sign-off. No layout of the ECO closes timing yet, so there is no release 1.1.
 The project's checks ran on run D's database and netlist (``make checks`` with the check variables pointed at a
 copy of ``build/eco/layout`` and ``build/eco/final``, and the reset X check on the patched RTL), and all passed:
 
-==================================  ==========  ==========
-Check                               Release     Run D
-==================================  ==========  ==========
-Scan shift simulation               9,739 flops 9,815 flops in 32 chains, 0 errors
-Chain balance                       2.41%       2.05% (301 to 313 flops)
-Core clock skew, slow / fast (ns)   0.363       0.556 / 0.365 (limit 0.6)
-Worst shift-group skew, slow (ns)   0.335       0.503 (group 0)
-Macro clock lead, slow (ns)         0.076       0.115 (limit 0.2)
-Hold buffer share                   1.14%       1.06%
-Utilization                         51.43%      53.63%
-Supply taps                         10 of 10    10 of 10
-Shift drop at 1.25 x load, worst    1.751%      1.774% (group 1, VDD)
-Functional drop estimate, 0.1       1.894%      1.972% (VSS)
-Reset X check, RTL and netlist      pass        pass
-==================================  ==========  ==========
+==================================  ===========  ==================================
+Check                               Release      Run D
+==================================  ===========  ==================================
+Scan shift simulation               9,739 flops  9,815 flops in 32 chains, 0 errors
+Chain balance                       2.41%        2.05% (301 to 313 flops)
+Core clock skew, slow / fast (ns)   0.363        0.556 / 0.365 (limit 0.6)
+Worst shift-group skew, slow (ns)   0.335        0.503 (group 0)
+Macro clock lead, slow (ns)         0.076        0.115 (limit 0.2)
+Hold buffer share                   1.14%        1.06%
+Utilization                         51.43%       53.63%
+Supply taps                         10 of 10     10 of 10
+Shift drop at 1.25 x load, worst    1.751%       1.774% (group 1, VDD)
+Functional drop estimate, 0.1       1.894%       1.972% (VSS)
+Reset X check, RTL and netlist      pass         pass
+==================================  ===========  ==================================
 
 The added flops joined the tree at leaves of their branches, and the core clock's skew rose to 0.556 ns, near its
 limit, so a layout that closes timing must also watch the tree.
@@ -351,18 +351,156 @@ The project's checks on the databases and netlists of runs J and N (``make check
 as ``make eco_checks`` gives them, and the reset X check on the patched RTL) all passed. On run J's database the
 hand-off rules also wrote every view into ``build/eco/handoff``, with their bad inputs failing as they must:
 
-==================================  ==========  ==========  ==========  ==========
-Check                               Release     Run D       Run J       Run N
-==================================  ==========  ==========  ==========  ==========
-Scan shift simulation, 32 chains    9,739 flops 9,815       9,815       9,815 flops, 0 errors
-Chain balance                       2.41%       2.05%       2.05%       2.05% (301 to 313 flops)
-Core clock skew, slow / fast (ns)   0.363       0.556       0.396       0.412 / 0.271 (limit 0.6)
-Worst shift-group skew, slow (ns)   0.335       0.503       0.340       0.354 (group 0)
-Macro clock lead, slow (ns)         0.076       0.115       0.095       0.093 (limit 0.2)
-Hold buffer share                   1.14%       1.06%       1.04%       1.04%
-Utilization                         51.43%      53.63%      53.76%      53.77%
-Supply taps                         10 of 10    10 of 10    10 of 10    10 of 10
-Shift drop at 1.25 x load, worst    1.751%      1.774%      1.759%      1.770% (shift1, VDD)
-Functional drop estimate, 0.1       1.894%      1.972%      1.965%      1.965% (VSS)
-Reset X check, RTL and netlist      pass        pass        pass        pass
-==================================  ==========  ==========  ==========  ==========
+==================================  ===========  ==========  ==========  =========================
+Check                               Release      Run D       Run J       Run N
+==================================  ===========  ==========  ==========  =========================
+Scan shift simulation, 32 chains    9,739 flops  9,815       9,815       9,815 flops, 0 errors
+Chain balance                       2.41%        2.05%       2.05%       2.05% (301 to 313 flops)
+Core clock skew, slow / fast (ns)   0.363        0.556       0.396       0.412 / 0.271 (limit 0.6)
+Worst shift-group skew, slow (ns)   0.335        0.503       0.340       0.354 (group 0)
+Macro clock lead, slow (ns)         0.076        0.115       0.095       0.093 (limit 0.2)
+Hold buffer share                   1.14%        1.06%       1.04%       1.04%
+Utilization                         51.43%       53.63%      53.76%      53.77%
+Supply taps                         10 of 10     10 of 10    10 of 10    10 of 10
+Shift drop at 1.25 x load, worst    1.751%       1.774%      1.759%      1.770% (shift1, VDD)
+Functional drop estimate, 0.1       1.894%       1.972%      1.965%      1.965% (VSS)
+Reset X check, RTL and netlist      pass         pass        pass        pass
+==================================  ===========  ==========  ==========  =========================
+
+Runs O to S, added loads on the released nets, sizes in place and the best round
+--------------------------------------------------------------------------------
+
+The layout tool's failing-path report (``tools/README.rst``) on run O's extracted layout (below) showed where the
+time of the late walk paths goes: 3.5 to 5.1 ns of logic, but 1.3 to 3.1 ns of wires and as much again in buffers,
+on paths of 1.5 to 2.6 mm between ends 0.13 to 0.75 mm apart. The worst paths run from the walk's registers through
+its released logic (x about 2,500 um) to the 16-entry head multiplexers beside the ``u_qstate`` head registers (x
+1,400 to 1,700 um, y 300 to 600 um) and back to the walk's registers near x 1,900 um. That region holds 162 of the
+257 gcell edges over capacity in the first route of run O's repair stage, and nets there take detours: ``eco_net_4834`` ran 494 um for pins 122 um apart. The incremental routes of a repair round left
+an overflow of 1,562 to 2,559 tracks, against 259 gcell edges over in the first route, so each round moves some late
+nets onto detours.
+
+Each run below changed one thing on the same patched RTL and plan (1,613 released nets read again, 17,240 gates
+copied). Figures are from the stage's extraction at the slow corner; the global placement ran at 8 threads, as
+``make eco_layout`` runs it, and the repair stage gave the same figures at 6, 7 and 8 threads.
+
+- Run O joins the added loads of a released net to that net, where run N put them behind 4,824 buffers of their own.
+  The limit repair buffers such a net where it needs it.
+- Run P adds the in-place sizing of released gates (``flow/eco_sizes.tcl``) to each round: 26, 17, 6 and 2 gates
+  took a stronger cell.
+- Run Q is run O with the setup repair's price at 20 % of the area for 1 % of the period.
+- Run R is run P with that price and six rounds.
+- Run S is ``make eco_layout`` on commit 19a8373: run R's settings with four rounds and the best round kept.
+- Run T is ``make eco_layout`` on the stage that also frees a released net into an end under the hold margin for
+  the hold repair (below).
+- Run U is run S's stage with the one-line walk change that meets the one-beat bound in the bench
+  (``runs/bench.rst``, Causes of the three misses), in a separate build.
+
+===============================  ========  ========  ========  ========  ========  ========  ========  ========
+Figure, func slow (ns)           Run N     Run O     Run P     Run Q     Run R     Run S     Run T     Run U
+===============================  ========  ========  ========  ========  ========  ========  ========  ========
+Global routes, after repair      -0.831    -0.520    -0.520    -0.520    -0.520    -0.520    -0.520    -1.773
+Extracted, first route           -2.860    -1.659    -1.659    -1.659    -1.659    -1.659    -1.659    -2.581
+Round 1                          -1.463    -0.620    -0.645    -0.668    -0.744    -0.744    -0.716    -1.751
+Round 2                          -0.784    -0.561    -1.100    -0.519    -0.486    -0.486    -0.756    -1.712
+Round 3                          -0.702    -0.556    -0.594    -0.520    -0.488    -0.488    -0.481    -1.683
+Round 4                          -0.704    -0.556    -0.628    -0.533    -0.565    -0.565    -0.468    -1.685
+Rounds 5 and 6                                                           -0.543,
+                                                                         -0.551
+Layout left by the stage         round 4   round 4   round 3   round 4   round 2   round 2   round 4   round 3
+Hold, func fast, that layout     +0.101    +0.004    +0.010              +0.008    +0.008    +0.101    +0.009
+===============================  ========  ========  ========  ========  ========  ========  ========  ========
+
+Runs O and Q ran before the stage kept its best round, so they left their last one. Once the added loads joined
+the released nets, the hold at the fast corner fell from +0.101 to between +0.004 and +0.010 ns, and sign-off read
+-0.001 ns on run S: the patch wired ``u_dequeue.u_walk.link_seg[1][6]`` straight to ``link_seg[2][6]``, two
+released flops whose clocks lie 0.24 ns apart at the fast corner, and the net between them, released on both ends,
+was held from the repair. Run T's rounds free such a net when its end is under the hold margin; it took three hold
+buffers in round 1, and the hold rose to +0.101 ns. Run U's walk change made the new cones larger where they cross
+the head rows (-1.773 ns on global routes, 0.418 pF on one new inverter's wire after the repair), so it stays out
+of ``eco/``, as after run K.
+
+Tried on run O's plan and not kept, each judged on global routes after the repair unless said (5 to 7 threads):
+heavier timing weights in the placement (-0.957 ns), a longest unbuffered wire of 200 um in the limit repair
+(-0.903), the 46 late nets over 150 um on Metal4 and Metal5 (-2.342), via resistances as the extraction takes them
+in the estimate (-2.554 ns once extracted, against -1.659), placement density 0.5 (-1.159, and -0.801 after the
+first extracted round), setup repair in steps of 0.25 ns towards the margin (-2.568), copying every late cone
+instead of reading released nets again (21,215 gates copied, -1.496), placing again the 2,560 released gates in the
+cones of the changed registers' data inputs (-2.401 moved by the placer, -0.949 held in place), drawing the added
+cells of the worst paths towards the line between their neighbours (-1.421), and a whole new global route of the
+patch's nets in each round (-1.623 ns after round 1, against -0.620). The placer gave run O's plan -0.879 ns at 4
+threads, against -0.520 at 8, so one try of a setting at another thread count is a single draw.
+
+The remaining miss lies in the ECO's walk logic as the plan draws it: the new start-keep and start-pop decisions
+compare the queue head, read through the head multiplexers by the next job's T-CONT, with the chain's front in the
+same cycle that they load the chain registers, and these cones cross the congested head rows twice. A full layout of
+the patched RTL met the clock (+0.195 ns), where the placer could move the walk's registers and the head logic.
+
+Sign-off on runs S and T
+------------------------
+
+The whole sign-off run of ``signoff/uqm_eco.toml`` on run S (``-j 8``, 26 minutes) ended ``SIGNOFF OPEN``: 27
+checks passed, and slack, goals and record stayed open under their pending rows. Setup missed by 0.392 ns (430
+endpoints, TNS -62.6 ns), and hold by 0.001 ns at ``u_dequeue.u_walk.link_seg[2][6]`` in func, capture and shift at
+the fast corner, which run T's stage mends. Its frozen check passed with the 44 released gates that the stage had
+sized in place: the placement that the table keeps holds each cell's place, and a cell resized at its place stays
+there.
+
+The same run on run T (``-j 8``, 26 minutes) also ended ``SIGNOFF OPEN`` with 27 checks passed; hold is met in
+every mode and corner. Excerpt::
+
+    PASS  equiv        6 of 6 items passed
+    PASS  electrical   28 of 28 items passed
+    OPEN  slack        55 of 57 items passed
+            fail setup/func/slow_1p08V_125C: -0.35567 ns (at least 0), u_dequeue.u_walk.chain_seg[0][8]$_DFFE_PP_/Q
+                 to u_dequeue.link_rd_addr[7]$_DFF_P_/D; 403 of 21035 endpoints miss, by 60.65 ns in all
+            fail setup/capture/slow_1p08V_125C: the same path
+    PASS  gatesim      24 of 24 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  frozen       5 of 5 items passed
+            note: placement: frozen.except allows 16662 changes
+    PASS  rtl          7 of 7 items passed
+    PASS  lvs          12 of 12 items passed
+    PASS  drc          3 of 3 items passed
+    OPEN  goals        25 of 28 items passed
+    OPEN  record       0 of 1 items passed
+    SIGNOFF OPEN uqm_eco (not signed off): 27 passed; open: slack, goals, record
+
+==================================  ==========  ==========  ==========
+Sign-off figure                     Run N       Run S       Run T
+==================================  ==========  ==========  ==========
+Setup, func slow (ns)               -0.605      -0.392      -0.356
+Endpoints missing setup             397         430         403
+Setup TNS (ns)                      -111.9      -62.6       -60.65
+Hold, worst (ns)                    +0.101      -0.001      +0.097 (func and capture, fast)
+Cells added                         27,861                  21,672
+Cells removed                       16,662      16,662      16,662
+Cells resized in place              0           44          66
+Cells moved                         0           0           0
+Nets rerouted                       56,579                  50,234
+Standard-cell area (um2)            1,379,120               1,304,470
+Utilization                         53.77%                  52.39%
+Power, typical corner (mW)          114.33                  113.15
+Static drop (sign-off)              0.56%                   0.556%
+==================================  ==========  ==========  ==========
+
+The project's checks on run T's database and netlist (``make eco_checks``, the reset X check on the patched RTL,
+and the tap check on run T's DEF) all passed:
+
+==================================  ============  ============  ==========================
+Check                               Release       Run N         Run T
+==================================  ============  ============  ==========================
+Scan shift simulation, 32 chains    9,739 flops   9,815 flops   9,815 flops, 0 errors
+Chain balance                       2.41%         2.05%         2.05% (301 to 313 flops)
+Core clock skew, slow / fast (ns)   0.363         0.412         0.397 / 0.266 (limit 0.6)
+Worst shift-group skew, slow (ns)   0.335         0.354         0.340 (group 0)
+Macro clock lead, slow (ns)         0.076         0.093         0.102 (limit 0.2)
+Hold buffer share                   1.14%         1.04%         1.11%
+Utilization                         51.43%        53.77%        52.39%
+Supply taps                         10 of 10      10 of 10      10 of 10
+Shift drop at 1.25 x load, worst    1.751%        1.770%        1.768% (shift1, VDD)
+Functional drop estimate, 0.1       1.894%        1.965%        1.949% (VSS)
+Reset X check, RTL and netlist      pass          pass          pass
+==================================  ============  ============  ==========================
+
+Not run on runs S and T: the hand-off views (``make eco_handoff``), and the sign-off command with ``--release``,
+which cannot pass while slack and the goals are open. The layout picture ``runs/eco_layout.png`` is run T's.

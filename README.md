@@ -24,9 +24,9 @@ applies to a copy in `build/eco/src`. `doc/plan.rst` (section Short packets) der
 each packet length and describes the change, and two design reviews of it are recorded in `doc/design_review.rst`
 (E1 to E20). `signoff/uqm_eco.toml` holds the ECO's sign-off configuration, with goals at one word a cycle or at the
 derived bound. Its bench, coverage and mutants pass (`make eco_bench`, in CI). `make eco_layout` puts the patch into
-the routed database of release 1.0 with the released placement frozen, and its layout (ECO run N, stage of commit 12d1d77,
+the routed database of release 1.0 with the released placement frozen, and its layout (ECO run T, stage of commit 20aa87b,
 `runs/eco_function.rst`, picture `runs/eco_layout.png`) passes every check of the whole sign-off run but slack and
-the short-packet goals: setup misses by 0.605 ns at the slow corner. So there is no release 1.1 yet (see Open).
+the short-packet goals: setup misses by 0.356 ns at the slow corner. So there is no release 1.1 yet (see Open).
 
 ## Targets and results
 
@@ -82,7 +82,7 @@ derives for its length. The ECO's layout misses setup, so none of this is signed
 | Figure | 1.0 | ECO | Bound | Status |
 |---|---|---|---|---|
 | 16-byte ingress, no grant | 500 | 1000 | 1000 | met |
-| 16-byte ingress with grants | 484 | 485 | 500 (bank 0 shared with the reads) | **miss**: each burst reads its head word again (a fix reaches 500 in the bench, not yet laid out) |
+| 16-byte ingress with grants | 484 | 485 | 500 (bank 0 shared with the reads) | **miss**: each burst reads its head word again (a fix reaches 500 in the bench; its layout, ECO run U, missed setup by 1.68 ns) |
 | 16-byte egress data share | 702 | 750 | 750 (two-cycle link hop) | bound met, below one word a cycle |
 | 20-byte egress data share | not measured | 696 | 875 | **miss**: a refused read leaves a stalled cycle with three underrun frames |
 | 24-byte egress data share | not measured | 978 | 1000 | **miss** |
@@ -106,13 +106,15 @@ The misses stand in `signoff/pending` for the ECO's configuration and in `runs/b
 
 ### Open
 
-- Release 1.1 misses setup. ECO run N (`make eco_layout` on commit 12d1d77, whole sign-off run, `runs/eco_function.rst`) keeps the released placement
-  and wires, replaces the cones of `u_enqueue` and `u_dequeue.u_walk` whole, and passes the whole sign-off run of
-  `signoff/uqm_eco.toml` but for slack (setup -0.605 ns at the slow corner, 397 endpoints from the walk's
-  `first_step`, `tag_remain` and `room_limit` into its new logic), the goals and the record of a sign-off run. The
-  released logic in front of the new walk logic keeps its sizes and places, and a full layout of the patched RTL by
-  release 1.0's flow meets the clock (+0.195 ns), so the miss is the cost of the frozen layout. The project's
-  checks on run N's database all pass (`runs/eco_function.rst`). These rows stand in `signoff/pending`.
+- Release 1.1 misses setup. ECO run T (`make eco_layout` on commit 20aa87b, whole sign-off run, `runs/eco_function.rst`)
+  keeps the released placement and wires, replaces the cones of `u_enqueue` and `u_dequeue.u_walk` whole, joins
+  their added loads to the released nets, sizes 66 released gates in place, and passes the whole sign-off run of
+  `signoff/uqm_eco.toml` but for slack (setup -0.356 ns at the slow corner, 403 endpoints, from the walk's
+  registers through the head multiplexers beside `u_qstate` and back), the goals and the record of a sign-off run.
+  Run N, with buffers in front of the added loads, missed by 0.605 ns. The late paths run 1.5 to 2.6 mm between
+  ends a few hundred um apart, across the crowded head rows, and a full layout of the patched RTL by release 1.0's
+  flow meets the clock (+0.195 ns), so the miss is the cost of the frozen layout. The project's checks on run T's
+  database all pass (`runs/eco_function.rst`). These rows stand in `signoff/pending`.
 - The short-packet misses of both releases (tables above). Release 1.0's late bursts are run `burst_gap`, outside its
   sign-off bench (`make bench_misses`). The ECO's are runs `burst_gap` and `unspent_return`
   (`make eco_bench_misses`).
