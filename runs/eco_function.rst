@@ -375,9 +375,10 @@ time of the late walk paths goes: 3.5 to 5.1 ns of logic, but 1.3 to 3.1 ns of w
 on paths of 1.5 to 2.6 mm between ends 0.13 to 0.75 mm apart. The worst paths run from the walk's registers through
 its released logic (x about 2,500 um) to the 16-entry head multiplexers beside the ``u_qstate`` head registers (x
 1,400 to 1,700 um, y 300 to 600 um) and back to the walk's registers near x 1,900 um. That region holds 162 of the
-257 gcell edges over capacity in the first route of run O's repair stage, and nets there take detours: ``eco_net_4834`` ran 494 um for pins 122 um apart. The incremental routes of a repair round left
-an overflow of 1,562 to 2,559 tracks, against 259 gcell edges over in the first route, so each round moves some late
-nets onto detours.
+257 gcell edges over capacity in the first route of run O's repair stage, and nets there take detours:
+``eco_net_4834`` ran 494 um for pins 122 um apart. The incremental routes of a repair round left an overflow of
+1,562 to 2,559 tracks, against 259 gcell edges over in the first route, so each round moves some late nets onto
+detours.
 
 Each run below changed one thing on the same patched RTL and plan (1,613 released nets read again, 17,240 gates
 copied). Figures are from the stage's extraction at the slow corner; the global placement ran at 8 threads, as
@@ -425,10 +426,14 @@ heavier timing weights in the placement (-0.957 ns), a longest unbuffered wire o
 in the estimate (-2.554 ns once extracted, against -1.659), placement density 0.5 (-1.159, and -0.801 after the
 first extracted round), setup repair in steps of 0.25 ns towards the margin (-2.568), copying every late cone
 instead of reading released nets again (21,215 gates copied, -1.496), placing again the 2,560 released gates in the
-cones of the changed registers' data inputs (-2.401 moved by the placer, -0.949 held in place), drawing the added
+cones of the changed registers' data inputs (-2.401 moved by the placer, -0.949 held in place; held in place with
+run T's stage, run V, -0.490 ns after round 4 on extracted wires and no gain in rounds 5 to 8), drawing the added
 cells of the worst paths towards the line between their neighbours (-1.421), and a whole new global route of the
-patch's nets in each round (-1.623 ns after round 1, against -0.620). The placer gave run O's plan -0.879 ns at 4
-threads, against -0.520 at 8, so one try of a setting at another thread count is a single draw.
+patch's nets in each round (-1.623 ns after round 1, against -0.620). Rounds 5 to 7 on run T's stage gave -0.485,
+-0.475 and -0.489 ns, against -0.468 in round 4, so the stage stays at four. A setup margin of 0.1 or 0 ns in the
+rounds, where the repair works on extracted wires, kept -0.499 and -0.527 ns, against -0.468 at 0.3 ns. The placer
+gave run O's plan -0.879 ns at 4 threads, against -0.520 at 8, so one try of a setting at another thread count is a
+single draw.
 
 The remaining miss lies in the ECO's walk logic as the plan draws it: the new start-keep and start-pop decisions
 compare the queue head, read through the head multiplexers by the next job's T-CONT, with the chain's front in the
