@@ -255,6 +255,15 @@ sign-off come from the router's own extraction. Area is standard-cell area witho
      - 
      - 
      - ``eco_function.rst``
+   * - Functional ECO, run V (run T's stage, released gates of the changed registers' cones freed in place)
+     - ECO layout, extracted
+     - -0.490
+     - 
+     - +0.101 (fast)
+     - 
+     - 
+     - 
+     - ``eco_function.rst``
    * - Patched RTL through release 1.0's flow (reference, not a release)
      - layout, extracted
      - +0.195
