@@ -507,5 +507,8 @@ Functional drop estimate, 0.1       1.894%        1.965%        1.949% (VSS)
 Reset X check, RTL and netlist      pass          pass          pass
 ==================================  ============  ============  ==========================
 
-Not run on runs S and T: the hand-off views (``make eco_handoff``), and the sign-off command with ``--release``,
-which cannot pass while slack and the goals are open. The layout picture ``runs/eco_layout.png`` is run T's.
+``make eco_handoff`` on run T's database wrote every hand-off view into ``build/eco/handoff`` (GDS, DEF, LEF,
+Liberty at three corners, both netlists, SPEF at three corners, SDC for the three modes, the traced scan map, the
+drop maps and the manifest), and its bad inputs (a swapped and an open chain hop, a lost tap) failed as they must.
+Not run on runs S and T: the sign-off command with ``--release``, which cannot pass while slack and the goals are
+open. The layout picture ``runs/eco_layout.png`` is run T's.
