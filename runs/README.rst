@@ -264,6 +264,33 @@ sign-off come from the router's own extraction. Area is standard-cell area witho
      - 
      - 
      - ``eco_function.rst``
+   * - Functional ECO, run W (run T's stage, the walk's registers placed again; stopped in the first route)
+     - ECO global routes
+     - -0.485
+     - 
+     - 
+     - 1,212 gcell edges
+     - 
+     - 
+     - ``eco_function.rst``
+   * - Functional ECO, run X (run T's stage, 253 late released nets copied; stopped after the first route)
+     - ECO layout, extracted
+     - -2.738
+     - 
+     - 
+     - 846 gcell edges
+     - 
+     - 
+     - ``eco_function.rst``
+   * - Functional ECO, run Y (the layout tool's own functional ECO, then run T's repair rounds)
+     - ECO layout, extracted
+     - -1.899
+     - 
+     - +0.101 (fast)
+     - 
+     - 
+     - 
+     - ``eco_function.rst``
    * - Patched RTL through release 1.0's flow (reference, not a release)
      - layout, extracted
      - +0.195

@@ -512,3 +512,59 @@ Liberty at three corners, both netlists, SPEF at three corners, SDC for the thre
 drop maps and the manifest), and its bad inputs (a swapped and an open chain hop, a lost tap) failed as they must.
 Not run on runs S and T: the sign-off command with ``--release``, which cannot pass while slack and the goals are
 open. The layout picture ``runs/eco_layout.png`` is run T's.
+
+Runs W to Y, on a new machine
+-----------------------------
+
+The machine was replaced between sessions, so release 1.0 was built again from the committed files (``make layout``,
+17 minutes; its final DEF has SHA-256 ``473e1c45...``), and ``make eco_layout`` on commit 79cd272 built run T again:
+-0.520 ns on global routes after the repair and -0.468 ns after round 4 on extracted wires, as before to the
+picosecond. The three runs below each start from that build and change one thing; figures are from the stage's
+extraction at the slow corner, at 8 threads, with the repair rounds of run T's stage.
+
+- Run W placed the 808 registers of ``u_dequeue.u_walk`` again with the walk's new logic (a try of the stage, not
+  committed). They are cells of a changed module, so the frozen table may list them, and they would have kept their
+  chain places and joined the nearest leaf of their clock branch. In release 1.0 the walk's control registers sit
+  far from the head multiplexers that the new start decisions read: ``mode`` at x 2,430 um, ``first_step`` at x
+  2,561 um, the ``u_qstate`` head registers at x 1,288 to 1,503 um.
+- Run X copied, with their cones, the released nets that settle late in the ECO's netlist (a try, not committed). The
+  ECO's netlist (the plan applied to the release's synthesis) and the patched synthesis were timed without wires
+  and with ideal clocks. The walk's ends have 0.4 to 0.5 ns less logic slack in the ECO's netlist (``mode`` 1.373
+  against 1.877 ns, ``link_rd_addr`` 1.819 against 2.281 ns). The released nets read again carry the patch's added
+  loads (one ``nand2_2`` drives 26) and keep the release's structure: ``_039869_`` settles at 1.949 ns in the
+  release's netlist and at 2.451 ns in the ECO's. Run X read none of the 253 matched nets whose delay against their
+  new twin (over 0.1 ns) left the paths through them less than 2.5 ns of logic slack. That raised the logic slack of
+  the two ends to 1.754 and 2.154 ns, and copied 17,671 gates instead of 17,240.
+- Run Y gave run T's patched netlist to the layout tool's own functional-ECO command on the released layout, with
+  the released cells outside the changed cones locked (``tools/README.rst``). The command kept every released net
+  that it proved equal: 499 register inputs changed their signal, 196 cells went and 4,319 came, and 2,058 cells of
+  the changed cones moved, all of them inside the frozen table's list. The stage's four repair rounds then ran on
+  its result.
+
+======================================  ========  ========  ========  ========
+Figure, func slow (ns)                  Run T     Run W     Run X     Run Y
+======================================  ========  ========  ========  ========
+Global routes, before the repair        -26.442   -27.598   -23.158
+Global routes, after the repair         -0.520    -0.485    -0.793
+Gcell edges over capacity, after it     232       1,212     846
+First detailed route (s)                433       stopped   3,036
+Extracted, first route                  -1.659              -2.738    -2.590
+Best repair round                       -0.468                        -1.899
+======================================  ========  ========  ========  ========
+
+None is better than run T, and none is kept:
+
+- Run W gained 0.035 ns on global routes but drew the walk's registers into the crowded head rows: the overflow after
+  the global stage rose five times,
+  and the first detailed route still had over 500 violations after 31 iterations (10 minutes, against 433 s for the
+  whole route of run T), so the run was stopped.
+- Run X's copies replaced released nets, whose wires stay as routed, with new nets across the same rows. The overflow
+  rose 3.6 times, the first detailed route took seven times as long, and its first extraction was 1.08 ns worse, so
+  the run was stopped before its repair rounds.
+- Run Y's new logic runs through released gates that are locked where release 1.0 placed them for its own paths, so
+  the repair has little to work on: round 1 reached -1.899 ns and rounds 2 to 4 lost a little each.
+
+The three runs agree with the cause above: the late paths cross the head rows, where released wires fill the tracks,
+and any plan that adds wires there (run W's registers, run X's copies) or keeps more released logic in the paths
+(run Y) ends worse. The next step stays the register stage in the start decisions, a plan and RTL change that has
+not been started.
