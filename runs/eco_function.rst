@@ -568,3 +568,35 @@ The three runs agree with the cause above: the late paths cross the head rows, w
 and any plan that adds wires there (run W's registers, run X's copies) or keeps more released logic in the paths
 (run Y) ends worse. The next step stays the register stage in the start decisions, a plan and RTL change that has
 not been started.
+
+Where the start decisions spend the cycle
+-----------------------------------------
+
+To see which part of the late paths is logic, the patched RTL was synthesized once more as release 1.0 is, on a
+scratch copy with a keep attribute on the walk's start and head-write signals, and timed without wires and with
+ideal clocks at the slow corner (latest arrival after the clock edge, in ns):
+
+====================================================  ============
+Signal of ``uqm_walk``                                Arrival
+====================================================  ============
+``head_capture`` (the tag gives the next head)        2.75
+``head_ready``, ``head_write``                        2.91, 3.12
+``head_write_seg`` (to the queue state's head port)   3.28
+``wrap_done``                                         3.33
+``start``                                             3.84
+``hd_seg`` back from the queue state's head port      4.16
+``start_reads``, ``start_pop``, ``start_keep``        4.14, 4.48, 4.82
+``chain_pop``                                         4.74
+``request_seg``, ``follow_request``                   5.44, 5.53
+``link_addr`` to ``u_dequeue``                        5.65
+====================================================  ============
+
+The register ``u_dequeue.link_rd_addr`` then takes its input at about 6.0 ns, which leaves about 1.7 ns of the
+8.333 ns period, after the uncertainty and the setup time, for wires and clock skew; the patched RTL's own full
+layout used them with 0.195 ns to spare, and the frozen layout of run T needs 0.36 ns more. A change that keeps every
+cycle as it is was also timed: the start decisions took the head through a copy of the queue state's head-port
+bypass inside the walk, compared before the bypass selects (a second head-port output without the bypass). It moved
+``start_keep`` by 0.03 ns and ``link_addr`` by 0.13 ns, so it was not pursued. The chain from the tag through the
+head write to the start and the link request is one cycle by the plan (a job starts in the cycle that ends the
+wrap-up), so the register stage named above changes the plan's timing of a burst start and needs its own review,
+model run and bench run before any layout.

@@ -114,7 +114,9 @@ The misses stand in `signoff/pending` for the ECO's configuration and in `runs/b
   Run N, with buffers in front of the added loads, missed by 0.605 ns. The late paths run 1.5 to 2.6 mm between
   ends a few hundred um apart, across the crowded head rows, and a full layout of the patched RTL by release 1.0's
   flow meets the clock (+0.195 ns), so the miss is the cost of the frozen layout. The project's checks on run T's
-  database all pass (`runs/eco_function.rst`). These rows stand in `signoff/pending`.
+  database all pass (`runs/eco_function.rst`). These rows stand in `signoff/pending`. Placing the walk's registers
+  again, copying the released nets that settle late, and the layout tool's own functional ECO (runs W to Y) all
+  ended worse; the next step is a register stage in the walk's start decisions, a plan change not yet started.
 - The short-packet misses of both releases (tables above). Release 1.0's late bursts are run `burst_gap`, outside its
   sign-off bench (`make bench_misses`). The ECO's are runs `burst_gap` and `unspent_return`
   (`make eco_bench_misses`).
