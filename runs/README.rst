@@ -291,6 +291,24 @@ sign-off come from the router's own extraction. Area is standard-cell area witho
      - 
      - 
      - ``eco_function.rst``
+   * - Functional ECO, run Z (RTL variant with the head write freed from the planner's step, run T's stage)
+     - ECO detailed route, failed
+     - -1.001 (global)
+     - 
+     - 
+     - 1,712 gcell edges
+     - 9,050 router violations
+     - 
+     - ``eco_function.rst``
+   * - Functional ECO, run Z with the added cells placed without timing
+     - ECO layout, extracted
+     - -0.743
+     - 
+     - +0.101 (fast)
+     - 57 gcell edges
+     - router 0
+     - 
+     - ``eco_function.rst``
    * - Patched RTL through release 1.0's flow (reference, not a release)
      - layout, extracted
      - +0.195

@@ -799,3 +799,31 @@ with the same results and figures.
 The simulation time fell although link_race grew, so the two times differ mainly by the load on the machine. The
 survivors are 21, 24, 90 and 103, as above. Lines 280 to 283 of ``uqm_enqueue`` (the second link-queue entry) are
 still not reached.
+
+The head write without the planner's step (tried, not in ``eco/``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A variant of ``eco/rtl.patch`` (SHA-256 e38fc46c, against 44065eed as committed) let the walk's head write take the
+tag's head through ``head_capture_wrap``, which is ``head_capture`` without its ``mode != IDLE`` and ``!head_set``
+terms. The head write acts only while the walk wraps up or fills, and ``head_set`` is set only by a planning step
+(``count_a`` is non-zero only under ``mode == PLAN``), so both terms are true wherever the write's values are used,
+and by this argument every cycle stays as it was. The variant adds the assertion ``head_capture_in_wrap_up``, which
+checks the two captures equal in every wrap-up and fill cycle. The reason was timing: the planner's step logic stood
+in front of the head write, the next job's start and its link request (``runs/eco_function.rst``, run Z).
+
+``make eco_bench`` on the variant (``eco/tb.patch`` unchanged, SHA-256 02cd0e16) passed lock, design, bench (16 of
+16 items; a failed assertion fails its run, so the new one held in all), coverage and mutants in 8 min 55 s at 4
+threads:
+
+* Coverage 99.11% of lines and 98.93% of branches, as on the committed patch.
+* Mutants: 28 of 30 general and 17 of 20 control caught, one more control mutant proved equivalent. The draw
+  depends on the RTL's text and changed with it. The survivors were 21, 24, 90 and 103, as above, and 110:
+  ``link_done`` stuck at 0 in the data select of the first link-queue entry (``uqm_enqueue``, line 271), the former
+  survivor 110 that passed all twelve runs when built by hand. It can act only when the second link-queue entry
+  holds a link, and no run reaches that entry (lines 280 to 283 above); no proof has settled that entry's reach.
+* The figures that the goals and the README name were the same as on the committed patch: one-beat ingress with
+  grants 485, alone 1000, one-beat share 750 with and without grants, 20-byte share 696, 5-byte data frames 98,
+  first word 8 and DBRu 5 cycles, the workload 1000 in and 1000 out. The other figures were not compared with an
+  earlier run, since none of those is kept.
+
+The variant is not in ``eco/``, because no layout of it was better than run T (``runs/eco_function.rst``, run Z).

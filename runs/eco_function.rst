@@ -600,3 +600,44 @@ bypass inside the walk, compared before the bypass selects (a second head-port o
 head write to the start and the link request is one cycle by the plan (a job starts in the cycle that ends the
 wrap-up), so the register stage named above changes the plan's timing of a burst start and needs its own review,
 model run and bench run before any layout.
+
+Run Z, the head write without the planner's step
+------------------------------------------------
+
+The table above shows ``head_capture`` at 2.75 ns: it read ``head_set``, the planner's decision that a step ends a
+frame, and through the head write the next job's start and its link request waited for the planner. ``head_set`` is
+set only in planning steps and the head write acts only in the wrap-up and fill, so a variant of the RTL patch gave
+the head write a capture without ``head_set`` and the mode, every cycle unchanged (``runs/bench.rst``, The head write
+without the planner's step; its bench, coverage and mutants passed). Timed the same way, it moved ``head_write`` from
+3.12 to 2.20 ns, ``start`` from 3.84 to 3.38, ``start_keep`` from 4.82 to 4.21, ``chain_pop`` from 4.74 to 4.28 and
+``link_addr`` from 5.65 to 5.28 ns. Its plan copies 16,913 gates (run T: 17,240) and removes 16,646 cells.
+
+Its layouts, each from ``make eco_layout`` on the variant or from the same stages with one change, at 8 threads:
+
+===============================================  ============  =============  ==============  ===========
+Placement of the added cells                     Overflow,     Global routes  First detailed  Best round,
+                                                 global stage  after repair   route           extracted
+===============================================  ============  =============  ==============  ===========
+Run T's stage (timed, seed 1)                    1,712         -1.001         9,050 left      no extraction
+The same, seeds 2 and 3                          1,504, 1,205  -0.967,        
+                                                               -1.211
+Timed, net weights capped at 2 and at 1.3        1,059, 1,915  -0.510,        
+                                                               -0.514
+Not timed                                        57            -0.484         48 s, clean     -0.743
+Timed, head rows blocked for the added cells     11,953        -4.853
+===============================================  ============  =============  ==============  ===========
+
+With the variant, every timed placement tried left over 1,000 gcell edges over capacity. At seed 1, 695 of its 1,712
+lay in the 300 um square at x 1,500, y 300 um, the rows of the queue-state head registers, where the released wires
+fill the tracks, and the detailed route of run T's stage gave up with 9,050 violations, whose shorts the extraction
+then refused. The placer's own routability view did not keep them out: its estimate stood at
+1.32 of the target in the top 1 % of its bins, and it swelled no cell. Placed without timing, the added cells left 57
+edges over capacity and the route was clean in 48 s, but the late paths zig-zag between x 1,390 and 2,224 um (one new
+gate drove 1.16 ns of wire), and the repair rounds ended at -0.743 ns, against run T's -0.468. A hard placement
+blockage over the head rows kept the added cells out, but their wires crossed the rows from outside and the overflow
+rose to 11,953. Run T itself, the timed placement of the committed patch, left 232 edges over capacity, so its
+placement is one draw that kept clear of the head rows, not a margin that holds against small changes of the plan.
+
+The variant and the untimed placement are not kept: ``eco/rtl.patch`` and the stage stay as in run T, which stays
+the best layout of the ECO. A placement that is both timed and kept out of the head rows' tracks is what the variant
+needs, and has not been found.

@@ -116,7 +116,10 @@ The misses stand in `signoff/pending` for the ECO's configuration and in `runs/b
   flow meets the clock (+0.195 ns), so the miss is the cost of the frozen layout. The project's checks on run T's
   database all pass (`runs/eco_function.rst`). These rows stand in `signoff/pending`. Placing the walk's registers
   again, copying the released nets that settle late, and the layout tool's own functional ECO (runs W to Y) all
-  ended worse; the next step is a register stage in the walk's start decisions, a plan change not yet started.
+  ended worse. An RTL variant that keeps the planner's step out of the head write, every cycle unchanged, takes
+  0.37 ns of logic off the link request, but its timed placements crowded the head rows and did not route, and its
+  untimed one ended at -0.743 ns (run Z), so it is not in `eco/`. The next step is a placement of the added cells
+  that is both timed and kept out of the head rows' tracks, or a register stage in the walk's start decisions.
 - The short-packet misses of both releases (tables above). Release 1.0's late bursts are run `burst_gap`, outside its
   sign-off bench (`make bench_misses`). The ECO's are runs `burst_gap` and `unspent_return`
   (`make eco_bench_misses`).
