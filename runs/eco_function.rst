@@ -624,6 +624,7 @@ The same, seeds 2 and 3                          1,504, 1,205  -0.967,
 Timed, net weights capped at 2 and at 1.3        1,059, 1,915  -0.510,        
                                                                -0.514
 Not timed                                        57            -0.484         48 s, clean     -0.743
+Not timed, then timed with weights capped at 2   1,098         -0.817
 Timed, head rows blocked for the added cells     11,953        -4.853
 ===============================================  ============  =============  ==============  ===========
 
