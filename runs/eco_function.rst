@@ -34,8 +34,9 @@ Chains after the patch (flops)          301 to 313 (2.0 % from the mean)
 What failed on the way
 ----------------------
 
-- eqcheck reports one refuted output a round, whatever number of differences the job asks for, so the first proof
-  took 7 seconds for each of about 2,800 differing endpoints. A sweep with ``search: points`` lists them all at once.
+- The equivalence checker reports one refuted output a round, whatever number of differences the job asks for, so the
+  first proof took 7 seconds for each of about 2,800 differing endpoints. A sweep that lists them all at once
+  (``tools/README.rst``) replaced it.
 - The router reads pin directions from the Liberty views. Without them, a whole route of the released database, or
   of the 8_cts database, started with 5.1 million shorts on Metal2 and the router gave up after one pass. With the
   slow Liberty loaded the same route started at 7,599.
