@@ -282,8 +282,8 @@ area, which the 54% utilization bound does not leave, so only the limit repair m
 Three runs beside run J were not kept:
 
 - Freeing every released signal net for the limit repair in the repair rounds, with its 20% margins, buffered 2,748
-  nets in the first round, and their new routes left 5 shorts after 18 passes (``DRT-9910``), so the extraction
-  stopped (``RCX-0577``). Only nets over their limits, or within the slew margin (run N), are freed now, and a route
+  nets in the first round, and their new routes left 5 shorts after 18 passes, so the extraction stopped on them.
+  Only nets over their limits, or within the slew margin (run N), are freed now, and a route
   that ends with violations is called again.
 - Run K took a one-line change of the walk that meets the one-beat bound in the bench (``runs/bench.rst``, Causes
   of the three misses). Its plan changed little (17,067 gates copied), but placement crowded the new cones of the
