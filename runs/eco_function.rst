@@ -626,19 +626,25 @@ Timed, net weights capped at 2 and at 1.3        1,059, 1,915  -0.510,
                                                                -0.514
 Not timed                                        57            -0.484         48 s, clean     -0.743
 Not timed, then timed with weights capped at 2   1,098         -0.817
+Timed, routability aimed at 0.8 of capacity,     494           -0.624         253 left at
+cells swelling up to 4 times                                                  20 min
+Timed, routability aimed at 0.9 of capacity      3,238         -3.496
 Timed, head rows blocked for the added cells     11,953        -4.853
 ===============================================  ============  =============  ==============  ===========
 
-With the variant, every timed placement tried left over 1,000 gcell edges over capacity. At seed 1, 695 of its 1,712
-lay in the 300 um square at x 1,500, y 300 um, the rows of the queue-state head registers, where the released wires
-fill the tracks, and the detailed route of run T's stage gave up with 9,050 violations, whose shorts the extraction
-then refused. The placer's own routability view did not keep them out: its estimate stood at
-1.32 of the target in the top 1 % of its bins, and it swelled no cell. Placed without timing, the added cells left 57
-edges over capacity and the route was clean in 48 s, but the late paths zig-zag between x 1,390 and 2,224 um (one new
-gate drove 1.16 ns of wire), and the repair rounds ended at -0.743 ns, against run T's -0.468. A hard placement
-blockage over the head rows kept the added cells out, but their wires crossed the rows from outside and the overflow
-rose to 11,953. Run T itself, the timed placement of the committed patch, left 232 edges over capacity, so its
-placement is one draw that kept clear of the head rows, not a margin that holds against small changes of the plan.
+With the variant, every timed placement at the placer's usual routability aim left over 1,000 gcell edges over
+capacity. At seed 1, 695 of its 1,712 lay in the 300 um square at x 1,500, y 300 um, the rows of the queue-state head
+registers, where the released wires fill the tracks, and the detailed route of run T's stage gave up with 9,050
+violations, whose shorts the extraction then refused. The placer's own routability view did not keep them out: its
+estimate stood at 1.32 of the target in the top 1 % of its bins, and it swelled no cell. Placed without timing, the
+added cells left 57 edges over capacity and the route was clean in 48 s, but the late paths zig-zag between x 1,390
+and 2,224 um (one new gate drove 1.16 ns of wire), and the repair rounds ended at -0.743 ns, against run T's -0.468. A
+hard placement blockage over the head rows kept the added cells out, but their wires crossed the rows from outside and
+the overflow rose to 11,953. Aiming the placer's routability at 0.8 of capacity, with cells allowed to swell up to
+four times, halved the overflow to 494, but the first detailed route still had 253 violations after 20 minutes and was
+stopped; at 0.9 the overflow was 3,238. Run T itself, the timed placement of the committed patch, left 232 edges over
+capacity, so its placement is one draw that kept clear of the head rows, not a margin that holds against small changes
+of the plan.
 
 The variant and the untimed placement are not kept: ``eco/rtl.patch`` and the stage stay as in run T, which stays
 the best layout of the ECO. A placement that is both timed and kept out of the head rows' tracks is what the variant
