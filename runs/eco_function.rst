@@ -642,9 +642,10 @@ and 2,224 um (one new gate drove 1.16 ns of wire), and the repair rounds ended a
 hard placement blockage over the head rows kept the added cells out, but their wires crossed the rows from outside and
 the overflow rose to 11,953. Aiming the placer's routability at 0.8 of capacity, with cells allowed to swell up to
 four times, halved the overflow to 494, but the first detailed route still had 253 violations after 20 minutes and was
-stopped; at 0.9 the overflow was 3,238. Run T itself, the timed placement of the committed patch, left 232 edges over
-capacity, so its placement is one draw that kept clear of the head rows, not a margin that holds against small changes
-of the plan.
+stopped; at 0.9 the overflow was 3,238. Run T's own plan, placed at seeds 2 and 3, left 251 and 677 edges over
+capacity (seed 1: 232), with -1.911 and -0.879 ns on global routes after the repair (seed 1: -0.520). So the variant's
+plan is the more crowded at every seed tried, and run T's figure is also the best of three draws of its own plan, not
+a margin that holds against small changes of the plan.
 
 The variant and the untimed placement are not kept: ``eco/rtl.patch`` and the stage stay as in run T, which stays
 the best layout of the ECO. A placement that is both timed and kept out of the head rows' tracks is what the variant
