@@ -199,12 +199,12 @@ $(ECO_LAYOUT)/2_global.odb: $(ECO_LAYOUT)/1_patch.odb flow/eco_function_global.t
 
 # DETAILED ROUTE, EXTRACTION, REPAIR AND FILL
 $(ECO_LAYOUT)/10_eco.odb: private THREADS = $(ROUTE_THREADS)
-$(ECO_LAYOUT)/10_eco.odb: $(ECO_LAYOUT)/2_global.odb flow/eco_function_repair.tcl flow/eco_sizes.tcl $(PNR_HOOKS) \
-		flow/settings/eco_function.tcl \
+$(ECO_LAYOUT)/10_eco.odb: $(ECO_LAYOUT)/2_global.odb flow/eco_function_repair.tcl flow/eco_sizes.tcl flow/eco_skew.tcl \
+		$(PNR_HOOKS) flow/settings/eco_function.tcl flow/settings/eco_skew.tcl flow/settings/scan.tcl \
 		flow/settings/eco.tcl flow/settings/cts.tcl $(LAYOUT_SDC)
 	$(need_slow_library)
 	$(call eco_stage,flow/eco_function_repair.tcl,3_repair)
-	@grep -hE "^(extracted|step)" $(ECO_LOGS)/3_repair.log
+	@grep -hE "^(extracted|clock offsets|step)" $(ECO_LOGS)/3_repair.log
 
 
 # HAND-OFF VIEWS

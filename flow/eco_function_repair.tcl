@@ -307,6 +307,7 @@ proc route_detailed {drc} {
 }
 
 source flow/eco_sizes.tcl
+source flow/eco_skew.tcl
 source $::env(PNR_HOOKS)
 price_setup_repair $eco_area_price
 
@@ -357,6 +358,10 @@ for {set round 1} {$misses && $round <= $eco_rounds} {incr round} {
     set before [patch_cell_states]
     set before_nets [net_states]
     global_route -start_incremental
+    if {$round == $skew_round} {
+        offset_capture_clocks $layout/2_skew.tsv
+        free_hold_nets
+    }
     lock_released LOCKED
     with_controls_free {
         repair_design -slew_margin $slew_margin -cap_margin $cap_margin
