@@ -358,15 +358,19 @@ for {set round 1} {$misses && $round <= $eco_rounds} {incr round} {
     set before [patch_cell_states]
     set before_nets [net_states]
     global_route -start_incremental
-    if {$round == $skew_round} {
-        offset_capture_clocks $layout/2_skew.tsv
-        free_hold_nets
+    set setup_options $eco_setup_options
+    if {$skew_round > 0 && $round >= $skew_round} {
+        if {$round == $skew_round} {
+            offset_capture_clocks $layout/2_skew.tsv
+            free_hold_nets
+        }
+        lappend setup_options {*}$skew_setup_options
     }
     lock_released LOCKED
     with_controls_free {
         repair_design -slew_margin $slew_margin -cap_margin $cap_margin
     }
-    repair_timing -setup -setup_margin $eco_setup_margin {*}$eco_setup_options
+    repair_timing -setup -setup_margin $eco_setup_margin {*}$setup_options
     repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
     with_controls_free {
         repair_design -slew_margin $slew_margin -cap_margin $cap_margin
