@@ -3,8 +3,11 @@
 # their clock through one delay cell. The nominal delays are those of each cell at the slow corner with one flop's
 # clock pin as load, and pick the cell; the timing after the insertion is what counts. Round 0 leaves the step out.
 # In round 3 (run AF), after two rounds have settled the added logic, the offsets took the worst slack on the stage's
-# extraction from -0.468 to -0.445 ns and the repair's total from -113 to -44 ns.
-set skew_round 3
+# extraction from -0.468 to -0.445 ns and the repair's total from -113 to -44 ns, but the core clock's spread at the
+# slow corner rose to 0.617 ns, over the 0.6 ns limit: the budget below counts from the latest arrival with the late
+# derates, while the limit holds the spread without them. Until the budget follows the limit's own figure, the step
+# stays out and the stage gives run T's layout.
+set skew_round 0
 set skew_scene func_slow
 set skew_clock clk
 set skew_target 0.1                  ;# ns of setup slack that an offset aims for
