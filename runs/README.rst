@@ -309,6 +309,51 @@ sign-off come from the router's own extraction. Area is standard-cell area witho
      - router 0
      - 
      - ``eco_function.rst``
+   * - Functional ECO, run AA (patched RTL synthesized for a 6.0 ns clock, run T's stage)
+     - ECO repair round 1, stopped
+     - -6.533 (first extraction)
+     - 
+     - +0.003 (fast)
+     - 303 gcell edges
+     - 100 limit violations
+     - 
+     - ``eco_function.rst``
+   * - Functional ECO, run AB (head port read at the next job's T-CONT, proved equal to run T's RTL, run T's stage)
+     - ECO layout, extracted
+     - -0.816
+     - 
+     - +0.101 (fast)
+     - 210 gcell edges
+     - router 0
+     - 
+     - ``eco_function.rst``
+   * - Functional ECO, run AC (run AB's plan at placement seeds 2 and 3)
+     - ECO global stage; seed 3 to round 2, stopped
+     - -0.724, -1.081 (global); seed 3 -1.426 (round 2)
+     - 
+     - 
+     - 269, 122 gcell edges
+     - 
+     - 
+     - ``eco_function.rst``
+   * - Functional ECO, runs AD and AE (run T with later clocks at 564 and 626 capture-only ends in round 3)
+     - ECO repair round 3, detailed route not converged
+     - -0.756 (round 2)
+     - 
+     - +0.085 (fast, round 2)
+     - 
+     - 1,818 and 1,095 router violations after the first call
+     - +1.9 % (buffers of the round's repair)
+     - ``eco_function.rst``
+   * - Functional ECO, run AF (run AE with the setup repair sizing only from round 3; skew limit broken, not kept)
+     - ECO layout, extracted; views and project checks
+     - -0.445
+     - -44.2 (repair's total)
+     - +0.055 (fast)
+     - 
+     - router 0
+     - 
+     - ``eco_function.rst``
    * - Patched RTL through release 1.0's flow (reference, not a release)
      - layout, extracted
      - +0.195

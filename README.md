@@ -118,8 +118,16 @@ The misses stand in `signoff/pending` for the ECO's configuration and in `runs/b
   again, copying the released nets that settle late, and the layout tool's own functional ECO (runs W to Y) all
   ended worse. An RTL variant that keeps the planner's step out of the head write, every cycle unchanged, takes
   0.37 ns of logic off the link request, but its timed placements crowded the head rows and did not route, and its
-  untimed one ended at -0.743 ns (run Z), so it is not in `eco/`. The next step is a placement of the added cells
-  that is both timed and kept out of the head rows' tracks, or a register stage in the walk's start decisions.
+  untimed one ended at -0.743 ns (run Z), so it is not in `eco/`. New logic synthesized for a 6.0 ns clock (run AA)
+  and a head port read at the next job's T-CONT alone (runs AB and AC, proved equal to the committed patch at every
+  endpoint, kept in `eco/variants/`) also ended worse. 461 of run T's 532 late register inputs belong to registers
+  whose own outputs have time to spare, but among the others the slowest cycle of walk-state registers averages
+  -0.316 ns on run T's wires, so no clock schedule closes it. The stage can give such registers later clocks
+  (`flow/eco_skew.tcl`); on run T (run AF) that took the stage's worst slack from -0.468 to -0.445 ns and the
+  repair's total from -113 to -44 ns, but broke the core clock's skew limit (0.617 against 0.6 ns), so the step is
+  off. The next step is a register stage, or a restructure, of the walk-state loop through `chain_seg[0]`, `room`,
+  `room_limit`, `mode` and `tag_remain`, or a placement of the added cells that is both timed and kept out of the
+  head rows' tracks.
 - The short-packet misses of both releases (tables above). Release 1.0's late bursts are run `burst_gap`, outside its
   sign-off bench (`make bench_misses`). The ECO's are runs `burst_gap` and `unspent_return`
   (`make eco_bench_misses`).
