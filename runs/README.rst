@@ -346,10 +346,10 @@ sign-off come from the router's own extraction. Area is standard-cell area witho
      - +1.9 % (buffers of the round's repair)
      - ``eco_function.rst``
    * - Functional ECO, run AF (run AE with the setup repair sizing only from round 3; skew limit broken, not kept)
-     - ECO layout, extracted; views and project checks
-     - -0.445
-     - -44.2 (repair's total)
-     - +0.055 (fast)
+     - ECO layout, whole sign-off run (OPEN) and project checks (skew 0.617 ns fails)
+     - -0.336 (sign-off; stage -0.445)
+     - -15.98 (sign-off)
+     - +0.054 (sign-off)
      - 
      - router 0
      - 
