@@ -123,7 +123,8 @@ The misses stand in `signoff/pending` for the ECO's configuration and in `runs/b
   endpoint, kept in `eco/variants/`) also ended worse. 461 of run T's 532 late register inputs belong to registers
   whose own outputs have time to spare, but among the others the slowest cycle of walk-state registers averages
   -0.316 ns on run T's wires, so no clock schedule closes it. The stage can give such registers later clocks
-  (`flow/eco_skew.tcl`); on run T (run AF, whole sign-off run) that took setup from -0.356 to -0.336 ns and the
+  (`flow/eco_skew.tcl`); on run T (run AF: `make eco_layout` on commit 58fcd72, whole sign-off run, picture
+  `runs/eco_layout_af.png`) that took setup from -0.356 to -0.336 ns and the
   failing ends from 403 to 151, but broke the core clock's skew limit (0.617 against 0.6 ns), so the step is off. The next step is a register stage, or a restructure, of the walk-state loop through `chain_seg[0]`, `room`,
   `room_limit`, `mode` and `tag_remain`, or a placement of the added cells that is both timed and kept out of the
   head rows' tracks.
