@@ -51,7 +51,7 @@ module uqm_enqueue
   input  logic                 bist_end
 );
 
-  localparam int PREFETCH = 4;
+  localparam int PREFETCH = 5;
 
   logic       accept;
   logic       need_segment;
@@ -242,37 +242,29 @@ module uqm_enqueue
   end
 
   // LINK WRITES
-  // A packet writes the entry of each segment once: the next segment when that one is taken,
-  // and the end flag at its last beat. Both can fall on one beat, so the queue holds two.
+  // A packet writes the link of each segment but its last when the next one is taken. The last
+  // segment's entry is left to the tail link of the next append to the T-CONT, which the walk
+  // waits for because it never reads the link of a tail.
   logic [1:0]  link_valid;
   logic [8:0]  link_entry_addr [2];
-  logic [9:0]  link_entry_data [2];
+  logic [8:0]  link_entry_data [2];
   logic        link_done;
   logic        link_inner;
   logic        link_end;
-  logic [1:0]  link_push_count;
-  logic [1:0]  link_room;
+  logic        link_push;
   logic        link_ok;
-  logic [8:0]  push_addr [2];
-  logic [9:0]  push_data [2];
   logic [1:0]  link_kept;
   logic [1:0]  link_next_valid;
   logic [8:0]  link_next_addr [2];
-  logic [9:0]  link_next_data [2];
+  logic [8:0]  link_next_data [2];
 
   assign link_done = link_we & link_wr_grant;
   assign link_inner = need_segment & (list_used != 6'd0);
   assign link_end = beat_eop & ~beat_abort;
-  assign link_push_count = 2'(link_inner) + 2'(link_end);
-  assign link_room = 2'(~link_valid[0]) + 2'(~link_valid[1]);
-  assign link_ok = link_push_count <= link_room;
+  assign link_push = accept & link_inner;
+  assign link_ok = ~link_inner | ~link_valid[1];
 
   always_comb begin
-    push_addr[0] = link_inner ? current_seg : last_seg;
-    push_data[0] = link_inner ? {1'b0, segment} : {1'b1, 9'd0};
-    push_addr[1] = last_seg;
-    push_data[1] = {1'b1, 9'd0};
-
     link_kept[0] = link_done ? link_valid[1] : link_valid[0];
     link_kept[1] = link_valid[1] & ~link_done;
     link_next_addr[0] = link_done ? link_entry_addr[1] : link_entry_addr[0];
@@ -281,18 +273,14 @@ module uqm_enqueue
     link_next_data[1] = link_entry_data[1];
     link_next_valid = link_kept;
 
-    if (accept) begin
-      if (!link_kept[0]) begin
-        link_next_addr[0] = push_addr[0];
-        link_next_data[0] = push_data[0];
-        link_next_addr[1] = push_addr[1];
-        link_next_data[1] = push_data[1];
-        link_next_valid = {link_push_count == 2'd2, link_push_count != 2'd0};
-      end else if (!link_kept[1]) begin
-        link_next_addr[1] = push_addr[0];
-        link_next_data[1] = push_data[0];
-        link_next_valid[1] = link_push_count != 2'd0;
-      end
+    if (link_push && !link_kept[0]) begin
+      link_next_addr[0] = current_seg;
+      link_next_data[0] = segment;
+      link_next_valid[0] = 1'b1;
+    end else if (link_push) begin
+      link_next_addr[1] = current_seg;
+      link_next_data[1] = segment;
+      link_next_valid[1] = 1'b1;
     end
   end
 
@@ -313,7 +301,7 @@ module uqm_enqueue
   end
 
   assign link_addr = link_entry_addr[0];
-  assign link_wdata = {6'd0, link_entry_data[0]};
+  assign link_wdata = {7'd0, link_entry_data[0]};
 
   // DESCRIPTOR WRITE
   always_ff @(posedge clk or negedge rst_n) begin
@@ -343,23 +331,26 @@ module uqm_enqueue
     logic [15:0] port_id;
   } append_t;
 
-  logic [1:0]  append_valid;
-  append_t     append_entry [2];
-  logic [2:0]  append_words [2][4];
-  logic [1:0]  append_links [2];
-  logic [1:0]  append_ready;
+  localparam int APPEND_DEPTH = 3;
+
+  logic [APPEND_DEPTH-1:0] append_valid;
+  append_t     append_entry [APPEND_DEPTH];
+  logic [2:0]  append_words [APPEND_DEPTH][4];
+  logic [1:0]  append_links [APPEND_DEPTH];
+  logic        append_ready;
   logic        append_pop;
   logic        append_push;
   logic        append_ok;
-  logic [1:0]  append_kept;
+  logic [APPEND_DEPTH-1:0] append_kept;
+  logic [APPEND_DEPTH-1:0] append_load;
   append_t     append_new;
   logic [2:0]  append_new_words [4];
   logic [1:0]  append_new_links;
-  logic [2:0]  append_left_words [2][4];
-  logic [1:0]  append_left_links [2];
+  logic [2:0]  append_left_words [APPEND_DEPTH][4];
+  logic [1:0]  append_left_links [APPEND_DEPTH];
 
   assign append_push = accept & link_end;
-  assign append_ok = ~append_valid[1];
+  assign append_ok = ~append_valid[APPEND_DEPTH-1] | append_pop;
   assign append_new = '{tcont: beat_sop ? beat_tcont : packet_tcont, first_seg: packet_first,
                         last_seg: last_seg, length: beat_length, port_id: packet_port};
 
@@ -368,49 +359,56 @@ module uqm_enqueue
       append_new_words[bank] = outstanding[bank] + 3'(word_issued[bank]) - 3'(wr_retired[bank]);
     end
     append_new_links = 2'(link_next_valid[0]) + 2'(link_next_valid[1]);
-    for (int entry = 0; entry < 2; entry++) begin
-      append_ready[entry] = append_valid[entry];
+    for (int entry = 0; entry < APPEND_DEPTH; entry++) begin
       for (int bank = 0; bank < 4; bank++) begin
         append_left_words[entry][bank] = append_words[entry][bank] - 3'(wr_retired[bank] && append_words[entry][bank] != 3'd0);
-        append_ready[entry] = append_ready[entry] & (append_left_words[entry][bank] == 3'd0);
       end
       append_left_links[entry] = append_links[entry] - 2'(link_done && append_links[entry] != 2'd0);
-      append_ready[entry] = append_ready[entry] & (append_left_links[entry] == 2'd0);
     end
-    append_pop = append_ready[0];
-    append_kept[0] = append_pop ? append_valid[1] : append_valid[0];
-    append_kept[1] = append_valid[1] & ~append_pop;
+    append_ready = append_valid[0] & (append_left_links[0] == 2'd0);
+    for (int bank = 0; bank < 4; bank++) begin
+      append_ready = append_ready & (append_left_words[0][bank] == 3'd0);
+    end
+    append_pop = append_ready;
+
+    for (int entry = 0; entry < APPEND_DEPTH; entry++) begin
+      if (entry == APPEND_DEPTH - 1) begin
+        append_kept[entry] = append_valid[entry] & ~append_pop;
+      end else begin
+        append_kept[entry] = append_pop ? append_valid[entry+1] : append_valid[entry];
+      end
+    end
+    for (int entry = 0; entry < APPEND_DEPTH; entry++) begin
+      if (entry == 0) begin
+        append_load[entry] = append_push & ~append_kept[entry];
+      end else begin
+        append_load[entry] = append_push & ~append_kept[entry] & append_kept[entry-1];
+      end
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      append_valid <= 2'b00;
+      append_valid <= '0;
     end else begin
-      append_valid[0] <= append_kept[0] | append_push;
-      append_valid[1] <= append_kept[1] | (append_push & append_kept[0]);
+      append_valid <= append_kept | append_load;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (append_pop) begin
-      append_entry[0] <= append_entry[1];
-      append_words[0] <= append_left_words[1];
-      append_links[0] <= append_left_links[1];
-    end else begin
-      append_words[0] <= append_left_words[0];
-      append_links[0] <= append_left_links[0];
-    end
-    append_words[1] <= append_left_words[1];
-    append_links[1] <= append_left_links[1];
-    if (append_push && !append_kept[0]) begin
-      append_entry[0] <= append_new;
-      append_words[0] <= append_new_words;
-      append_links[0] <= append_new_links;
-    end
-    if (append_push && append_kept[0]) begin
-      append_entry[1] <= append_new;
-      append_words[1] <= append_new_words;
-      append_links[1] <= append_new_links;
+    for (int entry = 0; entry < APPEND_DEPTH; entry++) begin
+      if (append_load[entry]) begin
+        append_entry[entry] <= append_new;
+        append_words[entry] <= append_new_words;
+        append_links[entry] <= append_new_links;
+      end else if (append_pop && entry < APPEND_DEPTH - 1) begin
+        append_entry[entry] <= append_entry[entry+1];
+        append_words[entry] <= append_left_words[entry+1];
+        append_links[entry] <= append_left_links[entry+1];
+      end else begin
+        append_words[entry] <= append_left_words[entry];
+        append_links[entry] <= append_left_links[entry];
+      end
     end
   end
 
@@ -446,6 +444,17 @@ module uqm_enqueue
   write_never_refused: assert property (@(posedge clk) disable iff (!rst_n) |wr_valid |-> |(wr_valid & wr_ready));
 
   // STATUS
+  logic [NUM_TCONT-1:0] append_holds;
+
+  always_comb begin
+    append_holds = '0;
+    for (int t = 0; t < NUM_TCONT; t++) begin
+      for (int entry = 0; entry < APPEND_DEPTH; entry++) begin
+        append_holds[t] = append_holds[t] | (append_valid[entry] & (append_entry[entry].tcont == 5'(t)));
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       enq_pending <= '0;
@@ -454,8 +463,7 @@ module uqm_enqueue
       for (int t = 0; t < NUM_TCONT; t++) begin
         enq_pending[t] <= ingress_pending[t]
                         | (packet_open & (packet_tcont == 5'(t)))
-                        | (append_valid[0] & (append_entry[0].tcont == 5'(t)))
-                        | (append_valid[1] & (append_entry[1].tcont == 5'(t)))
+                        | append_holds[t]
                         | (app_valid & (app_tcont == 5'(t)));
       end
       enq_idle <= ~|ingress_pending & ~packet_open & ~|append_valid & ~app_valid & ~|wr_valid & ~|link_valid

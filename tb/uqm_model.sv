@@ -139,6 +139,7 @@ package uqm_model_pkg;
     int tcont;
     int port;
     int length;
+    longint sop_cycle;
     longint eop_cycle;                 // -1 while beats still arrive
     fate_t fate;
     bit complete;
@@ -161,6 +162,7 @@ package uqm_model_pkg;
     longint first_beat;
     longint last_beat;
     int payload;
+    int frames;                        // data frames
     bit contended;
     longint snap_lo;
     longint snap_hi;
@@ -265,8 +267,6 @@ package uqm_model_pkg;
     bit list_gaps;
     int gap_checked;
     int gap_late;
-    int gap_first_request;             // first late start
-    longint gap_first_end;             // last beat of the burst before it
     longint gap_longest;               // idle cycles
 
     // figures
@@ -281,6 +281,7 @@ package uqm_model_pkg;
     int data_frames;
     int idle_frames;
     int underrun_frames;
+    int zero_idle_frames;              // 8-byte idle frames, in the data part or as fill
     int cut_fragments;
     int resume_classes[16];
 
@@ -481,6 +482,7 @@ package uqm_model_pkg;
       p.tcont = tcont;
       p.port = port;
       p.length = length;
+      p.sop_cycle = cycle;
       p.eop_cycle = -1;
       verdict = admission(tcont, length, cycle);
       p.fate = verdict;
@@ -687,12 +689,11 @@ package uqm_model_pkg;
         if (r.fate == ADMIT && r.size > 28 && previous_beats >= 8 && r.cycle <= previous_end - 7) begin
           gap_checked++;
           if (cycle != previous_end + 1) begin
-            if (gap_late++ == 0) begin
-              gap_first_request = i;
-              gap_first_end = previous_end;
-            end
+            gap_late++;
             gap_longest = max2(gap_longest, cycle - previous_end - 1);
-            if (!list_gaps)
+            if (list_gaps)
+              note($sformatf("request %0d (cycle %0d) starts %0d cycles late", i, r.cycle, cycle - previous_end - 1));
+            else
               fail($sformatf("request %0d (cycle %0d) starts %0d cycles after the previous burst ended in cycle %0d",
                              i, r.cycle, cycle - previous_end - 1, previous_end));
           end
@@ -821,6 +822,8 @@ package uqm_model_pkg;
               fail($sformatf("request %0d: idle payload not zero", r.index));
               break;
             end
+          if (f.pli == 0)
+            zero_idle_frames++;
         end
         frames.push_back(f);
         position += 8 + round4(f.pli);
@@ -891,6 +894,7 @@ package uqm_model_pkg;
           continue;
         end
         data_frames++;
+        r.frames++;
         r_room = room - f.offset;
         p = head_packet(t, bytes, f);
         if (p == null)
