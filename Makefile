@@ -66,7 +66,7 @@ define pnr_stage
 endef
 
 .PHONY: bench model synth floorplan power place timing route_trial early ci check check_plan check_plan_bad images flow clean_flow \
-	release release_signoff bench_misses eco_sources eco_bench eco_bench_misses FORCE
+	release release_signoff bench_misses FORCE
 
 flow: place timing check equiv
 
@@ -182,73 +182,25 @@ early: $(FLOW)/7_place.odb $(BUILD)/synth/$(TOP).v
 bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(TOP)_bench -j $(THREADS)
 
-# Runs that fail on the frozen RTL are kept as listed misses, in the four-state simulator and outside CI and sign-off.
-# The target fails while a miss reproduces, and it names the miss only when the run ended on the miss's own errors
-# with its passing part intact, so that a run that breaks for another reason is not taken for the known miss.
+# Runs that fail on the RTL are kept as listed misses, in the four-state simulator and outside CI and sign-off. The
+# target fails while any of them fails, and names a miss only when the run ended on its own errors.
 MISSES := $(BUILD)/bench_misses
+MISS_RUNS := burst_gap unspent_return
 bench_misses:
 	$(call need,SIM_RUN)
 	@mkdir -p $(MISSES)
 	@printf '%s\n' +define+FUNCTIONAL $(RTL_FILES) $(foreach model,$(CELL_MODELS) $(MACRO_MODELS),"-v $(model)") \
 	    $$(cat tb/files.f) > $(MISSES)/files.f
-	@echo "$(MISSES)/burst_gap.log"; \
-	$(call SIM_RUN,uqm_tb,$(MISSES)/files.f) +test=burst_gap > $(MISSES)/burst_gap.log 2>&1; code=$$?; \
-	grep -E '^(ERROR|burst_gap:|BENCH)' $(MISSES)/burst_gap.log | sed 's/^/  /'; \
-	gaps=$$(grep -c '^ERROR: .*burst gap: ' $(MISSES)/burst_gap.log); \
-	if [ $$code -ne 0 ] && [ $$gaps -gt 0 ] \
-	    && grep -q '^burst_gap: 64-byte packets, .* none late' $(MISSES)/burst_gap.log \
-	    && grep -q "^BENCH FAIL: $$gaps errors in test burst_gap" $(MISSES)/burst_gap.log; then \
-	    echo "MISS burst_gap reproduced"; \
-	elif [ $$code -eq 0 ] && grep -q '^BENCH PASS' $(MISSES)/burst_gap.log; then \
-	    echo "bench_misses: burst_gap passed, so the miss no longer reproduces"; \
-	else \
-	    echo "bench_misses: run did not complete"; \
-	fi; \
-	exit 1
-
-# ECO SOURCES
-# Release 1.1 is release 1.0 with a functional ECO. Its RTL and bench are the 1.0 files with the patches in eco/
-# applied to a copy, so that rtl/ and tb/ keep building the 1.0 database.
-ECO := $(BUILD)/eco
-ECO_SRC := $(ECO)/src
-ECO_PATCHES := $(wildcard eco/*.patch)
-ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
-
-$(ECO_SRC)/patched: $(RTL_FILES) $(wildcard tb/*) $(ECO_PATCHES)
-	$(call inside_build,$(ECO_SRC))
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; done
-	@touch $@
-
-eco_sources: $(ECO_SRC)/patched
-
-# ECO BENCH
-# The patched bench on the patched RTL, with coverage and mutants, under the ECO's sign-off configuration.
-eco_bench: $(ECO_SRC)/patched
-	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(TOP)_eco_bench \
-		-j $(THREADS)
-
-# The patched bench keeps two runs outside the configured twelve as listed misses: the burst-gap sweep and the
-# return of the unspent commit. The target fails while either still fails, and says which.
-ECO_MISSES := $(ECO)/bench_misses
-ECO_MISS_RUNS := burst_gap unspent_return
-eco_bench_misses: $(ECO_SRC)/patched
-	$(call need,SIM_RUN)
-	@mkdir -p $(ECO_MISSES)
-	@printf '%s\n' +define+FUNCTIONAL $(ECO_RTL_FILES) $(foreach model,$(CELL_MODELS) $(MACRO_MODELS),"-v $(model)") \
-	    $(addprefix $(ECO_SRC)/,$(shell cat tb/files.f)) > $(ECO_MISSES)/files.f
-	@status=0; for run in $(ECO_MISS_RUNS); do \
-	    echo "$(ECO_MISSES)/$$run.log"; \
-	    $(call SIM_RUN,uqm_tb,$(ECO_MISSES)/files.f) +test=$$run > $(ECO_MISSES)/$$run.log 2>&1; \
-	    grep -E '^(ERROR|burst gaps|BENCH)' $(ECO_MISSES)/$$run.log | head -20 | sed 's/^/  /'; \
-	    if grep -q '^BENCH PASS' $(ECO_MISSES)/$$run.log && ! grep -q '^BENCH FAIL' $(ECO_MISSES)/$$run.log; then \
-	        echo "eco_bench_misses: $$run passed, so the miss no longer reproduces"; \
-	    elif grep -q '^BENCH FAIL' $(ECO_MISSES)/$$run.log && ! grep -q 'unknown test' $(ECO_MISSES)/$$run.log; then \
+	@status=0; for run in $(MISS_RUNS); do \
+	    echo "$(MISSES)/$$run.log"; \
+	    $(call SIM_RUN,uqm_tb,$(MISSES)/files.f) +test=$$run > $(MISSES)/$$run.log 2>&1; \
+	    grep -E '^(ERROR|burst gaps|BENCH)' $(MISSES)/$$run.log | head -20 | sed 's/^/  /'; \
+	    if grep -q '^BENCH PASS' $(MISSES)/$$run.log && ! grep -q '^BENCH FAIL' $(MISSES)/$$run.log; then \
+	        echo "bench_misses: $$run passed, so the miss no longer reproduces"; \
+	    elif grep -q '^BENCH FAIL' $(MISSES)/$$run.log && ! grep -q 'unknown test' $(MISSES)/$$run.log; then \
 	        echo "MISS $$run reproduced"; status=1; \
 	    else \
-	        echo "eco_bench_misses: $$run did not complete"; status=1; \
+	        echo "bench_misses: $$run did not complete"; status=1; \
 	    fi; \
 	done; exit $$status
 
@@ -259,13 +211,13 @@ model:
 # CI
 # Two steps run side by side, so that CI stays within 8 threads. -k lets every step that does not depend on a failed
 # one still run, so that one landing shows all its faults.
-CI_STEPS := bench eco_bench place timing check equiv equiv_bad early
+CI_STEPS := bench place timing check equiv equiv_bad early
 ci:
 	$(MAKE) -k -j 2 $(CI_STEPS)
 
 # RELEASE
 # The release run, from a clean checkout: every step runs and the target fails if any one did.
-RELEASE_STEPS := ci signoff release_signoff handoff handoff_bad eco_release_signoff eco_handoff model
+RELEASE_STEPS := ci signoff release_signoff handoff handoff_bad model
 release:
 	@status=0; for step in $(RELEASE_STEPS); do \
 	    echo "== $$step"; $(MAKE) --no-print-directory $$step SIGNOFF_FLAGS=--record || { status=1; echo "== $$step failed"; }; \
@@ -285,4 +237,3 @@ FORCE:
 
 include flow/backend.mk
 include flow/handoff.mk
-include flow/eco.mk

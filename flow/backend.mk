@@ -72,15 +72,12 @@ views: $(foreach corner,$(CORNERS),$(FINAL)/$(TOP)_$(corner).lib)
 layout: $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).png $(FINAL)/$(TOP)_small.png views
 
 # SIGN-OFF
-# Release 1.0 and then its functional ECO (release 1.1), each under its own configuration, with the project's checks
-# on each database. The checks run in a make of their own, which finds the routed database that this one has just
-# built. SIGNOFF_FLAGS passes options such as --record to the command.
+# The whole sign-off run, then the project's checks on the database. The checks run in a make of their own, which finds
+# the routed database that this one has just built. SIGNOFF_FLAGS passes options such as --record to the command.
 signoff: layout $(BUILD)/synth/$(TOP).v
 	@status=0; \
 	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP) -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k checks checks_bad || status=1; \
-	$(MAKE) -k eco_layout || status=1; \
-	$(MAKE) -k eco_signoff || status=1; \
 	exit $$status
 
 # FULL DRC DECK

@@ -39,6 +39,97 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after the first global placement"
 
+# SHORT PACKETS
+# Each figure is held at one word a cycle or at the bound that Yarmouth-UQM plan, section Short packets, derives
+# for its length. The bounds leave out the fill at the end of a burst, so data shares are held only where the bound
+# lies below 1000.
+[[goal]]
+figure = "bench_short65_beats1_enqueue_alone_permille"
+min = 1000
+
+[[goal]]
+figure = "bench_short65_beats1_enqueue_permille"
+min = 500
+
+[[goal]]
+figure = "bench_short65_beats1_data_share_alone_permille"
+min = 750
+
+[[goal]]
+figure = "bench_short65_beats1_data_share_permille"
+min = 750
+
+[[goal]]
+figure = "bench_short65_beats1_read_alone_permille"
+min = 500
+
+[[goal]]
+figure = "bench_short65_bytes20_enqueue_permille"
+min = 1000
+
+[[goal]]
+figure = "bench_short65_bytes20_data_share_alone_permille"
+min = 875
+
+[[goal]]
+figure = "bench_short65_beats2_enqueue_alone_permille"
+min = 1000
+
+[[goal]]
+figure = "bench_short65_beats2_enqueue_permille"
+min = 1000
+
+[[goal]]
+figure = "bench_short65_beats2_dequeue_permille"
+min = 1000
+
+[[goal]]
+figure = "bench_short65_beats3_enqueue_permille"
+min = 1000
+
+[[goal]]
+figure = "bench_short65_beats3_dequeue_permille"
+min = 1000
+
+[[goal]]
+figure = "bench_short65_beats4_enqueue_permille"
+min = 1000
+
+[[goal]]
+figure = "bench_short65_beats4_dequeue_permille"
+min = 1000
+
+[[goal]]
+figure = "bench_short65_enqueue_permille"
+min = 1000
+
+[[goal]]
+figure = "bench_short65_dequeue_permille"
+min = 1000
+
+[[goal]]
+figure = "bench_short65_data_share_permille"
+min = 950
+
+# Forty back-to-back grants of 20 words at one frame per two cycles.
+[[goal]]
+figure = "bench_five_byte_data_frames"
+min = 100
+
+[[goal]]
+figure = "bench_five_byte_ten_bytes"
+min = 50
+max = 50
+
+[[goal]]
+figure = "bench_five_byte_ten_committed_after"
+max = 0
+
+# T - 1 + 112 bytes with one-beat packets.
+[[goal]]
+figure = "bench_threshold_overshoot_bytes"
+max = 111
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
