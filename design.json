@@ -65,7 +65,7 @@
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",
-      "+test=resume",
+      "+test=resume,free_pair",
       "+test=fill",
       "+test=short65",
       "+test=link_race",

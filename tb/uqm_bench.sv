@@ -1270,6 +1270,54 @@ package uqm_bench_pkg;
       check_quiet("unspent commit behind short bursts");
     endtask
 
+    // TWO FREES IN ONE CYCLE
+    // T-CONT 2 holds a 1,973-byte packet whose head stands 40 bytes into a segment. A 24-word grant sends the 24
+    // bytes left there and the whole next segment, so its burst ends on a segment's end. A 18-word grant of T-CONT
+    // 13, whose head is at a segment start, follows a swept number of cycles later and also ends on its segment's
+    // end. Both bursts free a segment at their wrap-up, and every segment must be back once the queues are empty.
+    localparam int PAIR_FIRST = 1;
+    localparam int PAIR_LAST = 10;
+
+    task free_pair(int lead_tcont, int other_delay);
+      longint start;
+      send(2, 1973, port_of(2, 0));
+      send(13, 300, port_of(13, 1));
+      settle();
+      grant_alone(11875, (40 + 8) / 4, 1'b0);
+      settle();
+      start = vif.cycle + 4;
+      if (lead_tcont >= 0)
+        grant(model.alloc_id[lead_tcont], 16, 1'b0, start - 12);
+      grant(11875, 24, 1'b0, start);
+      grant(4395, 18, 1'b0, start + other_delay);
+      wait_egress();
+      drain();
+    endtask
+
+    task test_free_pair();
+      logic [31:0] value;
+      int lost;
+      enable(2, 11875);
+      enable(13, 4395);
+      enable(5);
+      lost = 0;
+      for (int pass = 0; pass < 2; pass++)
+        for (int delay = PAIR_FIRST; delay <= PAIR_LAST; delay++) begin
+          // the second pass puts a burst of T-CONT 5 ahead of the pair
+          if (pass > 0)
+            send(5, 2000, port_of(5, 0));
+          free_pair(pass > 0 ? 5 : -1, delay);
+          reg_read(FREE_COUNT, value);
+          if (value !== SEGMENTS - lost) begin
+            error($sformatf("two frees, T-CONT 13 %0d cycles behind T-CONT 2%s: FREE_COUNT %0d with every queue empty, %0d more lost",
+                            delay, pass > 0 ? " behind T-CONT 5" : "", value, SEGMENTS - lost - value));
+            lost = SEGMENTS - value;
+          end
+        end
+      check_quiet("two frees in one cycle");
+      reg_expect(FREE_COUNT, SEGMENTS);
+    endtask
+
     // SECOND LINK-QUEUE ENTRY
     // A burst of T-CONT 0 reads one-beat packets from bank 0 in every other cycle, so the appends of one-beat
     // packets wait for their words, and then runs out of data. Four one-beat packets of T-CONT 1, which is not
@@ -2362,11 +2410,48 @@ package uqm_bench_pkg;
       $display("FIGURE threshold_overshoot_bytes %0d", overshoot_worst);
     endtask
 
+    // A fresh core and bench settings for the next test of a run
+    task restart_core();
+      feeding = 1'b0;
+      granting = 1'b0;
+      settle();
+      traffic_ready = 1'b0;
+      pulse_reset(4);
+      feed_tconts.delete();
+      feed_min = 64;
+      feed_max = 2048;
+      feed_gap = 0;
+      feed_bubble = 0;
+      grant_size = 256;
+      grant_depth = 3;
+      grant_sizes.delete();
+      dbru_every = 4;
+      alloc_limit = 6;
+      flush_active = 1'b0;
+      model.list_gaps = 1'b0;
+      wait_init();
+    endtask
+
+    // A run may name several tests, separated by commas, which follow each other with a core reset between them
+    task run_tests(string names);
+      int first;
+      first = 0;
+      for (int i = 0; i <= names.len(); i++)
+        if (i == names.len() || names[i] == ",") begin
+          if (first > 0)
+            restart_core();
+          test_name = names.substr(first, i - 1);
+          run_test(test_name);
+          first = i + 1;
+        end
+      test_name = names;
+    endtask
+
     task run_test(string name);
       case (name)
-        "workload", "random", "fill", "short65", "burst_gap", "unspent_return": watchdog = 120000;
-        "link_race", "bist": watchdog = 200000;
-        default: watchdog = 40000;
+        "workload", "random", "fill", "short65", "burst_gap", "unspent_return": watchdog = vif.cycle + 120000;
+        "link_race", "bist": watchdog = vif.cycle + 200000;
+        default: watchdog = vif.cycle + 40000;
       endcase
       case (name)
         "workload": test_workload();
@@ -2375,6 +2460,7 @@ package uqm_bench_pkg;
         "fill": test_fill();
         "short65": test_short65();
         "unspent_return": test_unspent_return();
+        "free_pair": test_free_pair();
         "link_race": test_link_race();
         "burst_gap": test_burst_gap();
         "bist": test_bist();
@@ -2399,7 +2485,7 @@ package uqm_bench_pkg;
         ack_monitor();
       join_none
       start_core();
-      run_test(test_name);
+      run_tests(name);
       finish_run();
     endtask
 
