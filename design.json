@@ -71,7 +71,7 @@
       "+test=link_race",
       "+test=bist",
       "+test=flush",
-      "+test=fifo_full",
+      "+test=fifo_full,same_tcont_burst",
       "+test=oversize",
       "+test=resets",
       "+test=regs"

@@ -1318,6 +1318,47 @@ package uqm_bench_pkg;
       reg_expect(FREE_COUNT, SEGMENTS);
     endtask
 
+    // BACK-TO-BACK BURSTS OF ONE T-CONT
+    // Two packets of 400, 1,000 or 2,000 bytes wait, and a 40-word grant is followed 1 to 9 cycles later by a
+    // 100-word grant. The first burst is one 152-byte fragment, so the head stays in word 1 of the third segment.
+    // Both bursts have 8 beats or more and the second request comes 7 cycles or more before the first burst's last
+    // beat, so the second burst must start in the cycle after that beat.
+    task test_same_tcont_burst();
+      int lengths[3] = '{400, 1000, 2000};
+      enable(0);
+      model.list_gaps = 1'b1;
+      foreach (lengths[i]) begin
+        int late;
+        int latest;
+        late = 0;
+        latest = 1;
+        for (int delay = 1; delay <= 9; delay++) begin
+          int first;
+          longint start;
+          send(0, lengths[i], port_of(0, 0));
+          send(0, lengths[i], port_of(0, 1));
+          settle();
+          first = model.requests.size();
+          start = vif.cycle + 4;
+          grant(id_of(0), 40, 1'b1, start);
+          grant(id_of(0), 100, 1'b1, start + delay);
+          wait_egress();
+          if (model.requests.size() < first + 2 || model.requests[first + 1].first_beat < 0) begin
+            error("back-to-back bursts of one T-CONT: a burst is missing");
+          end else if (model.requests[first + 1].first_beat != model.requests[first].last_beat + 1) begin
+            late++;
+            latest = max2(latest, model.requests[first + 1].first_beat - model.requests[first].last_beat);
+          end
+          drain();
+        end
+        if (late > 0)
+          error($sformatf("%0d-byte packets, a 100-word request 1 to 9 cycles behind a 40-word one: %0d of 9 second bursts start late, the latest in e + %0d where e is the last beat before",
+                          lengths[i], late, latest));
+      end
+      model.list_gaps = 1'b0;
+      check_quiet("back-to-back bursts of one T-CONT");
+    endtask
+
     // SECOND LINK-QUEUE ENTRY
     // A burst of T-CONT 0 reads one-beat packets from bank 0 in every other cycle, so the appends of one-beat
     // packets wait for their words, and then runs out of data. Four one-beat packets of T-CONT 1, which is not
@@ -2461,6 +2502,7 @@ package uqm_bench_pkg;
         "short65": test_short65();
         "unspent_return": test_unspent_return();
         "free_pair": test_free_pair();
+        "same_tcont_burst": test_same_tcont_burst();
         "link_race": test_link_race();
         "burst_gap": test_burst_gap();
         "bist": test_bist();
