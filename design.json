@@ -69,8 +69,8 @@
       "+test=fill",
       "+test=short65",
       "+test=link_race",
-      "+test=bist",
-      "+test=flush",
+      "+test=bist,flush_bist",
+      "+test=flush,status_flush",
       "+test=fifo_full,same_tcont_burst",
       "+test=oversize",
       "+test=resets",

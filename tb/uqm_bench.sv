@@ -1626,6 +1626,7 @@ package uqm_bench_pkg;
       settle();
       reg_write(COMMAND, 32'h1);
       traffic_ready = 1'b0;
+      model.bist_running = 1'b1;
       reg_expect(STATUS, 32'h2, 32'h2);
       start = vif.cycle;
       // requests while BIST runs are ignored: no burst, no DBRu, no count
@@ -1676,6 +1677,7 @@ package uqm_bench_pkg;
       reg_write(STATUS_CLEAR, 32'h4);
       reg_write(COMMAND, 32'h1);
       traffic_ready = 1'b0;
+      model.bist_running = 1'b1;
       reg_expect(BIST_FAIL, 32'h0);
       wait_bist();
       wait_init(1'b0);
@@ -1690,6 +1692,7 @@ package uqm_bench_pkg;
     task run_bist();
       reg_write(COMMAND, 32'h1);
       traffic_ready = 1'b0;
+      model.bist_running = 1'b1;
       reg_expect(STATUS, 32'h2, 32'h2);
       wait_bist();
     endtask
@@ -1726,6 +1729,195 @@ package uqm_bench_pkg;
         if (model.flush_pending[t])
           model.flush_finish(t);
       reg_write(STATUS_CLEAR, 32'h20);
+    endtask
+
+    // FLUSH AND BIST TOGETHER
+    // Every T-CONT is disabled and the datapath has been idle for 60 cycles, with T-CONT 0 holding ten packets or
+    // none. One write of COMMAND carries bist_start and flush_start of T-CONT 0, which starts the flush and refuses
+    // the BIST. Or bist_start comes alone and flush_start 50 cycles later, which the running BIST ignores. Either
+    // way what was started must end, the free list must hold every segment, and a later BIST must run.
+    task flush_with_bist(bit together, int packets);
+      logic [31:0] status;
+      bit stuck;
+      string where;
+      where = $sformatf("%s, %0d packets queued", together ? "bist_start with flush_start" :
+                        "flush_start 50 cycles into a BIST", packets);
+      enable(0);
+      for (int i = 0; i < packets; i++)
+        send(0, 100 + 150 * i, port_of(0, i % 4));
+      settle();
+      disable_tcont(0);
+      repeat (60) @(negedge vif.clk);
+
+      if (together) begin
+        reg_write(COMMAND, {19'b0, 5'd0, 6'b0, 2'b11});
+        reg_read(STATUS, status);
+        if (status[BIST_BUSY] || !status[BIST_REFUSED])
+          error($sformatf("%s: STATUS 0x%03h, expected the BIST refused", where, status));
+        if (!status[FLUSH_BUSY] && !status[FLUSH_DONE])
+          error($sformatf("%s: STATUS 0x%03h, expected the flush started", where, status));
+        if (status[BIST_BUSY]) begin
+          traffic_ready = 1'b0;
+          model.bist_running = 1'b1;
+        end
+        wait_flush();
+      end else begin
+        reg_write(COMMAND, 32'h1);
+        traffic_ready = 1'b0;
+        model.bist_running = 1'b1;
+        reg_expect(STATUS, 32'h2, 32'h2);
+        repeat (50) @(negedge vif.clk);
+        reg_write(COMMAND, {19'b0, 5'd0, 6'b0, 2'b10});
+        reg_read(STATUS, status);
+        if (status[FLUSH_BUSY] || status[FLUSH_DONE])
+          error($sformatf("%s: STATUS 0x%03h, expected the flush ignored", where, status));
+      end
+
+      // a BIST that ran, by mistake or not, must end with the free list initialised
+      reg_read(STATUS, status);
+      if (status[BIST_BUSY] || status[INIT_BUSY]) begin
+        wait_bist();
+        wait_init(1'b0);
+      end
+      model.bist_running = 1'b0;
+      repeat (100) @(negedge vif.clk);
+      reg_read(STATUS, status);
+      stuck = status[INIT_BUSY] || status[BIST_BUSY] || status[FLUSH_BUSY];
+      if (stuck || !status[DQ_IDLE] || !status[ENQ_IDLE])
+        error($sformatf("%s: STATUS 0x%03h once all has ended, expected no busy bit and both idle bits", where,
+                        status));
+      reg_read(FREE_COUNT, status);
+      if (status !== SEGMENTS)
+        error($sformatf("%s: FREE_COUNT %0d once all has ended, expected %0d", where, status, SEGMENTS));
+      reg_expect(TCONT_PACKETS, 32'h0);
+      reg_expect(TCONT_BYTES, 32'h0);
+      traffic_ready = 1'b1;
+
+      // the next BIST runs and ends, or with an empty queue only starts
+      reg_write(STATUS_CLEAR, 32'h1FF);
+      reg_write(COMMAND, 32'h1);
+      reg_read(STATUS, status);
+      if (!status[BIST_BUSY]) begin
+        error($sformatf("%s: a later bist_start finds STATUS 0x%03h", where, status));
+      end else begin
+        traffic_ready = 1'b0;
+        model.bist_running = 1'b1;
+        if (packets == 0) begin
+          pulse_reset(4);
+          wait_init();
+          return;
+        end
+        wait_bist();
+        wait_init(1'b0);
+        reg_read(FREE_COUNT, status);
+        if (status !== SEGMENTS)
+          error($sformatf("%s: FREE_COUNT %0d after a later BIST, expected %0d", where, status, SEGMENTS));
+      end
+      model.bist_running = 1'b0;
+      traffic_ready = 1'b1;
+      reg_write(STATUS_CLEAR, 32'h1FF);
+
+      // traffic still flows, unless the flush is stuck and holds T-CONT 0 disabled
+      if (stuck)
+        return;
+      enable(0);
+      send(0, 700, port_of(0, 2));
+      grant_alone(id_of(0), 200);
+      drain();
+      check_quiet(where);
+    endtask
+
+    task test_flush_bist();
+      flush_with_bist(1'b1, 10);
+      restart_core();
+      flush_with_bist(1'b1, 0);
+      restart_core();
+      flush_with_bist(1'b0, 10);
+      restart_core();
+      flush_with_bist(1'b0, 0);
+    endtask
+
+    // STATUS DURING FLUSHES
+    // STATUS is read back to back from a swept offset after a flush_start, during the initialisation after a reset
+    // and during flushes of queues of several lengths. No read may show dq_idle with flush_busy.
+    int status_reads;
+    int status_bad;
+    logic [31:0] status_seen;
+
+    task status_poll(longint until_cycle, bit until_done);
+      logic [31:0] status;
+      forever begin
+        reg_read(STATUS, status);
+        status_reads++;
+        if (status[FLUSH_BUSY] && status[DQ_IDLE]) begin
+          status_bad++;
+          status_seen = status;
+        end
+        if (until_done ? status[FLUSH_DONE] && !status[INIT_BUSY] : vif.cycle >= until_cycle)
+          break;
+        if (vif.cycle > until_cycle + 20000) begin
+          error("STATUS poll: the flush never finishes");
+          break;
+        end
+      end
+    endtask
+
+    task status_check(string where);
+      if (status_bad > 0)
+        error($sformatf("%s: %0d of %0d STATUS reads show dq_idle with flush_busy, such as 0x%03h", where,
+                        status_bad, status_reads, status_seen));
+      status_reads = 0;
+      status_bad = 0;
+    endtask
+
+    task test_status_flush();
+      // flush_start during the initialisation
+      for (int offset = 0; offset < 8; offset++) begin
+        traffic_ready = 1'b0;
+        pulse_reset(4);
+        repeat (offset) @(negedge vif.clk);
+        reg_write(COMMAND, {19'b0, 5'd3, 6'b0, 2'b10});
+        status_poll(vif.cycle, 1'b1);
+        wait_flush();
+        wait_init(1'b0);
+      end
+      status_check("flush_start of T-CONT 3 during the initialisation");
+
+      // flushes of queues of 0 to 12 packets
+      for (int packets = 0; packets <= 12; packets += 4)
+        for (int offset = 0; offset < 8; offset++) begin
+          enable(3);
+          for (int i = 0; i < packets; i++)
+            send(3, 64 + 200 * i, port_of(3, i % 4));
+          settle();
+          disable_tcont(3);
+          reg_write(COMMAND, {19'b0, 5'd3, 6'b0, 2'b10});
+          repeat (offset) @(negedge vif.clk);
+          status_poll(vif.cycle, 1'b1);
+          wait_flush();
+          // the reads after STATUS_CLEAR
+          status_poll(vif.cycle + 12, 1'b0);
+        end
+      status_check("flush of T-CONT 3");
+
+      // a flush that waits behind a burst of its T-CONT
+      for (int offset = 0; offset < 8; offset++) begin
+        enable(3);
+        send(3, 1500, port_of(3, 0));
+        settle();
+        grant(id_of(3), 300, 1'b1);
+        repeat (10) @(negedge vif.clk);
+        disable_tcont(3);
+        reg_write(COMMAND, {19'b0, 5'd3, 6'b0, 2'b10});
+        flush_active = 1'b1;
+        repeat (offset) @(negedge vif.clk);
+        status_poll(vif.cycle, 1'b1);
+        wait_flush();
+        status_poll(vif.cycle + 12, 1'b0);
+      end
+      status_check("flush of T-CONT 3 behind its burst");
+      drain();
+      check_quiet("STATUS during flushes");
     endtask
 
     // E2: FLUSH AGAINST THE LAST APPEND
@@ -2492,6 +2684,7 @@ package uqm_bench_pkg;
       case (name)
         "workload", "random", "fill", "short65", "burst_gap", "unspent_return": watchdog = vif.cycle + 120000;
         "link_race", "bist": watchdog = vif.cycle + 200000;
+        "flush_bist": watchdog = vif.cycle + 250000;
         default: watchdog = vif.cycle + 40000;
       endcase
       case (name)
@@ -2503,6 +2696,8 @@ package uqm_bench_pkg;
         "unspent_return": test_unspent_return();
         "free_pair": test_free_pair();
         "same_tcont_burst": test_same_tcont_burst();
+        "flush_bist": test_flush_bist();
+        "status_flush": test_status_flush();
         "link_race": test_link_race();
         "burst_gap": test_burst_gap();
         "bist": test_bist();

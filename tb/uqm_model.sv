@@ -257,6 +257,7 @@ package uqm_model_pkg;
     int next_burst;
     int next_dbru;
     bit flush_pending[MAX_TCONT];
+    bit bist_running;
 
     int live_tcont = -1;               // T-CONT of the burst on the egress now
     int live_beats;                    // its beats so far
@@ -317,6 +318,7 @@ package uqm_model_pkg;
       overflow_seen = 0;
       overflow_maybe = 0;
       unresolved = 0;
+      bist_running = 0;
       abandon_requests();
       for (int t = 0; t < MAX_TCONT; t++)
         clear_tcont(t);
@@ -349,6 +351,7 @@ package uqm_model_pkg;
 
     // BIST end clears every queue but keeps configuration and counts
     function void clear_queues();
+      bist_running = 0;
       for (int t = 0; t < num_tcont; t++) begin
         unresolved += maybes_of(t);
         clear_tcont(t);
@@ -1135,7 +1138,7 @@ package uqm_model_pkg;
 
     // FLUSH
     function void flush_command(int t);
-      if (t >= num_tcont || enable[t] || flush_pending[t])
+      if (t >= num_tcont || enable[t] || flush_pending[t] || bist_running)
         return;
       flush_pending[t] = 1;
     endfunction
