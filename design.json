@@ -66,12 +66,12 @@
       "+test=workload",
       "+test=random +seed=1",
       "+test=resume,free_pair",
-      "+test=fill",
+      "+test=fill,same_tcont_burst",
       "+test=short65",
       "+test=link_race",
       "+test=bist,flush_bist",
       "+test=flush,status_flush",
-      "+test=fifo_full,same_tcont_burst",
+      "+test=fifo_full,returned_commit,unspent_return",
       "+test=oversize",
       "+test=resets",
       "+test=regs"

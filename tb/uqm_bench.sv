@@ -1359,6 +1359,42 @@ package uqm_bench_pkg;
       check_quiet("back-to-back bursts of one T-CONT");
     endtask
 
+    // RETURNED COMMIT IN A DBRU
+    // T-CONT 0 holds 158 bytes in packets of 1 to 40 bytes, and a 20-word request commits 72 of them. A 53-word
+    // request of T-CONT 2 follows one cycle behind, so that its burst follows at once. A DBRu-only request of
+    // T-CONT 0 comes at a swept cycle around the first burst's last beat e. From e - 1 on, its BufOcc must count the
+    // unspent commit that the first burst returned.
+    task test_returned_commit();
+      int lengths[5] = '{1, 40, 39, 38, 40};
+      int behind[$] = '{1000, 300, 100, 64, 40, 17};
+      int reached;
+      enable(0);
+      enable(2);
+      reached = 0;
+      foreach (behind[k])
+        for (int delay = 8; delay <= 13; delay++) begin
+          int first;
+          longint start;
+          foreach (lengths[i])
+            send(0, lengths[i], port_of(0, i % 4));
+          for (int i = 0; i < 3000 / behind[k]; i++)
+            send(2, behind[k], port_of(2, i % 4));
+          settle();
+          first = model.requests.size();
+          start = vif.cycle + 4;
+          grant(id_of(0), 20, 1'b0, start);
+          grant(id_of(2), 53, 1'b0, start + 1);
+          grant(id_of(0), 0, 1'b1, start + delay);
+          wait_egress();
+          if (model.requests[first + 2].cycle == model.requests[first].last_beat - 1)
+            reached++;
+          drain();
+        end
+      if (reached == 0)
+        error("returned commit: no DBRu request fell in the cycle before the last beat");
+      check_quiet("returned commit in a DBRu");
+    endtask
+
     // SECOND LINK-QUEUE ENTRY
     // A burst of T-CONT 0 reads one-beat packets from bank 0 in every other cycle, so the appends of one-beat
     // packets wait for their words, and then runs out of data. Four one-beat packets of T-CONT 1, which is not
@@ -2698,6 +2734,7 @@ package uqm_bench_pkg;
         "same_tcont_burst": test_same_tcont_burst();
         "flush_bist": test_flush_bist();
         "status_flush": test_status_flush();
+        "returned_commit": test_returned_commit();
         "link_race": test_link_race();
         "burst_gap": test_burst_gap();
         "bist": test_bist();

@@ -650,6 +650,8 @@ package uqm_model_pkg;
       if (latency > DBRU_BOUND)
         fail($sformatf("DBRu of request %0d at latency %0d", r.index, latency));
       occupancy = value[31:8];
+      note($sformatf("DBRu of request %0d (cycle %0d): BufOcc %0d, bytes %0d..%0d", r.index, r.cycle, occupancy,
+                     r.snap_lo, r.snap_hi));
       if (value[7:0] !== crc8(occupancy))
         fail($sformatf("DBRu 0x%08h has CRC 0x%02h, expected 0x%02h", value, value[7:0], crc8(occupancy)));
       if (r.tcont < 0) begin
@@ -1100,6 +1102,11 @@ package uqm_model_pkg;
       end
       claims_hi[t] += unspent_hi;
       claims_lo[t] += max2(0, unspent_lo - room_total);
+
+      // A DBRu request in the cycle before the last beat already counts the return
+      for (int i = r.index + 1; i < requests.size(); i++)
+        if (requests[i].tcont == t && !requests[i].dbru_done && requests[i].cycle + 1 >= r.last_beat)
+          requests[i].snap_lo += max2(0, unspent_lo - room_total);
     endfunction
 
     function void count_beats(request_rec r, ref frame_rec frames[$], input longint first_cycle, input int beats);
