@@ -72,7 +72,7 @@
       "+test=bist,flush_bist",
       "+test=flush,status_flush",
       "+test=fifo_full,returned_commit,unspent_return",
-      "+test=oversize",
+      "+test=oversize,burst_hole",
       "+test=resets",
       "+test=regs"
     ]

@@ -204,6 +204,7 @@ package uqm_bench_pkg;
 
     // EGRESS AND DBRU MONITORS
     bit egress_busy = 1'b0;
+    int burst_holes = 0;
     longint last_burst_end = -100;
     longint burst_first = 0;
     int burst_beats = 0;
@@ -215,8 +216,10 @@ package uqm_bench_pkg;
           model.note("no egress beat in the window");
         if (vif.eg_start || vif.eg_end)
           error($sformatf("eg_start %b eg_end %b without eg_valid", vif.eg_start, vif.eg_end));
-        if (egress_busy)
+        if (egress_busy) begin
           error("gap inside a burst");
+          burst_holes++;
+        end
         egress_busy = 1'b0;
         return;
       end
@@ -1393,6 +1396,54 @@ package uqm_bench_pkg;
       if (reached == 0)
         error("returned commit: no DBRu request fell in the cycle before the last beat");
       check_quiet("returned commit in a DBRu");
+    endtask
+
+    // HOLE IN A BURST
+    // T-CONT 1's burst ends on a segment's end from a head 48 to 60 bytes short of it, so its wrap-up leaves the
+    // head waiting for a link. A request of T-CONT 4 made 2 to 6 cycles after T-CONT 1's starts around that
+    // wrap-up. Its head stands at byte 12 of a 280-byte packet, left there by a 5-word grant, or at the start of a
+    // 68-byte packet, and its first frame runs into the next segment. Every beat of the burst must follow the one
+    // before.
+    task burst_hole(int left, int length, int cut, int size, int delay);
+      longint start;
+      int holes;
+      send(1, 1973, port_of(1, 0));
+      send(4, length, port_of(4, 0));
+      send(4, 300, port_of(4, 1));
+      settle();
+      grant_alone(id_of(1), (64 - left + 8) / 4, 1'b0);
+      if (cut > 0)
+        grant_alone(id_of(4), (cut + 8) / 4, 1'b0);
+      settle();
+      holes = burst_holes;
+      start = vif.cycle + 4;
+      grant(id_of(1), (left + 8) / 4, 1'b0, start);
+      grant(id_of(4), size, 1'b0, start + delay);
+      wait_egress();
+
+      // The model has lost step with a split burst, so the core starts afresh
+      if (burst_holes > holes) begin
+        error($sformatf("hole in the %0d-word burst of T-CONT 4 (head at byte %0d of a %0d-byte packet), requested %0d cycles after T-CONT 1's %0d-word burst",
+                        size, cut, length, delay, (left + 8) / 4));
+        restart_core();
+        enable(1);
+        enable(4);
+      end else begin
+        drain();
+      end
+    endtask
+
+    task test_burst_hole();
+      int sizes[3] = '{28, 20, 40};
+      enable(1);
+      enable(4);
+      for (int left = 48; left <= 60; left += 4)
+        for (int delay = 2; delay <= 6; delay++) begin
+          burst_hole(left, 280, 12, 28, delay);
+          foreach (sizes[i])
+            burst_hole(left, 68, 0, sizes[i], delay);
+        end
+      check_quiet("hole in a burst");
     endtask
 
     // SECOND LINK-QUEUE ENTRY
@@ -2721,6 +2772,7 @@ package uqm_bench_pkg;
         "workload", "random", "fill", "short65", "burst_gap", "unspent_return": watchdog = vif.cycle + 120000;
         "link_race", "bist": watchdog = vif.cycle + 200000;
         "flush_bist": watchdog = vif.cycle + 250000;
+        "burst_hole": watchdog = vif.cycle + 120000;
         default: watchdog = vif.cycle + 40000;
       endcase
       case (name)
@@ -2735,6 +2787,7 @@ package uqm_bench_pkg;
         "flush_bist": test_flush_bist();
         "status_flush": test_status_flush();
         "returned_commit": test_returned_commit();
+        "burst_hole": test_burst_hole();
         "link_race": test_link_race();
         "burst_gap": test_burst_gap();
         "bist": test_bist();
