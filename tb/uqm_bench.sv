@@ -1312,8 +1312,12 @@ package uqm_bench_pkg;
           free_pair(pass > 0 ? 5 : -1, delay);
           reg_read(FREE_COUNT, value);
           if (value !== SEGMENTS - lost) begin
+            string ahead;
+            ahead = "";
+            if (pass > 0)
+              ahead = " behind T-CONT 5";
             error($sformatf("two frees, T-CONT 13 %0d cycles behind T-CONT 2%s: FREE_COUNT %0d with every queue empty, %0d more lost",
-                            delay, pass > 0 ? " behind T-CONT 5" : "", value, SEGMENTS - lost - value));
+                            delay, ahead, value, SEGMENTS - lost - value));
             lost = SEGMENTS - value;
           end
         end
@@ -1827,8 +1831,10 @@ package uqm_bench_pkg;
       logic [31:0] status;
       bit stuck;
       string where;
-      where = $sformatf("%s, %0d packets queued", together ? "bist_start with flush_start" :
-                        "flush_start 50 cycles into a BIST", packets);
+      if (together)
+        where = $sformatf("bist_start with flush_start, %0d packets queued", packets);
+      else
+        where = $sformatf("flush_start 50 cycles into a BIST, %0d packets queued", packets);
       enable(0);
       for (int i = 0; i < packets; i++)
         send(0, 100 + 150 * i, port_of(0, i % 4));
