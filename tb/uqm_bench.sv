@@ -1258,10 +1258,9 @@ package uqm_bench_pkg;
     endtask
 
     // UNSPENT COMMIT BEHIND SHORT BURSTS
-    // A listed miss, kept outside the configured runs. The traffic of the burst-gap sweep with every grant asking
-    // for a DBRu and grants of 29, 64 and 256 words in turn. Short packets leave most of a grant's commit unspent,
-    // and a request in the cycle after the burst's last beat must find that commit returned, in its BufOcc and in
-    // its own commit.
+    // The traffic of the burst-gap sweep with every grant asking for a DBRu and grants of 29, 64 and 256 words in
+    // turn. Short packets leave most of a grant's commit unspent, and a request in the cycle after the burst's last
+    // beat must find that commit returned, in its BufOcc and in its own commit.
     task test_unspent_return();
       enable(0);
       enable(2);
