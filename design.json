@@ -65,14 +65,14 @@
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",
-      "+test=resume",
-      "+test=fill",
+      "+test=resume,free_pair",
+      "+test=fill,same_tcont_burst",
       "+test=short65",
       "+test=link_race",
-      "+test=bist",
-      "+test=flush",
-      "+test=fifo_full",
-      "+test=oversize",
+      "+test=bist,flush_bist",
+      "+test=flush,status_flush",
+      "+test=fifo_full,returned_commit,unspent_return",
+      "+test=oversize,burst_hole",
       "+test=resets",
       "+test=regs"
     ]

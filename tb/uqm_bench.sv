@@ -204,6 +204,7 @@ package uqm_bench_pkg;
 
     // EGRESS AND DBRU MONITORS
     bit egress_busy = 1'b0;
+    int burst_holes = 0;
     longint last_burst_end = -100;
     longint burst_first = 0;
     int burst_beats = 0;
@@ -215,8 +216,10 @@ package uqm_bench_pkg;
           model.note("no egress beat in the window");
         if (vif.eg_start || vif.eg_end)
           error($sformatf("eg_start %b eg_end %b without eg_valid", vif.eg_start, vif.eg_end));
-        if (egress_busy)
+        if (egress_busy) begin
           error("gap inside a burst");
+          burst_holes++;
+        end
         egress_busy = 1'b0;
         return;
       end
@@ -1255,10 +1258,9 @@ package uqm_bench_pkg;
     endtask
 
     // UNSPENT COMMIT BEHIND SHORT BURSTS
-    // A listed miss, kept outside the configured runs. The traffic of the burst-gap sweep with every grant asking
-    // for a DBRu and grants of 29, 64 and 256 words in turn. Short packets leave most of a grant's commit unspent,
-    // and a request in the cycle after the burst's last beat must find that commit returned, in its BufOcc and in
-    // its own commit.
+    // The traffic of the burst-gap sweep with every grant asking for a DBRu and grants of 29, 64 and 256 words in
+    // turn. Short packets leave most of a grant's commit unspent, and a request in the cycle after the burst's last
+    // beat must find that commit returned, in its BufOcc and in its own commit.
     task test_unspent_return();
       enable(0);
       enable(2);
@@ -1268,6 +1270,183 @@ package uqm_bench_pkg;
       for (int length = GAP_SHORTEST; length <= GAP_LONGEST; length++)
         gap_window(length, 0);
       check_quiet("unspent commit behind short bursts");
+    endtask
+
+    // TWO FREES IN ONE CYCLE
+    // T-CONT 2 holds a 1,973-byte packet whose head stands 40 bytes into a segment. A 24-word grant sends the 24
+    // bytes left there and the whole next segment, so its burst ends on a segment's end. A 18-word grant of T-CONT
+    // 13, whose head is at a segment start, follows a swept number of cycles later and also ends on its segment's
+    // end. Both bursts free a segment at their wrap-up, and every segment must be back once the queues are empty.
+    localparam int PAIR_FIRST = 1;
+    localparam int PAIR_LAST = 10;
+
+    task free_pair(int lead_tcont, int other_delay);
+      longint start;
+      send(2, 1973, port_of(2, 0));
+      send(13, 300, port_of(13, 1));
+      settle();
+      grant_alone(11875, (40 + 8) / 4, 1'b0);
+      settle();
+      start = vif.cycle + 4;
+      if (lead_tcont >= 0)
+        grant(model.alloc_id[lead_tcont], 16, 1'b0, start - 12);
+      grant(11875, 24, 1'b0, start);
+      grant(4395, 18, 1'b0, start + other_delay);
+      wait_egress();
+      drain();
+    endtask
+
+    task test_free_pair();
+      logic [31:0] value;
+      int lost;
+      enable(2, 11875);
+      enable(13, 4395);
+      enable(5);
+      lost = 0;
+      for (int pass = 0; pass < 2; pass++)
+        for (int delay = PAIR_FIRST; delay <= PAIR_LAST; delay++) begin
+          // the second pass puts a burst of T-CONT 5 ahead of the pair
+          if (pass > 0)
+            send(5, 2000, port_of(5, 0));
+          free_pair(pass > 0 ? 5 : -1, delay);
+          reg_read(FREE_COUNT, value);
+          if (value !== SEGMENTS - lost) begin
+            string ahead;
+            ahead = "";
+            if (pass > 0)
+              ahead = " behind T-CONT 5";
+            error($sformatf("two frees, T-CONT 13 %0d cycles behind T-CONT 2%s: FREE_COUNT %0d with every queue empty, %0d more lost",
+                            delay, ahead, value, SEGMENTS - lost - value));
+            lost = SEGMENTS - value;
+          end
+        end
+      check_quiet("two frees in one cycle");
+      reg_expect(FREE_COUNT, SEGMENTS);
+    endtask
+
+    // BACK-TO-BACK BURSTS OF ONE T-CONT
+    // Two packets of 400, 1,000 or 2,000 bytes wait, and a 40-word grant is followed 1 to 9 cycles later by a
+    // 100-word grant. The first burst is one 152-byte fragment, so the head stays in word 1 of the third segment.
+    // Both bursts have 8 beats or more and the second request comes 7 cycles or more before the first burst's last
+    // beat, so the second burst must start in the cycle after that beat.
+    task test_same_tcont_burst();
+      int lengths[3] = '{400, 1000, 2000};
+      enable(0);
+      model.list_gaps = 1'b1;
+      foreach (lengths[i]) begin
+        int late;
+        int latest;
+        late = 0;
+        latest = 1;
+        for (int delay = 1; delay <= 9; delay++) begin
+          int first;
+          longint start;
+          send(0, lengths[i], port_of(0, 0));
+          send(0, lengths[i], port_of(0, 1));
+          settle();
+          first = model.requests.size();
+          start = vif.cycle + 4;
+          grant(id_of(0), 40, 1'b1, start);
+          grant(id_of(0), 100, 1'b1, start + delay);
+          wait_egress();
+          if (model.requests.size() < first + 2 || model.requests[first + 1].first_beat < 0) begin
+            error("back-to-back bursts of one T-CONT: a burst is missing");
+          end else if (model.requests[first + 1].first_beat != model.requests[first].last_beat + 1) begin
+            late++;
+            latest = max2(latest, model.requests[first + 1].first_beat - model.requests[first].last_beat);
+          end
+          drain();
+        end
+        if (late > 0)
+          error($sformatf("%0d-byte packets, a 100-word request 1 to 9 cycles behind a 40-word one: %0d of 9 second bursts start late, the latest in e + %0d where e is the last beat before",
+                          lengths[i], late, latest));
+      end
+      model.list_gaps = 1'b0;
+      check_quiet("back-to-back bursts of one T-CONT");
+    endtask
+
+    // RETURNED COMMIT IN A DBRU
+    // T-CONT 0 holds 158 bytes in packets of 1 to 40 bytes, and a 20-word request commits 72 of them. A 53-word
+    // request of T-CONT 2 follows one cycle behind, so that its burst follows at once. A DBRu-only request of
+    // T-CONT 0 comes at a swept cycle around the first burst's last beat e. From e - 1 on, its BufOcc must count the
+    // unspent commit that the first burst returned.
+    task test_returned_commit();
+      int lengths[5] = '{1, 40, 39, 38, 40};
+      int behind[$] = '{1000, 300, 100, 64, 40, 17};
+      int reached;
+      enable(0);
+      enable(2);
+      reached = 0;
+      foreach (behind[k])
+        for (int delay = 8; delay <= 13; delay++) begin
+          int first;
+          longint start;
+          foreach (lengths[i])
+            send(0, lengths[i], port_of(0, i % 4));
+          for (int i = 0; i < 3000 / behind[k]; i++)
+            send(2, behind[k], port_of(2, i % 4));
+          settle();
+          first = model.requests.size();
+          start = vif.cycle + 4;
+          grant(id_of(0), 20, 1'b0, start);
+          grant(id_of(2), 53, 1'b0, start + 1);
+          grant(id_of(0), 0, 1'b1, start + delay);
+          wait_egress();
+          if (model.requests[first + 2].cycle == model.requests[first].last_beat - 1)
+            reached++;
+          drain();
+        end
+      if (reached == 0)
+        error("returned commit: no DBRu request fell in the cycle before the last beat");
+      check_quiet("returned commit in a DBRu");
+    endtask
+
+    // HOLE IN A BURST
+    // T-CONT 1's burst ends on a segment's end from a head 48 to 60 bytes short of it, so its wrap-up leaves the
+    // head waiting for a link. A request of T-CONT 4 made 2 to 6 cycles after T-CONT 1's starts around that
+    // wrap-up. Its head stands at byte 12 of a 280-byte packet, left there by a 5-word grant, or at the start of a
+    // 68-byte packet, and its first frame runs into the next segment. Every beat of the burst must follow the one
+    // before.
+    task burst_hole(int left, int length, int cut, int size, int delay);
+      longint start;
+      int holes;
+      send(1, 1973, port_of(1, 0));
+      send(4, length, port_of(4, 0));
+      send(4, 300, port_of(4, 1));
+      settle();
+      grant_alone(id_of(1), (64 - left + 8) / 4, 1'b0);
+      if (cut > 0)
+        grant_alone(id_of(4), (cut + 8) / 4, 1'b0);
+      settle();
+      holes = burst_holes;
+      start = vif.cycle + 4;
+      grant(id_of(1), (left + 8) / 4, 1'b0, start);
+      grant(id_of(4), size, 1'b0, start + delay);
+      wait_egress();
+
+      // The model has lost step with a split burst, so the core starts afresh
+      if (burst_holes > holes) begin
+        error($sformatf("hole in the %0d-word burst of T-CONT 4 (head at byte %0d of a %0d-byte packet), requested %0d cycles after T-CONT 1's %0d-word burst",
+                        size, cut, length, delay, (left + 8) / 4));
+        restart_core();
+        enable(1);
+        enable(4);
+      end else begin
+        drain();
+      end
+    endtask
+
+    task test_burst_hole();
+      int sizes[3] = '{28, 20, 40};
+      enable(1);
+      enable(4);
+      for (int left = 48; left <= 60; left += 4)
+        for (int delay = 2; delay <= 6; delay++) begin
+          burst_hole(left, 280, 12, 28, delay);
+          foreach (sizes[i])
+            burst_hole(left, 68, 0, sizes[i], delay);
+        end
+      check_quiet("hole in a burst");
     endtask
 
     // SECOND LINK-QUEUE ENTRY
@@ -1537,6 +1716,7 @@ package uqm_bench_pkg;
       settle();
       reg_write(COMMAND, 32'h1);
       traffic_ready = 1'b0;
+      model.bist_running = 1'b1;
       reg_expect(STATUS, 32'h2, 32'h2);
       start = vif.cycle;
       // requests while BIST runs are ignored: no burst, no DBRu, no count
@@ -1587,6 +1767,7 @@ package uqm_bench_pkg;
       reg_write(STATUS_CLEAR, 32'h4);
       reg_write(COMMAND, 32'h1);
       traffic_ready = 1'b0;
+      model.bist_running = 1'b1;
       reg_expect(BIST_FAIL, 32'h0);
       wait_bist();
       wait_init(1'b0);
@@ -1601,6 +1782,7 @@ package uqm_bench_pkg;
     task run_bist();
       reg_write(COMMAND, 32'h1);
       traffic_ready = 1'b0;
+      model.bist_running = 1'b1;
       reg_expect(STATUS, 32'h2, 32'h2);
       wait_bist();
     endtask
@@ -1637,6 +1819,197 @@ package uqm_bench_pkg;
         if (model.flush_pending[t])
           model.flush_finish(t);
       reg_write(STATUS_CLEAR, 32'h20);
+    endtask
+
+    // FLUSH AND BIST TOGETHER
+    // Every T-CONT is disabled and the datapath has been idle for 60 cycles, with T-CONT 0 holding ten packets or
+    // none. One write of COMMAND carries bist_start and flush_start of T-CONT 0, which starts the flush and refuses
+    // the BIST. Or bist_start comes alone and flush_start 50 cycles later, which the running BIST ignores. Either
+    // way what was started must end, the free list must hold every segment, and a later BIST must run.
+    task flush_with_bist(bit together, int packets);
+      logic [31:0] status;
+      bit stuck;
+      string where;
+      if (together)
+        where = $sformatf("bist_start with flush_start, %0d packets queued", packets);
+      else
+        where = $sformatf("flush_start 50 cycles into a BIST, %0d packets queued", packets);
+      enable(0);
+      for (int i = 0; i < packets; i++)
+        send(0, 100 + 150 * i, port_of(0, i % 4));
+      settle();
+      disable_tcont(0);
+      repeat (60) @(negedge vif.clk);
+
+      if (together) begin
+        reg_write(COMMAND, {19'b0, 5'd0, 6'b0, 2'b11});
+        reg_read(STATUS, status);
+        if (status[BIST_BUSY] || !status[BIST_REFUSED])
+          error($sformatf("%s: STATUS 0x%03h, expected the BIST refused", where, status));
+        if (!status[FLUSH_BUSY] && !status[FLUSH_DONE])
+          error($sformatf("%s: STATUS 0x%03h, expected the flush started", where, status));
+        if (status[BIST_BUSY]) begin
+          traffic_ready = 1'b0;
+          model.bist_running = 1'b1;
+        end
+        wait_flush();
+      end else begin
+        reg_write(COMMAND, 32'h1);
+        traffic_ready = 1'b0;
+        model.bist_running = 1'b1;
+        reg_expect(STATUS, 32'h2, 32'h2);
+        repeat (50) @(negedge vif.clk);
+        reg_write(COMMAND, {19'b0, 5'd0, 6'b0, 2'b10});
+        reg_read(STATUS, status);
+        if (status[FLUSH_BUSY] || status[FLUSH_DONE])
+          error($sformatf("%s: STATUS 0x%03h, expected the flush ignored", where, status));
+      end
+
+      // a BIST that ran, by mistake or not, must end with the free list initialised
+      reg_read(STATUS, status);
+      if (status[BIST_BUSY] || status[INIT_BUSY]) begin
+        wait_bist();
+        wait_init(1'b0);
+      end
+      model.bist_running = 1'b0;
+      repeat (100) @(negedge vif.clk);
+      reg_read(STATUS, status);
+      stuck = status[INIT_BUSY] || status[BIST_BUSY] || status[FLUSH_BUSY];
+      if (stuck || !status[DQ_IDLE] || !status[ENQ_IDLE])
+        error($sformatf("%s: STATUS 0x%03h once all has ended, expected no busy bit and both idle bits", where,
+                        status));
+      reg_read(FREE_COUNT, status);
+      if (status !== SEGMENTS)
+        error($sformatf("%s: FREE_COUNT %0d once all has ended, expected %0d", where, status, SEGMENTS));
+      reg_expect(TCONT_PACKETS, 32'h0);
+      reg_expect(TCONT_BYTES, 32'h0);
+      traffic_ready = 1'b1;
+
+      // the next BIST runs and ends, or with an empty queue only starts
+      reg_write(STATUS_CLEAR, 32'h1FF);
+      reg_write(COMMAND, 32'h1);
+      reg_read(STATUS, status);
+      if (!status[BIST_BUSY]) begin
+        error($sformatf("%s: a later bist_start finds STATUS 0x%03h", where, status));
+      end else begin
+        traffic_ready = 1'b0;
+        model.bist_running = 1'b1;
+        if (packets == 0) begin
+          pulse_reset(4);
+          wait_init();
+          return;
+        end
+        wait_bist();
+        wait_init(1'b0);
+        reg_read(FREE_COUNT, status);
+        if (status !== SEGMENTS)
+          error($sformatf("%s: FREE_COUNT %0d after a later BIST, expected %0d", where, status, SEGMENTS));
+      end
+      model.bist_running = 1'b0;
+      traffic_ready = 1'b1;
+      reg_write(STATUS_CLEAR, 32'h1FF);
+
+      // traffic still flows, unless the flush is stuck and holds T-CONT 0 disabled
+      if (stuck)
+        return;
+      enable(0);
+      send(0, 700, port_of(0, 2));
+      grant_alone(id_of(0), 200);
+      drain();
+      check_quiet(where);
+    endtask
+
+    task test_flush_bist();
+      flush_with_bist(1'b1, 10);
+      restart_core();
+      flush_with_bist(1'b1, 0);
+      restart_core();
+      flush_with_bist(1'b0, 10);
+      restart_core();
+      flush_with_bist(1'b0, 0);
+    endtask
+
+    // STATUS DURING FLUSHES
+    // STATUS is read back to back from a swept offset after a flush_start, during the initialisation after a reset
+    // and during flushes of queues of several lengths. No read may show dq_idle with flush_busy.
+    int status_reads;
+    int status_bad;
+    logic [31:0] status_seen;
+
+    task status_poll(longint until_cycle, bit until_done);
+      logic [31:0] status;
+      forever begin
+        reg_read(STATUS, status);
+        status_reads++;
+        if (status[FLUSH_BUSY] && status[DQ_IDLE]) begin
+          status_bad++;
+          status_seen = status;
+        end
+        if (until_done ? status[FLUSH_DONE] && !status[INIT_BUSY] : vif.cycle >= until_cycle)
+          break;
+        if (vif.cycle > until_cycle + 20000) begin
+          error("STATUS poll: the flush never finishes");
+          break;
+        end
+      end
+    endtask
+
+    task status_check(string where);
+      if (status_bad > 0)
+        error($sformatf("%s: %0d of %0d STATUS reads show dq_idle with flush_busy, such as 0x%03h", where,
+                        status_bad, status_reads, status_seen));
+      status_reads = 0;
+      status_bad = 0;
+    endtask
+
+    task test_status_flush();
+      // flush_start during the initialisation
+      for (int offset = 0; offset < 8; offset++) begin
+        traffic_ready = 1'b0;
+        pulse_reset(4);
+        repeat (offset) @(negedge vif.clk);
+        reg_write(COMMAND, {19'b0, 5'd3, 6'b0, 2'b10});
+        status_poll(vif.cycle, 1'b1);
+        wait_flush();
+        wait_init(1'b0);
+      end
+      status_check("flush_start of T-CONT 3 during the initialisation");
+
+      // flushes of queues of 0 to 12 packets
+      for (int packets = 0; packets <= 12; packets += 4)
+        for (int offset = 0; offset < 8; offset++) begin
+          enable(3);
+          for (int i = 0; i < packets; i++)
+            send(3, 64 + 200 * i, port_of(3, i % 4));
+          settle();
+          disable_tcont(3);
+          reg_write(COMMAND, {19'b0, 5'd3, 6'b0, 2'b10});
+          repeat (offset) @(negedge vif.clk);
+          status_poll(vif.cycle, 1'b1);
+          wait_flush();
+          // the reads after STATUS_CLEAR
+          status_poll(vif.cycle + 12, 1'b0);
+        end
+      status_check("flush of T-CONT 3");
+
+      // a flush that waits behind a burst of its T-CONT
+      for (int offset = 0; offset < 8; offset++) begin
+        enable(3);
+        send(3, 1500, port_of(3, 0));
+        settle();
+        grant(id_of(3), 300, 1'b1);
+        repeat (10) @(negedge vif.clk);
+        disable_tcont(3);
+        reg_write(COMMAND, {19'b0, 5'd3, 6'b0, 2'b10});
+        flush_active = 1'b1;
+        repeat (offset) @(negedge vif.clk);
+        status_poll(vif.cycle, 1'b1);
+        wait_flush();
+        status_poll(vif.cycle + 12, 1'b0);
+      end
+      status_check("flush of T-CONT 3 behind its burst");
+      drain();
+      check_quiet("STATUS during flushes");
     endtask
 
     // E2: FLUSH AGAINST THE LAST APPEND
@@ -2362,11 +2735,50 @@ package uqm_bench_pkg;
       $display("FIGURE threshold_overshoot_bytes %0d", overshoot_worst);
     endtask
 
+    // A fresh core and bench settings for the next test of a run
+    task restart_core();
+      feeding = 1'b0;
+      granting = 1'b0;
+      settle();
+      traffic_ready = 1'b0;
+      pulse_reset(4);
+      feed_tconts.delete();
+      feed_min = 64;
+      feed_max = 2048;
+      feed_gap = 0;
+      feed_bubble = 0;
+      grant_size = 256;
+      grant_depth = 3;
+      grant_sizes.delete();
+      dbru_every = 4;
+      alloc_limit = 6;
+      flush_active = 1'b0;
+      model.list_gaps = 1'b0;
+      wait_init();
+    endtask
+
+    // A run may name several tests, separated by commas, which follow each other with a core reset between them
+    task run_tests(string names);
+      int first;
+      first = 0;
+      for (int i = 0; i <= names.len(); i++)
+        if (i == names.len() || names[i] == ",") begin
+          if (first > 0)
+            restart_core();
+          test_name = names.substr(first, i - 1);
+          run_test(test_name);
+          first = i + 1;
+        end
+      test_name = names;
+    endtask
+
     task run_test(string name);
       case (name)
-        "workload", "random", "fill", "short65", "burst_gap", "unspent_return": watchdog = 120000;
-        "link_race", "bist": watchdog = 200000;
-        default: watchdog = 40000;
+        "workload", "random", "fill", "short65", "burst_gap", "unspent_return": watchdog = vif.cycle + 120000;
+        "link_race", "bist": watchdog = vif.cycle + 200000;
+        "flush_bist": watchdog = vif.cycle + 250000;
+        "burst_hole": watchdog = vif.cycle + 120000;
+        default: watchdog = vif.cycle + 40000;
       endcase
       case (name)
         "workload": test_workload();
@@ -2375,6 +2787,12 @@ package uqm_bench_pkg;
         "fill": test_fill();
         "short65": test_short65();
         "unspent_return": test_unspent_return();
+        "free_pair": test_free_pair();
+        "same_tcont_burst": test_same_tcont_burst();
+        "flush_bist": test_flush_bist();
+        "status_flush": test_status_flush();
+        "returned_commit": test_returned_commit();
+        "burst_hole": test_burst_hole();
         "link_race": test_link_race();
         "burst_gap": test_burst_gap();
         "bist": test_bist();
@@ -2399,7 +2817,7 @@ package uqm_bench_pkg;
         ack_monitor();
       join_none
       start_core();
-      run_test(test_name);
+      run_tests(name);
       finish_run();
     endtask
 
