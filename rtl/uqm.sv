@@ -125,6 +125,7 @@ module uqm
   logic                    size1_error;
   logic                    unknown_alloc;
   logic                    dq_idle;
+  logic                    status_dq_idle;
 
   logic                    app_valid;
   logic [4:0]              app_tcont;
@@ -688,6 +689,7 @@ module uqm
     .size1_error    (size1_error),
     .unknown_alloc  (unknown_alloc),
     .dq_idle        (dq_idle),
+    .status_dq_idle (status_dq_idle),
     .drop_packet    (drop_packet),
     .enq_idle       (enq_idle),
     .free_count     (free_count),
@@ -704,7 +706,7 @@ module uqm
     .rst_n         (core_rst_n),
     .cmd_bist      (cmd_bist),
     .cfg_enable    (cfg_enable),
-    .dq_idle       (dq_idle),
+    .dq_idle       (status_dq_idle),
     .enq_idle      (enq_idle),
     .free_init_busy(free_init_busy),
     .bist_busy     (bist_busy),

@@ -28,6 +28,7 @@ module uqm_regs
   input  logic                      size1_error,
   input  logic                      unknown_alloc,
   input  logic                      dq_idle,
+  output logic                      status_dq_idle,
   input  logic                      drop_packet,
   input  logic                      enq_idle,
   input  logic [9:0]                free_count,
@@ -212,12 +213,17 @@ module uqm_regs
     end
   end
 
+  // IDLE STATUS
+  // The dequeue's dq_idle sees only the flush engine, which is still idle in the cycle of cmd_flush and idle again
+  // in the cycle of flush_done, so the pending command is masked in here, for STATUS and for the BIST start.
+  assign status_dq_idle = dq_idle & ~flush_active;
+
   // READ SELECT
   logic [31:0] status_word;
   logic [9:0]  free_total;
   logic [31:0] tcont_fields [4];   // CFG, THRESHOLD, BYTES, PACKETS of the addressed T-CONT
 
-  assign status_word = {23'd0, enq_idle, dq_idle, overflow_seen, flush_done_seen, flush_active,
+  assign status_word = {23'd0, enq_idle, status_dq_idle, overflow_seen, flush_done_seen, flush_active,
                         bist_refused_seen, bist_done_seen, bist_busy, free_init_busy};
   assign free_total = free_count + 10'(enq_spare);
 
