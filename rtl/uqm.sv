@@ -114,6 +114,7 @@ module uqm
   logic                    cmd_flush;
   logic [4:0]              cmd_flush_tcont;
   logic                    cmd_bist;
+  logic                    cmd_bist_flush;
 
   logic [NUM_TCONT*16-1:0] st_queued;
   logic [NUM_TCONT*16-1:0] st_committed;
@@ -680,6 +681,7 @@ module uqm
     .cmd_flush      (cmd_flush),
     .cmd_flush_tcont(cmd_flush_tcont),
     .cmd_bist       (cmd_bist),
+    .cmd_bist_flush (cmd_bist_flush),
     .st_queued      (st_queued),
     .st_committed   (st_committed),
     .st_packets     (st_packets),
@@ -705,6 +707,7 @@ module uqm
     .clk           (group_clk[3]),
     .rst_n         (core_rst_n),
     .cmd_bist      (cmd_bist),
+    .cmd_bist_flush(cmd_bist_flush),
     .cfg_enable    (cfg_enable),
     .dq_idle       (status_dq_idle),
     .enq_idle      (enq_idle),

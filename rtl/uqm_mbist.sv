@@ -6,6 +6,7 @@ module uqm_mbist
   input  logic                 rst_n,
 
   input  logic                 cmd_bist,
+  input  logic                 cmd_bist_flush,
   input  logic [NUM_TCONT-1:0] cfg_enable,
   input  logic                 dq_idle,
   input  logic                 enq_idle,
@@ -48,7 +49,8 @@ module uqm_mbist
   // START AND REFUSAL
   logic start;
 
-  assign start = cmd_bist & (state == IDLE) & ~|cfg_enable & dq_idle & enq_idle & ~free_init_busy;
+  assign start = cmd_bist & ~cmd_bist_flush & (state == IDLE) & ~|cfg_enable & dq_idle & enq_idle
+                 & ~free_init_busy;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -18,6 +18,7 @@ module uqm_regs
   output logic                      cmd_flush,
   output logic [4:0]                cmd_flush_tcont,
   output logic                      cmd_bist,
+  output logic                      cmd_bist_flush,
 
   input  logic [NUM_TCONT*16-1:0]   st_queued,
   input  logic [NUM_TCONT*16-1:0]   st_committed,
@@ -128,16 +129,20 @@ module uqm_regs
   // cycles before the dequeue raises flush_busy.
   assign flush_active = flush_pending | flush_busy;
 
+  // A flush during BIST would follow the March patterns in the link memory into the free list,
+  // so flush_start is ignored while BIST runs, and a bist_start written with a flush_start is refused.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cmd_bist <= 1'b0;
+      cmd_bist_flush <= 1'b0;
       cmd_flush <= 1'b0;
       cmd_flush_tcont <= 5'd0;
       flush_pending <= 1'b0;
     end else begin
       cmd_bist <= write_command & wdata_port[0];
+      cmd_bist_flush <= write_command & wdata_port[1];
       cmd_flush <= 1'b0;
-      if (write_command && wdata_port[1] && !flush_active
+      if (write_command && wdata_port[1] && !flush_active && !bist_busy
           && 6'(wdata_port[12:8]) < 6'(NUM_TCONT) && !flush_target_enabled) begin
         cmd_flush <= 1'b1;
         cmd_flush_tcont <= wdata_port[12:8];
