@@ -37,12 +37,9 @@ module uqm_alloc #(
   input  logic                     eg_start,
 
   // UNSPENT COMMIT RETURN
-  output logic                     transfer_busy,
-  output logic                     job_hold,         // the transfer may still add to the next job
   output logic                     rt_valid,
   output logic [NUM_TCONT-1:0]     rt_select,
   output logic [15:0]              rt_bytes,
-  input  logic                     rt_accept,
 
   // STATUS
   output logic [NUM_TCONT-1:0]     alloc_pending,
@@ -167,7 +164,7 @@ module uqm_alloc #(
   logic              direct_valid;
   logic [15:0]       direct_headroom;
   logic [15:0]       direct_grant;
-  logic [15:0]       direct_rest;             // what the engine below still has to place
+  logic [15:0]       direct_rest;             // what the next job cannot take
   logic              direct_short;            // the request can take the whole unspent commit
   logic [PTR_BITS-1:0] add_slot;              // one adder serves both kinds of transfer
   logic [15:0]       add_amount;
@@ -207,119 +204,82 @@ module uqm_alloc #(
     end
   end
 
-  // DIRECT TRANSFER
-  // When the next job is of the finished burst's T-CONT, it takes its share of the unspent commit in the cycle
-  // of job_done. The walk can then start it at once instead of waiting for the engine below.
+  // UNSPENT COMMIT
+  // The unspent commit of a finished job passes to the next waiting request of its T-CONT, up to that request's
+  // 4 S - 8, and the rest returns to the committed count in the next cycle. When that request is the next job, it
+  // takes its share in the cycle of job_done, so that the walk can start it in that cycle. A request further back
+  // takes it in the next cycle, before the walk can reach it. A return of 0 bytes changes no count.
+  logic                behind_found;             // a request of job_owner's T-CONT waits behind the next job
+  logic [PTR_BITS-1:0] behind_slot;
+  logic                candidate_found;
+  logic [PTR_BITS-1:0] candidate_slot;
+  logic [15:0]         candidate_headroom;
+  logic [15:0]         candidate_rest;
+  logic                candidate_short;          // the request can take the whole unspent commit
+  logic [15:0]         return_bytes;
+  logic                transfer_add;             // the request in transfer_slot takes transfer_grant
+  logic [PTR_BITS-1:0] transfer_slot;
+  logic [15:0]         transfer_grant;
+
   assign direct_valid = job_done && !bypass && entry_known[plan_slot] && (entry_tcont[plan_slot] == job_owner);
   assign direct_headroom = entry_limit[plan_slot] - entry_commit[plan_slot];
   assign {direct_short, direct_rest} = {1'b0, job_unspent} - {1'b0, direct_headroom};
   assign direct_grant = !direct_valid ? 16'd0 : direct_short ? job_unspent : direct_headroom;
 
-  // TRANSFER ENGINE
-  // The rest of the unspent commit goes to the later waiting requests of its T-CONT in order, one request per
-  // three cycles (pick, size, add), and what no request can take is returned to the committed count.
-  typedef enum logic [1:0] {
-    PICK,
-    SIZE,
-    ADD
-  } phase_t;
-
-  phase_t              transfer_phase;
-  logic [4:0]          transfer_tcont;
-  logic [PTR_BITS-1:0] transfer_slot;
-  logic [15:0]         transfer_grant;
-  logic [15:0]         transfer_amount;
-  logic [DEPTH-1:0]    candidate;
-  logic                candidate_found;
-  logic [PTR_BITS-1:0] candidate_slot;
-  logic [15:0]         headroom;
-  logic [15:0]         grant;
-  logic                transfer_add;
-
+  // The request further back and its headroom are looked up a cycle ahead. job_done comes two cycles after the
+  // take at the earliest, so plan_ptr and job_owner are the same in both cycles, and no transfer changes that
+  // request in between. A request that enters in between is simply not a candidate.
   always_comb begin
     logic [PTR_BITS-1:0] index;
-    candidate_found = 1'b0;
-    candidate_slot = '0;
-    for (int i = 0; i < DEPTH; i++) begin
+    behind_found = 1'b0;
+    behind_slot = '0;
+    for (int i = 1; i < DEPTH; i++) begin
       index = PTR_BITS'(plan_ptr) + PTR_BITS'(i);
-      candidate[i] = ((PTR_BITS+1)'(i) < (write_ptr - plan_ptr))
-                     && entry_known[index]
-                     && (entry_tcont[index] == transfer_tcont)
-                     && (entry_commit[index] < entry_limit[index]);
-      if (candidate[i] && !candidate_found) begin
-        candidate_slot = index;
+      if (!behind_found && ((PTR_BITS+1)'(i) < (write_ptr - plan_ptr)) && entry_known[index]
+          && (entry_tcont[index] == job_owner)) begin
+        behind_found = 1'b1;
+        behind_slot = index;
       end
-      candidate_found = candidate_found || candidate[i];
     end
   end
-
-  assign headroom = entry_limit[transfer_slot] - entry_commit[transfer_slot];
-  assign grant = (headroom < transfer_amount) ? headroom : transfer_amount;
-  assign transfer_add = transfer_busy && (transfer_phase == ADD) && !rt_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      transfer_busy <= 1'b0;
-      transfer_phase <= PICK;
+      candidate_found <= 1'b0;
+    end else begin
+      candidate_found <= behind_found;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    candidate_slot <= behind_slot;
+    candidate_headroom <= entry_limit[behind_slot] - entry_commit[behind_slot];
+  end
+
+  assign {candidate_short, candidate_rest} = {1'b0, job_unspent} - {1'b0, candidate_headroom};
+  assign return_bytes = direct_valid ? (direct_short ? 16'd0 : direct_rest)
+                                     : candidate_found ? (candidate_short ? 16'd0 : candidate_rest) : job_unspent;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      transfer_add <= 1'b0;
       rt_valid <= 1'b0;
-    end else if (job_done) begin
-      transfer_busy <= !direct_valid ? (job_unspent != 16'd0) : (!direct_short && (direct_rest != 16'd0));
-      transfer_phase <= PICK;
-    end else if (transfer_busy) begin
-      if (rt_valid) begin
-        if (rt_accept) begin
-          rt_valid <= 1'b0;
-          transfer_busy <= 1'b0;
-        end
-      end else begin
-        case (transfer_phase)
-          PICK: begin
-            if (candidate_found) begin
-              transfer_phase <= SIZE;
-            end else begin
-              rt_valid <= 1'b1;
-            end
-          end
-          SIZE: begin
-            transfer_phase <= ADD;
-          end
-          default: begin
-            transfer_phase <= PICK;
-            if (transfer_grant == transfer_amount) begin
-              transfer_busy <= 1'b0;
-            end
-          end
-        endcase
-      end
+    end else begin
+      transfer_add <= job_done && !direct_valid && candidate_found;
+      rt_valid <= job_done;
     end
   end
 
   always_ff @(posedge clk) begin
     if (job_done) begin
-      transfer_amount <= !direct_valid ? job_unspent : direct_short ? 16'd0 : direct_rest;
-    end else if (transfer_add) begin
-      transfer_amount <= transfer_amount - transfer_grant;
-    end
-    // The job's entry may already hold a new request once its burst has started, so the T-CONT is kept aside.
-    if (job_done) begin
-      transfer_tcont <= job_owner;
-    end
-    if (transfer_phase == PICK) begin
       transfer_slot <= candidate_slot;
-    end
-    transfer_grant <= grant;
-  end
-
-  always_ff @(posedge clk) begin
-    for (int t = 0; t < NUM_TCONT; t++) begin
-      rt_select[t] <= (transfer_tcont == 5'(t));
+      transfer_grant <= candidate_short ? job_unspent : candidate_headroom;
+      for (int t = 0; t < NUM_TCONT; t++) begin
+        rt_select[t] <= (job_owner == 5'(t));
+      end
+      rt_bytes <= return_bytes;
     end
   end
-  assign rt_bytes = transfer_amount;
-
-  // A job whose commit has reached its limit can take nothing more, so the walk may start it during a transfer.
-  assign job_hold = transfer_busy && job_known && (transfer_tcont == job_tcont)
-                    && (bypass || (entry_commit[plan_slot] != entry_limit[plan_slot]));
 
   // ENTRY FIELDS
   assign add_slot = direct_valid ? plan_slot : transfer_slot;
@@ -337,7 +297,7 @@ module uqm_alloc #(
         entry_limit[i] <= match_limit;
       end else if (direct_valid && (plan_slot == PTR_BITS'(i))) begin
         entry_commit[i] <= commit_added;
-      end else if (transfer_add && !job_done && (transfer_slot == PTR_BITS'(i))) begin
+      end else if (transfer_add && (transfer_slot == PTR_BITS'(i))) begin
         entry_commit[i] <= commit_added;
       end
     end
@@ -363,12 +323,16 @@ module uqm_alloc #(
     end
   end
 
-  assign alloc_idle = !request_valid && !match_valid && (write_ptr == read_ptr) && !transfer_busy;
+  assign alloc_idle = !request_valid && !match_valid && (write_ptr == read_ptr) && !transfer_add && !rt_valid;
 
   // CHECKS
   fifo_bounded: assert property (@(posedge clk) disable iff (!rst_n) (write_ptr - read_ptr) <= (PTR_BITS+1)'(DEPTH));
   plan_inside: assert property (@(posedge clk) disable iff (!rst_n)
                                 (plan_ptr - read_ptr) <= (write_ptr - read_ptr));
   take_known: assert property (@(posedge clk) disable iff (!rst_n) job_take |-> job_valid);
+  transfer_apart: assert property (@(posedge clk) disable iff (!rst_n)
+                                    transfer_add |-> !job_done && !(job_take && (plan_slot == transfer_slot)));
+  headroom_fresh: assert property (@(posedge clk) disable iff (!rst_n)
+                                   transfer_add && behind_found && (behind_slot == transfer_slot) |=> !job_done);
 
 endmodule

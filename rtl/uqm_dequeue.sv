@@ -107,12 +107,9 @@ module uqm_dequeue #(
   logic [15:0]          job_commit;
   logic                 job_done;
   logic [15:0]          job_unspent;
-  logic                 transfer_busy;
-  logic                 job_hold;
   logic                 rt_valid;
   logic [NUM_TCONT-1:0] rt_select;
   logic [15:0]          rt_bytes;
-  logic                 rt_accept;
   logic [NUM_TCONT-1:0] alloc_pending;
   logic                 alloc_idle;
   logic                 walk_busy;
@@ -163,12 +160,9 @@ module uqm_dequeue #(
     .job_done       (job_done),
     .job_unspent    (job_unspent),
     .eg_start       (eg_start),
-    .transfer_busy  (transfer_busy),
-    .job_hold       (job_hold),
     .rt_valid       (rt_valid),
     .rt_select      (rt_select),
     .rt_bytes       (rt_bytes),
-    .rt_accept      (rt_accept),
     .alloc_pending  (alloc_pending),
     .alloc_idle     (alloc_idle),
     .alloc_overflow (alloc_overflow),
@@ -190,8 +184,6 @@ module uqm_dequeue #(
     .job_commit     (job_commit),
     .job_done       (job_done),
     .job_unspent    (job_unspent),
-    .transfer_busy  (transfer_busy),
-    .job_hold       (job_hold),
     .hd_tcont       (hd_tcont),
     .hd_seg         (hd_seg),
     .hd_offset      (hd_offset),
@@ -294,8 +286,8 @@ module uqm_dequeue #(
   end
 
   // COUNTER UPDATE
-  // A returned commit waits for a cycle in which the walk sends no update.
-  assign rt_accept = rt_valid && !walk_dq_valid;
+  // A returned commit comes in the cycle after job_done. The walk plans no data in a wrap-up cycle, so it sends
+  // no update then.
   assign dq_valid = walk_dq_valid || rt_valid;
   assign dq_select = walk_dq_valid ? walk_dq_select : rt_select;
   assign dq_queued_dec = walk_dq_valid ? walk_dq_bytes : 16'd0;
@@ -303,5 +295,8 @@ module uqm_dequeue #(
   assign dq_packet_dec = walk_dq_valid && walk_dq_packet;
 
   assign dq_idle = alloc_idle && !walk_busy && !finish_busy && !rl_busy && !flush_busy;
+
+  // CHECKS
+  return_alone: assert property (@(posedge clk) disable iff (!rst_n) rt_valid |-> !walk_dq_valid);
 
 endmodule

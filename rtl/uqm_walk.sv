@@ -15,8 +15,6 @@ module uqm_walk #(
   input  logic [15:0]       job_commit,
   output logic              job_done,
   output logic [15:0]       job_unspent,
-  input  logic              transfer_busy,
-  input  logic              job_hold,
 
   // HEAD STATE
   output logic [4:0]        hd_tcont,
@@ -272,7 +270,7 @@ module uqm_walk #(
   assign start_early = ((mode == WRAP) || fill_start) && wrap_done && (!wrap_chain || same_tcont)
                        && !(finish_handover && same_tcont);
   assign start = ((mode == IDLE) || start_early) && job_valid && (lead < 16'(LEAD_LIMIT)) && !free_almost_full
-                 && !job_hold && !(finish_busy && (finish_tcont == job_tcont));
+                 && !(finish_busy && (finish_tcont == job_tcont));
   // A cycle of wrap-up plans no lanes, so a start in it opens the burst with underrun frames when the egress
   // has less than a beat in hand. This keeps bursts of 8 beats or more back to back while short packets hold
   // the walk at its reads. Such a start always follows a burst, so the first-beat rule for bursts without
@@ -1336,7 +1334,7 @@ module uqm_walk #(
   assign head_write = wrapping && !head_done && head_ready && !finish_write;
   assign finish_handover = wrapping && !head_done && !head_ready && (head_kind != HEAD_PACKET_END)
                            && !finish_busy;
-  assign job_done = wrapping && !done_sent && !transfer_busy;
+  assign job_done = wrapping && !done_sent;
   assign job_unspent = commit_left;
   assign wrap_done = (done_sent || job_done) && (head_done || head_write || finish_handover)
                      && (!head_free_deferred || head_free_push || finish_handover);
