@@ -114,6 +114,7 @@ module uqm
   logic                    cmd_flush;
   logic [4:0]              cmd_flush_tcont;
   logic                    cmd_bist;
+  logic                    cmd_bist_flush;
 
   logic [NUM_TCONT*16-1:0] st_queued;
   logic [NUM_TCONT*16-1:0] st_committed;
@@ -125,6 +126,7 @@ module uqm
   logic                    size1_error;
   logic                    unknown_alloc;
   logic                    dq_idle;
+  logic                    status_dq_idle;
 
   logic                    app_valid;
   logic [4:0]              app_tcont;
@@ -679,6 +681,7 @@ module uqm
     .cmd_flush      (cmd_flush),
     .cmd_flush_tcont(cmd_flush_tcont),
     .cmd_bist       (cmd_bist),
+    .cmd_bist_flush (cmd_bist_flush),
     .st_queued      (st_queued),
     .st_committed   (st_committed),
     .st_packets     (st_packets),
@@ -688,6 +691,7 @@ module uqm
     .size1_error    (size1_error),
     .unknown_alloc  (unknown_alloc),
     .dq_idle        (dq_idle),
+    .status_dq_idle (status_dq_idle),
     .drop_packet    (drop_packet),
     .enq_idle       (enq_idle),
     .free_count     (free_count),
@@ -703,8 +707,9 @@ module uqm
     .clk           (group_clk[3]),
     .rst_n         (core_rst_n),
     .cmd_bist      (cmd_bist),
+    .cmd_bist_flush(cmd_bist_flush),
     .cfg_enable    (cfg_enable),
-    .dq_idle       (dq_idle),
+    .dq_idle       (status_dq_idle),
     .enq_idle      (enq_idle),
     .free_init_busy(free_init_busy),
     .bist_busy     (bist_busy),

@@ -18,6 +18,7 @@ module uqm_regs
   output logic                      cmd_flush,
   output logic [4:0]                cmd_flush_tcont,
   output logic                      cmd_bist,
+  output logic                      cmd_bist_flush,
 
   input  logic [NUM_TCONT*16-1:0]   st_queued,
   input  logic [NUM_TCONT*16-1:0]   st_committed,
@@ -28,6 +29,7 @@ module uqm_regs
   input  logic                      size1_error,
   input  logic                      unknown_alloc,
   input  logic                      dq_idle,
+  output logic                      status_dq_idle,
   input  logic                      drop_packet,
   input  logic                      enq_idle,
   input  logic [9:0]                free_count,
@@ -127,16 +129,20 @@ module uqm_regs
   // cycles before the dequeue raises flush_busy.
   assign flush_active = flush_pending | flush_busy;
 
+  // A flush during BIST would follow the March patterns in the link memory into the free list,
+  // so flush_start is ignored while BIST runs, and a bist_start written with a flush_start is refused.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cmd_bist <= 1'b0;
+      cmd_bist_flush <= 1'b0;
       cmd_flush <= 1'b0;
       cmd_flush_tcont <= 5'd0;
       flush_pending <= 1'b0;
     end else begin
       cmd_bist <= write_command & wdata_port[0];
+      cmd_bist_flush <= write_command & wdata_port[1];
       cmd_flush <= 1'b0;
-      if (write_command && wdata_port[1] && !flush_active
+      if (write_command && wdata_port[1] && !flush_active && !bist_busy
           && 6'(wdata_port[12:8]) < 6'(NUM_TCONT) && !flush_target_enabled) begin
         cmd_flush <= 1'b1;
         cmd_flush_tcont <= wdata_port[12:8];
@@ -212,12 +218,17 @@ module uqm_regs
     end
   end
 
+  // IDLE STATUS
+  // The dequeue's dq_idle sees only the flush engine, which is still idle in the cycle of cmd_flush and idle again
+  // in the cycle of flush_done, so the pending command is masked in here, for STATUS and for the BIST start.
+  assign status_dq_idle = dq_idle & ~flush_active;
+
   // READ SELECT
   logic [31:0] status_word;
   logic [9:0]  free_total;
   logic [31:0] tcont_fields [4];   // CFG, THRESHOLD, BYTES, PACKETS of the addressed T-CONT
 
-  assign status_word = {23'd0, enq_idle, dq_idle, overflow_seen, flush_done_seen, flush_active,
+  assign status_word = {23'd0, enq_idle, status_dq_idle, overflow_seen, flush_done_seen, flush_active,
                         bist_refused_seen, bist_done_seen, bist_busy, free_init_busy};
   assign free_total = free_count + 10'(enq_spare);
 
