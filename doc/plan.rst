@@ -1105,8 +1105,8 @@ Every core register is clocked from one of four group clocks. Each group clock c
 (``u_clock_mux0`` to ``u_clock_mux3``) that selects ``clk`` in ``func`` and ``capture``, and that group's shift clock
 in ``shift``, with ``test_mode & scan_en`` as the select. In ``shift`` the sequencer enables ``test_clk`` through one of
 four clock gates in turn (``u_scan_ctrl.u_shift_gate0`` to ``u_shift_gate3``), so each group shifts at 50 MHz, 5 ns
-after the group before it. The tester changes ``scan_en`` only while both clocks are quiet. Functional clock gates are
-``sg13g2_slgcp_1`` with the test enable on ``scan_en``. No data path crosses between the ``test_clk`` domain and the
+after the group before it. The tester changes ``scan_en`` only while both clocks are quiet. The macro clock gates are
+``sg13g2_slgcp_1`` cells, held off while ``scan_en`` is high. No data path crosses between the ``test_clk`` domain and the
 core. The only ``test_clk`` flops are the sequencer's phase counter, which feeds only the shift clock gates.
 
 .. list-table::
