@@ -87,7 +87,7 @@ Ingress (west)
      - 16
      - ``clk``
      - 3.8 ns
-     - XGEM port ID, read only with ``in_sop``
+     - XGEM port ID, read only with ``in_sop``. 0xFFFF is reserved for idle frames and must not be sent
 
 Egress, allocation and DBRu (east)
 ----------------------------------
@@ -282,10 +282,11 @@ and that has no ``in_sop`` is discarded without a count. This covers the tail of
 The source must not send ``in_sop`` inside an open packet, and the bench does not.
 
 ``in_ready`` is high in normal operation. It falls only while the core is in reset, while the free list initialises
-(after a reset and after BIST), while BIST runs, and for a few cycles when the enqueue cannot take a beat: the write
-staging queue of the beat's bank is full, the segment prefetch is empty, both entries of the link queue wait for the
-link memory, or a packet ends while the append queue is full. With a beat offered every cycle and packets of 64 to
-2,048 bytes, one beat moves every cycle.
+(after a reset and after BIST), while BIST runs, and when the enqueue cannot take a beat: the write staging queue of
+the beat's bank is full, the segment prefetch is empty, both entries of the link queue wait for the link memory, or a
+packet ends while the append queue is full. Outside reset, initialisation and BIST, ``in_ready`` is never low for more
+than 8 cycles in a row. With a beat offered every cycle and packets of 64 to 2,048 bytes, one beat moves every
+cycle.
 
 In release 1.1 packets of every length move one beat per cycle while no grant runs. With grants running, one-beat
 packets share bank 0 with the reads of the egress, which always go first, so the two together stay at or below one
@@ -353,15 +354,17 @@ can pass its threshold by up to two packets in release 1.0. In release 1.1, wher
 consecutive cycles, it can pass it by the packet that crosses it and up to six more. For a checker, let A be the payload bytes of the T-CONT's admitted packets
 whose last beat has moved, less the payload bytes of that T-CONT that have left on the egress, both counted at the SOP
 beat, and let P be the payload of the T-CONT's packets whose last beat moved in the 40 cycles before it. When
-``in_ready`` has stayed high since the SOP beat, the threshold test passes for A < threshold - 64 and fails for
+``in_ready`` is high in the SOP beat's cycle and the three cycles after it, the threshold test passes for A < threshold - 64 and fails for
 A >= threshold + P + 2,304, and between the two its outcome is free. The 2,304 bytes cover one frame that the dequeue
-has planned but not yet sent, and its read-ahead.
+has planned but not yet sent, and its read-ahead. A threshold of 0 drops every packet of the T-CONT.
 
 The free-segment test has a window of the same kind. Let F be 512 less the segments still held by admitted packets,
 counted at the SOP beat. A packet of L bytes holds ceil(L / 64) segments, and gives each back once the egress has
-carried the segment's last byte. When ``in_ready`` has stayed high since the SOP beat, the test passes for F >= 40 and
-fails for F < 28, and between the two its outcome is free. The margin covers the segments whose last byte left in the
-last 16 cycles and those that the dequeue frees just ahead of the egress.
+carried the segment's last byte. Under the same condition on ``in_ready``, the test passes for F >= 40 and fails for
+F < 24, and between the two its outcome is free. The margin covers the segments whose last byte left in the last 16
+cycles, and the up to 8 segments that the dequeue frees ahead of the egress. The dequeue frees a segment when it plans
+the segment's last byte, the 8-beat queue in front of the egress delays that byte by up to 8 cycles, and the free list
+takes one segment per cycle.
 
 The segments of a packet dropped for length stay with the enqueue and are used first by the next packets, whatever
 their size. None is lost.
@@ -451,7 +454,8 @@ Beats
 A burst for S words carries exactly 4 S bytes in ceil(S / 4) consecutive beats, with ``eg_valid`` high on each of them
 and on no other cycle. ``eg_start`` marks the first beat and ``eg_end`` the last, and a one-beat burst carries both.
 ``eg_keep`` is 1111 on every beat except the last, where it is 0001, 0011, 0111 or 1111 for S mod 4 of 1, 2, 3 and 0.
-Lanes whose keep bit is 0 carry zeros. Bursts may have gaps between them but never inside.
+Lanes whose keep bit is 0 carry zeros. Bursts may have gaps between them but never inside. ``eg_start``, ``eg_end`` and
+``eg_keep`` are 0 while ``eg_valid`` is 0.
 
 Composition
 -----------
@@ -471,7 +475,8 @@ packet with a new header.
 When the dequeue predicts that its prefetch buffer would run dry, it inserts an 8-byte underrun frame (an idle frame
 with PLI 0) between two data frames, counts its 8 bytes against r, and then plans the next frame from the reduced
 room. Where these frames fall depends on internal timing. A checker accepts one at any point of the data part, before
-or between data frames, and replans from the room that is left.
+or between data frames, and replans from the room that is left. Underrun frames may also follow the last data frame,
+before the fill.
 
 After the data, the remaining room r is filled:
 
@@ -480,8 +485,11 @@ After the data, the remaining room r is filled:
 * r >= 8: idle frames, each an 8-byte header with port ID 0xFFFF and LF 1 followed by PLI bytes of zeros.
 
 The idle frames are made in a loop. While r >= 8, PLI is r - 8 if that is 16,380 or less, and that frame is the last.
-Otherwise PLI is 16,380, or 16,376 when the room left after a 16,380-byte frame would be exactly 4. A burst with no
-data (empty T-CONT, zero commit, unknown Alloc-ID) is fill alone, so S = 25 gives one idle frame with PLI 92.
+Otherwise PLI is 16,380, or 16,376 when the room left after a 16,380-byte frame would be exactly 4.
+
+A burst of 29 words or more that was requested before the previous burst ended may open with one or two underrun
+frames, with or without data. Otherwise a burst with no data (empty T-CONT, zero commit, unknown Alloc-ID) is fill
+alone, so S = 25 gives one idle frame with PLI 92.
 
 XGEM header
 -----------
@@ -622,10 +630,14 @@ carries the first data frame's header and the start of its payload when the comm
 following beats come one per cycle.
 
 A burst follows the previous one without a gap when its request comes in cycle e - 7 or earlier, where e is the cycle
-of the previous burst's last beat, and both bursts have 8 beats or more. In release 1.1 such a burst may open with one or two
-underrun frames when it is of 29 words or more. Two exceptions are known and listed as misses: with packets of 21 to
+of the previous burst's last beat, and both bursts have 8 beats or more. Such a burst may open with underrun frames
+(see Composition). Two exceptions are known and listed as misses: with packets of 21 to
 24 bytes a burst can start one cycle late while the unspent commit of the burst before is still being returned, and
 release 1.0 started late with packets of 1 to 28 bytes as well.
+
+A request in cycle c that meets earlier bursts gets its first beat by cycle max(c + 7, e + 25). The 25 cycles cover
+the unspent commit of an earlier burst, which passes to the waiting requests of its T-CONT at one request per three
+cycles before the next burst can start. A flush is the exception: while it runs, bursts may start later.
 
 .. list-table::
    :header-rows: 1
@@ -638,9 +650,9 @@ release 1.0 started late with packets of 1 to 28 bytes as well.
      - 1 beat per cycle (15.36 Gb/s)
      - A beat offered every cycle, packets of 64 to 2,048 bytes
    * - Dequeue rate
-     - 1 beat of data frames per cycle
-     - Back-to-back allocations, every granted T-CONT backlogged, packets of 64 to 2,048 bytes
-   * - Data share, lengths 16k + 1 to 16k + 4 bytes
+     - 1 beat of data frames per cycle, where a beat counts when it carries a byte of a data frame
+     - Back-to-back grants of 256 words to the T-CONT with the largest backlog, packets of 64 to 2,048 bytes
+   * - Data share, lengths 16k + 1 to 16k + 4 bytes, k of 2 or more
      - At least (16k + 12) / (16k + 16)
      - A long run of such packets, so at least 950 per 1,000 for 65 bytes
    * - Data share, packets of one segment (1 to 64 bytes), release 1.1
@@ -662,7 +674,8 @@ Register map
 ------------
 
 Addresses are word addresses on ``reg_addr``. Every register is 32 bits, unused bits read 0, and an address not listed
-reads 0 and ignores writes. That includes the per-T-CONT addresses of t at or above ``NUM_TCONT``.
+reads 0 and ignores writes. That includes the per-T-CONT addresses of t at or above ``NUM_TCONT``. A read of
+STATUS_CLEAR or COMMAND returns 0.
 
 .. list-table::
    :header-rows: 1
@@ -787,7 +800,8 @@ reads 0 and ignores writes. That includes the per-T-CONT addresses of t at or ab
    * - 8
      - enq_idle
      - live
-     - No packet is in flight in the enqueue and the staging queues are empty
+     - No packet is in flight in the enqueue and the staging queues are empty. An admitted packet is in flight from
+       its SOP beat until its append, also while its source pauses
 
 STATUS reads 0x181 (init_busy, dq_idle and enq_idle) when the reset ends, and 0x180 once the free list is ready. A
 sticky bit that is set and cleared in the same cycle stays set, so no event is lost.
@@ -813,7 +827,8 @@ Flush
 A flush_start for a disabled T-CONT t below ``NUM_TCONT`` sets flush_busy. The flush waits until t has no waiting or
 unfinished allocation and no admitted packet that is not yet appended or dropped. It then returns every segment of
 t's queue to the free list, clears t's queued, committed and packet counts and its head, and sets flush_done. The
-duration depends on the queue length and is not fixed. A flush_start for an enabled T-CONT, for t at or above
+duration depends on the queue length and is not fixed. The flush may end while the last beats of t's last burst are
+still leaving the port. A flush_start for an enabled T-CONT, for t at or above
 ``NUM_TCONT``, or while flush_busy is set, is ignored and sets no bit.
 
 While the flush of t is busy, t behaves as disabled for admission and for matching, even if its enable bit is written
@@ -826,7 +841,11 @@ A bist_start runs only when every T-CONT is disabled, STATUS shows dq_idle and e
 bist_busy is set. Otherwise it sets bist_refused and changes nothing else. A BIST runs March C- on all 11 macros,
 with bist_busy set for 20,484 cycles, writes BIST_FAIL, then clears every T-CONT's queue state and counts, empties the
 enqueue's held segments and initialises the free list again. bist_done is set when BIST ends, and init_busy follows for
-the 512 cycles of the initialisation. All queued data is lost.
+the 512 cycles of the initialisation. All queued data is lost. A BIST keeps TCONT_CFG, TCONT_THRESHOLD, DROP_COUNT,
+ERROR_COUNT and UNKNOWN_COUNT.
+
+A write with both bist_start and flush_start starts the flush and refuses the BIST. A flush_start while BIST runs is
+ignored.
 
 While BIST runs and the free list initialises, ``in_ready`` is low and allocation requests are ignored.
 
