@@ -1464,15 +1464,15 @@ module uqm_walk #(
   assign free_seg = free_queue[0];
   assign free_pop = free_req && free_grant;
 
-  // Up to three segments a cycle: two from the step and one from the finisher.
+  // Up to three segments a cycle: two from the step or one from the wrap-up, and one from the finisher.
   always_comb begin
     logic push_a;
     logic push_b;
     push_a = free_a_valid && (mode == PLAN);
     push_b = free_b_valid && (mode == PLAN);
-    free_pushes = 2'(push_a) + 2'(push_b) + 2'(head_free_push || finish_free_push);
+    free_pushes = 2'(push_a) + 2'(push_b) + 2'(head_free_push) + 2'(finish_free_push);
     free_push_seg[0] = push_a ? free_a : push_b ? free_b : head_free_push ? head_seg : finish_seg;
-    free_push_seg[1] = (push_a && push_b) ? free_b : head_free_push ? head_seg : finish_seg;
+    free_push_seg[1] = (push_a && push_b) ? free_b : finish_seg;
     free_push_seg[2] = finish_seg;
   end
 
