@@ -141,6 +141,7 @@ module uqm_walk #(
   logic         finish_asked;
   logic [2:0]   finish_pipe;
   logic         finish_request;
+  logic         finish_read;                     // the finisher's request goes to the port
   logic         finish_write;
   logic         finish_free;                     // the finisher frees its segment once the link is read
   logic         finish_free_push;
@@ -447,7 +448,7 @@ module uqm_walk #(
   // segment turns out to be unwanted. It is also dropped when the segment was the tail in the previous cycle,
   // because the queue state may write its link in this one, and is then asked for again the usual way.
   assign follow_request = fetching && ((mode == PLAN) || start_keep) && link_busy[1] && link_chain[1]
-                          && (link_gen[1] == generation) && (chain_count_after < 3'(CHAIN - 1)) && !finish_request
+                          && (link_gen[1] == generation) && (chain_count_after < 3'(CHAIN - 1)) && !finish_read
                           && !request_chain;
   assign follow_keep = follow_now && fetching && chain_result && chain_wanted && (link_rd_data[8:0] != hd_tail)
                        && (link_rd_data[8:0] != tail_last) && (chain_count_after < 3'(CHAIN));
@@ -460,11 +461,13 @@ module uqm_walk #(
   assign desc_follow_keep = desc_rd_follow && fetching && chain_result && result_start;
   assign desc_follow_drop = desc_rd_follow && !desc_follow_keep;
 
-  // The finisher's single read goes first; a chain read that loses is asked again in the next cycle.
-  assign link_req = finish_request || request_chain || follow_request;
-  assign link_addr = finish_request ? finish_seg : request_seg;
+  // The finisher's single read goes first, except in a start cycle, where the new burst's first chain read must
+  // return in time for its first frame. A chain read that loses is asked again in the next cycle.
+  assign finish_read = finish_request && !start;
+  assign link_req = finish_read || request_chain || follow_request;
+  assign link_addr = finish_read ? finish_seg : request_seg;
   assign link_follow = follow_request;
-  assign chain_granted = request_chain && !finish_request;
+  assign chain_granted = request_chain && !finish_read;
 
   // READER AND CHAIN REGISTERS
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1350,13 +1353,13 @@ module uqm_walk #(
       finish_asked <= 1'b0;
       finish_pipe <= 3'd0;
     end else begin
-      finish_pipe <= {finish_pipe[1:0], finish_request};
+      finish_pipe <= {finish_pipe[1:0], finish_read};
       if (finish_handover) begin
         finish_busy <= 1'b1;
         finish_asked <= 1'b0;
       end else if (finish_write) begin
         finish_busy <= 1'b0;
-      end else if (finish_request) begin
+      end else if (finish_read) begin
         finish_asked <= 1'b1;
       end
     end
