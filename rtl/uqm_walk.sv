@@ -130,6 +130,12 @@ module uqm_walk #(
   logic         head_ready;
   logic         head_done;
   logic         head_need_next;
+  logic         head_link_now;                   // the link of head_seg returns in this cycle
+  logic         head_link_next;                  // in the next cycle
+  logic         head_link_later;                 // in the one after
+  logic         head_link_soon;
+  logic         head_read;                       // the wrap-up reads that link itself
+  logic         head_read_asked;
   logic         wrap_done;
   logic         head_write;
   logic [8:0]   head_write_seg;
@@ -448,15 +454,16 @@ module uqm_walk #(
   // segment turns out to be unwanted. It is also dropped when the segment was the tail in the previous cycle,
   // because the queue state may write its link in this one, and is then asked for again the usual way.
   assign follow_request = fetching && ((mode == PLAN) || start_keep) && link_busy[1] && link_chain[1]
-                          && (link_gen[1] == generation) && (chain_count_after < 3'(CHAIN - 1)) && !finish_read
+                          && (link_gen[1] == generation) && (chain_count_after < 3'(CHAIN - 1)) && !finish_read && !head_read
                           && !request_chain;
   assign follow_keep = follow_now && fetching && chain_result && chain_wanted && (link_rd_data[8:0] != hd_tail)
                        && (link_rd_data[8:0] != tail_last) && (chain_count_after < 3'(CHAIN));
   assign follow_drop = follow_now && !follow_keep;
 
   // The descriptor port follows a chain result in the same way, so that the length and port ID of a new packet
-  // arrive with the next link. The read is made for every result and kept only for one that starts a packet.
-  assign desc_follow_request = fetching && ((mode == PLAN) || start_keep) && link_busy[1] && link_chain[1]
+  // arrive with the next link, also for a wrap-up that waits for the next packet. The read is made for every
+  // result and kept only for one that starts a packet.
+  assign desc_follow_request = fetching && chain_wanted && link_busy[1] && link_chain[1]
                                && (link_gen[1] == generation) && !(chain_result && result_start);
   assign desc_follow_keep = desc_rd_follow && fetching && chain_result && result_start;
   assign desc_follow_drop = desc_rd_follow && !desc_follow_keep;
@@ -464,10 +471,10 @@ module uqm_walk #(
   // The finisher's single read goes first, except in a start cycle, where the new burst's first chain read must
   // return in time for its first frame. A chain read that loses is asked again in the next cycle.
   assign finish_read = finish_request && !start;
-  assign link_req = finish_read || request_chain || follow_request;
-  assign link_addr = finish_read ? finish_seg : request_seg;
+  assign link_req = finish_read || head_read || request_chain || follow_request;
+  assign link_addr = (finish_read || head_read) ? (finish_read ? finish_seg : head_seg) : request_seg;
   assign link_follow = follow_request;
-  assign chain_granted = request_chain && !finish_read;
+  assign chain_granted = request_chain && !finish_read && !head_read;
 
   // READER AND CHAIN REGISTERS
   always_ff @(posedge clk or negedge rst_n) begin
@@ -491,7 +498,7 @@ module uqm_walk #(
       desc_rd_valid <= 1'b0;
       desc_rd_follow <= 1'b0;
     end else begin
-      link_busy <= {link_busy[1], link_busy[0] && !follow_drop, (chain_granted || follow_request) && link_grant};
+      link_busy <= {link_busy[1], link_busy[0] && !follow_drop, (chain_granted || follow_request || head_read) && link_grant};
       link_gen <= {link_gen[1:0], generation ^ (start && !start_keep)};
       link_chain <= {link_chain[1], link_chain[0] && !follow_drop, (chain_granted || follow_request) && link_grant};
       follow_now <= follow_request && link_grant;
@@ -1100,7 +1107,7 @@ module uqm_walk #(
 
   assign head_capture = (mode != IDLE) && (head_kind == HEAD_PACKET_END) && !head_next_packet_ok && tag_valid
                         && (tag_parity == head_parity) && !head_set;
-  assign head_free_push = wrapping && head_free_deferred && head_next_ok && !finish_handover;
+  assign head_free_push = wrapping && head_free_deferred && (head_next_ok || head_link_now) && !finish_handover;
 
   // The last fill step is told from the registers alone, to keep the planner's step logic out of the start
   // path. A fill step ends the burst when it plans the last zeros of an idle frame, or the short idle or idle
@@ -1152,6 +1159,7 @@ module uqm_walk #(
       head_next_packet_ok <= 1'b0;
       head_free_deferred <= 1'b0;
       head_written <= 1'b0;
+      head_read_asked <= 1'b0;
       done_sent <= 1'b0;
     end else begin
       lead_base <= lead;
@@ -1197,6 +1205,9 @@ module uqm_walk #(
       if (head_write || finish_handover) begin
         head_written <= 1'b1;
       end
+      if (head_read) begin
+        head_read_asked <= 1'b1;
+      end
 
       // job start, also over a wrap-up that ends in this cycle
       if (start) begin
@@ -1211,6 +1222,7 @@ module uqm_walk #(
         data_over <= 1'b0;
         head_dirty <= 1'b0;
         head_written <= 1'b0;
+        head_read_asked <= 1'b0;
         done_sent <= 1'b0;
       end
 
@@ -1225,7 +1237,7 @@ module uqm_walk #(
       end
 
       // next segment of the head
-      if (link_result && (link_seg[2] == head_seg) && !head_set) begin
+      if (head_link_now && !head_set) begin
         head_next_ok <= 1'b1;
       end
 
@@ -1255,7 +1267,7 @@ module uqm_walk #(
       head_remain <= tag_remain;
       head_port_id <= tag_port_id;
     end
-    if (link_result && (link_seg[2] == head_seg) && !head_set) begin
+    if (head_link_now && !head_set) begin
       head_next <= link_rd_data[8:0];
     end
   end
@@ -1269,6 +1281,20 @@ module uqm_walk #(
 
   assign head_done = head_written || !head_dirty || (head_kind == HEAD_EMPTY);
 
+  // A chain read of the head's link that returns in the wrap-up completes the head there, so that the next job of
+  // the same T-CONT does not wait for the finisher. The selects come from registers, and the link data only
+  // passes through to the head write.
+  assign head_link_now = link_result && (link_seg[2] == head_seg);
+
+  // A head that still lacks its next segment in the wrap-up asks for that link itself, unless a read of it is
+  // already on its way. A job of the same T-CONT then waits for the result, which comes sooner than the
+  // finisher's write.
+  assign head_link_next = link_busy[1] && (link_gen[1] == generation) && (link_seg[1] == head_seg);
+  assign head_link_later = link_busy[0] && (link_gen[0] == generation) && !follow_now && (link_seg[0] == head_seg);
+  assign head_link_soon = head_link_next || head_link_later;
+  assign head_read = wrapping && !head_done && head_need_next && !head_next_ok && !head_read_asked && !head_link_now
+                     && !head_link_soon && !finish_request && !start;
+
   assign head_need_next = (head_kind == HEAD_ADVANCE)
                           || ((head_kind == HEAD_VALID) && (head_offset >= 4'd4)
                               && (16'(head_remain) > {10'd0, 4'd15 - head_offset, 2'b00} + 16'd4));
@@ -1276,19 +1302,21 @@ module uqm_walk #(
   // The next burst's start segment often has its successor in the chain or behind the reader already. Handing
   // it over saves that burst a link read before its first word of the next packet, and the finisher a hop.
   logic [8:0] after_key;
+  logic       after_key_ok;                      // an advanced head's segment is known only from head_next
   logic       after_found;
   logic [8:0] after_seg;
 
   always_comb begin
     after_key = (head_kind == HEAD_ADVANCE) ? head_next : head_seg;
-    after_found = (chain_count != 3'd0) && (reader_seg == after_key);
+    after_key_ok = (head_kind != HEAD_ADVANCE) || head_next_ok;
+    after_found = after_key_ok && (chain_count != 3'd0) && (reader_seg == after_key);
     after_seg = chain_seg[0];
-    if (reader_last_ok && (reader_last_seg == after_key)) begin
+    if (after_key_ok && reader_last_ok && (reader_last_seg == after_key)) begin
       after_found = 1'b1;
       after_seg = reader_seg;
     end
     for (int i = 0; i < CHAIN - 1; i++) begin
-      if ((chain_count > 3'(i + 1)) && (chain_seg[i] == after_key)) begin
+      if (after_key_ok && (chain_count > 3'(i + 1)) && (chain_seg[i] == after_key)) begin
         after_found = 1'b1;
         after_seg = chain_seg[i + 1];
       end
@@ -1298,19 +1326,20 @@ module uqm_walk #(
   always_comb begin
     head_write_seg = head_seg;
     head_write_offset = head_offset;
-    head_write_next = head_next_ok ? head_next : after_found ? after_seg : head_seg;
+    head_write_next = (head_next_ok || head_link_now) ? (head_next_ok ? head_next : link_rd_data[8:0])
+                    : after_found ? after_seg : head_seg;
     head_write_remain = head_remain;
     head_write_port_id = head_port_id;
     head_ready = 1'b1;
     case (head_kind)
       HEAD_ADVANCE: begin
-        head_write_seg = head_next;
+        head_write_seg = head_next_ok ? head_next : link_rd_data[8:0];
         head_write_offset = 4'd0;
-        head_write_next = after_found ? after_seg : head_next;
-        head_ready = head_next_ok;
+        head_write_next = after_found ? after_seg : head_write_seg;
+        head_ready = head_next_ok || head_link_now;
       end
       HEAD_VALID: begin
-        head_ready = !head_need_next || head_next_ok || after_found;
+        head_ready = !head_need_next || head_next_ok || head_link_now || after_found;
       end
       HEAD_PACKET_END: begin
         // The chain front is the next packet only until the reader has entered that packet. The tag of its
@@ -1338,7 +1367,7 @@ module uqm_walk #(
 
   assign head_write = wrapping && !head_done && head_ready && !finish_write;
   assign finish_handover = wrapping && !head_done && !head_ready && (head_kind != HEAD_PACKET_END)
-                           && !finish_busy;
+                           && !finish_busy && !(job_valid && job_known && same_tcont);
   assign job_done = wrapping && !done_sent && !transfer_busy;
   assign job_unspent = commit_left;
   assign wrap_done = (done_sent || job_done) && (head_done || head_write || finish_handover)
@@ -1346,7 +1375,8 @@ module uqm_walk #(
 
   // HEAD FINISHER
   // A head that waits for the link of its segment is handed over to this finisher, so that the next burst of
-  // another T-CONT starts at once. It reads the link itself and writes the head back.
+  // another T-CONT starts at once. It reads the link itself, or takes over the wrap-up's read in flight, and
+  // writes the head back.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       finish_busy <= 1'b0;
@@ -1356,7 +1386,8 @@ module uqm_walk #(
       finish_pipe <= {finish_pipe[1:0], finish_read};
       if (finish_handover) begin
         finish_busy <= 1'b1;
-        finish_asked <= 1'b0;
+        finish_asked <= head_link_soon || head_read;
+        finish_pipe <= {head_link_next, head_link_later, head_read};
       end else if (finish_write) begin
         finish_busy <= 1'b0;
       end else if (finish_read) begin
