@@ -454,8 +454,8 @@ module uqm_walk #(
   // segment turns out to be unwanted. It is also dropped when the segment was the tail in the previous cycle,
   // because the queue state may write its link in this one, and is then asked for again the usual way.
   assign follow_request = fetching && ((mode == PLAN) || start_keep) && link_busy[1] && link_chain[1]
-                          && (link_gen[1] == generation) && (chain_count_after < 3'(CHAIN - 1)) && !finish_read && !head_read
-                          && !request_chain;
+                          && (link_gen[1] == generation) && (chain_count_after < 3'(CHAIN - 1)) && !finish_read
+                          && !head_read && !request_chain;
   assign follow_keep = follow_now && fetching && chain_result && chain_wanted && (link_rd_data[8:0] != hd_tail)
                        && (link_rd_data[8:0] != tail_last) && (chain_count_after < 3'(CHAIN));
   assign follow_drop = follow_now && !follow_keep;
@@ -498,7 +498,8 @@ module uqm_walk #(
       desc_rd_valid <= 1'b0;
       desc_rd_follow <= 1'b0;
     end else begin
-      link_busy <= {link_busy[1], link_busy[0] && !follow_drop, (chain_granted || follow_request || head_read) && link_grant};
+      link_busy <= {link_busy[1], link_busy[0] && !follow_drop,
+                    (chain_granted || follow_request || head_read) && link_grant};
       link_gen <= {link_gen[1:0], generation ^ (start && !start_keep)};
       link_chain <= {link_chain[1], link_chain[0] && !follow_drop, (chain_granted || follow_request) && link_grant};
       follow_now <= follow_request && link_grant;
@@ -1107,7 +1108,7 @@ module uqm_walk #(
 
   assign head_capture = (mode != IDLE) && (head_kind == HEAD_PACKET_END) && !head_next_packet_ok && tag_valid
                         && (tag_parity == head_parity) && !head_set;
-  assign head_free_push = wrapping && head_free_deferred && (head_next_ok || head_link_now) && !finish_handover;
+  assign head_free_push = wrapping && head_free_deferred && head_next_ok && !finish_handover;
 
   // The last fill step is told from the registers alone, to keep the planner's step logic out of the start
   // path. A fill step ends the burst when it plans the last zeros of an idle frame, or the short idle or idle
@@ -1281,9 +1282,9 @@ module uqm_walk #(
 
   assign head_done = head_written || !head_dirty || (head_kind == HEAD_EMPTY);
 
-  // A chain read of the head's link that returns in the wrap-up completes the head there, so that the next job of
-  // the same T-CONT does not wait for the finisher. The selects come from registers, and the link data only
-  // passes through to the head write.
+  // A chain read of the head's link that returns in the wrap-up completes a head inside its segment there, so that
+  // the next job of the same T-CONT does not wait for the finisher. The select comes from registers, and the link
+  // data passes only into the next segment written back. An advanced head takes it from head_next a cycle later.
   assign head_link_now = link_result && (link_seg[2] == head_seg);
 
   // A head that still lacks its next segment in the wrap-up asks for that link itself, unless a read of it is
@@ -1302,21 +1303,19 @@ module uqm_walk #(
   // The next burst's start segment often has its successor in the chain or behind the reader already. Handing
   // it over saves that burst a link read before its first word of the next packet, and the finisher a hop.
   logic [8:0] after_key;
-  logic       after_key_ok;                      // an advanced head's segment is known only from head_next
   logic       after_found;
   logic [8:0] after_seg;
 
   always_comb begin
     after_key = (head_kind == HEAD_ADVANCE) ? head_next : head_seg;
-    after_key_ok = (head_kind != HEAD_ADVANCE) || head_next_ok;
-    after_found = after_key_ok && (chain_count != 3'd0) && (reader_seg == after_key);
+    after_found = (chain_count != 3'd0) && (reader_seg == after_key);
     after_seg = chain_seg[0];
-    if (after_key_ok && reader_last_ok && (reader_last_seg == after_key)) begin
+    if (reader_last_ok && (reader_last_seg == after_key)) begin
       after_found = 1'b1;
       after_seg = reader_seg;
     end
     for (int i = 0; i < CHAIN - 1; i++) begin
-      if (after_key_ok && (chain_count > 3'(i + 1)) && (chain_seg[i] == after_key)) begin
+      if ((chain_count > 3'(i + 1)) && (chain_seg[i] == after_key)) begin
         after_found = 1'b1;
         after_seg = chain_seg[i + 1];
       end
@@ -1333,10 +1332,10 @@ module uqm_walk #(
     head_ready = 1'b1;
     case (head_kind)
       HEAD_ADVANCE: begin
-        head_write_seg = head_next_ok ? head_next : link_rd_data[8:0];
+        head_write_seg = head_next;
         head_write_offset = 4'd0;
-        head_write_next = after_found ? after_seg : head_write_seg;
-        head_ready = head_next_ok || head_link_now;
+        head_write_next = after_found ? after_seg : head_next;
+        head_ready = head_next_ok;
       end
       HEAD_VALID: begin
         head_ready = !head_need_next || head_next_ok || head_link_now || after_found;
