@@ -68,7 +68,7 @@
       "+test=resume,free_pair",
       "+test=fill,same_tcont_burst",
       "+test=short65",
-      "+test=link_race",
+      "+test=link_race,burst_gap",
       "+test=bist,flush_bist",
       "+test=flush,status_flush",
       "+test=fifo_full,returned_commit,unspent_return",
