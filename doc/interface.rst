@@ -288,49 +288,33 @@ packet ends while the append queue is full. Outside reset, initialisation and BI
 than 8 cycles in a row. With a beat offered every cycle and packets of 64 to 2,048 bytes, one beat moves every
 cycle.
 
-In release 1.1 packets of every length move one beat per cycle while no grant runs. With grants running, one-beat
-packets share bank 0 with the reads of the egress, which always go first, so the two together stay at or below one
-access per cycle (see *Yarmouth-UQM plan*, section Short packets). Release 1.0 moved one-beat packets in about every
-other cycle even with no grant running, because each took two writes of the link memory. The bench runs of the
-sign-off command measured these rates (run short65, beats moved per 1,000 cycles with a beat offered in every cycle,
-all packets for one T-CONT; release 1.0 on commit efb0e8b, release 1.1 on commit dda04bc):
+Packets of every length move one beat per cycle while no grant runs. With grants running, one-beat packets share
+bank 0 with the reads of the egress, which always go first, so the two together stay at or below one access per cycle
+(see *Yarmouth-UQM plan*, section Short packets). The bench measured these rates (run short65 on commit 3b32a6a, beats
+moved per 1,000 cycles with a beat offered in every cycle, all packets for one T-CONT):
 
 .. list-table::
    :header-rows: 1
 
    * - Packet length
-     - No grant running, 1.0
-     - Back-to-back grants of 256 words, 1.0
-     - No grant running, 1.1
-     - Back-to-back grants of 256 words, 1.1
+     - No grant running
+     - Back-to-back grants of 256 words
    * - 16 bytes (1 beat)
-     - 500
-     - 484
      - 1000
      - 485
    * - 20 to 28 bytes (2 beats)
-     - not measured
-     - not measured
      - 1000
      - 1000
    * - 32 bytes (2 beats)
-     - 1000
-     - 999
      - 1000
      - 1000
    * - 48 bytes (3 beats)
      - 1000
      - 1000
-     - 1000
-     - 1000
    * - 64 bytes (4 beats)
      - 1000
      - 1000
-     - 1000
-     - 1000
    * - 65 bytes (5 beats)
-     - 1000
-     - 1000
      - 1000
      - 1000
 
@@ -349,12 +333,12 @@ An admitted packet that grows past 2,048 bytes is dropped at the beat that takes
 dropped packet still move and are discarded, and DROP_COUNT rises by one for every dropped packet. An admitted packet
 of up to 2,048 bytes never runs out of segments and is always queued.
 
-The threshold test sees only packets that are already queued (appended), and it uses a registered flag, so a T-CONT
-can pass its threshold by up to two packets in release 1.0. In release 1.1, where one-beat packets can be admitted in
-consecutive cycles, it can pass it by the packet that crosses it and up to six more. For a checker, let A be the payload bytes of the T-CONT's admitted packets
-whose last beat has moved, less the payload bytes of that T-CONT that have left on the egress, both counted at the SOP
-beat, and let P be the payload of the T-CONT's packets whose last beat moved in the 40 cycles before it. When
-``in_ready`` is high in the SOP beat's cycle and the three cycles after it, the threshold test passes for A < threshold - 64 and fails for
+The threshold test sees only packets that are already queued (appended), and it uses a registered flag. One-beat
+packets can be admitted in consecutive cycles, so a T-CONT can pass its threshold by the packet that crosses it and up
+to six more. For a checker, let A be the payload bytes of the T-CONT's admitted packets whose last beat has moved,
+less the payload bytes of that T-CONT that have left on the egress, both counted at the SOP beat, and let P be the
+payload of the T-CONT's packets whose last beat moved in the 40 cycles before it. When ``in_ready`` is high in the SOP
+beat's cycle and the three cycles after it, the threshold test passes for A < threshold - 64 and fails for
 A >= threshold + P + 2,304, and between the two its outcome is free. The 2,304 bytes cover one frame that the dequeue
 has planned but not yet sent, and its read-ahead. A threshold of 0 drops every packet of the T-CONT.
 
@@ -441,9 +425,9 @@ Unspent commit
 
 A burst may send less payload than its commit (frame headers, fragment rules and underrun frames take room). When the
 dequeue finishes planning a burst, its unspent commit passes to the next waiting request of the same T-CONT, up to
-that request's own 4 S - 8, then any excess to the one after, and so on. What remains is taken off the committed
-count. The planning ends at the latest in the cycle of the burst's last beat, so which later requests receive the
-transfer is free for requests that arrive before that beat.
+that request's own 4 S - 8. What that request cannot take, or all of it when no request of the T-CONT waits, is taken
+off the committed count. The planning ends before the burst's last beat, so whether a request receives the transfer
+is free for requests that arrive before that beat, and a request that arrives later never does.
 
 Bursts
 ======
@@ -487,9 +471,9 @@ After the data, the remaining room r is filled:
 The idle frames are made in a loop. While r >= 8, PLI is r - 8 if that is 16,380 or less, and that frame is the last.
 Otherwise PLI is 16,380, or 16,376 when the room left after a 16,380-byte frame would be exactly 4.
 
-A burst of 29 words or more that was requested before the previous burst ended may open with one or two underrun
-frames, with or without data. Otherwise a burst with no data (empty T-CONT, zero commit, unknown Alloc-ID) is fill
-alone, so S = 25 gives one idle frame with PLI 92.
+A burst of 29 words or more whose request comes by cycle e + 4, where e is the cycle of the previous burst's last
+beat, may open with one or two underrun frames, with or without data. Otherwise a burst with no data (empty T-CONT,
+zero commit, unknown Alloc-ID) is fill alone, so S = 25 gives one idle frame with PLI 92.
 
 XGEM header
 -----------
@@ -554,7 +538,7 @@ vectors:
 
 The payload sent over all bursts of a T-CONT, taken in order per port ID and with the padding removed, equals the
 admitted packets' bytes in order. Dropped packets never appear. The payload of a burst never exceeds its commit after
-the transfers above.
+the transfer above.
 
 DBRu
 ====
@@ -631,13 +615,13 @@ following beats come one per cycle.
 
 A burst follows the previous one without a gap when its request comes in cycle e - 7 or earlier, where e is the cycle
 of the previous burst's last beat, and both bursts have 8 beats or more. Such a burst may open with underrun frames
-(see Composition). Two exceptions are known and listed as misses: with packets of 21 to
-24 bytes a burst can start one cycle late while the unspent commit of the burst before is still being returned, and
-release 1.0 started late with packets of 1 to 28 bytes as well.
+(see Composition). Rare late starts of up to one cycle remain behind a head that ends a packet while the next
+packet's link and descriptor are still coming, because the burst before is wrapped up only once the head of its
+T-CONT is known.
 
-A request in cycle c that meets earlier bursts gets its first beat by cycle max(c + 7, e + 25). The 25 cycles cover
-the unspent commit of an earlier burst, which passes to the waiting requests of its T-CONT at one request per three
-cycles before the next burst can start. A flush is the exception: while it runs, bursts may start later.
+A request in cycle c that meets earlier bursts gets its first beat by cycle max(c + 7, e + 11). The 11 cycles cover
+a burst whose last packet is followed by one appended just before its planning ended. The next burst then waits for
+that packet's link and descriptor, which can be read only after the tail link is written.
 
 .. list-table::
    :header-rows: 1
@@ -655,7 +639,7 @@ cycles before the next burst can start. A flush is the exception: while it runs,
    * - Data share, lengths 16k + 1 to 16k + 4 bytes, k of 2 or more
      - At least (16k + 12) / (16k + 16)
      - A long run of such packets, so at least 950 per 1,000 for 65 bytes
-   * - Data share, packets of one segment (1 to 64 bytes), release 1.1
+   * - Data share, packets of one segment (1 to 64 bytes)
      - At most (8 + c) / 32, and 1 from 21 bytes, where c is the length rounded up to a multiple of 4
      - One T-CONT, since the walk reaches a new segment at most every other cycle: 750 per 1,000 for 16 bytes
 
@@ -796,7 +780,7 @@ STATUS_CLEAR or COMMAND returns 0.
    * - 7
      - dq_idle
      - live
-     - No request waits or is in progress, the egress is empty and no flush runs
+     - No request waits or is in progress, the egress is empty and no flush waits or runs
    * - 8
      - enq_idle
      - live
@@ -828,8 +812,8 @@ A flush_start for a disabled T-CONT t below ``NUM_TCONT`` sets flush_busy. The f
 unfinished allocation and no admitted packet that is not yet appended or dropped. It then returns every segment of
 t's queue to the free list, clears t's queued, committed and packet counts and its head, and sets flush_done. The
 duration depends on the queue length and is not fixed. The flush may end while the last beats of t's last burst are
-still leaving the port. A flush_start for an enabled T-CONT, for t at or above
-``NUM_TCONT``, or while flush_busy is set, is ignored and sets no bit.
+still leaving the port. A flush_start for an enabled T-CONT, for t at or above ``NUM_TCONT``, while flush_busy is set
+or while BIST runs, is ignored and sets no bit.
 
 While the flush of t is busy, t behaves as disabled for admission and for matching, even if its enable bit is written
 to 1. The written value takes effect when flush_done is set.
@@ -844,8 +828,8 @@ enqueue's held segments and initialises the free list again. bist_done is set wh
 the 512 cycles of the initialisation. All queued data is lost. A BIST keeps TCONT_CFG, TCONT_THRESHOLD, DROP_COUNT,
 ERROR_COUNT and UNKNOWN_COUNT.
 
-A write with both bist_start and flush_start starts the flush and refuses the BIST. A flush_start while BIST runs is
-ignored.
+A write with both bist_start and flush_start refuses the BIST and sets bist_refused, and its flush_start is taken as
+under Flush.
 
 While BIST runs and the free list initialises, ``in_ready`` is low and allocation requests are ignored.
 
