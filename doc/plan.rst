@@ -61,7 +61,7 @@ Units
    * - ``uqm_enqueue``
      - 2
      - Takes segments, writes word n of a segment to bank n, writes links and the descriptor, appends the packet
-     - Free-segment prefetch (4 entries, 5 from release 1.1), the packet's segment list (up to 32)
+     - Free-segment prefetch (5 entries), the packet's segment list (up to 32)
    * - ``uqm_bank`` (4)
      - 1
      - Two 512x64 macros, write staging queue, dequeue-first arbitration, read capture registers
@@ -132,56 +132,11 @@ beats or more, banks 1 to 3 see at most one write every four cycles. Shorter pac
 two-beat packets back to back bank 1 takes a write every other cycle, and with three-beat packets banks 1 and 2 take
 one every third cycle. Bank 0 takes the first word of every packet and has no such bound. A staged word waits while
 the walk reads its bank, and each staging queue holds at most four words (``outstanding``), so a read-heavy bank
-stalls the ingress instead of losing a word. In release 1.0, with probes on the banks (a diagnostic build, outside
-the bench), the twelve bench runs read bank 0 in up to four consecutive cycles and staged at most two words there and
-one in banks 1 to 3.
+stalls the ingress instead of losing a word.
 
-In release 1.0 packets of one beat move in about every other cycle. Each takes two writes of the link memory's write
-port, its end flag and the tail link of its append, and the port takes one write per cycle. The two-entry append
-queue, which holds a packet until its word and link entry are written, also passes no more than two packets in four
-cycles, and the stall shows there as ``append_ok`` low. The bench run of the sign-off command on commit efb0e8b
-measured the rates below (run short65, one T-CONT, a beat offered in every cycle, grants of 256 words back to back).
-Release 1.1 changes the enqueue and the walk for short packets, as described in Short packets.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Packet length
-     - Ingress, no grant
-     - Ingress with grants
-     - Egress data beats
-     - Egress data share
-   * - 16 bytes (1 beat)
-     - 500
-     - 484
-     - 937
-     - 702
-   * - 32 bytes (2 beats)
-     - 1000
-     - 999
-     - 1000
-     - 1000
-   * - 48 bytes (3 beats)
-     - 1000
-     - 1000
-     - 1000
-     - 992
-   * - 64 bytes (4 beats)
-     - 1000
-     - 1000
-     - 1000
-     - 994
-   * - 65 bytes (5 beats)
-     - 1000
-     - 1000
-     - 1000
-     - 997
-
-All figures are per 1,000 cycles. The egress of one-beat packets is held by the walk, which needs a link hop of two
-cycles for every segment, so it starts a new packet at most every other cycle. The plan states the throughput target
-from 64 bytes, because the first word of every packet goes to bank 0, which then also serves most reads. The
-requirement names no length, so every rate below 1000 in the table is listed as a miss in the README. Short packets
-derives what the architecture allows for each length.
+Packets shorter than 64 bytes do not all reach one word a cycle each way. The requirement names no length, so every
+such rate below 1000 is listed as a miss. Short packets derives what the architecture allows for each length and
+gives the measured rates.
 
 Buffer and memories
 -------------------
@@ -241,8 +196,8 @@ Each T-CONT holds, in flops:
 Three ports update the counters in the same cycle, for any T-CONTs and also for one T-CONT:
 
 * the append adds the packet length to queued and 1 to the packet count
-* the dequeue takes the bytes sent off queued and off committed, and at the end of a burst's planning takes off
-  committed the unspent commit that no waiting request of the T-CONT can take
+* the dequeue takes the bytes sent off queued and off committed, and takes off committed the part of a burst's
+  unspent commit that the next waiting request of the T-CONT cannot take, in the cycle after the planning ends
 * the commit of a new allocation adds its bytes to committed.
 
 Each T-CONT has its own adders, and the dequeue and commit ports select their T-CONT with a registered one-hot vector
@@ -263,7 +218,9 @@ The links between packets follow three rules, which the protocol models check:
   it.
 
 The tail-link write of an append goes to link port A in the cycle after ``app_valid``, and the enqueue leaves port A
-free in that cycle. Freed segments reach the free list at most one per cycle, and never while it initialises.
+free in that cycle. The walk's free queue takes up to three segments a cycle (two from a step or one from the
+wrap-up, and one from the head finisher) and passes them to the free list at most one per cycle, never while it
+initialises.
 
 Dequeue
 -------
@@ -275,9 +232,9 @@ has not started. The walk reads ahead of that through its own pointer (``plan_pt
 it plans in a register of its own, because a new request may take the FIFO slot once the burst has started.
 
 The walk plans one job at a time from the T-CONT's head. It owns the head, so the next burst of the same T-CONT starts
-where this one left off. It starts the next job in the cycle that ends the wrap-up of the previous one, and the next
-request of the same T-CONT takes its share of the unspent-commit transfer in that cycle. From release 1.1 the
-wrap-up runs during the fill steps, and a job of the same T-CONT keeps the chain (see Short packets).
+where this one left off. It starts the next job in the cycle that ends the wrap-up of the previous one, and when that
+job is the next request of the same T-CONT, it takes its share of the unspent commit in that cycle. The wrap-up runs
+during the fill steps, and a job of the same T-CONT keeps the chain (see Short packets).
 
 Each cycle the walk plans one step of at most three pieces: the words read in the cycle before with their frame
 header, underrun frames, or fill. The realigner merges the pieces into 4-byte lanes and queues whole beats in its
@@ -305,7 +262,7 @@ The frame and fill rules are given in *Yarmouth-UQM at its ports*, section Burst
   bytes remain, and by nothing when it fills the room. A 3-word grant on a resumed 4-byte fragment is such a frame
   of 12 bytes
 * the room left after the data is closed by a short idle of 4 bytes or by idle frames, with PLI at most 16,380
-* the unspent commit of a burst passes to the next waiting requests of the T-CONT.
+* the unspent commit of a burst passes to the next waiting request of the T-CONT.
 
 For lengths of 16k + 1 to 16k + 4 bytes a frame carries fewer bytes than the words read for it. At one read per cycle
 the data share of the egress would fall to (16k + 12) / (16k + 16), or 950 per 1,000 for 65 bytes. That is the lower
@@ -386,9 +343,9 @@ first-word bound has left.
 Short packets
 -------------
 
-The throughput target of one word each way per cycle names no packet length, and release 1.0 misses it below 64
-bytes. This section derives what the architecture allows for each length, and how release 1.1 changes the enqueue
-and the walk to reach it. The figures are per 1,000 cycles, as the bench counts them: ingress beats accepted, the
+The throughput target of one word each way per cycle names no packet length, and release 1.0 missed it below 64
+bytes. This section derives what the architecture allows for each length, and how the enqueue and the walk were
+changed to reach it. The figures are per 1,000 cycles, as the bench counts them: ingress beats accepted, the
 share of egress bytes that belong to data frames (headers included), and bank words read by the walk.
 
 Bounds
@@ -413,9 +370,8 @@ end of each burst and the second header of a packet cut at a burst end, which ad
 the bench's grants of 256 words).
 
 **Ingress alone** needs at most one access per cycle of each resource, so it reaches 1000 for every length. One-beat
-packets at one per cycle take exactly one link write per cycle, their tail links. In release 1.0 the end-flag entry
-added a second write per packet, which held one-beat packets to 500 and left two-beat packets with no spare cycle on
-the port (999 with grants).
+packets at one per cycle take exactly one link write per cycle, their tail links, because the enqueue writes no entry
+for a packet's last segment.
 
 **Egress alone** sends f frames per cycle, f = min(16 / (8 + c), 1 / (2 s)). The data share is f (8 + c) / 16 and
 the reads are f b. For one-segment packets the hop is the tighter limit up to 24 bytes.
@@ -642,8 +598,8 @@ The bench's lengths fall in this table as follows.
      - 1000, 950, 1000
      - bank 0, 0.80
 
-The measured shares lie a little below these, because of the fill. Where a bound is below 1000 it is the target of
-release 1.1, and the gap to the requirement stays a listed miss with this derivation as its cause: one-beat packets
+The measured shares lie a little below these, because of the fill. Where a bound is below 1000 the design aims at
+it, and the gap to the requirement is a listed miss with this derivation as its cause: one-beat packets
 (1 to 16 bytes) both ways, and the egress share of packets up to 20 bytes. A sustained share below 1000 at 33 to 36,
 49 to 52 and 65 bytes is no miss, because the reads there are one word per cycle and the egress carries every byte
 that arrives.
@@ -681,7 +637,7 @@ No port changes. The enqueue refuses a beat, which stops the ingress and then lo
 * the beat takes an inner link while both link-queue entries still wait for the write port
 * the beat ends a packet while all three append entries are taken and none leaves in that cycle.
 
-Between packets of one beat there is no stall from release 1.1.
+Between packets of one beat there is no stall.
 
 **Flush against the last append.** The flush reads no link that the last append may still be writing. Take T-CONT 1
 with one packet in segment 7, packet Q in segment 9 admitted, the T-CONT disabled and a flush asked for. Q's
@@ -689,8 +645,7 @@ with one packet in segment 7, packet Q in segment 9 admitted, the T-CONT disable
 and the macro latches it at the end of c + 1. ``enq_pending`` holds Q's append as late as c + 1, because it is
 registered from ``app_valid``. The flush therefore leaves its wait state in c + 2 at the earliest, frees segment 7 in
 c + 3 and asks for its link in c + 4, and the dequeue registers that address, which the macro latches at the end of
-c + 5. The read comes four cycles after the write. A head cut into its last segment follows the same timing. Release
-1.0 had the same stages, so it had no such race either.
+c + 5. The read comes four cycles after the write. A head cut into its last segment follows the same timing.
 
 **Admission of packets in consecutive cycles.** One-beat packets can reach the SOP test in every cycle. The test
 compares the free count plus ``enq_spare`` with 32, less one for a segment-starting beat in the ingress output
@@ -712,9 +667,8 @@ the output register, and once it leaves, three more SOP tests pass before the fl
 pass its threshold by the packet that crosses it and up to six more packets. Only the SOP beat is tested, so the
 last of them can have any length, while a longer packet earlier in the row holds the later SOP beats back until the
 flag has changed. Five one-beat packets and a 2,048-byte sixth are all admitted on the stale flag, up to 2,128 bytes
-over the crossing packet. This replaces the bound of two packets stated at the ports, which held while one-beat
-packets moved every other cycle. The checker rule at the ports still holds, because the five short packets count in
-its recent payload P.
+over the crossing packet. The checker rule at the ports holds, because the five short packets count in its recent
+payload P.
 
 **Flops.** Every register is kept by synthesis, so the scan groups grow by the bits that the RTL adds. The enqueue
 gains 74 flops (one prefetch entry of 10 bits and one append entry of 66 bits, less 2 bits of link data) and the walk
@@ -723,12 +677,12 @@ registers against 9,743 for release 1.0, of which 4 (reset synchronizer and sequ
 release 1.0 counts below are those of its stitching map, which differ from the synthesis of 07:50 in the Scan section
 by two flops in group 0. The scan check keeps every chain within 5% of the mean length.
 
-.. list-table:: Scan groups with release 1.1, 32 chains
+.. list-table:: Scan groups with the short-packet change, 32 chains
    :header-rows: 1
 
    * - Group
      - Flops, release 1.0
-     - Flops, release 1.1
+     - Flops, with the change
      - Chains
      - Chain lengths
      - From the mean
@@ -849,8 +803,14 @@ The wrap-up and the next start fall in these cycles.
   plans exactly the room that is left (``fill_last``, from registers). The next job starts in it when the wrap-up
   is complete by then. It waits for the following cycle (mode ``WRAP``) when that step leaves two full beats and a
   partial one, because the realigner writes the partial beat in the next cycle and needs it free of pieces.
-* An action that is still held (``transfer_busy``, a head without its next segment) keeps the walk in ``WRAP`` until
-  it completes, and the next job starts in the cycle that completes it.
+* An action that is still held keeps the walk in ``WRAP`` until it completes, and the next job starts in the cycle
+  that completes it. A head that still lacks its next segment reads that link itself in the wrap-up (``head_read``)
+  unless a chain read of it is in flight. It is written back in the cycle the link returns (``head_link_now``), or one
+  cycle later for a head at word 0 of the next segment. When the next job is of another T-CONT, or none waits, the
+  head finisher takes the head over with that read unless it is still busy, and the next job starts at once.
+* A head at a packet end is never handed over. The wrap-up waits for the next packet's link and descriptor
+  (``chain_head_ready``), and a job of another T-CONT waits with it (``wrap_chain``). With short bursts this wait
+  shows at the egress, and under the back-to-back rule it leaves rare late starts of up to one cycle.
 * The keep test is made in the start cycle, whichever it is, and needs ``chain_live``, the same T-CONT, reads in the
   new job and the head in the reader's segment.
 
@@ -866,7 +826,7 @@ holds (8 cycles). The DBRu path is not touched (5 cycles). No port changes, so t
 
 Every macro input keeps its source. The bank read addresses come from ``bank_rd_addr`` through the dequeue-first
 select, and the link and descriptor read addresses from their address registers or the link capture register through
-the follow select. Four paths are new in cycle 2.
+the follow select. These paths are new in cycle 2.
 
 * ``start_keep`` compares the head segment (through the queue state's head select) with ``reader_seg`` and steers
   the chain registers, the link request (``link_rd_valid`` and ``link_rd_addr`` in the dequeue) and the follow
@@ -881,6 +841,9 @@ the follow select. Four paths are new in cycle 2.
   now also takes ``head_written``, the tag's parity against ``head_parity`` and ``chain_head_ready``, whose deepest
   term is the compare of ``desc_seg[2]`` with ``chain_seg[0]``. The head write-back already reached the same head
   select through ``hw_valid``, from the same compare.
+* ``start`` masks the head finisher's link read and the wrap-up's own (``finish_read``, ``head_read``), which select
+  the link read address beside ``request_seg``, so that a start's first chain read goes in the start cycle.
+  ``head_link_now`` adds a term from registers to ``head_ready`` and a select to the head's written next segment.
 * In the enqueue, ``append_ok`` now takes ``append_pop``, a few gates on registers (the head entry's counts and
   ``wr_retired``), into the beat's ready.
 
@@ -889,19 +852,17 @@ the follow select. Four paths are new in cycle 2.
 compares are made before the free decisions, because those come late in the step, and none of these paths reaches a
 macro pin.
 
-Synthesis of the patched RTL with the project's script at the slow corner gives 64,787 cells and 9,819 registers
-(release 1.0: 63,717 and 9,743). Its estimate of the layout meets the clock with 0.001 ns to spare (release 1.0:
-0.007 ns, first version of the change: 0.056 ns). The latest path runs from ``first_step`` to ``chain_start[0]`` in
-the walk, through the read decision and the chain pop. Release 1.0 had ``plan_ptr`` to ``link_rd_addr``. Builds that
-differ only in small terms of the walk moved this estimate by up to 0.12 ns. The placed design has not been timed
-with these changes. They should be timed at placement before the layout ECO takes them.
+Synthesis of the short-packet change with the project's script at the slow corner gave 64,787 cells and 9,819
+registers (release 1.0: 63,717 and 9,743). Its estimate of the layout met the clock with 0.001 ns to spare (release
+1.0: 0.007 ns, first version of the change: 0.056 ns). The latest path runs from ``first_step`` to ``chain_start[0]``
+in the walk, through the read decision and the chain pop. Release 1.0 had ``plan_ptr`` to ``link_rd_addr``. Builds
+that differ only in small terms of the walk moved this estimate by up to 0.12 ns. These paths are timed in the layout
+of this RTL, which is built by the same flow as release 1.0's.
 
 Results
 ~~~~~~~
 
-The sign-off command's bench check ran on the worktree of release 1.0 with both changes and the bench that sweeps
-burst gaps in link_race (``signoff run signoff/uqm.toml --only design,bench -j 4``). Eleven runs passed, and
-link_race failed only on the late starts of the sweep that are listed below. Figures per 1,000 cycles, run short65:
+The bench's run short65 on commit 3b32a6a gave these figures per 1,000 cycles, with release 1.0's in parentheses:
 
 .. list-table::
    :header-rows: 1
@@ -920,7 +881,7 @@ link_race failed only on the late starts of the sweep that are listed below. Fig
      - 702
      - 468
      -
-   * - 16 bytes, release 1.1
+   * - 16 bytes
      - 1000
      - 485
      - 985
@@ -962,7 +923,7 @@ of 500. With a probe on bank 0 (a diagnostic build, outside the bench), bank 0 i
 with 516 reads and 484 writes, while the bench counts 500 words read. The 16 extra reads are one per burst (a grant of
 256 words lasts 64 cycles). At the end of a burst the reader has already read the next packet's word, which the burst
 has no room for, and the next burst's first read takes that word again from the head. Keeping the word across the
-burst boundary would need a 128-bit register and another source for the realigner, so the case stays a listed miss.
+burst boundary would need a 128-bit register and another source for the realigner, so the case is a listed miss.
 
 The egress carries bytes of a data frame in 985 of 1,000 beats with 16-byte packets. The other 15 are the last beat
 of each burst (15 bursts in the window). The first step of a burst plans its first frame with the lead at 0, so the
@@ -970,8 +931,8 @@ next step adds two underrun frames instead of one, which shifts the pattern of o
 frame per two cycles by 8 bytes. The burst then ends with 16 bytes of room, which no 24-byte frame fits, and they
 leave as two underrun frames. No burst in that window opened with underrun frames.
 
-The bench version that adds 20, 24 and 28 bytes to run short65 measured these figures on the same RTL, per 1,000
-cycles (egress alone over 320 cycles, both ways over the window given in Bounds):
+Run short65 also measures 20, 24 and 28 bytes, per 1,000 cycles (egress alone over 320 cycles, both ways over the
+window given in Bounds):
 
 .. list-table::
    :header-rows: 1
@@ -1008,39 +969,15 @@ cycles (egress alone over 320 cycles, both ways over the window given in Bounds)
 At 20 bytes the walk reads 0.4 packets per cycle against the hop bound of 0.5, which fits two data frames and three
 underrun frames in every five cycles (share 700). A 28-byte frame leaves 4 bytes of each two-cycle egress slot
 empty, and an underrun frame needs 8, so the bound needs one underrun frame per two data frames. The walk plans
-underrun frames from the lead alone and inserts more. This was not traced cycle by cycle and stays a listed miss. At
+underrun frames from the lead alone and inserts more. This was not traced cycle by cycle and is a listed miss. At
 24 bytes the shortfall is about one word per burst, as with 16 bytes. The ingress holds 1000 in both cases, because
 the egress falls short first.
 
-The burst-gap sweep of link_race (lengths 1 to 70 bytes, grants of 29, 32, 33, 34 and 64 words in turn) gave these
-late starts:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Pass
-     - Release 1.0
-     - First version of the change
-     - Release 1.1
-   * - T-CONT 0 alone
-     - 1 to 28, 66
-     - 17 to 21, 23, 24, 27
-     - 22 to 24
-   * - T-CONTs 0 and 1 alternating
-     - 1 to 28, 31, 33, 35
-     - 1 to 24, 29, 32, 34 to 36, 65 to 70
-     - 21, 24
-
-Each remaining length has one late burst, one cycle late. In every one of them the wrap-up waits two cycles for
-``transfer_busy`` and the next job starts with its underrun frames, one cycle after the burst's last beat. The
-unspent commit of the burst before is returned to the queue state only in a cycle without a counter update of the
-walk. A frame of 17 to 24 bytes spans two steps and makes two updates, its bytes in the step that opens it and its
-packet count in the step that ends it, so at the hop bound of one frame per two cycles the walk updates the counters
-in every cycle of the burst. The walk cannot make room for the return alone. Merging the two updates of a frame would
-need its bytes and its packet end in one step, which the two-cycle hop does not allow, and holding a step back costs
-the same egress cycle. A fix needs a second counter path for the returned commit in the dequeue and the queue
-state, so the case stays a listed miss. Which lengths it hits depends on where the bursts end, and keeping the
-chain behind a finished packet added 22 bytes to the first pass.
+The burst_gap run sweeps lengths of 1 to 70 bytes with grants of 29, 32, 33, 34 and 64 words in turn, on T-CONT 0
+alone and on T-CONTs 0 and 1 alternating, and fails on any late start under the back-to-back rule. It passes. The
+unspent commit of the burst before is returned in the cycle after ``job_done``, in which the walk sends no counter
+update, so no wrap-up waits for the return and the burst-gap run has no late burst. The unspent_return run checks
+that a DBRu or commit of a request in the cycle after a burst's last beat finds that burst's unspent commit returned.
 
 Forty back-to-back 20-word grants on 5-byte packets (run short65) carry 98 data frames and 204 underrun frames
 (release 1.0 and the first version: 40 and 320). The hop bound of one frame per two cycles allows about 100. Each
@@ -1601,8 +1538,8 @@ Verification
 
 The specification and a transaction-level SystemVerilog model come before the RTL. The testbench is self-checking
 against the model and is written from *Yarmouth-UQM at its ports*. It reads ``NUM_TCONT`` from CONFIG and uses
-``in_tcont`` values at and above it as the bad T-CONT. Its twelve runs are listed below, and the design review table
-names the run that covers each finding.
+``in_tcont`` values at and above it as the bad T-CONT. Its twelve runs are listed below, some of them with several
+tests in turn and a core reset between them, and the design review table names the run that covers each finding.
 
 .. list-table::
    :header-rows: 1
@@ -1617,29 +1554,40 @@ names the run that covers each finding.
      - Random packets, grants, sizes and DBRu flags on all T-CONTs, one configuration change mid-traffic
    * - resume
      - A 1,500-byte packet cut after 392 bytes, resumes at all 16 offset classes of a segment and through the last word
-       of each segment, first-word latency of resumed bursts, and short cut bursts of two T-CONTs back to back
+       of each segment, first-word latency of resumed bursts, and short cut bursts of two T-CONTs back to back.
+       Then free_pair: the wrap-up's deferred free and the head finisher's free in one cycle, FREE_COUNT back to 512
    * - fill
      - Allocation sizes of every residue mod 4 on empty and backlogged T-CONTs, unknown Alloc-IDs, idle frames past
-       the 16,380-byte PLI, 4-word grants on a 68-byte packet
+       the 16,380-byte PLI, 4-word grants on a 68-byte packet. Then same_tcont_burst: back-to-back bursts of one
+       T-CONT whose head needs its next segment at the wrap-up, with no gap between them
    * - short65
      - Packets of 16, 32, 48, 64 and 65 bytes for one T-CONT, each length offered back to back, first with no grant
        and then with back-to-back grants, and the figures of each length
    * - link_race
      - A single-packet T-CONT with an append racing its burst, drain to empty then append, freed segments reused by
        another T-CONT, one-beat packets offered every cycle while a burst reads one-word packets, and long packets
-       offered every cycle while one-word packets are read
+       offered every cycle while one-word packets are read. Then burst_gap: every length from 1 to 70 bytes through
+       back-to-back grants of 8 to 16 beats, on T-CONT 0 alone and on T-CONTs 0 and 1 alternating, where every burst
+       must follow the one before without a gap
    * - bist
      - BIST refused in the first cycle after reset, during traffic and with a burst running, then accepted with data
        left. Requests during BIST are ignored, and traffic after BIST fills the whole buffer. A stuck-at-1 cell in
        the free list and a stuck-at-0 cell in the link memory set exactly their two BIST_FAIL bits, and the next
-       start clears them
+       start clears them. Then flush_bist: bist_start and flush_start in one write, and flush_start during a BIST,
+       after which whatever was started ends and the free list holds every segment
    * - flush
      - Disable with a backlog and a grant running, then flush. A second flush, an enable during a flush, ignored
-       flushes, a flush while a packet still arrives, and an Alloc-ID moved mid-traffic
+       flushes, a flush while a packet still arrives, and an Alloc-ID moved mid-traffic. Then status_flush: STATUS
+       read back to back after flush_start, during the initialisation and during flushes, never showing dq_idle with
+       flush_busy
    * - fifo_full
-     - More requests than the FIFO holds, back to back, and the unspent-commit case of 100 and 101-byte packets
+     - More requests than the FIFO holds, back to back, and the unspent-commit case of 100 and 101-byte packets.
+       Then returned_commit: a DBRu-only request swept around a burst's last beat e, whose BufOcc counts the
+       returned unspent commit from e - 1 on, and unspent_return: the burst_gap traffic with a DBRu on every grant
    * - oversize
-     - A 2,064-byte packet followed back to back by a 2,048-byte one, drops and the free count
+     - A 2,064-byte packet followed back to back by a 2,048-byte one, drops and the free count. Then burst_hole: a
+       burst that starts over a wrap-up whose head waits for a link, with its first frame running into the next
+       segment, and no gap inside it
    * - resets
      - ``rst_n`` in mid-burst and mid-packet, an SOP and a request in the first cycle after it, ``test_rst_n`` alone
        in mid-traffic. Shift with the staggered sequencer: before stitching, a register read and a DBRu request
@@ -1649,8 +1597,7 @@ names the run that covers each finding.
      - Reset values, every field, sticky bits, counters, BufOcc and CRC as a queue grows, a DBRu-only request every
        cycle, threshold drops
 
-The bench runs on commit 9a5b23d, in both the two-state and the four-state simulator, passed eleven
-of the twelve. The workload run failed on one check (below).
+The twelve runs pass on commit 3b32a6a in the four-state simulator.
 
 .. list-table::
    :header-rows: 1
@@ -1659,7 +1606,7 @@ of the twelve. The workload run failed on one check (below).
    * - Figure
      - Meaning
      - Limit
-     - Run on commit 9a5b23d
+     - Run on commit 3b32a6a
    * - ``enqueue_permille``
      - Ingress beats accepted per 1,000 cycles, a beat offered every cycle, 64 to 2,048 bytes
      - At least 1000
@@ -1667,11 +1614,11 @@ of the twelve. The workload run failed on one check (below).
    * - ``dequeue_permille``
      - Egress beats of data frames (idle frames excluded) per 1,000 cycles
      - At least 1000
-     - 999 (fails)
+     - 1000
    * - ``read_permille``
      - Bank words read per 1,000 cycles in the same window, derived from the frames sent
      - Recorded
-     - 1001 (1000 in the four-state run)
+     - 1001
    * - ``first_word_latency_cycles``
      - Worst request-to-first-beat latency without contention
      - At most 8
@@ -1683,26 +1630,25 @@ of the twelve. The workload run failed on one check (below).
    * - ``short65_data_share_permille``
      - Bytes of data frames per 16,000 egress bytes, 65-byte packets
      - At least 950
-     - 972
+     - 999
    * - ``short65_dequeue_permille``, ``short65_read_permille``
      - As above, 65-byte packets
      - Recorded
-     - 984, 1022
+     - 1000, 1054
 
-In the workload window one beat (two in the four-state run) carried no byte of a data frame. In each case a burst
-opened with a short resumed fragment that ended its packet, and the walk inserted three underrun frames behind it. The
-resume run measured a first-word latency of 8 for resumed bursts. The bist run saw BIST finish within 20,500 cycles of
-the command (polled every 200 cycles).
+The resume run measured a first-word latency of 8 for resumed bursts. The bist run saw BIST finish within 20,500
+cycles of the command (polled every 200 cycles).
 
-Still to run:
-
-* the bench on the synthesized and final netlists, and BIST on the final netlist. In sign-off run 4 the testbench did
-  not build, so no gate simulation has passed yet
-* the scan shift simulation through every chain on the final netlist, and the reset X check on it
-* the project's skew, hold-share and drop scripts on a routed database.
+The release run of release 1.0 covered the gate simulations, BIST and the scan shift simulation on its final netlist,
+and the project's skew, hold-share and drop scripts on its routed database. On this RTL they run with its own
+layout.
 
 Results of the layout
 =====================
+
+The layouts below are of release 1.0's RTL. The RTL in the tree is release 1.0's with the short-packet change and the
+later corrections of the walk, the unspent-commit return and the commands (see *Yarmouth-UQM design review*). It is
+laid out anew by the same flow, inside the outline, pins and supply taps fixed at RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -1815,7 +1761,7 @@ pipeline 4 segments, 2 banks, staging depth 2, packets    461,115   17,406,320  
          1 waiting request
 ======== ================================================ ========= =========== ===== ========
 
-``pipeline_eco.m`` is the pipeline model with the change of release 1.1 (see Short packets). The enqueue writes no
+``pipeline_eco.m`` is the pipeline model with the short-packet change (see Short packets). The enqueue writes no
 entry for a packet's last segment, and the append queue holds three entries and takes a packet while its oldest entry
 leaves. The walk keeps its chain at a start of the same T-CONT while it is busy, either behind a finished packet
 whose head is chain entry 0 (``start_pop``) or with the head in ``reader_seg`` and ``chain_live`` set. A start with
@@ -1842,7 +1788,8 @@ pipeline_eco 4 segments, 2 banks, staging depth 2, append 691,536   25,302,674  
 top of the file, it leaves out BIST and the free-list initialisation, and at four segments the append queue never
 fills, so its pop term is not checked. Two seeded faults were dropped because no error came within 300 s: the head
 compare of a kept chain, which ``start_pop`` and ``chain_live`` make redundant at this size, and that pop term. The
-segment model still writes release 1.0's end entry and has no kept chain, so it does not cover release 1.1. The
+segment model still writes release 1.0's end entry and has no kept chain, so it does not cover the short-packet
+change. The
 state counts of the pipeline model's faults differ from run to run of the multi-threaded verifier.
 
 The figures are from ``make model THREADS=2`` on commit 6bca7bb, with rumur 2025.02.02 from the
@@ -1966,7 +1913,7 @@ Decisions for the specification
 - A T-CONT whose flush is waiting or running counts as disabled for admission and for allocation
   matching until ``flush_done``, whatever its enable bit says.
 - While BIST runs and while the free list initialises (after reset and after BIST) no packet is
-  admitted, no allocation commits or reads the buffer, and ``flush_start`` is ignored.
+  admitted and no allocation commits or reads the buffer. ``flush_start`` is ignored while BIST runs.
 - ``dq_idle`` rises only after the last free push has reached the free list.
 - The queue state writes the tail link in the cycle after ``app_valid``. In the ``app_valid`` cycle,
   and again in the tail-write cycle, if the T-CONT's head after that cycle's dequeue update is the
@@ -1981,9 +1928,9 @@ Decisions for the specification
   that is registered and not yet applied. Appends and dequeue updates of cycle c are not in it.
 - A segment goes back to the free list only after its last word has been sent, so a cut frame can
   resume in it.
-- The unspent leftover of a burst that no waiting request of the same T-CONT can take comes off
-  committed at the burst end. Without that, committed stays above the outstanding commits and the
-  T-CONT can stop committing at all.
+- The part of a burst's unspent commit that the next waiting request of the same T-CONT cannot
+  take comes off committed in the cycle after the planning ends. Without that, committed stays above
+  the outstanding commits and the T-CONT can stop committing at all.
 - Segments held by the enqueue after an oversize drop count as free in the admission test and are
   used before the free list (as planned, and checked across BIST end).
 
