@@ -156,9 +156,9 @@ Findings
        They commit 112 and 89 bytes. The first burst sends 104 bytes, and the second, held to 89, cuts the 101-byte
        packet 9 bytes short although it has room for 392.
      - Serious
-     - The unspent commit of a burst passes to the next waiting requests of the T-CONT, up to 4 S - 8 each, and only
-       the rest is taken off committed.
-     - fifo_full
+     - The unspent commit of a burst passes to the next waiting request of the T-CONT, up to its 4 S - 8, and the
+       rest is taken off committed in the cycle after the planning ends.
+     - fifo_full, returned_commit, unspent_return
    * - C2
      - An empty T-CONT granted 5,000 words needs an idle frame with a PLI of 19,992, beyond the 14-bit field.
      - Serious
@@ -306,18 +306,21 @@ Later changes
        and the tail link of its append), and the two-entry append queue passes two packets in four cycles. One-beat
        packets fill 702 of 1,000 egress bytes with data, because the walk hops a segment in two cycles.
      - Serious
-     - None before release, since the RTL is frozen. A functional ECO in ``uqm_enqueue`` (no link entry for a packet's
-       end, four append entries, a prefetch of six) moved one-beat packets every cycle with no grant in a copy of the
-       RTL. The interface specification and the plan state the measured rates, and the README lists each as a miss.
-     - short65 figures of every length (bench check on commit efb0e8b)
+     - The enqueue writes no link entry for a packet's end, its append queue has three entries and its prefetch five,
+       and the walk keeps its chain across bursts (see E1 to E20). One-beat packets move every cycle with no grant.
+       The plan and the interface specification state the rates that stay below one word a cycle, and each is
+       listed as a miss.
+     - short65 figures of every length (run on commit 3b32a6a)
    * - A13
      - With packets of 1 to 4 or 17 to 24 bytes and grants of 256 words requested back to back, every burst after the
        first starts one cycle after its predecessor's last beat, against the rule that such a burst follows without a
        gap.
      - Serious
-     - None before release, since the RTL is frozen. The interface needs a stated exception or the walk an ECO. The
-       case is kept as a failing run outside the sign-off bench.
-     - A diagnostic case (``runs/bench.rst``, section Burst gaps with very short packets)
+     - The wrap-up runs during the fill, a burst of 29 words or more that starts over a wrap-up opens with underrun
+       frames, and the unspent commit returns without holding the wrap-up (A20). Rare late starts of up to one cycle
+       remain behind a head that ends a packet while the next packet's link and descriptor are still coming, as the
+       interface specification states.
+     - burst_gap
    * - A14
      - Mutants 21, 24, 90 and 107 survive the bench. 21 (a bank clock inverted) shows only when one bank is read in
        two consecutive cycles and both words are sent, which the walk never does. 90 needs three words staged in bank
@@ -326,6 +329,52 @@ Later changes
      - A shift check of the macro clocks now catches 97. Each attempt on the others is recorded. The proof on 24 did
        not finish, and the part of 107 that no proof covers rests on reading the walk.
      - Mutant check on commit efb0e8b (28 of 30, 18 of 20)
+   * - A15
+     - A burst ends exactly at a segment's end while the head finisher writes back another T-CONT's head and frees
+       its segment. The wrap-up's deferred free and the finisher's free fall in one cycle and enter the walk's free
+       queue as one push, so a segment is lost and FREE_COUNT reads 511 at rest.
+     - Serious
+     - The free queue takes up to three segments a cycle: two from a step or one from the wrap-up, and one from the
+       finisher.
+     - free_pair
+   * - A16
+     - A burst starts over another T-CONT's wrap-up with its head at word 0 and no next segment, and its first frame
+       runs into the next segment. The finisher's link read takes the start cycle, the start's read of the head
+       segment's link comes back a cycle late, and ``eg_valid`` falls for a cycle inside the burst.
+     - Serious
+     - The finisher's read waits in a start cycle, so the start's chain read returns in s + 3 and the words of the
+       next segment are planned with lead to spare.
+     - burst_hole
+   * - A17
+     - bist_start written with flush_start, or flush_start during a BIST: the flush follows the March patterns in the
+       link memory into the free list and never ends, and FREE_COUNT reads 515 after the BIST.
+     - Serious
+     - flush_start is ignored while BIST runs, and a write of bist_start with flush_start refuses the BIST.
+     - flush_bist
+   * - A18
+     - STATUS reads 0x191 during the initialisation after a flush_start, and 0x190 and 0x1B0 during flushes: dq_idle
+       with flush_busy.
+     - Minor
+     - STATUS and the BIST start take dq_idle masked by the pending flush.
+     - status_flush
+   * - A19
+     - T-CONT 0 holds two 400-byte packets, with requests of 40 words in cycle c and 100 words in c + 2. The link of
+       the head's segment returns in the first burst's wrap-up, but the head goes to the finisher, which reads it
+       again, and the second burst starts in e + 3.
+     - Minor
+     - A head whose link returns in the wrap-up is written back then, or a cycle later when it stands at word 0 of
+       the next segment. A head without its next segment reads that link in the wrap-up, and a job of the same
+       T-CONT waits for it instead of for the finisher.
+     - same_tcont_burst
+   * - A20
+     - T-CONT 0 holds 158 bytes of short packets, a 20-word burst leaves 71 bytes of its commit unspent and a burst
+       of T-CONT 2 follows at once. A DBRu request of T-CONT 0 in e - 1 reads BufOcc 22 instead of 40, because the
+       return waited for a cycle without a counter update of the walk. The transfer to waiting requests also held
+       the wrap-up, so bursts of 10, 14 and 21 to 24-byte packets started a cycle late.
+     - Serious
+     - The unspent commit passes to the next waiting request of the T-CONT only, and the rest returns in the cycle
+       after ``job_done``, in which the walk sends no counter update. No wrap-up waits for the transfer.
+     - returned_commit, unspent_return, burst_gap
 
 Protocol models
 ===============
@@ -365,12 +414,12 @@ other findings. No bench run replays either of them yet.
        descriptor that arrives in the same cycle.
      - Pipeline model (seeded fault 8). link_race, random
 
-Short packets (release 1.1)
-===========================
+Short packets
+=============
 
 The change of *Yarmouth-UQM plan*, section Short packets, was reviewed like the plan: a reviewer with no part in it
 got the requirements and the plan with the change, and worked the cases below through it. E1 to E3 are serious. The
-plan and the patch of release 1.1 carry every fix.
+plan and the RTL carry every fix.
 
 .. list-table::
    :header-rows: 1
@@ -405,18 +454,18 @@ plan and the patch of release 1.1 carry every fix.
      - Serious
      - A three-entry append queue whose ``append_ok`` counts the entry that leaves in the same cycle, and a five-entry
        prefetch: 74 flops more in the enqueue and 2 in the walk. Group 2 comes to 312 a chain, 1.7% over the mean.
-     - Chain check on the ECO database
+     - Chain check
    * - E4
      - The Enqueue section still says that the enqueue stalls between packets of one beat, which gives 500.
      - Minor
-     - The section lists the causes of ``in_ready`` low in release 1.1.
+     - The section lists the causes of ``in_ready`` low.
      - short65, one-beat ingress alone
    * - E5
      - The wrap-up and start cycles are not defined for a burst with no fill, and two rules name different cycles
        for a fill of several steps.
      - Minor
-     - The plan gives the wrap-up and start cycle for a burst with no fill, with a fill, held by a transfer, and
-       where the keep test is made. The RTL already did this.
+     - The plan gives the wrap-up and start cycle for a burst with no fill, with a fill, held by a head that waits
+       for its link, and where the keep test is made. The RTL already did this.
      - fill and resume, bursts back to back in each shape; short65, burst gaps from 1 to 70 bytes
    * - E6
      - The 5-byte figure said 12 or 13 bytes a grant. A 20-word grant at one frame per two cycles carries 2 or 3
@@ -516,8 +565,8 @@ plan now shows each with its case.
    * - E18
      - The scan table's counts came from another synthesis than release 1.0's stitching map.
      - Minor
-     - Table redone against release 1.0's map and the patched synthesis.
-     - Chain check on the ECO database
+     - Table redone against release 1.0's map and the synthesis of the change.
+     - Chain check
    * - E19
      - An isolated 20-word grant on 5-byte packets carries one frame, and the plan gave no bound for it.
      - Minor
