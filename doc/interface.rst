@@ -828,8 +828,8 @@ enqueue's held segments and initialises the free list again. bist_done is set wh
 the 512 cycles of the initialisation. All queued data is lost. A BIST keeps TCONT_CFG, TCONT_THRESHOLD, DROP_COUNT,
 ERROR_COUNT and UNKNOWN_COUNT.
 
-A write with both bist_start and flush_start refuses the BIST and sets bist_refused, and its flush_start is taken as
-under Flush.
+A write with both bist_start and flush_start starts the flush and refuses the BIST. A flush_start while BIST runs is
+ignored. The refusal sets bist_refused, also when Flush ignores the flush_start of that write.
 
 While BIST runs and the free list initialises, ``in_ready`` is low and allocation requests are ignored.
 
