@@ -18,7 +18,7 @@ package uqm_model_pkg;
   localparam int THRESHOLD_BELOW = 64;
   localparam int THRESHOLD_ABOVE = 2304;
   localparam int FREE_PASS = 40;
-  localparam int FREE_FAIL = 28;
+  localparam int FREE_FAIL = 24;
   localparam int FIRST_BEAT_BOUND = 8;
   localparam int DBRU_BOUND = 5;
 
