@@ -1401,6 +1401,81 @@ package uqm_bench_pkg;
       check_quiet("returned commit in a DBRu");
     endtask
 
+    // PACKET APPENDED BEHIND A BURST THAT EMPTIES ITS T-CONT
+    // T-CONT 1 holds one 104-byte packet, which a 30-word grant sends whole in 8 beats, closed by an 8-byte idle
+    // frame. T-CONT 4 holds a 1,500-byte packet, and its 40-word grant comes 2 cycles after T-CONT 1's, well before
+    // e - 7, so its burst must start in cycle e + 1. A 64-byte packet of T-CONT 1 is offered at a swept cycle around
+    // T-CONT 1's request. Offered 2 or 3 cycles ahead, its bank writes wait behind the burst's reads and it is
+    // appended in the cycle that plans the last word of the packet before it. The burst then leaves the head at a
+    // packet end whose link and descriptor are still being written and read.
+    localparam int APPEND_EARLIEST = -12;
+    localparam int APPEND_LATEST = 4;
+
+    int append_checked;
+    int append_late;
+    int append_longest;
+
+    task tail_append(int offset);
+      packet_item_t item;
+      int first;
+      longint start;
+      longint last_beat;
+      longint gap;
+      send(1, 104, port_of(1, 0));
+      send(4, 1500, port_of(4, 0));
+      settle();
+      first = model.requests.size();
+      // the earliest packet is offered after the settle
+      start = vif.cycle + 4 - APPEND_EARLIEST;
+      grant(id_of(1), 30, 1'b0, start);
+      grant(id_of(4), 40, 1'b0, start + 2);
+      item.tcont = 1;
+      item.port = port_of(1, 1);
+      item.length = 64;
+      item.gap = 0;
+      item.at = start + offset;
+      item.bubble_percent = 0;
+      item.first_beat = 0;
+      ingress_queue.push_back(item);
+      wait_egress();
+
+      if (model.requests.size() < first + 2 || model.requests[first + 1].first_beat < 0) begin
+        error("packet appended behind a burst: a burst is missing");
+      end else begin
+        last_beat = model.requests[first].last_beat;
+        if (last_beat - model.requests[first].first_beat >= 7 && model.requests[first + 1].cycle <= last_beat - 7) begin
+          append_checked++;
+          gap = model.requests[first + 1].first_beat - last_beat - 1;
+          if (gap != 0) begin
+            append_late++;
+            append_longest = max2(append_longest, gap);
+            $display("tail append: packet offered %0d cycles from T-CONT 1's request in cycle %0d, last beat e in cycle %0d, T-CONT 4's burst starts in e + %0d",
+                     offset, model.requests[first].cycle, last_beat, gap + 1);
+          end
+        end
+      end
+      drain();
+    endtask
+
+    task test_tail_append();
+      enable(1);
+      enable(4);
+      model.list_gaps = 1'b1;
+      append_checked = 0;
+      append_late = 0;
+      append_longest = 0;
+      for (int offset = APPEND_EARLIEST; offset <= APPEND_LATEST; offset++)
+        tail_append(offset);
+      if (append_checked < APPEND_LATEST - APPEND_EARLIEST + 1)
+        error($sformatf("tail append: %0d of %0d burst pairs under the back-to-back rule", append_checked,
+                        APPEND_LATEST - APPEND_EARLIEST + 1));
+      if (append_late > 0)
+        error($sformatf("tail append: %0d of %0d bursts of T-CONT 4, requested 7 or more cycles before the last beat e of T-CONT 1's 8-beat burst, start late, the latest in e + %0d, while T-CONT 1's next packet is appended",
+                        append_late, append_checked, append_longest + 1));
+      model.list_gaps = 1'b0;
+      check_quiet("packet appended behind a burst that empties its T-CONT");
+    endtask
+
     // HOLE IN A BURST
     // T-CONT 1's burst ends on a segment's end from a head 48 to 60 bytes short of it, so its wrap-up leaves the
     // head waiting for a link. A request of T-CONT 4 made 2 to 6 cycles after T-CONT 1's starts around that
@@ -2801,6 +2876,7 @@ package uqm_bench_pkg;
         "oversize": test_oversize();
         "resets": test_resets();
         "regs": test_regs();
+        "tail_append": test_tail_append();
         default: error($sformatf("unknown test %s", name));
       endcase
     endtask
