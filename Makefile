@@ -127,7 +127,7 @@ $(FLOW)/6_scan_stitch.odb: $(FLOW)/6_scan_stitch.sums
 	$(call pnr_stage,flow/scan_stitch.tcl,6_scan_stitch)
 
 # DETAILED PLACEMENT
-$(FLOW)/7_place.sums: $(FLOW)/6_scan_stitch.odb flow/place_detail.tcl flow/settings/place.tcl constraints/uqm_func.sdc $(SDC_COMMON) FORCE
+$(FLOW)/7_place.sums: $(FLOW)/6_scan_stitch.odb flow/place_detail.tcl flow/constant_nets.tcl flow/settings/place.tcl constraints/uqm_func.sdc $(SDC_COMMON) FORCE
 	$(digest)
 
 $(FLOW)/7_place.odb: $(FLOW)/7_place.sums

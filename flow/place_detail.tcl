@@ -1,5 +1,6 @@
 source flow/libraries.tcl
 source flow/settings/place.tcl
+source flow/constant_nets.tcl
 read_db $::env(RESULTS)/6_scan_stitch.odb
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -26,6 +27,7 @@ detailed_placement
 # Clocks are still ideal here. The tree stage repairs again on propagated clocks, so this pass only sizes the
 # drivers and buffers the long wires that the macro moves leave behind.
 repair_timing -setup -setup_margin $setup_margin
+unload_constant_trees
 detailed_placement
 optimize_mirroring
 check_placement
