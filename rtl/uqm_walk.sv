@@ -26,6 +26,9 @@ module uqm_walk #(
   input  logic [9:0]        hd_packets,
   input  logic [8:0]        hd_tail,
   input  logic              hd_appending,
+  input  logic [8:0]        app_first_seg,
+  input  logic [11:0]       app_length,
+  input  logic [15:0]       app_port_id,
   output logic              hw_valid,
   output logic [4:0]        hw_tcont,
   output logic [8:0]        hw_seg,
@@ -135,6 +138,18 @@ module uqm_walk #(
   logic         head_read;                       // the wrap-up reads that link itself
   logic         head_read_asked;
   logic         wrap_done;
+  logic         append_take;                     // the packet appended now follows the last one not yet planned
+  logic         append_kept;                     // such a packet was appended earlier in the burst
+  logic         append_next;                     // the head was left in front of it in the previous cycle
+  logic [8:0]   append_seg;
+  logic [11:0]  append_remain;
+  logic [15:0]  append_port_id;
+  logic         append_head;
+  logic [1:0]   link_last;                       // link reads of this burst that returned one and two cycles ago
+  logic [8:0]   link_last_seg [2];
+  logic [8:0]   link_last_next [2];
+  logic [1:0]   link_last_hit;
+  logic         head_link_last;                  // one of them is the link of head_seg
   logic         head_write;
   logic [8:0]   head_write_seg;
   logic [3:0]   head_write_offset;
@@ -1160,11 +1175,27 @@ module uqm_walk #(
       head_written <= 1'b0;
       head_read_asked <= 1'b0;
       done_sent <= 1'b0;
+      append_kept <= 1'b0;
+      append_next <= 1'b0;
+      link_last <= 2'd0;
     end else begin
       lead_base <= lead;
       lanes_last <= open_step ? 4'(open_lanes) : lanes;
       step_last_q <= step_last;
       carry <= step_last_q ? 2'd0 : carry + lanes_last[1:0];
+      append_next <= head_set && (head_kind_next == HEAD_PACKET_END) && (append_kept || append_take);
+      if (start || append_next) begin
+        append_kept <= 1'b0;
+      end else if (append_take) begin
+        append_kept <= 1'b1;
+      end
+      link_last <= {link_last[0], link_result};
+
+      // packet appended in the step that left the head at a packet end
+      if (append_head) begin
+        head_next_packet_ok <= 1'b1;
+        head_next_ok <= 1'b0;
+      end
       case (mode)
         PLAN, FILL: begin
           first_step <= 1'b0;
@@ -1236,7 +1267,10 @@ module uqm_walk #(
       end
 
       // next segment of the head
-      if (head_link_now && !head_set) begin
+      if (head_link_last && !head_set && !head_capture) begin
+        head_next_ok <= 1'b1;
+      end
+      if (head_link_now && !head_set && !append_head) begin
         head_next_ok <= 1'b1;
       end
 
@@ -1248,6 +1282,22 @@ module uqm_walk #(
   end
 
   always_ff @(posedge clk) begin
+    if (append_take) begin
+      append_seg <= app_first_seg;
+      append_remain <= app_length;
+      append_port_id <= app_port_id;
+    end
+    link_last_seg[0] <= link_seg[2];
+    link_last_seg[1] <= link_last_seg[0];
+    link_last_next[0] <= link_rd_data[8:0];
+    link_last_next[1] <= link_last_next[0];
+    if (append_head) begin
+      head_seg <= append_seg;
+      head_offset <= 4'd0;
+      head_next <= append_seg;
+      head_remain <= append_remain;
+      head_port_id <= append_port_id;
+    end
     if (mode == PLAN || mode == FILL) begin
       frame_rest <= frame_rest_next;
       frame_port_id <= frame_port_next;
@@ -1266,7 +1316,10 @@ module uqm_walk #(
       head_remain <= tag_remain;
       head_port_id <= tag_port_id;
     end
-    if (head_link_now && !head_set) begin
+    if (head_link_last && !head_set && !head_capture) begin
+      head_next <= link_last_hit[0] ? link_last_next[0] : link_last_next[1];
+    end
+    if (head_link_now && !head_set && !append_head) begin
       head_next <= link_rd_data[8:0];
     end
   end
@@ -1285,6 +1338,21 @@ module uqm_walk #(
   // data passes only into the next segment written back. An advanced head takes it from head_next a cycle later.
   assign head_link_now = link_result && (link_seg[2] == head_seg);
 
+  // A head set in the cycle that its link returns, or in the cycle after, when the tag of its word was taken
+  // before the chain had that link, misses the result. The last two results are therefore kept and compared
+  // with the head a cycle later, from registers.
+  assign link_last_hit[0] = link_last[0] && (link_last_seg[0] == head_seg);
+  assign link_last_hit[1] = link_last[1] && (link_last_seg[1] == head_seg);
+  assign head_link_last = (link_last_hit != 2'd0) && !append_head;
+
+  // A packet appended behind the last packet that the burst has not yet planned, in the step that leaves the
+  // head at that packet's end or a few cycles earlier, is linked to a segment that was the tail, which the chain
+  // can read only after the append. The head would then wait at the packet end for that link and the descriptor,
+  // with the head port held on this T-CONT. It takes the packet's first segment, length and port ID from the
+  // append instead, one cycle after that step.
+  assign append_take = (mode == PLAN) && hd_appending && (hd_packets - 10'(dq_valid && dq_packet_dec) == 10'd1);
+  assign append_head = append_next && (head_kind == HEAD_PACKET_END) && !head_next_packet_ok;
+
   // A head that still lacks its next segment in the wrap-up asks for that link itself, unless a read of it is
   // already on its way. A job of the same T-CONT then waits for the result, which comes sooner than the
   // finisher's write.
@@ -1292,7 +1360,7 @@ module uqm_walk #(
   assign head_link_later = link_busy[0] && (link_gen[0] == generation) && !follow_now && (link_seg[0] == head_seg);
   assign head_link_soon = head_link_next || head_link_later;
   assign head_read = wrapping && !head_done && head_need_next && !head_next_ok && !head_read_asked && !head_link_now
-                     && !head_link_soon && !finish_request && !start;
+                     && !head_link_last && !head_link_soon && !finish_request && !start;
 
   assign head_need_next = (head_kind == HEAD_ADVANCE)
                           || ((head_kind == HEAD_VALID) && (head_offset >= 4'd4)
@@ -1363,8 +1431,11 @@ module uqm_walk #(
   end
 
   assign head_write = wrapping && !head_done && head_ready && !finish_write;
+
+  // A head that takes a kept link result in this cycle is ready in the next one. With no job waiting it stays in
+  // the wrap-up, because a job of its T-CONT that comes later would otherwise wait for the finisher's own read.
   assign finish_handover = wrapping && !head_done && !head_ready && (head_kind != HEAD_PACKET_END)
-                           && !finish_busy && !(job_valid && job_known && same_tcont);
+                           && !finish_busy && !(job_valid && job_known && same_tcont) && !(head_link_last && !job_valid);
   assign job_done = wrapping && !done_sent;
   assign job_unspent = commit_left;
   assign wrap_done = (done_sent || job_done) && (head_done || head_write || finish_handover)
