@@ -65,7 +65,7 @@
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",
-      "+test=resume,free_pair",
+      "+test=resume,free_pair,tail_append",
       "+test=fill,same_tcont_burst",
       "+test=short65",
       "+test=link_race,burst_gap",
