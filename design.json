@@ -66,7 +66,7 @@
       "+test=workload",
       "+test=random +seed=1",
       "+test=resume,free_pair",
-      "+test=fill,same_tcont_burst",
+      "+test=fill,same_tcont_burst,segment_end_burst",
       "+test=short65",
       "+test=link_race,burst_gap",
       "+test=bist,flush_bist",

@@ -1365,6 +1365,44 @@ package uqm_bench_pkg;
       check_quiet("back-to-back bursts of one T-CONT");
     endtask
 
+    // BACK-TO-BACK BURSTS THAT END ON A SEGMENT'S END
+    // T-CONT 0 holds a 2,048-byte packet whose head an isolated grant has left at byte 4k of the second segment.
+    // A grant of 34 - k words then sends 128 - 4k bytes, the rest of that segment and all of the third, so its
+    // burst ends on a segment's end and the head moves to word 0 of the fourth. The next grant of T-CONT 0 follows
+    // 1 or 4 cycles behind and waits while the first burst is planned. Its burst must resume at the fourth segment
+    // and start by max(c + 7, e + 25), where c is its request cycle and e the first burst's last beat.
+    task test_segment_end_burst();
+      int delays[2] = '{1, 4};
+      enable(0);
+      for (int k = 0; k < 16; k++)
+        foreach (delays[j]) begin
+          int first;
+          longint start;
+          longint deadline;
+          send(0, 2048, port_of(0, k % 4));
+          grant_alone(id_of(0), k + 18, 1'b0);
+          settle();
+          first = model.requests.size();
+          start = vif.cycle + 4;
+          grant(id_of(0), 34 - k, 1'b0, start);
+          grant(id_of(0), 40, 1'b0, start + delays[j]);
+          deadline = -1;
+          while (model.requests.size() < first + 2 || model.requests[first + 1].first_beat < 0) begin
+            if (deadline < 0 && model.requests.size() >= first + 2 && model.requests[first].last_beat >= 0)
+              deadline = max2(model.requests[first + 1].cycle + 7, model.requests[first].last_beat + 25);
+            if (deadline >= 0 && vif.cycle > deadline) begin
+              error($sformatf("head at byte %0d of a segment, a %0d-word burst to the segment's end and a 40-word request %0d cycles behind: no first beat by cycle %0d",
+                              4 * k, 34 - k, delays[j], deadline));
+              finish_run();
+            end
+            @(negedge vif.clk);
+          end
+          wait_egress();
+          drain();
+        end
+      check_quiet("back-to-back bursts that end on a segment's end");
+    endtask
+
     // RETURNED COMMIT IN A DBRU
     // T-CONT 0 holds 158 bytes in packets of 1 to 40 bytes, and a 20-word request commits 72 of them. A 53-word
     // request of T-CONT 2 follows one cycle behind, so that its burst follows at once. A DBRu-only request of
@@ -2789,6 +2827,7 @@ package uqm_bench_pkg;
         "unspent_return": test_unspent_return();
         "free_pair": test_free_pair();
         "same_tcont_burst": test_same_tcont_burst();
+        "segment_end_burst": test_segment_end_burst();
         "flush_bist": test_flush_bist();
         "status_flush": test_status_flush();
         "returned_commit": test_returned_commit();
