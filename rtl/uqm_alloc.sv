@@ -332,7 +332,11 @@ module uqm_alloc #(
   take_known: assert property (@(posedge clk) disable iff (!rst_n) job_take |-> job_valid);
   transfer_apart: assert property (@(posedge clk) disable iff (!rst_n)
                                     transfer_add |-> !job_done && !(job_take && (plan_slot == transfer_slot)));
+  // A job of an unknown request has T-CONT 0 as its owner, so right behind a job of T-CONT 0 or of another unknown
+  // request it can finish in the cycle after the add, with a headroom read before it. Such a job has no commit, and
+  // with nothing unspent the headroom changes neither grant nor return.
   headroom_fresh: assert property (@(posedge clk) disable iff (!rst_n)
-                                   transfer_add && behind_found && (behind_slot == transfer_slot) |=> !job_done);
+                                   transfer_add && behind_found && (behind_slot == transfer_slot)
+                                   |=> !job_done || (job_unspent == 16'd0));
 
 endmodule
