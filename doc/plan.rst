@@ -213,7 +213,8 @@ The links between packets follow three rules, which the protocol models check:
   link
 * an append onto a tail that the walk has already reached must not leave the walk with a stale link. The walk does not
   ask for the link of its T-CONT's tail (``hd_tail``), and the queue state reports an append to the T-CONT that the
-  walk reads in the same cycle (``hd_appending``)
+  walk reads in the same cycle (``hd_appending``). The walk also sees the appended packet's first segment, length
+  and port ID (``app_first_seg``, ``app_length``, ``app_port_id``)
 * a segment is freed only when its last byte has been sent, never when it is read, because a cut frame resumes from
   it.
 
@@ -806,11 +807,19 @@ The wrap-up and the next start fall in these cycles.
 * An action that is still held keeps the walk in ``WRAP`` until it completes, and the next job starts in the cycle
   that completes it. A head that still lacks its next segment reads that link itself in the wrap-up (``head_read``)
   unless a chain read of it is in flight. It is written back in the cycle the link returns (``head_link_now``), or one
-  cycle later for a head at word 0 of the next segment. When the next job is of another T-CONT, or none waits, the
-  head finisher takes the head over with that read unless it is still busy, and the next job starts at once.
-* A head at a packet end is never handed over. The wrap-up waits for the next packet's link and descriptor
+  cycle later for a head at word 0 of the next segment. A head set without its next segment in the cycle its link
+  returns, or in the cycle after, misses that result. The walk keeps the last two link results, so such a head takes
+  its next segment from them in the following cycle (``head_link_last``) and reads no link. When the next job is of
+  another T-CONT, or none waits and no kept result matches the head, the head finisher takes the head over with that
+  read unless it is still busy, and the next job starts at once.
+* A head at a packet end is never handed over. A packet appended in a planning step in which the packet before it
+  is the only one left to plan is kept until the next start (``append_take``). The head then takes that packet's
+  first segment, length and port ID in the cycle after the step that ends the packet before (``append_head``), and
+  the wrap-up writes it back at once. Otherwise the wrap-up waits for the next packet's link and descriptor
   (``chain_head_ready``), and a job of another T-CONT waits with it (``wrap_chain``). With short bursts this wait
-  shows at the egress, and under the back-to-back rule it leaves rare late starts of up to one cycle.
+  shows at the egress. Under the back-to-back rule it leaves late starts of up to two cycles when the next packet is
+  appended while the packet ahead of the burst's last one is still being planned, up to the step that ends it. The
+  count that ``append_take`` tests includes the packet of the current step, so such an append is not kept.
 * The keep test is made in the start cycle, whichever it is, and needs ``chain_live``, the same T-CONT, reads in the
   new job and the head in the reader's segment.
 
@@ -844,6 +853,14 @@ the follow select. These paths are new in cycle 2.
 * ``start`` masks the head finisher's link read and the wrap-up's own (``finish_read``, ``head_read``), which select
   the link read address beside ``request_seg``, so that a start's first chain read goes in the start cycle.
   ``head_link_now`` adds a term from registers to ``head_ready`` and a select to the head's written next segment.
+* ``append_take`` tests ``hd_packets``, from the queue state's head select and less the dequeue's decrement, for a
+  count of one. With ``hd_appending`` it loads the 37 flops of the kept append (``append_seg``, ``append_remain``,
+  ``append_port_id``) and sets ``append_kept``. ``append_next`` takes ``head_set`` and ``head_kind_next`` from the
+  step, as ``head_kind`` already does. ``append_head`` is a function of registers and adds one load select to the head
+  registers, below the step's ``head_set``.
+* ``link_last_next`` registers ``link_rd_data`` from the link capture register. ``head_link_last`` compares the kept
+  segments with ``head_seg`` from registers and adds a term to ``head_read`` and to ``finish_handover`` and a select
+  to ``head_next``.
 * In the enqueue, ``append_ok`` now takes ``append_pop``, a few gates on registers (the head entry's counts and
   ``wr_retired``), into the beat's ready.
 
@@ -1555,11 +1572,15 @@ tests in turn and a core reset between them, and the design review table names t
    * - resume
      - A 1,500-byte packet cut after 392 bytes, resumes at all 16 offset classes of a segment and through the last word
        of each segment, first-word latency of resumed bursts, and short cut bursts of two T-CONTs back to back.
-       Then free_pair: the wrap-up's deferred free and the head finisher's free in one cycle, FREE_COUNT back to 512
+       Then free_pair: the wrap-up's deferred free and the head finisher's free in one cycle, FREE_COUNT back to 512.
+       Then tail_append: a 64-byte packet of T-CONT 1 offered at 17 cycles around a 30-word grant that sends T-CONT
+       1's only packet, and T-CONT 4's 40-word grant two cycles behind, whose burst must follow without a gap
    * - fill
      - Allocation sizes of every residue mod 4 on empty and backlogged T-CONTs, unknown Alloc-IDs, idle frames past
        the 16,380-byte PLI, 4-word grants on a 68-byte packet. Then same_tcont_burst: back-to-back bursts of one
-       T-CONT whose head needs its next segment at the wrap-up, with no gap between them
+       T-CONT whose head needs its next segment at the wrap-up, with no gap between them. Then segment_end_burst:
+       T-CONT 0's head at each of the 16 word offsets of a segment, a grant that ends on a segment's end and a
+       40-word grant 1 or 4 cycles behind, whose first beat must come by max(c + 7, e + 11)
    * - short65
      - Packets of 16, 32, 48, 64 and 65 bytes for one T-CONT, each length offered back to back, first with no grant
        and then with back-to-back grants, and the figures of each length
@@ -1766,7 +1787,9 @@ entry for a packet's last segment, and the append queue holds three entries and 
 leaves. The walk keeps its chain at a start of the same T-CONT while it is busy, either behind a finished packet
 whose head is chain entry 0 (``start_pop``) or with the head in ``reader_seg`` and ``chain_live`` set. A start with
 reads and every word read set ``chain_live``, and a start without reads and the free of ``reader_seg`` clear it. The
-flush frees a T-CONT's list in one step once the T-CONT is idle. Besides the checks of the pipeline model, it checks
+flush frees a T-CONT's list in one step once the T-CONT is idle. The wrap-up is made in the burst's last cycle, so
+the model leaves out the head finisher, the wait of a head at a packet end and the head taken from an append
+(``append_head``). Besides the checks of the pipeline model, it checks
 that no link entry is taken before it is written and that the read-ahead chain follows the list. The walk may wait
 at most five cycles in a row (a tail-link write, the link, the descriptor it names), and a written packet is appended
 within three cycles, because a bank can now be read in two consecutive cycles. Both bounds fail at one less. Four new
