@@ -317,9 +317,9 @@ Later changes
        gap.
      - Serious
      - The wrap-up runs during the fill, a burst of 29 words or more that starts over a wrap-up opens with underrun
-       frames, and the unspent commit returns without holding the wrap-up (A20). Rare late starts of up to one cycle
-       remain behind a head that ends a packet while the next packet's link and descriptor are still coming, as the
-       interface specification states.
+       frames, and the unspent commit returns without holding the wrap-up (A20). A head at a packet end takes a packet
+       appended during the burst at once (A21). A late start of up to two cycles remains when that packet comes
+       while the packet ahead of the burst's last one is planned (A22).
      - burst_gap
    * - A14
      - Mutants 21, 24, 90 and 107 survive the bench. 21 (a bank clock inverted) shows only when one bank is read in
@@ -375,6 +375,23 @@ Later changes
      - The unspent commit passes to the next waiting request of the T-CONT only, and the rest returns in the cycle
        after ``job_done``, in which the walk sends no counter update. No wrap-up waits for the transfer.
      - returned_commit, unspent_return, burst_gap
+   * - A21
+     - T-CONT 1's burst plans its last queued packet while a new packet of T-CONT 1 is appended. The head then ends
+       at a packet end whose link is asked only after the append, and T-CONT 4's burst behind it starts in e + 3.
+       A head set in the cycle its link returns, or the cycle after, misses that result and reads the link again.
+     - Minor
+     - An append with one unplanned packet ahead of it is kept until the next start, and a head left at that
+       packet's end loads the appended packet a cycle later (``append_head``). The walk keeps the last two link
+       results (``head_link_last``) and takes a match for the head from them.
+     - tail_append
+   * - A22
+     - As A21, but the packet is appended while the packet ahead of the burst's last one is still planned, so
+       ``append_take`` still counts two unplanned packets and the append is not kept. The wrap-up waits for the old
+       tail's link and the new descriptor, and a burst of another T-CONT under the back-to-back rule starts up to
+       two cycles late (33 of 1,250 bursts in the run).
+     - Minor
+     - Open. The count would have to include the step's own packet end, which lies on the walk's slowest paths.
+     - append_ahead, a listed miss (``make bench_misses``)
 
 Protocol models
 ===============
