@@ -826,3 +826,83 @@ threads:
   5-byte data frames 98, first word 8 and DBRu 5 cycles, and the workload 1000 in and 1000 out.
 
 The variant is not in ``eco/``, because no layout of it was better than run T (``runs/eco_function.rst``, run Z).
+
+Faults found at the ports
+-------------------------
+
+Six faults of the RTL with the short-packet change (commit a0c1064, which is release 1.0's RTL with
+``eco/rtl.patch`` applied) were seen at the ports of ``uqm``. Each now has a test in the bench, written from
+*Yarmouth-UQM at its ports*, that fails on a0c1064 and passes on the mended RTL. The sign-off command allows twelve
+configured runs, so a run may now name several tests separated by commas, with a core reset between them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Test (configured run)
+     - Fault and mend
+     - Error on a0c1064
+   * - ``free_pair`` (``resume,free_pair``)
+     - Two deferred frees in one cycle (the wrap-up's and the head finisher's) counted as one push, so a segment
+       was lost for good. Each free now adds its own count.
+     - ``two frees, T-CONT 13 1 cycles behind T-CONT 2: FREE_COUNT 511 with every queue empty, 1 more lost``
+   * - ``burst_hole`` (``oversize,burst_hole``)
+     - ``eg_valid`` fell inside a burst when a start's first link read lost the link port to the head finisher.
+       The finisher's read now yields to a start.
+     - ``gap inside a burst``, then ``hole in the 28-word burst of T-CONT 4``
+   * - ``flush_bist`` (``bist,flush_bist``)
+     - A flush started with or during a BIST followed the March patterns into the free list and never ended.
+       flush_start is ignored while BIST runs, and a write of both bits refuses the BIST.
+     - ``STATUS 0x112, expected the BIST refused``, ``FREE_COUNT 535 once all has ended``
+   * - ``status_flush`` (``flush,status_flush``)
+     - STATUS showed dq_idle with flush_busy in the cycles around a flush command. dq_idle is now masked by the
+       pending flush, for STATUS and for the BIST start.
+     - ``8 of 819 STATUS reads show dq_idle with flush_busy, such as 0x191``
+   * - ``same_tcont_burst`` (``fill,same_tcont_burst``)
+     - A back-to-back burst of the same T-CONT started two cycles late, waiting for the head finisher. The head now
+       takes a link that returns in the wrap-up, or reads it itself, and the next job waits for that instead.
+     - ``9 of 9 second bursts start late, the latest in e + 3``
+   * - ``returned_commit`` (``fifo_full,returned_commit,unspent_return``)
+     - A returned unspent commit waited for a cycle without a counter update from the walk, so a DBRu missed it. It
+       is now returned in the cycle after the wrap-up, when the walk sends no update, and passes to the next
+       waiting request of the T-CONT alone.
+     - ``DBRu of request 102 (T-CONT 0) BufOcc 22 outside 40..40``
+
+Bursts still started late behind a tail append after these mends. A stress bench outside the tree (six T-CONTs,
+packets of 40 to 400 bytes in about 95% of cycles, requests of 2 to 48 words kept four deep, 650,000 cycles a seed)
+found 5 late starts under the back-to-back rule in 177,212 checked pairs over seeds 3 to 12, each one cycle late.
+Four came from a packet appended while the burst planned its T-CONT's last packet, one from a head set in the cycle
+its link returned. Test ``tail_append`` (run ``resume,free_pair,tail_append``) offers a 64-byte packet at 17 points
+around a grant that empties T-CONT 1, with T-CONT 4's grant two cycles behind. It failed with
+``2 of 17 bursts of T-CONT 4 ... start late, the latest in e + 3`` and passes since the walk takes such a packet into
+the head at once and keeps its last two link results. The stress then found no late start in 177,231 pairs.
+
+One case remains, test ``append_ahead`` (outside the configured runs, ``make bench_misses``): a packet appended
+while the packet ahead of the burst's last one is planned. It fails with
+``33 of 1250 bursts of T-CONT 4 under the back-to-back rule start late, the latest in e + 3``.
+
+Test ``segment_end_burst`` (run ``fill,same_tcont_burst,segment_end_burst``) was written for mutant 101
+(``head_read_asked`` inverted), which removes the wrap-up's own link read. With the mutant the walk stops for good
+behind a head at a segment's start, and the test fails on ``no first beat by cycle 812``. Mutant 90
+(``link_gen[1]`` inverted in ``head_link_next``) reduces to ``head_link_next`` held at 0: the generation of a link
+read in stage 1 always equals the walk's during a wrap-up, because a start that changes the generation puts the walk
+in PLAN for at least two cycles. The mutant only reads the head's link once more, which can delay a contended burst
+within the bound of *Yarmouth-UQM at its ports* (max(c + 7, e + 11)), so no port check can fail on it.
+
+The allocation unit's assertion ``headroom_fresh`` failed in random runs with seeds 8 and 10 although both passed.
+In all three cases the job that ended behind a transfer belonged to a request with an unknown Alloc-ID, whose commit
+is 0, so the stale headroom moved no byte. The assertion now allows a job with nothing unspent, and it still failed
+on a scratch copy of the RTL whose transfer skips a next job without headroom. The twelve runs, burst_gap and random
+seeds 1 to 20 pass with no assertion failing.
+
+Weaknesses seen
+~~~~~~~~~~~~~~~
+
+- The model matches a frame to a queued packet by its first bytes and port alone. After 256 or more drops in a row,
+  a 1-byte frame can be taken for an earlier dropped packet with the same low serial byte and port, and the model
+  then counts one drop too many. A scratch run with 1- to 16-byte packets and short grants (a thousand cycles of
+  refusals at a full buffer) failed this way. The configured runs do not drop that many in a row.
+- The model does not check a request's commit against 4 S - 8 when an unspent commit is passed on. Only the
+  assertion above caught a broken transfer in the scratch copy.
+- A request with an unknown Alloc-ID ends as a job of T-CONT 0 and sends a transfer and a return of 0 bytes on
+  T-CONT 0's counter port. No count changes.
