@@ -396,28 +396,32 @@ Capture switches the whole core at the functional rate for two pulses. BIST was 
 functional load, because it runs one bank at a time, but its power was not analysed. Leakage was read only at the
 typical corner.
 
-Release 1.1
-===========
+Since release 1.0
+=================
 
-Release 1.1 is to be release 1.0 with a functional ECO of the enqueue and the walk for short packets, built from the
-routed database of release 1.0. Its layout stage keeps the pins, their order, the outline, the supply taps and every
-cell of the 1.0 placement outside the changed logic, so the LEF abstract, the pin table and the taps above stay as
-they are. It has no database yet, so every view and figure in these notes is release 1.0's.
+The RTL on the main line is release 1.0's with the short-packet change and the corrections listed in *Yarmouth-UQM
+design review* (A12, A13 and A15 to A22). It is laid out anew by the same flow (layout run 9, ``runs/layout.rst``),
+with the same die, pins, pin order and supply taps, so the outline, pin and tap tables above hold for it. Its timing,
+power and drop figures differ from release 1.0's and are given in ``runs/layout.rst``. It has not been released, so
+``make handoff`` on the main line gives the views of layout run 9, and every other figure in these notes is release
+1.0's.
 
-What changes at the ports is specified in *Yarmouth-UQM at its ports* and derived in *Yarmouth-UQM plan*, section
-Short packets:
+What changes at the ports is specified in *Yarmouth-UQM at its ports*:
 
-* ``in_ready`` no longer falls between packets of one beat. Packets of every length move one beat per cycle while
-  no grant runs. With grants running, one-beat packets share bank 0 with the egress reads (485 beats per 1,000
-  cycles measured, 500 at most).
+* ``in_ready`` no longer falls between packets of one beat while no grant runs. With grants running, one-beat
+  packets share bank 0 with the egress reads (485 beats per 1,000 cycles measured, 500 at most).
 * The egress sends one-segment packets up to the two-cycle hop bound (a data share of 750 per 1,000 for 16 bytes),
-  and a burst of 29 words or more may open with one or two underrun frames.
+  and a burst of 29 words or more that starts over a wrap-up may open with one or two underrun frames.
 * A T-CONT can pass its threshold by the crossing packet and up to six more, against two in release 1.0.
+* A returned unspent commit passes to the next waiting request of the T-CONT alone, and the DBRu of every request
+  from the cycle before the burst's last beat on counts it.
+* A write of bist_start with flush_start refuses the BIST, and flush_start is ignored while BIST runs.
 
 Known limits
 ============
 
-The release has these open items, each recorded in the runs:
+Release 1.0 has these open items, each recorded in the runs. The short-packet rates and the late bursts are
+improved on the main line (see above), and its open items are listed in the README.
 
 * Packets shorter than three beats miss one word a cycle. One-beat packets (1 to 16 bytes) offered back to back move
   in 500 of 1,000 cycles with no grant running and 484 with grants, and two-beat packets in 999 with grants, so the
