@@ -1495,6 +1495,55 @@ package uqm_bench_pkg;
       drain();
     endtask
 
+    // APPEND AHEAD OF THE LAST PACKET
+    // T-CONT 1 holds two packets that a grant sends whole, the second 4 to 40 bytes long, and a 64-byte packet is
+    // offered to T-CONT 1 from 16 cycles before the grant to 8 after, so that it is appended while either packet is
+    // planned. T-CONT 4's 40-word grant follows two cycles behind and must start without a gap wherever the
+    // back-to-back rule applies.
+    task test_append_ahead();
+      int last_lengths[5] = '{4, 8, 12, 20, 40};
+      int checked;
+      enable(1);
+      enable(4);
+      model.list_gaps = 1'b1;
+      model.gap_checked = 0;
+      model.gap_late = 0;
+      model.gap_longest = 0;
+      foreach (last_lengths[b])
+        for (int m = 0; m <= 4; m++)
+          for (int offset = -16; offset <= 8; offset++) begin
+            packet_item_t item;
+            longint start;
+            int first_length;
+            first_length = 112 - last_lengths[b] + 4 * m;
+            send(1, first_length, port_of(1, 0));
+            send(1, last_lengths[b], port_of(1, 1));
+            send(4, 1500, port_of(4, 0));
+            settle();
+            start = vif.cycle + 20;
+            grant(id_of(1), (first_length + last_lengths[b] + 16) / 4, 1'b0, start);
+            grant(id_of(4), 40, 1'b0, start + 2);
+            item.tcont = 1;
+            item.port = port_of(1, 2);
+            item.length = 64;
+            item.gap = 0;
+            item.at = start + offset;
+            item.bubble_percent = 0;
+            item.first_beat = 0;
+            ingress_queue.push_back(item);
+            wait_egress();
+            drain();
+          end
+      checked = model.gap_checked;
+      if (checked < 100)
+        error($sformatf("append ahead: only %0d burst pairs under the back-to-back rule", checked));
+      if (model.gap_late > 0)
+        error($sformatf("append ahead: %0d of %0d bursts of T-CONT 4 under the back-to-back rule start late, the latest in e + %0d, while T-CONT 1's next packet is appended during its burst",
+                        model.gap_late, checked, model.gap_longest + 1));
+      model.list_gaps = 1'b0;
+      check_quiet("packet appended while the packet ahead of the burst's last one is planned");
+    endtask
+
     task test_tail_append();
       enable(1);
       enable(4);
@@ -2891,6 +2940,7 @@ package uqm_bench_pkg;
         "link_race", "bist": watchdog = vif.cycle + 200000;
         "flush_bist": watchdog = vif.cycle + 250000;
         "burst_hole": watchdog = vif.cycle + 120000;
+        "append_ahead": watchdog = vif.cycle + 400000;
         default: watchdog = vif.cycle + 40000;
       endcase
       case (name)
@@ -2916,6 +2966,7 @@ package uqm_bench_pkg;
         "resets": test_resets();
         "regs": test_regs();
         "tail_append": test_tail_append();
+        "append_ahead": test_append_ahead();
         default: error($sformatf("unknown test %s", name));
       endcase
     endtask
