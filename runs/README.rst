@@ -363,5 +363,32 @@ sign-off come from the router's own extraction. Area is standard-cell area witho
      - 
      - 
      - ``eco_function.rst``
+   * - Layout of the mended RTL before A21, constant trees kept (trial)
+     - GDS, whole sign-off run stopped after electrical failed
+     - +0.400 (sign-off: slack passed)
+     - 
+     - +0.106
+     - 
+     - 0
+     - 
+     - ``layout.rst``
+   * - Layout 9 (mended RTL, constant trees replaced by tie cells)
+     - GDS
+     - +0.402 (sign-off: +0.491)
+     - 0
+     - +0.103 (sign-off: +0.114)
+     - 130 edges (free tracks)
+     - 0
+     - 1,244,889
+     - ``layout.rst``
+   * - Whole sign-off of layout 9
+     - sign-off run OPEN (three short-packet goals), all checks and project checks pass
+     - +0.491
+     - 0
+     - +0.114
+     - 
+     - 0
+     - 
+     - ``layout.rst``
 
-Bench runs are recorded in ``bench.rst``, and the project's own checks on layouts 7 and 8 in ``layout.rst``.
+Bench runs are recorded in ``bench.rst``, and the project's own checks on layouts 7, 8 and 9 in ``layout.rst``.

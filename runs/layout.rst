@@ -399,3 +399,151 @@ lead read 1.577 ns. The first pass of these checks read the placement's wire est
 and the chain check failed on 371 flops that repair had resized between sdfrbpq_1 and sdfrbpq_2 after stitching. Both
 are fixed in commit b42db07, and the figures above are from the second pass. The maps are ``drop_shift.png``
 (groups 0 and 1 above, 2 and 3 below, VDD) and ``drop_func.png`` (VDD left, VSS right), red at the limit.
+
+Layout 9: the mended RTL
+------------------------
+
+Layout 9 is the RTL with the short-packet change and the corrections of *Yarmouth-UQM design review* (A15 to A21),
+laid out by the flow from synthesis with the floorplan, pins and taps of layout 8. The short-packet change had been
+tried as an ECO of layout 8's routed database (``eco_function.rst``), whose best run missed setup by 0.356 ns.
+
+A first layout of the mended RTL (before A21) met setup in the ECO stage (+0.400 ns), but sign-off's electrical
+check failed at the slow corner on two reset pins:
+
+::
+
+    fail slew/func/slow_1p08V_125C: 2 pins over; worst u_bank2.u_high.dout[0]$_DFF_P_/RESET_B 2.603 ns (at most 2.507)
+
+These pins hang on the tie-high net of the 8,020 flops without a reset, which the placement's repair had built into a
+tree of 1,497 buffers and inverters. The timer gives every net behind a tie cell a slew of 0, so no repair saw that
+this net (an ``inv_4`` driving 0.74 pF over 800 um across three bank rows) was too slow, while sign-off times it. The
+placement stage now replaces each buffer and inverter of such a tree by a tie cell of its output's value on its own
+site (``flow/constant_nets.tcl``: 1,522 replaced, 152 unloaded tie cells removed), and the final netlist has no
+buffer behind a tie cell.
+
+Layout 9 is ``make layout`` on commit 7f1faa4, at 8 threads. Commit 2562c9b changed only an assertion, and its
+synthesis gave the same netlist, so no later stage ran again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ns)
+     - Hold WNS (ns)
+     - Other
+   * - tree and repair
+     - +0.557
+     - +0.100
+     - macro clocks 0.067 to 0.126 ns ahead
+   * - global route
+     - -0.712 before repair, +0.402 after repair
+     - +0.100
+     - 130 edges over the adjusted capacity
+   * - detailed route
+     - 
+     - 
+     - 0 violations, 89 s on 8 threads
+   * - extracted as sign-off does
+     - -0.163
+     - -0.028
+     - 16 limit violations, with test_mode and scan_en free
+   * - ECO rounds 1 to 3
+     - +0.394, +0.397, +0.402
+     - +0.103
+     - 0 limit violations, 0 antenna violations
+
+The cell area is 1,244,889 um2 without fill and utilization 51.29%.
+
+Sign-off of layout 9
+--------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` on commit 2562c9b:
+
+::
+
+    PASS  lock design size bench structure placement antenna grid crossings equiv coverage parasitics
+    PASS  electrical 28/28  slack 57/57  corners 15/15  macros 15/15  power 4/4  exceptions  clocks 24/24
+    PASS  constrained 26/26  sdc 30/30  ir 2/2  routing 6/6  gatesim 24/24  drc 3/3  lvs 12/12  mutants  rtl 7/7
+    figures: setup_slack_ns=0.49103 hold_slack_ns=0.114494 power_mw=110.33 clock_skew_ns=0.434 ir_drop_pct=0.549
+    SIGNOFF OPEN uqm (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record
+
+The goals left open are the three short-packet rows of ``signoff/pending``. Slack by mode and corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup slow (ns)
+     - Setup typical (ns)
+     - Setup fast (ns)
+     - Hold slow (ns)
+     - Hold typical (ns)
+     - Hold fast (ns)
+   * - func and capture
+     - +0.491
+     - +1.880
+     - +2.626
+     - +0.293
+     - +0.184
+     - +0.114
+   * - shift
+     - +1.055
+     - +2.857
+     - +3.516
+     - +0.336
+     - +0.201
+     - +0.116
+
+The worst setup paths at the slow corner are ``u_bank2.u_high.dout[36]`` to ``u_realign.fifo_data[5][4]`` (+0.491
+ns) and ``u_dequeue.u_alloc.plan_ptr[0]`` to ``u_dequeue.link_rd_addr[4]`` (+0.492 ns). Power is 110.33 mW with the
+workload's activity at the typical corner, and the static drop 0.549% (6.59 mV).
+
+Project checks on layout 9
+--------------------------
+
+``make checks checks_bad`` in the same run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Layout 9
+     - Limit
+   * - scan shift simulation, final netlist
+     - 32 chains, 9,907 flops, 0 errors
+     - 
+   * - reset X, RTL and netlist
+     - pass
+     - 
+   * - clock skew, core clock, slow / fast
+     - 0.429 / 0.272 ns
+     - 0.6 ns
+   * - macro clock lead over the mean register
+     - 0.119 ns slow, 0.043 ns fast
+     - 0.2 ns
+   * - clock skew, shift groups 0 to 3, slow
+     - 0.349, 0.205, 0.162, 0.207 ns
+     - 0.6 ns
+   * - clock skew, shift groups 0 to 3, fast
+     - 0.176, 0.110, 0.048, 0.077 ns
+     - 0.6 ns
+   * - hold-buffer share
+     - 1.27% of cell area (1,435 cells)
+     - 8%
+   * - utilization
+     - 51.29%
+     - 52%
+   * - chain balance
+     - 2.78% (301 to 314 flops)
+     - 5%
+   * - supply taps
+     - 5 per rail on their straps
+     - 
+   * - shift drop at 1.25 x load, VDD / VSS, groups 0 to 3
+     - 1.539 / 1.359, 1.564 / 1.472, 1.016 / 1.126, 0.860 / 0.711%
+     - 2%
+   * - functional drop at 1.25 x load, VDD / VSS
+     - 1.782 / 1.826% (estimate: activity 0.1 on every net)
+     - sign-off's ir check, which passed
+
+Every bad input failed as it must. The kit's extra DRC rules (``make drc_full``) were not run on layout 9.
