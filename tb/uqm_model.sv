@@ -20,6 +20,7 @@ package uqm_model_pkg;
   localparam int FREE_PASS = 40;
   localparam int FREE_FAIL = 24;
   localparam int FIRST_BEAT_BOUND = 8;
+  localparam int FOLLOW_BOUND = 11;      // first beat by the previous burst's last beat plus 11
   localparam int DBRU_BOUND = 5;
 
   typedef enum int {ADMIT, MAYBE, DROP} fate_t;
@@ -690,6 +691,10 @@ package uqm_model_pkg;
         r.first_beat = cycle;
         if (!r.contended && cycle - r.cycle + 1 > FIRST_BEAT_BOUND)
           fail($sformatf("first beat of request %0d at latency %0d", i, cycle - r.cycle + 1));
+        if (r.contended && r.fate == ADMIT && previous_beats > 0 && cycle > r.cycle + FIRST_BEAT_BOUND - 1
+            && cycle > previous_end + FOLLOW_BOUND)
+          fail($sformatf("first beat of request %0d (cycle %0d) in cycle %0d, %0d cycles after the previous burst",
+                         i, r.cycle, cycle, cycle - previous_end));
         // requested 7 cycles ahead, a burst of 8 beats or more follows without a gap
         if (r.fate == ADMIT && r.size > 28 && previous_beats >= 8 && r.cycle <= previous_end - 7) begin
           gap_checked++;
