@@ -65,8 +65,8 @@
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",
-      "+test=resume,free_pair,tail_append",
-      "+test=fill,same_tcont_burst,segment_end_burst",
+      "+test=resume,free_pair,tail_append,append_ahead_frames",
+      "+test=fill,same_tcont_burst,segment_end_burst,start_cut",
       "+test=short65",
       "+test=link_race,burst_gap",
       "+test=bist,flush_bist",

@@ -1403,6 +1403,36 @@ package uqm_bench_pkg;
       check_quiet("back-to-back bursts that end on a segment's end");
     endtask
 
+    // CUT SOON AFTER A PACKET START
+    // T-CONT 0 holds a 700-byte packet at its head, and a grant sends its first k lanes, k from 4 to 15, so the
+    // head stays in the packet's first segment. The grant follows by 1 to 5 cycles a burst of T-CONT 1 that sends
+    // one or two 400-byte packets whole and leaves a third behind, so that the words are read at the pace of a
+    // burst that starts behind another and the cut can come just as the link of that first segment returns. A
+    // 200-word grant, one cycle behind or isolated, must then cross into the packet's second segment, as the
+    // model checks.
+    task test_start_cut();
+      enable(0);
+      enable(1);
+      for (int k = 4; k < 16; k++)
+        for (int whole = 1; whole <= 2; whole++)
+          for (int delay = 1; delay <= 5; delay += 2)
+            for (int behind = 0; behind < 2; behind++) begin
+              longint start;
+              for (int i = 0; i <= whole; i++)
+                send(1, 400, port_of(1, i));
+              send(0, 700, port_of(0, 1));
+              settle();
+              start = vif.cycle + 4;
+              grant(id_of(1), 102 * whole, 1'b0, start);
+              grant(id_of(0), 2 + k, 1'b0, start + delay);
+              if (behind)
+                grant(id_of(0), 200, 1'b0, start + delay + 1);
+              wait_egress();
+              drain();
+            end
+      check_quiet("cut soon after a packet start");
+    endtask
+
     // RETURNED COMMIT IN A DBRU
     // T-CONT 0 holds 158 bytes in packets of 1 to 40 bytes, and a 20-word request commits 72 of them. A 53-word
     // request of T-CONT 2 follows one cycle behind, so that its burst follows at once. A DBRu-only request of
@@ -1495,6 +1525,30 @@ package uqm_bench_pkg;
       drain();
     endtask
 
+    // T-CONT 1's two packets sent whole by one grant, T-CONT 4's 40-word grant two cycles behind, and a 64-byte
+    // packet for T-CONT 1 offered at the given offset from the first grant
+    task append_ahead(int first_length, int last_length, int offset);
+      packet_item_t item;
+      longint start;
+      send(1, first_length, port_of(1, 0));
+      send(1, last_length, port_of(1, 1));
+      send(4, 1500, port_of(4, 0));
+      settle();
+      start = vif.cycle + 20;
+      grant(id_of(1), (first_length + last_length + 16) / 4, 1'b0, start);
+      grant(id_of(4), 40, 1'b0, start + 2);
+      item.tcont = 1;
+      item.port = port_of(1, 2);
+      item.length = 64;
+      item.gap = 0;
+      item.at = start + offset;
+      item.bubble_percent = 0;
+      item.first_beat = 0;
+      ingress_queue.push_back(item);
+      wait_egress();
+      drain();
+    endtask
+
     // APPEND AHEAD OF THE LAST PACKET
     // T-CONT 1 holds two packets that a grant sends whole, the second 4 to 40 bytes long, and a 64-byte packet is
     // offered to T-CONT 1 from 16 cycles before the grant to 8 after, so that it is appended while either packet is
@@ -1511,29 +1565,8 @@ package uqm_bench_pkg;
       model.gap_longest = 0;
       foreach (last_lengths[b])
         for (int m = 0; m <= 4; m++)
-          for (int offset = -16; offset <= 8; offset++) begin
-            packet_item_t item;
-            longint start;
-            int first_length;
-            first_length = 112 - last_lengths[b] + 4 * m;
-            send(1, first_length, port_of(1, 0));
-            send(1, last_lengths[b], port_of(1, 1));
-            send(4, 1500, port_of(4, 0));
-            settle();
-            start = vif.cycle + 20;
-            grant(id_of(1), (first_length + last_lengths[b] + 16) / 4, 1'b0, start);
-            grant(id_of(4), 40, 1'b0, start + 2);
-            item.tcont = 1;
-            item.port = port_of(1, 2);
-            item.length = 64;
-            item.gap = 0;
-            item.at = start + offset;
-            item.bubble_percent = 0;
-            item.first_beat = 0;
-            ingress_queue.push_back(item);
-            wait_egress();
-            drain();
-          end
+          for (int offset = -16; offset <= 8; offset++)
+            append_ahead(112 - last_lengths[b] + 4 * m, last_lengths[b], offset);
       checked = model.gap_checked;
       if (checked < 100)
         error($sformatf("append ahead: only %0d burst pairs under the back-to-back rule", checked));
@@ -1542,6 +1575,22 @@ package uqm_bench_pkg;
                         model.gap_late, checked, model.gap_longest + 1));
       model.list_gaps = 1'b0;
       check_quiet("packet appended while the packet ahead of the burst's last one is planned");
+    endtask
+
+    // FRAMES AROUND AN APPEND AHEAD OF THE LAST PACKET
+    // The packet pairs of the run above with the first packet 112 bytes less the second, and the 64-byte packet
+    // offered from 16 cycles before the grant to 8 after. Every burst is checked against the model, and the late
+    // starts of T-CONT 4 that the run above reports are only counted here.
+    task test_append_ahead_frames();
+      int last_lengths[5] = '{4, 8, 12, 20, 40};
+      enable(1);
+      enable(4);
+      model.list_gaps = 1'b1;
+      foreach (last_lengths[b])
+        for (int offset = -16; offset <= 8; offset++)
+          append_ahead(112 - last_lengths[b], last_lengths[b], offset);
+      model.list_gaps = 1'b0;
+      check_quiet("frames around a packet appended ahead of the burst's last one");
     endtask
 
     task test_tail_append();
@@ -2939,7 +2988,7 @@ package uqm_bench_pkg;
         "workload", "random", "fill", "short65", "burst_gap", "unspent_return": watchdog = vif.cycle + 120000;
         "link_race", "bist": watchdog = vif.cycle + 200000;
         "flush_bist": watchdog = vif.cycle + 250000;
-        "burst_hole": watchdog = vif.cycle + 120000;
+        "burst_hole", "start_cut", "append_ahead_frames": watchdog = vif.cycle + 120000;
         "append_ahead": watchdog = vif.cycle + 400000;
         default: watchdog = vif.cycle + 40000;
       endcase
@@ -2953,6 +3002,7 @@ package uqm_bench_pkg;
         "free_pair": test_free_pair();
         "same_tcont_burst": test_same_tcont_burst();
         "segment_end_burst": test_segment_end_burst();
+        "start_cut": test_start_cut();
         "flush_bist": test_flush_bist();
         "status_flush": test_status_flush();
         "returned_commit": test_returned_commit();
@@ -2967,6 +3017,7 @@ package uqm_bench_pkg;
         "regs": test_regs();
         "tail_append": test_tail_append();
         "append_ahead": test_append_ahead();
+        "append_ahead_frames": test_append_ahead_frames();
         default: error($sformatf("unknown test %s", name));
       endcase
     endtask
