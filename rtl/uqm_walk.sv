@@ -139,11 +139,22 @@ module uqm_walk #(
   logic         head_read_asked;
   logic         wrap_done;
   logic         append_take;                     // the packet appended now follows the last one not yet planned
+  logic         append_near;                     // it follows the last two
+  logic         append_fresh;                    // append_take of the previous cycle
+  logic         append_waiting;                  // such a packet waits for the step that ends the first of the two
+  logic         append_late;                     // the previous step ended it
+  logic         append_new;                      // the packet appended in the previous cycle is taken
   logic         append_kept;                     // such a packet was appended earlier in the burst
   logic         append_next;                     // the head was left in front of it in the previous cycle
+  logic [8:0]   append_in_seg;                   // packet appended in the previous cycle, or the waiting one
+  logic [11:0]  append_in_remain;
+  logic [15:0]  append_in_port_id;
   logic [8:0]   append_seg;
   logic [11:0]  append_remain;
   logic [15:0]  append_port_id;
+  logic [8:0]   append_head_seg;
+  logic [11:0]  append_head_remain;
+  logic [15:0]  append_head_port_id;
   logic         append_head;
   logic [1:0]   link_last;                       // link reads of this burst that returned one and two cycles ago
   logic [8:0]   link_last_seg [2];
@@ -283,9 +294,9 @@ module uqm_walk #(
   logic same_tcont;
   logic [9:0] start_packets;
 
-  // The old head stops waiting once it is written, and also in the cycle that writes it from the tag or from
-  // the chain front, so the next T-CONT's head may then be shown at once.
-  assign wrap_chain = (head_kind == HEAD_PACKET_END) && !head_next_packet_ok && !head_written
+  // The old head stops waiting once it is written, and also in the cycle that writes it from the tag, the chain
+  // front or the append registers, so the next T-CONT's head may then be shown at once.
+  assign wrap_chain = (head_kind == HEAD_PACKET_END) && !head_next_packet_ok && !head_written && !append_next
                       && !(tag_valid && (tag_parity == head_parity)) && !chain_head_ready;
   assign same_tcont = (job_tcont == job_tcont_q);
   assign wrapping = (mode == WRAP) || (mode == FILL);
@@ -1177,17 +1188,29 @@ module uqm_walk #(
       done_sent <= 1'b0;
       append_kept <= 1'b0;
       append_next <= 1'b0;
+      append_fresh <= 1'b0;
+      append_waiting <= 1'b0;
       link_last <= 2'd0;
     end else begin
       lead_base <= lead;
       lanes_last <= open_step ? 4'(open_lanes) : lanes;
       step_last_q <= step_last;
       carry <= step_last_q ? 2'd0 : carry + lanes_last[1:0];
-      append_next <= head_set && (head_kind_next == HEAD_PACKET_END) && (append_kept || append_take);
-      if (start || append_next) begin
+      append_next <= head_set && (head_kind_next == HEAD_PACKET_END) && (append_kept || append_new || append_take);
+      append_fresh <= append_take;
+      if (start) begin
+        append_waiting <= 1'b0;
+      end else if (append_near && (!append_waiting || append_late)) begin
+        append_waiting <= 1'b1;
+      end else if (append_late) begin
+        append_waiting <= 1'b0;
+      end
+      if (start) begin
         append_kept <= 1'b0;
-      end else if (append_take) begin
+      end else if ((append_fresh && !append_next) || append_late) begin
         append_kept <= 1'b1;
+      end else if (append_next) begin
+        append_kept <= 1'b0;
       end
       link_last <= {link_last[0], link_result};
 
@@ -1282,21 +1305,26 @@ module uqm_walk #(
   end
 
   always_ff @(posedge clk) begin
-    if (append_take) begin
-      append_seg <= app_first_seg;
-      append_remain <= app_length;
-      append_port_id <= app_port_id;
+    if (!append_waiting || append_late) begin
+      append_in_seg <= app_first_seg;
+      append_in_remain <= app_length;
+      append_in_port_id <= app_port_id;
+    end
+    if (append_new) begin
+      append_seg <= append_in_seg;
+      append_remain <= append_in_remain;
+      append_port_id <= append_in_port_id;
     end
     link_last_seg[0] <= link_seg[2];
     link_last_seg[1] <= link_last_seg[0];
     link_last_next[0] <= link_rd_data[8:0];
     link_last_next[1] <= link_last_next[0];
     if (append_head) begin
-      head_seg <= append_seg;
+      head_seg <= append_head_seg;
       head_offset <= 4'd0;
-      head_next <= append_seg;
-      head_remain <= append_remain;
-      head_port_id <= append_port_id;
+      head_next <= append_head_seg;
+      head_remain <= append_head_remain;
+      head_port_id <= append_head_port_id;
     end
     if (mode == PLAN || mode == FILL) begin
       frame_rest <= frame_rest_next;
@@ -1351,7 +1379,19 @@ module uqm_walk #(
   // with the head port held on this T-CONT. It takes the packet's first segment, length and port ID from the
   // append instead, one cycle after that step.
   assign append_take = (mode == PLAN) && hd_appending && (hd_packets - 10'(dq_valid && dq_packet_dec) == 10'd1);
+
+  // The count still includes a packet that the step of the same cycle ends, because that decision lies on the
+  // step's slowest paths. An append with two packets left therefore waits in the copy, and is taken in the cycle
+  // after a step that ends a packet, this cycle's or a later one. Both decisions are registered before they load
+  // the append registers, which keeps the head select off their enable. A head that takes the packet in that
+  // cycle reads it from the copy.
+  assign append_near = (mode == PLAN) && hd_appending && (hd_packets - 10'(dq_valid && dq_packet_dec) == 10'd2);
+  assign append_late = append_waiting && dq_valid && dq_packet_dec;
+  assign append_new = append_fresh || append_late;
   assign append_head = append_next && (head_kind == HEAD_PACKET_END) && !head_next_packet_ok;
+  assign append_head_seg = append_fresh ? append_in_seg : append_seg;
+  assign append_head_remain = append_fresh ? append_in_remain : append_remain;
+  assign append_head_port_id = append_fresh ? append_in_port_id : append_port_id;
 
   // A head that still lacks its next segment in the wrap-up asks for that link itself, unless a read of it is
   // already on its way. A job of the same T-CONT then waits for the result, which comes sooner than the
@@ -1388,6 +1428,18 @@ module uqm_walk #(
     end
   end
 
+  // A head left in front of a packet taken from the append is written back from the append registers in the
+  // cycle after the step. They share the leg of the chain front, so the descriptor data keeps its single select.
+  logic [8:0]  next_packet_seg;
+  logic [8:0]  next_packet_next;
+  logic [11:0] next_packet_remain;
+  logic [15:0] next_packet_port_id;
+
+  assign next_packet_seg = append_next ? append_head_seg : chain_seg[0];
+  assign next_packet_next = append_next ? append_head_seg : (chain_count > 3'd1) ? chain_seg[1] : chain_seg[0];
+  assign next_packet_remain = append_next ? append_head_remain : chain_length[0];
+  assign next_packet_port_id = append_next ? append_head_port_id : chain_port_id[0];
+
   always_comb begin
     head_write_seg = head_seg;
     head_write_offset = head_offset;
@@ -1416,12 +1468,12 @@ module uqm_walk #(
           head_write_remain = tag_remain;
           head_write_port_id = tag_port_id;
         end else if (!head_next_packet_ok) begin
-          head_write_seg = chain_seg[0];
+          head_write_seg = next_packet_seg;
           head_write_offset = 4'd0;
-          head_write_next = (chain_count > 3'd1) ? chain_seg[1] : chain_seg[0];
-          head_write_remain = entry_desc_now ? desc_rd_data[11:0] : chain_length[0];
-          head_write_port_id = entry_desc_now ? desc_rd_data[31:16] : chain_port_id[0];
-          head_ready = chain_head_ready;
+          head_write_next = next_packet_next;
+          head_write_remain = (entry_desc_now && !append_next) ? desc_rd_data[11:0] : next_packet_remain;
+          head_write_port_id = (entry_desc_now && !append_next) ? desc_rd_data[31:16] : next_packet_port_id;
+          head_ready = chain_head_ready || append_next;
         end
       end
       default: begin
