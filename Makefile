@@ -66,7 +66,7 @@ define pnr_stage
 endef
 
 .PHONY: bench model synth floorplan power place timing route_trial early ci check check_plan check_plan_bad images flow clean_flow \
-	release release_signoff bench_misses FORCE
+	release release_signoff FORCE
 
 flow: place timing check equiv
 
@@ -181,28 +181,6 @@ early: $(FLOW)/7_place.odb $(BUILD)/synth/$(TOP).v
 # The bench runs on the RTL in the sign-off command, with its coverage and the mutants drawn from it.
 bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(TOP)_bench -j $(THREADS)
-
-# Runs that fail on the RTL are kept as listed misses, in the four-state simulator and outside CI and sign-off. The
-# target fails while any of them fails, and names a miss only when the run ended on its own errors.
-MISSES := $(BUILD)/bench_misses
-MISS_RUNS := append_ahead
-bench_misses:
-	$(call need,SIM_RUN)
-	@mkdir -p $(MISSES)
-	@printf '%s\n' +define+FUNCTIONAL $(RTL_FILES) $(foreach model,$(CELL_MODELS) $(MACRO_MODELS),"-v $(model)") \
-	    $$(cat tb/files.f) > $(MISSES)/files.f
-	@status=0; for run in $(MISS_RUNS); do \
-	    echo "$(MISSES)/$$run.log"; \
-	    $(call SIM_RUN,uqm_tb,$(MISSES)/files.f) +test=$$run > $(MISSES)/$$run.log 2>&1; \
-	    grep -E '^(ERROR|BENCH)' $(MISSES)/$$run.log | head -20 | sed 's/^/  /'; \
-	    if grep -q '^BENCH PASS' $(MISSES)/$$run.log && ! grep -q '^BENCH FAIL' $(MISSES)/$$run.log; then \
-	        echo "bench_misses: $$run passed, so the miss no longer reproduces"; \
-	    elif grep -q '^BENCH FAIL' $(MISSES)/$$run.log && ! grep -q 'unknown test' $(MISSES)/$$run.log; then \
-	        echo "MISS $$run reproduced"; status=1; \
-	    else \
-	        echo "bench_misses: $$run did not complete"; status=1; \
-	    fi; \
-	done; exit $$status
 
 # Protocol models, outside CI.
 model:

@@ -65,7 +65,7 @@
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",
-      "+test=resume,free_pair,tail_append",
+      "+test=resume,free_pair,tail_append,append_ahead",
       "+test=fill,same_tcont_burst,segment_end_burst",
       "+test=short65",
       "+test=link_race,burst_gap",

@@ -129,7 +129,7 @@ The misses stand in `signoff/pending` for the ECO's configuration and in `runs/b
   `room_limit`, `mode` and `tag_remain`, or a placement of the added cells that is both timed and kept out of the
   head rows' tracks.
 - The short-packet misses of both releases (tables above). Release 1.0's late bursts are run `burst_gap`, outside its
-  sign-off bench (`make bench_misses`). The ECO's are runs `burst_gap` and `unspent_return`
+  sign-off bench. The ECO's are runs `burst_gap` and `unspent_return`
   (`make eco_bench_misses`).
 - A request that arrives in the cycle after a burst's last beat gets a DBRu of 0 and can start with too small a
   commit, because the allocation unit returns the unspent commit late. It is in both releases and outside the ECO
@@ -184,7 +184,6 @@ Other targets:
 | `make checks` | the project's own checks: scan shift simulation, reset X check, skew, hold share, utilization, chains, supply taps, shift and functional drop (`make checks_bad` runs their bad inputs) |
 | `make drc_full` | the drc check alone with the kit's extra rules, which a release of this size leaves out (over an hour) |
 | `make model_ports` | the Liberty models timed alone on the paths of sign-off's worst port items |
-| `make bench_misses` | the bench's failing run `burst_gap`, kept as a listed miss; it fails while the miss stands |
 | `make eco_sources` | the ECO's RTL and bench: a copy of `rtl/` and `tb/` in `build/eco/src` with the patches of `eco/` applied |
 | `make eco_bench` | the sign-off command's lock, design, bench, coverage and mutants checks on the ECO's sources (`signoff/uqm_eco.toml`), in CI |
 | `make eco_layout` | the layout stage of the ECO: the patched RTL synthesized, the cones of `u_enqueue` and `u_dequeue.u_walk` copied whole into the routed database of release 1.0, placed, routed, repaired and written out in `build/eco/final`, with a report, the frozen table (which must equal `signoff/uqm_eco_frozen.toml`), the patched synthesis netlist for sign-off and the proofs of both netlists with their bad inputs |
