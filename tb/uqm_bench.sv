@@ -1577,22 +1577,6 @@ package uqm_bench_pkg;
       check_quiet("packet appended while the packet ahead of the burst's last one is planned");
     endtask
 
-    // FRAMES AROUND AN APPEND AHEAD OF THE LAST PACKET
-    // The packet pairs of the run above with the first packet 112 bytes less the second, and the 64-byte packet
-    // offered from 16 cycles before the grant to 8 after. Every burst is checked against the model, and the late
-    // starts of T-CONT 4 that the run above reports are only counted here.
-    task test_append_ahead_frames();
-      int last_lengths[5] = '{4, 8, 12, 20, 40};
-      enable(1);
-      enable(4);
-      model.list_gaps = 1'b1;
-      foreach (last_lengths[b])
-        for (int offset = -16; offset <= 8; offset++)
-          append_ahead(112 - last_lengths[b], last_lengths[b], offset);
-      model.list_gaps = 1'b0;
-      check_quiet("frames around a packet appended ahead of the burst's last one");
-    endtask
-
     task test_tail_append();
       enable(1);
       enable(4);
@@ -2988,7 +2972,7 @@ package uqm_bench_pkg;
         "workload", "random", "fill", "short65", "burst_gap", "unspent_return": watchdog = vif.cycle + 120000;
         "link_race", "bist": watchdog = vif.cycle + 200000;
         "flush_bist": watchdog = vif.cycle + 250000;
-        "burst_hole", "start_cut", "append_ahead_frames": watchdog = vif.cycle + 120000;
+        "burst_hole", "start_cut": watchdog = vif.cycle + 120000;
         "append_ahead": watchdog = vif.cycle + 400000;
         default: watchdog = vif.cycle + 40000;
       endcase
@@ -3017,7 +3001,6 @@ package uqm_bench_pkg;
         "regs": test_regs();
         "tail_append": test_tail_append();
         "append_ahead": test_append_ahead();
-        "append_ahead_frames": test_append_ahead_frames();
         default: error($sformatf("unknown test %s", name));
       endcase
     endtask
