@@ -877,9 +877,14 @@ around a grant that empties T-CONT 1, with T-CONT 4's grant two cycles behind. I
 ``2 of 17 bursts of T-CONT 4 ... start late, the latest in e + 3`` and passes since the walk takes such a packet into
 the head at once and keeps its last two link results. The stress then found no late start in 177,231 pairs.
 
-One case remains, test ``append_ahead`` (outside the configured runs, ``make bench_misses``): a packet appended
-while the packet ahead of the burst's last one is planned. It fails with
-``33 of 1250 bursts of T-CONT 4 under the back-to-back rule start late, the latest in e + 3``.
+One case remained: a packet appended while the packet ahead of the burst's last one is planned (*Yarmouth-UQM
+design review*, A22). Test ``append_ahead`` offers a 64-byte packet at 25 points around 25 grants that send two
+packets whole, with T-CONT 4's grant two cycles behind. It failed with
+``33 of 1250 bursts of T-CONT 4 under the back-to-back rule start late, the latest in e + 3`` and was kept outside
+the configured runs as a listed miss until the walk took such an append in the cycle after the step that ends the
+packet ahead. It now passes in run ``resume,free_pair,tail_append,append_ahead``, and the stress found no late start
+in 177,231 pairs over seeds 3 to 12. The model now also checks every request that meets earlier bursts against the
+bound max(c + 7, e + 11) of *Yarmouth-UQM at its ports*.
 
 Test ``segment_end_burst`` (run ``fill,same_tcont_burst,segment_end_burst``) was written for mutant 101
 (``head_read_asked`` inverted), which removes the wrap-up's own link read. With the mutant the walk stops for good
