@@ -318,8 +318,8 @@ Later changes
      - Serious
      - The wrap-up runs during the fill, a burst of 29 words or more that starts over a wrap-up opens with underrun
        frames, and the unspent commit returns without holding the wrap-up (A20). A head at a packet end takes a packet
-       appended during the burst at once (A21). A late start of up to two cycles remains when that packet comes
-       while the packet ahead of the burst's last one is planned (A22).
+       appended while the burst's last or second-last packet is planned, in the cycle after the step that ends the
+       last one, and the next job can start then (A21, A22).
      - burst_gap
    * - A14
      - Mutants 21, 24, 90 and 107 survive the bench. 21 (a bank clock inverted) shows only when one bank is read in
@@ -390,8 +390,11 @@ Later changes
        tail's link and the new descriptor, and a burst of another T-CONT under the back-to-back rule starts up to
        two cycles late (33 of 1,250 bursts in the run).
      - Minor
-     - Open. The count would have to include the step's own packet end, which lies on the walk's slowest paths.
-     - append_ahead, a listed miss (``make bench_misses``)
+     - An append with two unplanned packets ahead of it waits in a registered copy and is taken in the cycle after a
+       step that ends a packet (``append_late``), so the count needs no term from the step. A head left in front of a
+       taken packet is written back from the append registers in the cycle after the step, and the next job can
+       start in that cycle.
+     - append_ahead (run on commit e080118)
 
 Protocol models
 ===============

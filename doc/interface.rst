@@ -615,13 +615,10 @@ following beats come one per cycle.
 
 A burst follows the previous one without a gap when its request comes in cycle e - 7 or earlier, where e is the cycle
 of the previous burst's last beat, and both bursts have 8 beats or more. Such a burst may open with underrun frames
-(see Composition). One exception remains. When the previous burst ends at a packet end, and the next packet of its
-T-CONT is appended while the packet ahead of the burst's last one is still being planned, a burst of another T-CONT
-can start up to two cycles late. The previous burst is wrapped up only once the head of its T-CONT is known, and the
-link to the appended packet can be read only after the tail link is written.
+(see Composition).
 
 A request in cycle c that meets earlier bursts gets its first beat by cycle max(c + 7, e + 11). The 11 cycles leave
-room for a wrap-up that waits for a link read and then a descriptor read, as in the exception above.
+room for a wrap-up that waits for a link read and then a descriptor read.
 
 .. list-table::
    :header-rows: 1

@@ -786,14 +786,14 @@ Walk change
   its beat. Such a start always follows another burst, so the rule that an uncontended burst opens with data is not
   touched. It costs 8 or 16 bytes of the new burst. The first version of the change took jobs of 32 words or
   more, and 29-word grants behind a burst that ended on data started one cycle late.
-* **Old head released when it is found.** While the old head waits for the chain at a packet end
-  (``wrap_chain``), the head port keeps the old T-CONT, because the chain requests compare with its tail, and a job
-  of another T-CONT cannot start. The first version kept that wait until the next packet was known through
-  ``head_next_packet_ok``, which only the tag sets. A head found in the same cycle, from the tag
-  (``head_capture``) or from the chain front with its descriptor (``chain_head_ready``), and a head already written
-  back now end the wait, and the chain is no longer wanted from then on. With packets of 65 to 70 bytes and most
-  lengths up to 16 bytes, and grants that change T-CONT, the next job waited one or two cycles for it, and the walk
-  went idle before it started.
+* **Old head released when it is found.** While the old head waits for the chain at a packet end (``wrap_chain``), the
+  head port keeps the old T-CONT, because the chain requests compare with its tail, and a job of another T-CONT cannot
+  start. The first version kept that wait until the next packet was known through ``head_next_packet_ok``, which only
+  the tag sets. A head found in the same cycle, from the tag (``head_capture``), from the chain front with its
+  descriptor (``chain_head_ready``) or from the append registers (``append_next``), and a head already written back
+  now end the wait, and the chain is no longer wanted from then on. With packets of 65 to 70 bytes and most lengths up
+  to 16 bytes, and grants that change T-CONT, the next job waited one or two cycles for it, and the walk went idle
+  before it started.
 
 The wrap-up and the next start fall in these cycles.
 
@@ -813,13 +813,14 @@ The wrap-up and the next start fall in these cycles.
   another T-CONT, or none waits and no kept result matches the head, the head finisher takes the head over with that
   read unless it is still busy, and the next job starts at once.
 * A head at a packet end is never handed over. A packet appended in a planning step in which the packet before it
-  is the only one left to plan is kept until the next start (``append_take``). The head then takes that packet's
-  first segment, length and port ID in the cycle after the step that ends the packet before (``append_head``), and
-  the wrap-up writes it back at once. Otherwise the wrap-up waits for the next packet's link and descriptor
-  (``chain_head_ready``), and a job of another T-CONT waits with it (``wrap_chain``). With short bursts this wait
-  shows at the egress. Under the back-to-back rule it leaves late starts of up to two cycles when the next packet is
-  appended while the packet ahead of the burst's last one is still being planned, up to the step that ends it. The
-  count that ``append_take`` tests includes the packet of the current step, so such an append is not kept.
+  is the only one left to plan is kept until the head takes it or the next job starts (``append_take``). One
+  appended with two packets left waits in a copy of the append fields (``append_in_*``) and is kept from the cycle
+  after a step that ends a packet (``append_late``). It must wait because the count that ``append_take`` tests still
+  includes a packet that the step of the same cycle ends. The head then takes the kept packet's first segment,
+  length and port ID in the cycle after the step that ends the packet before it (``append_head``), and the wrap-up
+  writes it back from the append registers in that cycle, so the next job can start in it. Otherwise the wrap-up
+  waits for the next packet's link and descriptor (``chain_head_ready``), and a job of another T-CONT waits with it
+  (``wrap_chain``). With short bursts this wait shows at the egress.
 * The keep test is made in the start cycle, whichever it is, and needs ``chain_live``, the same T-CONT, reads in the
   new job and the head in the reader's segment.
 
@@ -853,11 +854,17 @@ the follow select. These paths are new in cycle 2.
 * ``start`` masks the head finisher's link read and the wrap-up's own (``finish_read``, ``head_read``), which select
   the link read address beside ``request_seg``, so that a start's first chain read goes in the start cycle.
   ``head_link_now`` adds a term from registers to ``head_ready`` and a select to the head's written next segment.
-* ``append_take`` tests ``hd_packets``, from the queue state's head select and less the dequeue's decrement, for a
-  count of one. With ``hd_appending`` it loads the 37 flops of the kept append (``append_seg``, ``append_remain``,
-  ``append_port_id``) and sets ``append_kept``. ``append_next`` takes ``head_set`` and ``head_kind_next`` from the
-  step, as ``head_kind`` already does. ``append_head`` is a function of registers and adds one load select to the head
-  registers, below the step's ``head_set``.
+* ``append_take`` and ``append_near`` test ``hd_packets``, from the queue state's head select and less the
+  dequeue's decrement, for a count of one and of two. Each drives one flop (``append_fresh``, ``append_waiting``),
+  and ``append_take`` also drives ``append_next``. The 37 flops of the copy (``append_in_*``) load from the append
+  fields unless a packet waits in them. The 37 flops of the kept append (``append_seg``, ``append_remain``,
+  ``append_port_id``) load from the copy on ``append_fresh`` or ``append_late``, both functions of registers, and
+  these also set ``append_kept``. ``append_next`` takes ``head_set`` and ``head_kind_next`` from the step, as
+  ``head_kind`` already does. ``append_head`` is a function of registers and adds one load select to the head
+  registers, below the step's ``head_set``, with a select on ``append_fresh`` in its data.
+* ``append_next`` adds one register input to ``wrap_chain`` and ``head_ready``, and one select from a register to the
+  chain front's leg of the head write-back (``hw_seg``, ``hw_next``, ``hw_remain``, ``hw_port_id``), and so to the
+  queue state's same-cycle pass-through. The descriptor read data keeps its single select.
 * ``link_last_next`` registers ``link_rd_data`` from the link capture register. ``head_link_last`` compares the kept
   segments with ``head_seg`` from registers and adds a term to ``head_read`` and to ``finish_handover`` and a select
   to ``head_next``.
@@ -1574,13 +1581,18 @@ tests in turn and a core reset between them, and the design review table names t
        of each segment, first-word latency of resumed bursts, and short cut bursts of two T-CONTs back to back.
        Then free_pair: the wrap-up's deferred free and the head finisher's free in one cycle, FREE_COUNT back to 512.
        Then tail_append: a 64-byte packet of T-CONT 1 offered at 17 cycles around a 30-word grant that sends T-CONT
-       1's only packet, and T-CONT 4's 40-word grant two cycles behind, whose burst must follow without a gap
+       1's only packet, and T-CONT 4's 40-word grant two cycles behind, whose burst must follow without a gap. Then
+       append_ahead: the same with two packets of T-CONT 1 sent whole, the second 4 to 40 bytes long, and the new
+       packet offered from 16 cycles before the grant to 8 after, so that it is appended while either one is planned
    * - fill
      - Allocation sizes of every residue mod 4 on empty and backlogged T-CONTs, unknown Alloc-IDs, idle frames past
        the 16,380-byte PLI, 4-word grants on a 68-byte packet. Then same_tcont_burst: back-to-back bursts of one
        T-CONT whose head needs its next segment at the wrap-up, with no gap between them. Then segment_end_burst:
        T-CONT 0's head at each of the 16 word offsets of a segment, a grant that ends on a segment's end and a
-       40-word grant 1 or 4 cycles behind, whose first beat must come by max(c + 7, e + 11)
+       40-word grant 1 or 4 cycles behind, whose first beat must come by max(c + 7, e + 11). Then start_cut: T-CONT
+       0's 700-byte packet cut 4 to 15 lanes in by a grant 1 to 5 cycles behind a burst of T-CONT 1 that ends at a
+       packet end, so that the cut can come as the link of the packet's first segment returns, and a 200-word grant
+       one cycle behind or isolated, which must cross into the second segment
    * - short65
      - Packets of 16, 32, 48, 64 and 65 bytes for one T-CONT, each length offered back to back, first with no grant
        and then with back-to-back grants, and the figures of each length
@@ -1618,7 +1630,10 @@ tests in turn and a core reset between them, and the design review table names t
      - Reset values, every field, sticky bits, counters, BufOcc and CRC as a queue grows, a DBRu-only request every
        cycle, threshold drops
 
-The twelve runs pass on commit 3b32a6a in the four-state simulator.
+In every run the model fails a request that meets earlier bursts and gets no first beat by cycle max(c + 7, e + 11),
+and a burst under the back-to-back rule that does not start in cycle e + 1. The runs burst_gap, tail_append and
+append_ahead sweep the lengths and append times at which such starts came late. The twelve runs pass on commit
+e080118 in the four-state simulator.
 
 .. list-table::
    :header-rows: 1
@@ -1627,7 +1642,7 @@ The twelve runs pass on commit 3b32a6a in the four-state simulator.
    * - Figure
      - Meaning
      - Limit
-     - Run on commit 3b32a6a
+     - Run on commit e080118
    * - ``enqueue_permille``
      - Ingress beats accepted per 1,000 cycles, a beat offered every cycle, 64 to 2,048 bytes
      - At least 1000
