@@ -4,8 +4,9 @@ Bench runs
 The bench has twelve configured runs, the most that the sign-off command takes, so new sections go into the existing
 runs. The sign-off command builds it in the two-state simulator and runs each once, and the same runs pass in the
 four-state simulator. All twelve together take about 5 s of simulation in the two-state simulator and 6 s in the
-four-state one. A thirteenth run, burst_gap, holds a listed miss and stays outside them (see Burst gaps with very short
-packets).
+four-state one. Runs may name several tests, separated by commas. burst_gap was long kept outside them as a listed
+miss (see Burst gaps with very short packets). It passes since the corrections of section Faults found at the ports
+and is now part of run ``link_race,burst_gap``, and no run is left as a listed miss.
 
 First runs on the integrated RTL
 --------------------------------
