@@ -372,8 +372,8 @@ sign-off come from the router's own extraction. Area is standard-cell area witho
      - 0
      - 
      - ``layout.rst``
-   * - Layout 9 (mended RTL, constant trees replaced by tie cells)
-     - GDS
+   * - Layout of commit 7f1faa4 (mended RTL before A22, constant trees replaced by tie cells)
+     - GDS, whole sign-off run OPEN (three short-packet goals), project checks pass
      - +0.402 (sign-off: +0.491)
      - 0
      - +0.103 (sign-off: +0.114)
@@ -381,11 +381,20 @@ sign-off come from the router's own extraction. Area is standard-cell area witho
      - 0
      - 1,244,889
      - ``layout.rst``
+   * - Layout 9 (mended RTL of commit e080118)
+     - GDS
+     - +0.255 (sign-off: +0.325)
+     - 0
+     - +0.089 (sign-off: +0.104)
+     - 17 edges (free tracks)
+     - 0
+     - 1,251,368
+     - ``layout.rst``
    * - Whole sign-off of layout 9
      - sign-off run OPEN (three short-packet goals), all checks and project checks pass
-     - +0.491
+     - +0.325
      - 0
-     - +0.114
+     - +0.104
      - 
      - 0
      - 

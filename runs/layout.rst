@@ -403,12 +403,12 @@ are fixed in commit b42db07, and the figures above are from the second pass. The
 Layout 9: the mended RTL
 ------------------------
 
-Layout 9 is the RTL with the short-packet change and the corrections of *Yarmouth-UQM design review* (A15 to A21),
+Layout 9 is the RTL with the short-packet change and the corrections of *Yarmouth-UQM design review* (A15 to A22),
 laid out by the flow from synthesis with the floorplan, pins and taps of layout 8. The short-packet change had been
 tried as an ECO of layout 8's routed database (``eco_function.rst``), whose best run missed setup by 0.356 ns.
 
-A first layout of the mended RTL (before A21) met setup in the ECO stage (+0.400 ns), but sign-off's electrical
-check failed at the slow corner on two reset pins:
+A first layout of the mended RTL (commit 3b32a6a, before A21) met setup in the ECO stage (+0.400 ns), but sign-off's
+electrical check failed at the slow corner on two reset pins:
 
 ::
 
@@ -418,11 +418,12 @@ These pins hang on the tie-high net of the 8,020 flops without a reset, which th
 tree of 1,497 buffers and inverters. The timer gives every net behind a tie cell a slew of 0, so no repair saw that
 this net (an ``inv_4`` driving 0.74 pF over 800 um across three bank rows) was too slow, while sign-off times it. The
 placement stage now replaces each buffer and inverter of such a tree by a tie cell of its output's value on its own
-site (``flow/constant_nets.tcl``: 1,522 replaced, 152 unloaded tie cells removed), and the final netlist has no
-buffer behind a tie cell.
+site (``flow/constant_nets.tcl``). The later repairs put 10 buffers back behind two tie cells in layout 9, and no net
+of theirs comes near a limit at sign-off.
 
-Layout 9 is ``make layout`` on commit 7f1faa4, at 8 threads. Commit 2562c9b changed only an assertion, and its
-synthesis gave the same netlist, so no later stage ran again:
+A layout of commit 7f1faa4 (before A22) then passed the whole sign-off run on commit 2562c9b but for the three
+short-packet goals, with setup +0.491 ns and hold +0.114 ns, and every project check. Layout 9 is ``make signoff`` on
+commit e080118 (layout at 8 threads), where the mend of A22 changed the walk:
 
 .. list-table::
    :header-rows: 1
@@ -431,40 +432,47 @@ synthesis gave the same netlist, so no later stage ran again:
      - Setup WNS (ns)
      - Hold WNS (ns)
      - Other
+   * - placement repair
+     - 
+     - 
+     - 1,587 buffers and inverters of constant trees replaced by tie cells, 196 unloaded tie cells removed
    * - tree and repair
-     - +0.557
+     - +0.645
      - +0.100
-     - macro clocks 0.067 to 0.126 ns ahead
+     - macro clocks 0.063 to 0.146 ns ahead
    * - global route
-     - -0.712 before repair, +0.402 after repair
-     - +0.100
-     - 130 edges over the adjusted capacity
+     - -2.481 before repair, +0.343 after repair
+     - +0.101
+     - 17 edges over the adjusted capacity
    * - detailed route
      - 
      - 
-     - 0 violations, 89 s on 8 threads
+     - 0 violations, 91 s on 8 threads
    * - extracted as sign-off does
-     - -0.163
-     - -0.028
-     - 16 limit violations, with test_mode and scan_en free
-   * - ECO rounds 1 to 3
-     - +0.394, +0.397, +0.402
-     - +0.103
-     - 0 limit violations, 0 antenna violations
+     - -0.114
+     - +0.032
+     - 8 limit violations, with test_mode and scan_en free
+   * - ECO rounds 1 to 4
+     - -0.166, +0.264, +0.257, +0.255
+     - +0.089
+     - 0 limit violations after round 2, 0 antenna violations
 
-The cell area is 1,244,889 um2 without fill and utilization 51.29%.
+The cell area is 1,251,368 um2 without fill and utilization 51.41%.
 
 Sign-off of layout 9
 --------------------
 
-``make signoff SIGNOFF_FLAGS=--record`` on commit 2562c9b:
+The first whole sign-off run on layout 9 (commit e080118) failed on goals alone: an edit of ``signoff/pending`` had
+cut out the row of the 20-byte data share. With the row back, ``signoff run signoff/uqm.toml --record`` on commit
+94e4c4f gave:
 
 ::
 
-    PASS  lock design size bench structure placement antenna grid crossings equiv coverage parasitics
-    PASS  electrical 28/28  slack 57/57  corners 15/15  macros 15/15  power 4/4  exceptions  clocks 24/24
-    PASS  constrained 26/26  sdc 30/30  ir 2/2  routing 6/6  gatesim 24/24  drc 3/3  lvs 12/12  mutants  rtl 7/7
-    figures: setup_slack_ns=0.49103 hold_slack_ns=0.114494 power_mw=110.33 clock_skew_ns=0.434 ir_drop_pct=0.549
+    PASS  lock design size bench structure placement antenna grid crossings coverage equiv parasitics
+    PASS  electrical 28/28  slack 57/57  corners 15/15  macros 15/15  exceptions  clocks 24/24  constrained 26/26
+    PASS  sdc 30/30  drc 3/3  lvs 12/12  power 4/4  routing 6/6  gatesim 24/24  ir 2/2  mutants  rtl 7/7
+    OPEN  goals        25 of 28 items passed, 0 s
+    figures: setup_slack_ns=0.3253 hold_slack_ns=0.1037 power_mw=109.37 clock_skew_ns=0.295 ir_drop_pct=0.536
     SIGNOFF OPEN uqm (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record
 
 The goals left open are the three short-packet rows of ``signoff/pending``. Slack by mode and corner:
@@ -480,28 +488,29 @@ The goals left open are the three short-packet rows of ``signoff/pending``. Slac
      - Hold typical (ns)
      - Hold fast (ns)
    * - func and capture
-     - +0.491
-     - +1.880
-     - +2.626
-     - +0.293
-     - +0.184
-     - +0.114
+     - +0.325
+     - +2.316
+     - +2.902
+     - +0.255
+     - +0.156
+     - +0.104
    * - shift
-     - +1.055
-     - +2.857
-     - +3.516
-     - +0.336
-     - +0.201
-     - +0.116
+     - +1.327
+     - +2.934
+     - +3.571
+     - +0.321
+     - +0.184
+     - +0.106
 
-The worst setup paths at the slow corner are ``u_bank2.u_high.dout[36]`` to ``u_realign.fifo_data[5][4]`` (+0.491
-ns) and ``u_dequeue.u_alloc.plan_ptr[0]`` to ``u_dequeue.link_rd_addr[4]`` (+0.492 ns). Power is 110.33 mW with the
-workload's activity at the typical corner, and the static drop 0.549% (6.59 mV).
+The worst setup paths at the slow corner run from the bank capture registers to the realigner
+(``u_bank2.u_low.dout[10]`` to ``u_realign.carry_lanes[74]``, +0.325 ns) and, in the walk, from ``room_limit[1]`` to
+``room[12]`` (+0.358 ns). Power is 109.37 mW with the workload's activity at the typical corner, and the static drop
+0.536% (6.44 mV).
 
 Project checks on layout 9
 --------------------------
 
-``make checks checks_bad`` in the same run:
+``make checks checks_bad`` in the ``make signoff`` run on commit e080118:
 
 .. list-table::
    :header-rows: 1
@@ -510,40 +519,40 @@ Project checks on layout 9
      - Layout 9
      - Limit
    * - scan shift simulation, final netlist
-     - 32 chains, 9,907 flops, 0 errors
+     - 32 chains, 9,946 flops, 0 errors
      - 
    * - reset X, RTL and netlist
      - pass
      - 
    * - clock skew, core clock, slow / fast
-     - 0.429 / 0.272 ns
+     - 0.292 / 0.222 ns
      - 0.6 ns
    * - macro clock lead over the mean register
-     - 0.119 ns slow, 0.043 ns fast
+     - 0.128 ns slow, 0.037 ns fast
      - 0.2 ns
    * - clock skew, shift groups 0 to 3, slow
-     - 0.349, 0.205, 0.162, 0.207 ns
+     - 0.187, 0.208, 0.199, 0.172 ns
      - 0.6 ns
    * - clock skew, shift groups 0 to 3, fast
-     - 0.176, 0.110, 0.048, 0.077 ns
+     - 0.100, 0.150, 0.079, 0.076 ns
      - 0.6 ns
    * - hold-buffer share
-     - 1.27% of cell area (1,435 cells)
+     - 1.08% of cell area (1,212 cells)
      - 8%
    * - utilization
-     - 51.29%
+     - 51.41%
      - 52%
    * - chain balance
-     - 2.78% (301 to 314 flops)
+     - 3.16% (301 to 317 flops)
      - 5%
    * - supply taps
      - 5 per rail on their straps
      - 
    * - shift drop at 1.25 x load, VDD / VSS, groups 0 to 3
-     - 1.539 / 1.359, 1.564 / 1.472, 1.016 / 1.126, 0.860 / 0.711%
+     - 1.537 / 1.378, 1.573 / 1.432, 1.027 / 1.113, 0.804 / 0.656%
      - 2%
    * - functional drop at 1.25 x load, VDD / VSS
-     - 1.782 / 1.826% (estimate: activity 0.1 on every net)
+     - 1.737 / 1.864% (estimate: activity 0.1 on every net)
      - sign-off's ir check, which passed
 
 Every bad input failed as it must. The kit's extra DRC rules (``make drc_full``) were not run on layout 9.
