@@ -555,4 +555,6 @@ Project checks on layout 9
      - 1.737 / 1.864% (estimate: activity 0.1 on every net)
      - sign-off's ir check, which passed
 
-Every bad input failed as it must. The kit's extra DRC rules (``make drc_full``) were not run on layout 9.
+Every bad input failed as it must. ``make handoff`` on commit 1da242f wrote every view of layout 9 with its
+``MANIFEST`` (abstract, chain trace and scan map checks passing), and ``make handoff_bad`` failed on each bad input as it
+must. The kit's extra DRC rules (``make drc_full``) were not run on layout 9.
