@@ -143,8 +143,8 @@ The test command, which CI runs (`.ci/run`), is:
 It runs the sign-off command's lock, design, bench, coverage and mutants checks on the RTL, the flow through detailed
 placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply), the equivalence check of the placed netlist against the RTL, the early sign-off on the placed
-design, and the floorplan and scan target check with its bad input. On a clean clone of commit CI_COMMIT it took
-CI_TIME with two steps of 4 threads side by side.
+design, and the floorplan and scan target check with its bad input. On a clean clone of commit 1da242f it took
+6 min 55 s with two steps of 4 threads side by side.
 
 Other targets:
 
