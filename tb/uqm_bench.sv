@@ -60,6 +60,11 @@ package uqm_bench_pkg;
     bit flush_active = 1'b0;
     int ready_low = 0;                     // cycles since in_ready was last high
     int ready_low_total = 0;
+    // From an accepted bist_start until traffic is served again, in_ready may rise only once: at the end of the
+    // free list's initialisation that follows BIST.
+    bit bist_window = 1'b0;
+    bit bist_ready_rose = 1'b0;
+    logic bist_ready_last;
 
     function void error(string text);
       bench_errors++;
@@ -279,6 +284,7 @@ package uqm_bench_pkg;
           if (!core_reset) begin
             core_reset = 1'b1;
             traffic_ready = 1'b0;
+            bist_window = 1'b0;
             model.reset_state();
             ingress_cut();
             egress_busy = 1'b0;
@@ -291,6 +297,21 @@ package uqm_bench_pkg;
           core_reset = 1'b0;
           if (vif.cycle < reset_release + 2 + INIT_CYCLES - 8 && vif.in_ready !== 1'b0)
             error("in_ready high while the free list initialises");
+          if (!bist_window && model.bist_running && !traffic_ready) begin
+            bist_window = 1'b1;
+            bist_ready_rose = 1'b0;
+            bist_ready_last = vif.in_ready;
+          end else if (bist_window) begin
+            if (bist_ready_rose && vif.in_ready !== 1'b1) begin
+              error("in_ready high and then low again between a BIST start and the end of the initialisation after it");
+              bist_window = 1'b0;
+            end
+            if (vif.in_ready === 1'b1 && bist_ready_last !== 1'b1)
+              bist_ready_rose = 1'b1;
+            bist_ready_last = vif.in_ready;
+            if (traffic_ready)
+              bist_window = 1'b0;
+          end
           if (vif.cycle >= reset_release + 2) begin
             if ($isunknown({vif.in_ready, vif.eg_valid, vif.eg_start, vif.eg_end, vif.dbru_valid, vif.reg_ack}))
               error("control output unknown after reset");
