@@ -66,7 +66,7 @@
       "+test=workload",
       "+test=random +seed=1",
       "+test=resume,free_pair,tail_append,append_ahead",
-      "+test=fill,same_tcont_burst,segment_end_burst,start_cut",
+      "+test=fill,same_tcont_burst,segment_end_burst,start_cut,segment_bursts",
       "+test=short65",
       "+test=link_race,burst_gap",
       "+test=bist,flush_bist",

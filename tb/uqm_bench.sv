@@ -1424,6 +1424,27 @@ package uqm_bench_pkg;
       check_quiet("back-to-back bursts that end on a segment's end");
     endtask
 
+    // BURSTS OF ONE SEGMENT
+    // T-CONT 0 holds a 2,048-byte packet, and 31 grants of 18 words follow each other 1 to 9 cycles apart. Each
+    // sends one 64-byte fragment, the whole of one segment from its word 0, so that every burst ends on a segment's
+    // end and leaves the head at word 0 of the next segment. The link of the segment just sent can then return in
+    // the wrap-up while the next request of T-CONT 0 waits, most often with grants 5 to 7 cycles apart, and the head
+    // must be written back at that link. The model checks every fragment's bytes.
+    task test_segment_bursts();
+      enable(0);
+      for (int delay = 1; delay <= 9; delay++) begin
+        longint start;
+        send(0, 2048, port_of(0, delay % 4));
+        settle();
+        start = vif.cycle + 4;
+        for (int i = 0; i < 31; i++)
+          grant(id_of(0), 18, 1'b0, start + delay * i);
+        wait_egress();
+        drain();
+      end
+      check_quiet("bursts of one segment");
+    endtask
+
     // CUT SOON AFTER A PACKET START
     // T-CONT 0 holds a 700-byte packet at its head, and a grant sends its first k lanes, k from 4 to 15, so the
     // head stays in the packet's first segment. The grant follows by 1 to 5 cycles a burst of T-CONT 1 that sends
@@ -3008,6 +3029,7 @@ package uqm_bench_pkg;
         "same_tcont_burst": test_same_tcont_burst();
         "segment_end_burst": test_segment_end_burst();
         "start_cut": test_start_cut();
+        "segment_bursts": test_segment_bursts();
         "flush_bist": test_flush_bist();
         "status_flush": test_status_flush();
         "returned_commit": test_returned_commit();
