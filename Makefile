@@ -65,7 +65,7 @@ define pnr_stage
 	$(PNR_RUN) $(1) > $(LOGS)/$(2).log 2>&1 || { tail -20 $(LOGS)/$(2).log; exit 1; }
 endef
 
-.PHONY: bench model synth floorplan power place timing route_trial early ci check check_plan check_plan_bad images flow clean_flow \
+.PHONY: bench bench_faults $(BENCH_FAULTS) model synth floorplan power place timing route_trial early ci check check_plan check_plan_bad images flow clean_flow \
 	release release_signoff FORCE
 
 flow: place timing check equiv
@@ -182,6 +182,31 @@ early: $(FLOW)/7_place.odb $(BUILD)/synth/$(TOP).v
 bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(TOP)_bench -j $(THREADS)
 
+# One-line faults of the RTL that the bench once let pass (tests/cases/bench_fault_*.patch). Each runs on a patched
+# copy of the RTL in the four-state simulator and passes only when the bench fails the run named in the patch's
+# "Run:" line with a line that matches its "Message:" pattern. A run that does not compile or that ends without the
+# bench's verdict fails too.
+BENCH_FAULT_DIR := $(BUILD)/bench_faults
+BENCH_FAULTS := $(patsubst tests/cases/%.patch,%,$(wildcard tests/cases/bench_fault_*.patch))
+BENCH_MODELS := $(CELL_MODELS) $(filter-out %2P_512x16_c2_bm_bist.v,$(MACRO_MODELS))
+bench_faults: $(BENCH_FAULTS)
+$(BENCH_FAULTS): %: tests/cases/%.patch
+	$(call need,SIM_RUN)
+	@rm -rf $(BENCH_FAULT_DIR)/$@
+	@mkdir -p $(BENCH_FAULT_DIR)/$@
+	@cp -r rtl $(BENCH_FAULT_DIR)/$@/
+	@patch -s -p1 -d $(BENCH_FAULT_DIR)/$@ < $<
+	@run=$$(sed -n 's/^Run: //p' $<); test -n "$$run" || { echo "$< names no run"; exit 1; }; \
+	    printf '%s\n' +define+FUNCTIONAL $(addprefix $(BENCH_FAULT_DIR)/$@/,$(RTL_FILES)) $(BENCH_MODELS) \
+	    $$(cat tb/files.f) +test=$$run > $(BENCH_FAULT_DIR)/$@/files.f
+	@log=$(BENCH_FAULT_DIR)/$@/run.log; message=$$(sed -n 's/^Message: //p' $<); echo "$$log"; \
+	    test -n "$$message" || { echo "  $< gives no message"; exit 1; }; \
+	    $(call SIM_RUN,uqm_tb,$(BENCH_FAULT_DIR)/$@/files.f) > $$log 2>&1; \
+	    grep -E '^BENCH|^ERROR' $$log | head -4 | sed 's/^/  /'; \
+	    grep -q '^BENCH FAIL' $$log || { echo "  no BENCH FAIL on the bad input"; exit 1; }; \
+	    grep -q "^ERROR.*$$message" $$log || { echo "  failed without '$$message'"; exit 1; }; \
+	    echo "  failed on the bad input, as it must"
+
 # Protocol models, outside CI.
 model:
 	$(MAKE) -C model
@@ -189,7 +214,7 @@ model:
 # CI
 # Two steps run side by side, so that CI stays within 8 threads. -k lets every step that does not depend on a failed
 # one still run, so that one landing shows all its faults.
-CI_STEPS := bench place timing check equiv equiv_bad early
+CI_STEPS := bench bench_faults place timing check equiv equiv_bad early
 ci:
 	$(MAKE) -k -j 2 $(CI_STEPS)
 
