@@ -1592,7 +1592,9 @@ tests in turn and a core reset between them, and the design review table names t
        40-word grant 1 or 4 cycles behind, whose first beat must come by max(c + 7, e + 11). Then start_cut: T-CONT
        0's 700-byte packet cut 4 to 15 lanes in by a grant 1 to 5 cycles behind a burst of T-CONT 1 that ends at a
        packet end, so that the cut can come as the link of the packet's first segment returns, and a 200-word grant
-       one cycle behind or isolated, which must cross into the second segment
+       one cycle behind or isolated, which must cross into the second segment. Then segment_bursts: 31 grants of 18
+       words 1 to 9 cycles apart on one 2,048-byte packet, each burst one whole segment from its word 0, so that the
+       head waits at the next segment's start for a link that returns in the wrap-up
    * - short65
      - Packets of 16, 32, 48, 64 and 65 bytes for one T-CONT, each length offered back to back, first with no grant
        and then with back-to-back grants, and the figures of each length
@@ -1607,7 +1609,8 @@ tests in turn and a core reset between them, and the design review table names t
        left. Requests during BIST are ignored, and traffic after BIST fills the whole buffer. A stuck-at-1 cell in
        the free list and a stuck-at-0 cell in the link memory set exactly their two BIST_FAIL bits, and the next
        start clears them. Then flush_bist: bist_start and flush_start in one write, and flush_start during a BIST,
-       after which whatever was started ends and the free list holds every segment
+       after which whatever was started ends and the free list holds every segment. In both, ``in_ready`` may rise
+       only once from an accepted bist_start until traffic is served again, when the initialisation after BIST ends
    * - flush
      - Disable with a backlog and a grant running, then flush. A second flush, an enable during a flush, ignored
        flushes, a flush while a packet still arrives, and an Alloc-ID moved mid-traffic. Then status_flush: STATUS
@@ -1633,7 +1636,8 @@ tests in turn and a core reset between them, and the design review table names t
 In every run the model fails a request that meets earlier bursts and gets no first beat by cycle max(c + 7, e + 11),
 and a burst under the back-to-back rule that does not start in cycle e + 1. The runs burst_gap, tail_append and
 append_ahead sweep the lengths and append times at which such starts came late. The twelve runs pass on commit
-e080118 in the four-state simulator.
+5dfc5a7 in the four-state simulator. ``make bench_faults`` runs the bench on one-line faults of the RTL that it once
+let pass (``tests/cases``), and passes only when the bench fails each of them.
 
 .. list-table::
    :header-rows: 1

@@ -106,7 +106,8 @@ at the ports):
   Mutants on the mended RTL). 23 and 109 sit in the walk's new head logic and are not proved equivalent.
 - Weaknesses of the bench found by probes (`runs/bench.rst`): the model can take a 1-byte frame for an earlier
   dropped packet after 256 or more drops in a row, and it does not check a request's commit against 4 S - 8 when an
-  unspent commit is passed on.
+  unspent commit is passed on. It does not measure the 20,484 cycles of `bist_busy`; a BIST fault that shortens
+  them is caught only by `in_ready` rising before the initialisation after BIST.
 - The RTL check leaves 13 `u_realign.step_header` bits (the XGEM header's HEC) to random cycles, because its SAT step
   cannot decide that XOR cone (`runs/synthesis.rst`).
 - The density rules and the kit's extra DRC rules did not run on layout 9, and the macros are black boxes in DRC and
@@ -140,11 +141,12 @@ The test command, which CI runs (`.ci/run`), is:
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutants checks on the RTL, the flow through detailed
-placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
-unconnected supply), the equivalence check of the placed netlist against the RTL, the early sign-off on the placed
-design, and the floorplan and scan target check with its bad input. On a clean clone of commit 1da242f it took
-6 min 55 s with two steps of 4 threads side by side.
+It runs the sign-off command's lock, design, bench, coverage and mutants checks on the RTL, the bench on one-line
+faults of the RTL that it must fail (`make bench_faults`), the flow through detailed placement (which stops on an
+unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the equivalence
+check of the placed netlist against the RTL, the early sign-off on the placed design, and the floorplan and scan
+target check with its bad input. On a clean clone of commit 1da242f it took 6 min 55 s with two steps of 4 threads
+side by side.
 
 Other targets:
 
@@ -158,6 +160,7 @@ Other targets:
 | `make checks` | the project's own checks: scan shift simulation, reset X check, skew, hold share, utilization, chains, supply taps, shift and functional drop (`make checks_bad` runs their bad inputs) |
 | `make drc_full` | the drc check alone with the kit's extra rules, which a release of this size leaves out (over an hour) |
 | `make model_ports` | the Liberty models timed alone on the paths of sign-off's worst port items |
+| `make bench_faults` | the bench on each one-line fault in `tests/cases/bench_fault_*.patch`, applied to a copy of the RTL; it passes only when the bench fails the run that the patch names, with its message (in CI) |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make release` | the release run: CI, `make signoff` with `--record`, the sign-off command with `--release`, the hand-off views and their bad inputs, the models |
 
