@@ -399,5 +399,14 @@ sign-off come from the router's own extraction. Area is standard-cell area witho
      - 0
      - 
      - ``layout.rst``
+   * - Whole sign-off of layout 9 rebuilt, bench of commit d734f07
+     - sign-off run OPEN (three short-packet goals), all checks and project checks pass, figures unchanged
+     - +0.325
+     - 0
+     - +0.104
+     - 
+     - 0
+     - 
+     - ``layout.rst``
 
 Bench runs are recorded in ``bench.rst``, and the project's own checks on layouts 7, 8 and 9 in ``layout.rst``.

@@ -558,3 +558,24 @@ Project checks on layout 9
 Every bad input failed as it must. ``make handoff`` on commit 1da242f wrote every view of layout 9 with its
 ``MANIFEST`` (abstract, chain trace and scan map checks passing), and ``make handoff_bad`` failed on each bad input as it
 must. The kit's extra DRC rules (``make drc_full``) were not run on layout 9.
+
+Sign-off of layout 9 with the bench of commit d734f07
+------------------------------------------------------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` on commit d734f07, on a machine with an empty build folder, built
+layout 9 again from the committed files (the RTL of e080118 is unchanged) and ran the whole sign-off command and the
+project's checks on it, with the bench that adds test ``segment_bursts`` and the ``in_ready`` rule during BIST
+(``bench.rst``, section One-line faults that passed every run). It took 26 min 50 s.
+
+::
+
+    PASS  bench        16 of 16 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    OPEN  goals        25 of 28 items passed
+    SIGNOFF OPEN uqm (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record
+
+The 92 figures written to ``signoff.csv`` are the same as those of the run on commit 94e4c4f (no line of the file
+changed), and so are the project checks' figures in the tables above; every bad input failed as it must. The open
+goals are the same three short-packet rows of ``signoff/pending``.

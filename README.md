@@ -145,7 +145,7 @@ It runs the sign-off command's lock, design, bench, coverage and mutants checks 
 faults of the RTL that it must fail (`make bench_faults`), the flow through detailed placement (which stops on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the equivalence
 check of the placed netlist against the RTL, the early sign-off on the placed design, and the floorplan and scan
-target check with its bad input. On a clean clone of commit 1da242f it took 6 min 55 s with two steps of 4 threads
+target check with its bad input. On a clean clone of commit d734f07 it took 5 min 45 s with two steps of 4 threads
 side by side.
 
 Other targets:
