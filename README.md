@@ -15,7 +15,8 @@ that failed before it. The outline is unchanged: a core of 3288.48 x 1644.30 um 
 **Layout 9 of this RTL: SIGNOFF OPEN.** `make` lays the RTL out from synthesis (layout 9, `runs/layout.rst`). Its
 whole sign-off run (`signoff run signoff/uqm.toml --record` on commit 94e4c4f) passes every check but three
 short-packet goals, which stand in `signoff/pending`, and the project's checks and their bad inputs all pass
-(`make signoff` on commit e080118, same layout). It is not released.
+(`make signoff` on commit e080118, same layout). `make signoff` on commit d734f07, which rebuilt the layout from an
+empty build folder and ran the new bench tests on its netlist, gave the same figures. It is not released.
 
 **Release 1.0: commit 6b27a70, SIGNOFF PASS.** A clean checkout of that commit ran `make release` in 69 min and
 passed every step: CI, the whole sign-off run with the project's checks, the sign-off command with `--release`, the
